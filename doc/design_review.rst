@@ -1,0 +1,214 @@
+========================
+Ferrol-MME design review
+========================
+
+Each finding below is a concrete case worked through the plan before design
+work began, with the fix that the plan took. The last column names the
+testbench run (``tb/ferrol_mme_tb.sv``), model test (``model/tests/``) or flow
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - With one operand broadcast per slot, the d-axis loop outputs (about 7
+       operands) and the q-axis outputs (about 5) finish at slots 9 to 11.
+       With the saturation terms the injection leaves at cycle 45, one over
+       the limit, and no unit forms the products of two variables.
+     - A d bus and a q bus, loop outputs complete by slot 6, and an
+       operand-preparation multiplier in the sequencer.
+     - ``workload`` (injection latency of both machine kinds), slot tables in
+       the specification
+   * - DR-2
+     - serious
+     - An 18-bit coefficient of the discrete matrix cannot hold the 5.2e-7
+       decay per step of a 9.6 s field winding. It rounds to 0, the winding
+       loses its resistance and the flux drifts by about 0.34 pu per second.
+       27-bit states add a dead band of about 6%.
+     - Coefficients of the increment with an 18-bit mantissa and a 4-bit
+       shift, sums that start from the old state at 32 bits, 32-bit states.
+     - Model tests (time constants of a textbook synchronous machine within
+       1%), ``steady``
+   * - DR-3
+     - serious
+     - A core reset in the middle of a 5-word configuration packet also reset
+       the framing, so the rest of the packet was decoded as a header and wrote
+       to an address taken from coefficient bits. Monitor packets were cut the
+       same way.
+     - Framing in the router domain under the router reset only. The rest of a
+       cut inbound packet is discarded, outbound packets are committed whole,
+       and packets are at most 8 words.
+     - ``core_reset``, ``router_reset``
+   * - DR-4
+     - serious
+     - A core reset with three machines in flight cleared the page select and
+       the configuration but kept both pages and half-written states. The
+       solver's next flit, in the first cycle after release, got injections
+       from the wrong page and mixed states, and nothing was reported.
+     - CTRL.run resets to 0 and holds ``sol_in_ready`` low. STATUS.core_reset
+       is sticky, cleared by writing 1 and carried in monitor packets. The host
+       rewrites the states of machines that were in flight.
+     - ``core_reset``
+   * - DR-5
+     - serious
+     - The planned B1 flag watched only the 48-bit adder, which the products
+       almost never saturate, while the clamp that acts is the rounding to 27
+       bits. A flag flip-flop on a gated leaf also misses events and clears.
+     - The flag is set by rounding saturation at the end of a sum or by adder
+       saturation in an accumulating slot. The nets are kept through synthesis,
+       the spare flip-flop is on an ungated leaf near the spine, and extra
+       spare groups sit by the rounding stages and the path to the
+       configuration unit.
+     - B1 testbench and the B1 patch on the first routed A0 database: planned
+       for the B1 configuration, not run yet
+   * - DR-6
+     - serious
+     - In the one shared interpolator, the inverse interpolation of a machine
+       (cycles 34 to 36) met the forward interpolation of the machine started
+       32 cycles later (cycles 35 to 38 on the same count). The 16-cycle
+       rhythm broke.
+     - Separate forward and inverse datapaths with their own interpolators,
+       multipliers and sine ports. Every unit is used in one window of at most
+       16 cycles.
+     - Occupancy table in the specification, ``spacing`` (16, 17 and 30 to 33
+       cycles)
+   * - DR-7
+     - serious
+     - The example outline left 237 um in the lower band for three channels,
+       while the spine alone needed about 216 um at 65% density, and 183 um in
+       the upper band for about 14,600 cells. The macros also have read-address
+       pins on their east and south faces.
+     - Channels on every macro face, sized with the outline from a region area
+       table at no more than 65% local density. Lane logic may use the gaps
+       between macros, and overflow moves to the west strip.
+     - Region table of the floorplan script, placement run (density map,
+       global route overflow)
+   * - DR-8
+     - moderate
+     - A page switch requested while machine 15 was on the lanes gave it 7
+       coefficients from one page and 9 from the other. A host write to the
+       page believed inactive landed while machines still read it.
+     - The page is latched at every machine start, STATUS shows a pending
+       switch, and the interface specification gives the outcome of a write to
+       either page while a switch is pending.
+     - ``pageswitch``
+   * - DR-9
+     - moderate
+     - Interpolated sine just below 90 degrees rounds to 131,072 and wraps to
+       -1.0 in 18 bits. Inverse Park of saturated d and q currents at -45
+       degrees gives 94,906,264, which wraps in 27 bits.
+     - Sine and cosine clamped to 131,071, odd quadrants mirrored by one's
+       complement, a guard bit through the inverse transforms and one
+       saturation at the conversion to 24 bits.
+     - ``angles``
+   * - DR-10
+     - moderate
+     - Masking the fraction for the B1 clamp gives the value at the start of
+       the last segment, a 4% jump on a curve from 0.52 to 0.50. With the index
+       clamped and only the low bits kept, A0 gives a sawtooth instead of
+       extrapolating.
+     - A0 keeps the carry bits of the fraction. B1 clears them and forces the
+       fraction to all ones, which holds the end value within one bit.
+     - ``saturation`` (A0 extrapolates). B1 half: planned for the B1
+       configuration, not run yet
+   * - DR-11
+     - moderate
+     - The 45% utilization was not a measured figure. The example gave 42.6%,
+       and clock-tree and repair buffers added later raise any such figure by
+       7 to 10 points.
+     - Utilization is measured at global placement of the frozen RTL over the
+       L less the macros, and the outline is fixed then. The routed figure is
+       reported beside it.
+     - Placement run
+   * - DR-12
+     - moderate
+     - The unit estimates summed to 39,900 against a stated 39,000 and left
+       out the FIFOs, the read capture registers and the spares, about 43,900
+       in all. LANES could not bring the count down to 37,000.
+     - Estimate corrected to about 47,000. LANES is set from the first
+       synthesis, and the planned size is corrected to the measured count.
+     - Cell count of the first synthesis, recorded with the placement run
+   * - DR-13
+     - moderate
+     - The saturation and speed products would have used the mechanical
+       unit's multipliers, busy in cycles 24 to 31, while a machine started 16
+       cycles later needs them in cycles 19 to 24 on the same count.
+     - The operand-preparation multiplier of DR-1 forms them.
+     - Occupancy table in the specification, ``spacing``
+   * - DR-14
+     - moderate
+     - With a four-place injection queue, a solver that holds its output
+       not-ready for 65 cycles or more at full rate overflows the queue if the
+       engine keeps accepting flits.
+     - A voltage flit is accepted only while the machines in flight and the
+       queued flits number fewer than 4.
+     - ``backpressure`` (``sol_out_ready`` low for 100 cycles mid-step, no flit
+       lost or reordered)
+
+
+Further cases
+=============
+
+Four further cases were later worked through the plan in the same way, and
+all four were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 33 20
+
+   * - Case
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R2-1
+     - A 24-bit angle advances by whole units of 0.0119 Hz at a 5 us step. At
+       50 Hz the rotor should advance 4194.304 units a step but moves 4194, so
+       it slips 1.3 degrees a second against the network, and every speed from
+       49.990 to 50.002 Hz gives the same motion. A connected machine hunts and
+       small swings are lost. A model of the same width agrees with the RTL.
+     - Fixed in the plan. The angle is a 32-bit fraction of a turn in its state
+       word and in the mechanical addition, and only its upper 20 bits reach
+       the sine lookup.
+     - ``angles``, ``steady`` (theta compared with the model at 32 bits)
+   * - R2-2
+     - The 32-bit states had only 27-bit paths into and out of the lanes. Each
+       sum was rounded to 27 bits, so a slow winding whose increment falls
+       below half an operand step stops short of its final value for ever.
+     - Fixed in the plan. Each lane gets a 32-bit preload of the old x0 to x4,
+       and every state result is rounded and saturated at 32 bits. The 27-bit
+       rounding is kept for operands and loop outputs only. A 10 s winding
+       then stops within about 0.004 pu of its final value, where its
+       increment falls below half a state LSB.
+     - Model tests (time constants within 1%), ``steady``
+   * - R2-3
+     - A packet that sets run is accepted whole into the inbound FIFO, and a
+       core reset follows before the core reads it. With the pointers kept the
+       packet sets run after the reset on invalid states, with the read pointer
+       cleared old words are replayed, and with half a packet read a data word
+       is decoded as a header.
+     - Fixed in the plan. A flush handshake discards every inbound word
+       accepted before the release, and decoding resumes at a marked header.
+       A router reset empties both FIFOs.
+     - ``core_reset`` (run stays 0 with such a packet in the FIFO),
+       ``router_reset``
+   * - R2-4
+     - Page 1 is active and a core reset arrives after machine 6 of a step. The
+       reset selects page 0, and a switch requested by the host could take
+       effect only at a machine 0 start, which cannot come while run is 0. The
+       waiting machines 7 to 15 ran on page 0.
+     - Fixed in the plan. A switch takes effect at once when run is 0 and no
+       machine is in flight, and the host waits for page_pending to read 0
+       before it sets run.
+     - ``core_reset`` (restart at machine 7 after the switch),
+       ``pageswitch``
+
+No run named in these tables has been made yet. The B1 runs (DR-5 and the B1
+half of DR-10) are planned for the B1 configuration and wait for the first
+routed A0 database.

@@ -1,0 +1,1032 @@
+========================
+Ferrol-MME specification
+========================
+
+Ferrol-MME is the electrical-machine model engine of the real-time grid and
+drive simulator chip. In every 5 us time step the network solver sends each of
+16 machines its three terminal phase voltages, and the engine returns for each
+machine a Norton current injection for the next step. The block is closed flat
+on sky130hd at 75 MHz (``clk_core``, 13.333 ns) with nine SRAM macros at six
+lanes. A0 is taped out first. B1 is a metal-only revision of A0 that adds a
+saturation clamp and a sticky overflow flag.
+
+The ports, packets and registers that you see from outside are specified in
+the interface specification, and the chip-level view is given in the
+integration notes.
+
+
+Operation
+=========
+
+Each machine is either a five-state dq synchronous machine or a four-state
+induction machine, as selected by its bit in KIND. For one machine in one step
+the engine does the following:
+
+#. It transforms the three phase voltages to the rotor frame (Clarke, then Park
+   at the stored rotor angle) and adds the input of the last step.
+#. It forms the trapezoidal state update and the loop outputs as sums of
+   coefficient products on the multiply-accumulate lanes.
+#. It computes the electrical torque and the swing equation, and it predicts
+   the rotor angle of the next step.
+#. It transforms the Norton history current back to three phase currents at
+   the predicted angle and sends them to the solver.
+#. It computes the saturation factor from the new magnetizing flux and stores
+   it with the state. The factor is therefore applied one step late, and a step
+   needs no iteration. The speed voltage terms likewise use the speed of the
+   last step.
+
+You compute the discretized coefficients for the fixed step on the host and
+load them through the router port. They are the coefficients of the increment
+(the discrete matrix less the identity), and every state sum starts from the
+old state at its full 32 bits. Decay terms of slow windings (about 5e-7 per
+step for a 10 s field time constant) are kept in this way.
+
+The engine starts one machine at a time, and a new machine can start every 16
+cycles. Two limits follow from the step of 375 cycles, of which the solver
+leaves 300 to the engine:
+
+* The injection flit of a machine is accepted at most 44 cycles after the edge
+  at which its voltage flit was accepted, with ``sol_out_ready`` high.
+* A step, from the first voltage flit accepted to the last injection flit
+  accepted, takes at most 300 cycles for 16 machines at full rate.
+
+At 16-cycle spacing the last machine starts 240 cycles after the first, so a
+step takes at most 240 + 44 = 284 cycles and leaves 16 cycles of margin.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Unit
+     - Module
+     - Function
+   * - Solver links
+     - ``mme_link_in``, ``mme_link_out``
+     - Edge registers and the four-place injection queue
+   * - Sequencer
+     - ``mme_sequencer``
+     - Start control, page latch, in-flight table, state reads, operand
+       preparation, operand buses, write-back queue
+   * - Transforms
+     - ``mme_transform_fwd``, ``mme_transform_inv``
+     - Clarke and Park, and their inverses, each with its own interpolator
+       and multipliers
+   * - Lanes
+     - ``mme_lane`` (LANES instances)
+     - 27x18 multiplier, product shift, two saturating 48-bit accumulators,
+       rounding
+   * - Mechanical
+     - ``mme_mechanical``
+     - Torque, swing equation, angle and predicted angle
+   * - Saturation
+     - ``mme_saturation``
+     - Squared magnetizing flux, curve lookup and interpolation
+   * - Configuration
+     - ``mme_config``, ``mme_monitor``
+     - Packet decode, registers, host access to every memory, monitor packets
+   * - Router side
+     - ``mme_router_port``, ``mme_async_fifo`` (two)
+     - Router port registers, packet framing, clock crossing
+   * - Wrappers
+     - ``mme_sram_512x32``, ``mme_sram_256x32``, ``mme_clock_gate``,
+       ``mme_sync``, ``mme_reset_sync``
+     - Kit macros and cells
+
+``LANES`` is 6 at plan and may be 6 or 7. At 7 lanes there are ten SRAM macros.
+The unit estimates add up to about 47,000 cells at six lanes. The count is
+measured at the first synthesis, ``LANES`` is then set within its range, and
+the planned size is corrected to the measured count.
+
+
+Schedule
+========
+
+Cycle 0 is the cycle in which a machine starts. The flit was accepted at the
+edge that ends cycle -1 and is in the edge register in cycle 0. The planned
+schedule at six lanes is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycles
+     - Step
+   * - 0
+     - Start. The page is latched and the 15 state reads begin on port 1 of
+       ``u_state`` (one a cycle, cycles 0 to 14).
+   * - 0 to 2
+     - Clarke transform
+   * - 2
+     - Rotor angle captured
+   * - 2 to 7
+     - Forward sine and cosine reads (port 1 of ``u_sine``) and interpolation
+   * - 4 to 14
+     - State words arrive, operand preparation (four products)
+   * - 7 to 10
+     - Park transform and input sums, ``vd`` and ``vq`` valid by cycle 10
+   * - 11 to 26
+     - Slots 0 to 15 at the lane multipliers
+   * - 19 to 21
+     - Loop outputs x0', x1', i_d, i_q, ih_d and ih_q complete
+   * - 21 to 31
+     - Torque, swing equation, angle, predicted angle (ready by cycle 31)
+   * - 31 to 37
+     - Inverse sine and cosine (port 0 of ``u_sine``) and interpolation
+   * - 37 to 42
+     - Inverse Park, inverse Clarke, conversion to 24 bits
+   * - 43
+     - Injection flit in the ``sol_out`` register, accepted at the edge that
+       ends cycle 43 (latency 44)
+   * - 14 to 40
+     - State write-back on port 0 of ``u_state`` (up to 13 words)
+   * - 31 to 40
+     - Saturation factor, write request by cycle 40
+
+Slot s meets the lane multipliers in cycle 11 + s. The lane pipeline has four
+stages (two multiply, accumulate, round), and the result register of slot s is
+valid in cycle 15 + s, so the critical results of slot 6 are valid in cycle 21.
+The RTL may move an item by one cycle, provided the latency stays within 44
+cycles and every unit keeps to one window as described below.
+
+A machine is in flight from its start until its last write-back word (the
+saturation factor) is written.
+
+Unit occupancy
+--------------
+
+The table gives the cycles after a start in which each unit or port works on
+that machine. The entries are the same at both lane counts. At seven lanes
+the seventh lane and its coefficient macro are busy in the same cycles as the
+other lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit or port
+     - LANES = 6
+     - LANES = 7
+     - Cycles
+   * - Edge register (normal start)
+     - 0
+     - 0
+     - 1
+   * - ``u_state`` port 1 reads
+     - 0 to 14
+     - 0 to 14
+     - 15
+   * - State word stream (capture register)
+     - 2 to 16
+     - 2 to 16
+     - 15
+   * - Clarke transform
+     - 0 to 2
+     - 0 to 2
+     - 3
+   * - ``u_sine`` port 1 and forward interpolation
+     - 2 to 7
+     - 2 to 7
+     - 6
+   * - Park transform, input sums
+     - 7 to 10
+     - 7 to 10
+     - 4
+   * - Operand-preparation multiplier
+     - 4 to 14
+     - 4 to 14
+     - 11
+   * - Operand buses
+     - 9 to 24
+     - 9 to 24
+     - 16
+   * - Coefficient reads, port 1 of every ``u_coef``
+     - 9 to 24
+     - 9 to 24
+     - 16
+   * - Lane multiplier, first stage
+     - 11 to 26
+     - 11 to 26
+     - 16
+   * - Lane multiplier, second stage
+     - 12 to 27
+     - 12 to 27
+     - 16
+   * - Lane accumulate
+     - 13 to 28
+     - 13 to 28
+     - 16
+   * - Lane round
+     - 14 to 29
+     - 14 to 29
+     - 16
+   * - Lane result register
+     - 15 to 30
+     - 15 to 30
+     - 16
+   * - Mechanical unit (inputs captured from 16, computation 21 to 31)
+     - 16 to 31
+     - 16 to 31
+     - 16
+   * - Saturation unit, capture of its two results
+     - 15 to 30
+     - 15 to 30
+     - 16
+   * - Inverse transform, capture of its two results
+     - 15 to 30
+     - 15 to 30
+     - 16
+   * - Saturation unit and ``u_satcurve`` port 1
+     - 31 to 40
+     - 31 to 40
+     - 10
+   * - ``u_sine`` port 0 and inverse interpolation
+     - 31 to 37
+     - 31 to 37
+     - 7
+   * - Inverse Park and Clarke, conversion
+     - 37 to 42
+     - 37 to 42
+     - 6
+   * - ``sol_out`` register (empty queue)
+     - 43
+     - 43
+     - 1
+
+Every window is at most 16 cycles long, and only the slot stream fills all 16
+of them (one slot a cycle, then through each lane stage). A start that comes 16
+or more cycles after the previous one therefore never meets the previous
+machine in any unit. This is why the forward and the inverse transform are
+separate datapaths and use different ports of ``u_sine``.
+
+The state write-back is the one shared resource whose use spans more than 16
+cycles. Its words (up to 13) become ready between cycles 14 and 40 and pass
+through a queue onto port 0 of ``u_state``, so the words of two consecutive
+machines can interleave there. At full rate the queue takes up to 13 of every
+16 cycles of the port and leaves the others to the host.
+
+At seven lanes the start rhythm stays at 16 cycles. It is set by the 15 state
+reads on port 1 of ``u_state`` and by the 16 coefficient slots of a machine,
+and neither shrinks when a lane is added. The seventh lane adds 16
+multiply-accumulate slots per machine, not rate.
+
+
+Number formats
+==============
+
+All arithmetic is two's complement. States, operands and link values share one
+per-unit scale with a range of [-8, 8) pu and differ only in precision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 24 20
+
+   * - Quantity
+     - Bits
+     - Format
+     - LSB
+   * - Link value (voltage, current)
+     - 24
+     - Q4.20
+     - 2^-20 pu
+   * - Operand (lane input, loop output)
+     - 27
+     - Q4.23
+     - 2^-23 pu
+   * - State word
+     - 32
+     - Q4.28
+     - 2^-28 pu
+   * - Coefficient mantissa (range [-16, 16))
+     - 18
+     - Q5.13
+     - 2^-13
+   * - Coefficient shift
+     - 4
+     - unsigned, 0 to 15
+     -
+   * - Product
+     - 45
+     - Q9.36
+     - 2^-36
+   * - Accumulator
+     - 48
+     - Q12.36
+     - 2^-36
+   * - Sine and cosine (clamped to +/-131071)
+     - 18
+     - Q1.17
+     - 2^-17
+   * - Rotor angle
+     - 32
+     - unsigned fraction of a turn
+     - 2^-32 turn
+   * - Short factor (speed, saturation factor, current for torque)
+     - 18
+     - Q4.14
+     - 2^-14
+
+The arithmetic below is written with these primitives on unbounded integers:
+
+::
+
+   RND(v, k)    = floor((v + 2^(k-1)) / 2^k)       k >= 1, round half up
+   SAT(v, w)    = v clamped to [-2^(w-1), 2^(w-1) - 1]
+   ASR(v, s)    = floor(v / 2^s)
+   OP(x32)      = SAT(RND(x32, 5), 27)             state word as an operand
+   SHORT(x32)   = SAT(RND(x32, 14), 18)            state word as a short factor
+   SHORTOP(x27) = SAT(RND(x27, 9), 18)             operand as a short factor
+   MUL(x, m, s) = ASR(x * m, s)                    coefficient product
+
+
+Memories
+========
+
+Every memory is a kit 1RW+1R macro behind a wrapper. Port 1 reads only and
+port 0 reads and writes. The wrappers write whole words (``wmask0`` = 4'hF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 18 14 14
+
+   * - Instance
+     - Macro
+     - Address
+     - Contents
+     - Port 1
+     - Port 0
+   * - ``u_coef[k]``, k = 0 to LANES-1
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - {page, machine, slot}, 1 + 4 + 4 bits
+     - Coefficient words of lane k
+     - Lane reads
+     - Host only
+   * - ``u_state``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - {machine, word}, 4 + 4 bits
+     - Machine states, 16 words each
+     - Reads at machine start
+     - Write-back (priority), host in free cycles
+   * - ``u_sine``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - index, 8 bits
+     - Quarter-wave sine table
+     - Forward transform
+     - Inverse transform (priority), host in free cycles
+   * - ``u_satcurve``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - {curve, segment}, 3 + 5 bits
+     - Eight saturation curves
+     - Saturation unit
+     - Host only
+
+The macro samples address and controls at the rising edge and drives its read
+data after the falling edge. The wrapper captures the read data in a register
+at the macro pins at the next rising edge, with no logic in front of it. An
+address presented in cycle t is sampled at the edge that ends cycle t, and the
+word is in the capture register during cycle t + 2. A write is sampled at the
+same edge. Only half a cycle is left between the falling edge and the capture
+register, which is why the register sits at the pins.
+
+The kit gives these macros a typical model only (TT, 1.8 V, 25 C). Timing
+figures of paths through a macro at the slow and fast corners rest on that
+model and are estimates.
+
+Coefficient word
+----------------
+
+Lane k, page p, machine m and slot s address one word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:14
+     - mant
+     - Signed mantissa, Q5.13
+   * - 13:10
+     - shift
+     - Right shift of the product, 0 to 15
+   * - 9
+     - bus
+     - Operand bus (0 = d bus, 1 = q bus)
+   * - 8
+     - acc
+     - Accumulator 0 or 1
+   * - 7
+     - start
+     - First product of a sum
+   * - 6
+     - last
+     - Last product of a sum. The sum is rounded and delivered.
+   * - 5
+     - en
+     - The slot accumulates. With en = 0 the slot does nothing, and start and
+       last are ignored.
+   * - 4
+     - preload
+     - With start, the sum starts from the old state of dest (dest 0 to 4
+       only). Otherwise it starts from 0.
+   * - 3:0
+     - dest
+     - Result index
+
+Slots 8, 9 and 10 of lane 5 carry the swing-equation coefficients in bits 31:14
+(mantissa) and 13:10 (shift), with bits 9:0 equal to 0. The lane ignores these
+slots because en = 0. Slot 8 holds (m_ww, s_ww), slot 9 (m_wt, s_wt) and slot 10
+(m_th, s_th). They are paged like every other coefficient, and lane 5 keeps them
+at seven lanes too.
+
+State words
+-----------
+
+Machine m and word w address one word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 46 30
+
+   * - w
+     - Name
+     - Format and meaning
+     - Written by
+   * - 0
+     - theta
+     - Rotor angle, 32-bit fraction of a turn
+     - Mechanical unit
+   * - 1
+     - omega
+     - Speed, Q4.28
+     - Mechanical unit
+   * - 2 to 6
+     - x0 to x4
+     - Fluxes, Q4.28. Synchronous: psi_d, psi_q, psi_f, psi_kd, psi_kq.
+       Induction: psi_ds, psi_qs, psi_dr, psi_qr, x4 unused.
+     - Lanes (dest 0 to 4)
+   * - 7
+     - vd_last
+     - d voltage of the last step, Q4.28 (the vd operand times 32)
+     - Forward transform
+   * - 8
+     - vq_last
+     - q voltage of the last step, Q4.28
+     - Forward transform
+   * - 9
+     - te_last
+     - Electrical torque of the last step, Q4.28
+     - Mechanical unit
+   * - 10
+     - ksat
+     - Saturation factor, Q4.28 (k18 times 2^14)
+     - Saturation unit
+   * - 11
+     - psi_md
+     - d magnetizing flux, Q4.28 (dest 7)
+     - Lanes
+   * - 12
+     - psi_mq
+     - q magnetizing flux, Q4.28 (dest 8)
+     - Lanes
+   * - 13
+     - u_f
+     - Field input, Q4.28
+     - Host only
+   * - 14
+     - t_in
+     - Mechanical input torque term, Q4.28
+     - Host only
+   * - 15
+     - spare
+     - Not used by the engine
+     - Host only
+
+A machine writes back words 0, 1, 7, 8, 9 and 10 in every step, and each of
+words 2 to 6, 11 and 12 only when a sum delivered its dest. The ksat word is
+the last write of a machine. The engine never writes words 13, 14 and 15.
+
+At its start a machine reads 15 words on port 1, one a cycle, in an order that
+brings each operand in before its slot needs it. The order is a timing matter
+only, and the results do not depend on it.
+
+.. csv-table::
+   :header: "Cycle", "0", "1", "2", "3", "4", "5", "6", "7", "8", "9", "10", "11", "12", "13", "14"
+   :widths: 16, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 6, 6, 6, 6, 6
+
+   "Synchronous", 0, 1, 2, 3, 10, 11, 12, 6, 7, 8, 13, 4, 5, 9, 14
+   "Induction", 0, 1, 2, 3, 10, 11, 12, 5, 7, 8, 4, 13, 6, 9, 14
+
+Sine table
+----------
+
+Word i (0 to 255) holds the value in bits 31:14 (18 bits unsigned, 0 to
+131071) and the slope in bits 13:0 (14 bits unsigned, in units of 1/8 LSB per
+entry). You load these contents, with round() rounding half away from zero:
+
+::
+
+   value[i] = min(131071, round(131072 * sin(2*pi*i/1024)))
+   slope[i] = min(16383, round(8 * (131072*sin(2*pi*(i+1)/1024)
+                                    - 131072*sin(2*pi*i/1024))))
+
+Saturation curve
+----------------
+
+Word {c, g} of curve c and segment g holds the value in bits 31:14 (18 bits
+signed, a Q4.14 factor) and the slope in bits 13:0 (14 bits signed, in value
+LSBs per whole segment). Segment g covers a squared magnetizing flux from g/8
+to (g+1)/8 pu^2. The curves are host data.
+
+
+Arithmetic
+==========
+
+This section defines every result bit for bit. The reference model implements
+exactly these rules, and the testbench compares the RTL with it.
+
+Angle and sine lookup
+---------------------
+
+The rotor angle is a 32-bit fraction of a turn and wraps without logic. Only
+its upper 20 bits reach the lookup. SINLOOK(a) of a 32-bit angle a is:
+
+::
+
+   q = a[31:30]
+   u = a[29:12]                       18 bits
+   if q[0] = 1: u = ~u                one's complement, 18 bits
+   i = u[17:10], f = u[9:0]
+   V, S = value and slope of sine word i
+   mag = min(131071, V + RND(S * f, 13))
+   SINLOOK(a) = q[1] ? -mag : mag     18 bits signed
+
+   sin(a) = SINLOOK(a)
+   cos(a) = SINLOOK((a + 2^30) mod 2^32)
+
+Each transform reads the sine word first and then the cosine word.
+
+Forward transform
+-----------------
+
+The flit values va, vb and vc are 24 bits, and theta is state word 0. The sine
+and cosine are read on port 1 of ``u_sine``.
+
+::
+
+   a = va * 8, b = vb * 8, c = vc * 8              27-bit operands
+   v_alpha = SAT(RND((2a - b - c) * 43691, 17), 27)
+   v_beta  = SAT(RND((b - c) * 75674, 17), 27)
+   s = sin(theta), co = cos(theta)
+   vd = SAT(RND(v_alpha * co + v_beta * s, 17), 27)
+   vq = SAT(RND(v_beta * co - v_alpha * s, 17), 27)
+   vd_sum = SAT(vd + OP(vd_last), 27)
+   vq_sum = SAT(vq + OP(vq_last), 27)
+
+   write-back: vd_last = vd * 32, vq_last = vq * 32
+
+Operand preparation
+-------------------
+
+The sequencer forms four products of two variables as the state words arrive:
+
+::
+
+   w18 = SHORT(omega)
+   k18 = SHORT(ksat)
+   P_wq = SAT(RND(OP(x1) * w18, 14), 27)          speed times q flux
+   P_wd = SAT(RND(OP(x0) * w18, 14), 27)          speed times d flux
+   P_sd = SAT(RND(OP(psi_md) * k18, 14), 27)      saturation times d magnetizing flux
+   P_sq = SAT(RND(OP(psi_mq) * k18, 14), 27)
+
+Operand buses
+-------------
+
+The sequencer drives a d bus and a q bus of 27 bits to every lane. In each
+slot each bus carries one operand, chosen by a fixed table per machine kind.
+
+.. csv-table::
+   :header: "Slot", "0", "1", "2", "3", "4", "5", "6", "7", "8", "9", "10", "11", "12", "13", "14", "15"
+   :widths: 14, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6
+
+   "Sync. d", x0, P_wq, P_sd, vd_sum, u_f, x2, x3, x0, P_wq, P_sd, vd_sum, u_f, x2, x3, 0, 0
+   "Sync. q", x1, P_wd, x4, P_sq, vq_sum, 0, 0, x1, P_wd, x4, P_sq, vq_sum, 0, 0, 0, 0
+   "Ind. d", x0, P_wq, P_sd, vd_sum, x2, x0, P_wq, P_sd, vd_sum, x2, x0, P_wq, P_sd, vd_sum, x2, 0
+   "Ind. q", x1, P_wd, x3, P_sq, vq_sum, x1, P_wd, x3, P_sq, vq_sum, x1, P_wd, x3, P_sq, vq_sum, 0
+
+In this table x0 to x4 and u_f stand for OP() of the state word, and 0 is the
+zero operand. The orders follow from three timing rules of the plan:
+
+* A state word read in cycle r is an operand from cycle r + 3.
+* A prepared product is ready 6 cycles after the read of its later input.
+* The operand of slot s must be ready by cycle 9 + s. It passes two pipeline
+  registers and meets the multipliers in cycle 11 + s.
+
+Lanes
+-----
+
+Each lane reads one coefficient word W per slot s (0 to 15) from its own
+memory, at {page, machine, s}, and processes the slots in order. x[d] is the
+old 32-bit state word x0 to x4 of the machine.
+
+::
+
+   if W.en:
+       opnd    = W.bus ? qbus[s] : dbus[s]
+       aligned = MUL(opnd, W.mant, W.shift)
+       base    = W.start ? (W.preload and W.dest <= 4 ? x[W.dest] * 256 : 0)
+                         : acc[W.acc]
+       acc[W.acc] = SAT(base + aligned, 48)           adder saturation if clamped
+       if W.last:
+           op_result = SAT(RND(acc[W.acc], 13), 27)   rounding saturation if clamped
+           st_result = SAT(RND(acc[W.acc], 8), 32)
+           deliver (W.dest, op_result, st_result)
+
+The preload enters at 32 bits, and a state result leaves rounded and saturated
+at 32 bits. The 27-bit rounding is used only for operands and loop outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - dest
+     - Result
+     - Use
+   * - 0 to 4
+     - x0' to x4'
+     - st_result written back to words 2 to 6. op_result of x0' and x1' goes
+       to the mechanical unit.
+   * - 5
+     - i_d
+     - op_result to the mechanical unit
+   * - 6
+     - i_q
+     - op_result to the mechanical unit
+   * - 7
+     - psi_md
+     - st_result written back to word 11, op_result to the saturation unit
+   * - 8
+     - psi_mq
+     - st_result written back to word 12, op_result to the saturation unit
+   * - 9
+     - ih_d
+     - op_result to the inverse transform (d Norton history current)
+   * - 10
+     - ih_q
+     - op_result to the inverse transform (q Norton history current)
+   * - 11 to 15
+     - none
+     - Discarded
+
+When a dest is delivered twice for one machine, the later delivery wins. When
+lanes deliver the same dest in one cycle, the highest lane wins. A state word
+whose dest is never delivered is not written back, and an op_result that is
+never delivered reads as 0 for that machine in the mechanical, saturation and
+inverse units.
+
+Slot plan
+---------
+
+The model's coefficient compiler places the sums as below. The hardware does
+not enforce this plan. A slot that the plan lists keeps en = 1 even when its
+coefficient is 0, so that the sum spans it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Lane
+     - Synchronous
+     - Induction
+   * - 0
+     - x0' (dest 0, preload, acc 0) in slots 0 to 6, x2' (dest 2, preload,
+       acc 1) in slots 7 to 13
+     - x0' in slots 0 to 4, x2' in slots 5 to 9
+   * - 1
+     - i_d (dest 5) in slots 0 to 6, x3' (dest 3, preload) in slots 7 to 13
+     - i_d in slots 0 to 4, psi_md in slots 5 to 9
+   * - 2
+     - ih_d (dest 9) in slots 0 to 6, psi_md (dest 7) in slots 7 to 13
+     - ih_d in slots 0 to 4
+   * - 3
+     - x1' (dest 1, preload, q bus) in slots 0 to 4, x4' (dest 4, preload) in
+       slots 7 to 11
+     - x1' in slots 0 to 4, x3' in slots 5 to 9 (q bus)
+   * - 4
+     - i_q (dest 6) in slots 0 to 4, psi_mq (dest 8) in slots 7 to 11
+     - i_q in slots 0 to 4, psi_mq in slots 5 to 9
+   * - 5
+     - ih_q (dest 10) in slots 0 to 4, mechanical words in slots 8 to 10,
+       en = 0 elsewhere
+     - ih_q in slots 0 to 4, mechanical words in slots 8 to 10
+
+The loop outputs that the rotor loop needs are all complete by slot 6. The plan
+is written for lanes 0 to 5. At seven lanes it stays as it is, and lane 6 has
+the same slot timing as the other lanes.
+
+Mechanical unit
+---------------
+
+psi_d and psi_q are the op_results of dests 0 and 1, i_d and i_q those of dests
+5 and 6. theta, omega, te_last and t_in come from the start read, and the
+coefficients from lane 5.
+
+::
+
+   te_new    = SAT(RND(psi_d * SHORTOP(i_q) - psi_q * SHORTOP(i_d), 9), 32)
+   t_sum     = SAT(RND(t_in - te_new - te_last, 5), 27)
+   d_omega   = RND(MUL(OP(omega), m_ww, s_ww) + MUL(t_sum, m_wt, s_wt), 8)
+   omega_new = SAT(omega + d_omega, 32)
+   w_sum     = SAT(RND(omega_new + omega, 5), 27)
+   d_theta   = RND(MUL(w_sum, m_th, s_th), 13) mod 2^32
+   theta_new = (theta + d_theta) mod 2^32
+   theta_pred = (theta_new + d_theta) mod 2^32     angle of the next step
+
+   write-back: word 0 = theta_new, word 1 = omega_new, word 9 = te_new
+
+Saturation unit
+---------------
+
+md and mq are the op_results of dests 7 and 8. SATSEL gives the machine's
+curve c and enable e.
+
+::
+
+   a = SHORTOP(md), b = SHORTOP(mq)
+   x = a*a + b*b                          unsigned, Q8.28, below 2^35
+   g_raw  = x >> 25                       segments of 1/8 pu^2
+   beyond = (g_raw > 31)
+   g      = beyond ? 31 : g_raw
+   frac   = beyond ? (x >> 15) - 31*1024 : (x >> 15) & 1023
+   V, S   = value and slope of curve word {c, g}
+   k18    = SAT(V + RND(S * frac, 10), 18)
+   ksat   = e ? k18 * 2^14 : 0            written back to word 10
+
+In A0 the fraction keeps its carry bits beyond the last segment (frac =
+{g_raw - 31, x[24:15]}), so the last segment is extrapolated along its slope.
+In B1 the clamp replaces the fraction:
+
+::
+
+   frac = beyond ? 1023 : x[24:15]        B1 only
+
+This holds the value at the end of the last segment to within one bit.
+
+Inverse transform
+-----------------
+
+Id and Iq are the op_results of dests 9 and 10 (27 bits). The sine and cosine
+of theta_pred are read on port 0 of ``u_sine``.
+
+::
+
+   s = sin(theta_pred), co = cos(theta_pred)
+   i_alpha = RND(Id * co - Iq * s, 17)            28 bits, guard bit, no clamp
+   i_beta  = RND(Id * s + Iq * co, 17)            28 bits
+   ia = SAT(RND(i_alpha, 3), 24)
+   ib = SAT(RND(i_beta * 113512 - i_alpha * 65536, 20), 24)
+   ic = SAT(RND(-i_beta * 113512 - i_alpha * 65536, 20), 24)
+
+The injection flit carries the header {4'b0, m} and then ia, ib and ic.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Clock
+     - Frequency
+     - Contents
+   * - ``clk_core``
+     - 75 MHz (13.333 ns)
+     - The engine, configuration unit, monitor packer, core halves of the
+       FIFOs
+   * - ``clk_rtr``
+     - 50 MHz (20.0 ns)
+     - Router port registers, packet framing, router halves of the FIFOs
+
+The two clocks are asynchronous. Setup uncertainty is 0.40 ns on ``clk_core``
+and 0.60 ns on ``clk_rtr``, and hold uncertainty is 50 ps on both. In scan
+shift both clock pins carry 25 MHz. Every crossing goes through one of the two
+asynchronous FIFOs (eight 33-bit entries, Gray pointers) or through a two-flop
+synchronizer wrapper.
+
+Each reset is asserted asynchronously and released through a synchronizer in
+the domain that it resets. ``rst_rtr_n`` also reaches the core halves of the
+FIFOs through a second synchronizer in the core domain. In ``test_mode`` the
+synchronizers are bypassed. What a reset of either domain alone does is given
+in the interface specification.
+
+Clock gates (``mme_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp_1``) stop
+each lane, the two transforms, the mechanical unit, the saturation unit and the
+configuration registers when idle. Their test enable is ``scan_en``. The
+enable of a gate is a register or a simple function of registers, and it is
+high in every cycle in which a register behind the gate must change.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L. The chip's packet router takes the northeast corner,
+40% of the width and 35% of the height, so the L covers 86% of its bounding
+box. Utilization is the standard-cell area over the area of the L less the
+macros. It is measured at global placement of the frozen RTL, with scan
+flip-flops, clock gates, spares and taps and without clock-tree or repair
+buffers, fill or decap, and the outline is fixed at RTL freeze so that this
+figure is 45%. The routed figure is reported beside it and will be higher.
+
+The macros take 2.279 mm2 at six lanes and 2.564 mm2 at seven (2kbyte macro
+683.10 x 416.54 um, 1kbyte macro 479.78 x 397.50 um). At the estimate of about
+0.70 mm2 of cells the L is therefore 2.279 + 0.70 / 0.45, about 3.83 mm2. The
+bounding box is set by the floorplan script from the region table below.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - Lower band, west strip
+     - Solver link registers and injection queue against the west edge,
+       Clarke and inverse Clarke
+   * - Lower band, lane field
+     - The ``u_coef`` macros in two rows with the spine channel between them.
+       The spine holds the read-data capture registers, the operand buses and
+       the accumulators. Each lane's multiplier sits in the spine or in the gap
+       between its macro and the next.
+   * - Upper band
+     - ``u_state``, ``u_sine`` and ``u_satcurve`` in a row, with the sequencer,
+       Park, mechanical and saturation logic in the channels on both faces
+   * - Notch corner
+     - Configuration unit, both asynchronous FIFOs, the monitor packer and the
+       router port registers, against the two inner edges
+
+Logic that does not fit its band moves to the west strip or to the lane gaps.
+
+Macros
+------
+
+The macros have pins on all four faces. Upright, the port 1 read data
+(``dout1``) is on the north face, ``addr1`` and ``csb1`` reach the east face,
+port 0 data and part of both addresses are on the south face, and ``addr0``,
+``csb0`` and ``web0`` are on the west face. Every macro therefore needs a
+channel on every face. Only ``dout1`` is critical, so that face is turned
+toward the logic that uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Macros
+     - Orientation
+     - Placement
+   * - ``u_coef[0]`` to ``u_coef[2]`` (row 0)
+     - R0
+     - South row of the lane field, read data facing north into the spine
+   * - ``u_coef[3]`` to ``u_coef[5]`` (row 1)
+     - MX
+     - North row of the lane field, read data facing south into the spine
+   * - ``u_state``, ``u_sine``, ``u_satcurve``
+     - Set by the floorplan script
+     - One row in the upper band
+
+The gaps between the coefficient macros also reach their east-face read-address
+pins, and the host writes reach port 0 through the outer channels. At seven
+lanes the place of ``u_coef[6]`` is set by the floorplan script. The script
+places every macro by query, on the manufacturing grid and with a halo, and
+puts a macro flush with the core edge only where its pins on that face are
+reached from the sides.
+
+Channels
+--------
+
+The floorplan script prints a table of each region's cell area and derives
+every channel width from it at no more than 65% local density:
+
+::
+
+   channel width = region cell area / (0.65 * channel length)
+
+For example, the six lanes (about 19,800 cells, 0.29 mm2 at the estimate) along
+a macro row of about 2,050 um need a spine of about 220 um. The final widths
+and the bounding box are set by the floorplan script from the measured cell
+areas.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 48 18
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``sol_in_*``, ``sol_out_*``
+     - 164
+   * - Notch, vertical inner edge (router's west side)
+     - ``rtr_in_*``
+     - 34
+   * - Notch, horizontal inner edge (router's south side)
+     - ``rtr_out_*``
+     - 34
+   * - South
+     - ``clk_core`` (middle), ``clk_rtr`` (east end), ``rst_core_n``,
+       ``rst_rtr_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 38
+
+Pin positions and layers are set by the floorplan script.
+
+Power grid
+----------
+
+Signals are routed on met1 to met4. The power grid uses met1 rails and met4
+straps over the cell areas, and met5 straps over the whole block at the pitch
+of the chip grid. The met5 straps are the block's supply pins and cross the
+met4 supply pins of the macros. The static drop must stay within 3% of the
+supply on each rail, with 6 mW taken for every SRAM (54 mW for nine macros).
+Strap widths and pitches are set by the power grid script, and the drop is
+measured by sign-off.
+
+Spare cells
+-----------
+
+Spare groups of one fixed mix are placed after global placement with their
+inputs tied. Together they make up at least 3% of the standard-cell area, and
+no standard cell is more than 80 um from a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Cell
+     - Count
+   * - nand2, nor2, inv
+     - 2 each
+   * - and2, or2, a21oi, o21ai, mux2, xor2, buf_4
+     - 1 each
+   * - Scan flip-flop with asynchronous reset, on an ungated ``clk_core``
+       leaf and on an existing scan chain
+     - 1
+   * - Tie cell
+     - 1
+
+With drive-1 cells a group is 15 cells and about 108 um2. At the estimated cell
+area the 3% rule asks for about 200 groups, while a grid of 80 um pitch over
+the 1.56 mm2 of standard-cell rows needs about 240, so the distance rule sets
+the count. Extra groups sit beside each lane's rounding stage, beside the saturation unit
+and along the path from the spine to the configuration unit. The number and
+positions of the groups are set by the floorplan script.
+
+
+B1 design-in
+============
+
+A0 is built so that both B1 changes are metal-only patches of spare cells. B1
+changes only mcon, met1 to met4 and their vias. The layers through li1 stay
+identical to A0, and no cell is added or moved. A0 carries the following:
+
+* Each lane keeps the nets ``sat_add`` (adder saturation in a slot with
+  en = 1), ``sat_round`` (the op_result clamp acted) and ``sum_last`` (en and
+  last of the slot in the accumulate stage) through synthesis.
+* The saturation unit keeps ``sat_beyond`` and ``sat_frac_carry`` (the carry
+  bits, g_raw - 31 when beyond), and its fraction carries the carry bits.
+* STATUS bit 4 reads 0. Its read path exists because KIND and SATSEL use bit 4,
+  and the STATUS write-1-to-clear strobe exists for bits 0 and 1.
+* Spare groups stand beside each lane's rounding stage, beside the saturation
+  unit and along the path from the spine to the configuration unit, with spare
+  flip-flops on ungated ``clk_core`` leaves.
+
+The two B1 changes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - Function
+   * - Saturation clamp
+     - When beyond is set, frac is forced to 1023 and the carry bits are
+       cleared (about 20 gates).
+   * - Overflow flag
+     - Set by (``sat_round`` and ``sum_last``) or (``sat_add`` and en) in any
+       lane, on a spare flip-flop on an ungated ``clk_core`` leaf near the
+       spine. Cleared by writing 1 to STATUS bit 4 and read at STATUS bit 4,
+       so monitor packets carry it.
+
+The B1 patch is rehearsed on the first routed A0 database before A0 is
+released. B1 has its own sign-off configuration with the same limits, and the
+layers through li1 are compared with A0 by XOR.
