@@ -15,7 +15,7 @@ module mme_lane (
   output logic [31:0]  res_st
 );
 
-  // Coefficient word fields
+  // Split the coefficient word
   logic signed [8:0] mant_high;
   logic [8:0]        mant_low;
   logic [3:0]        shift;
@@ -38,12 +38,10 @@ module mme_lane (
   assign use_state = coef[4];
   assign dest      = coef[3:0];
 
-  // Stage valids
+  // Run the clock only while a slot is in the pipeline
   logic mul_valid;
   logic align_valid;
   logic round_valid;
-
-  // Run the clock only while a slot is in the pipeline
   logic gate_en;
   logic gclk;
 
@@ -56,7 +54,7 @@ module mme_lane (
     .gclk    (gclk)
   );
 
-  // Operand and old state select
+  // Select the operand and the old state
   logic signed [26:0] operand;
   logic [31:0]        state_base;
 
@@ -76,7 +74,7 @@ module mme_lane (
     end
   end
 
-  // Stage 1: partial products of the low and high mantissa halves
+  // Multiply by the low and the high mantissa half
   logic signed [35:0] pp_low;
   logic signed [35:0] pp_high;
   logic [3:0]         mul_shift;
@@ -105,7 +103,7 @@ module mme_lane (
     mul_base  <= state_base;
   end
 
-  // Stage 2: full product and its right shift
+  // Add the partial products and shift right
   logic signed [44:0] product;
   logic signed [44:0] aligned;
   logic               align_acc;
@@ -133,7 +131,7 @@ module mme_lane (
     align_base  <= mul_base;
   end
 
-  // Stage 3: saturating accumulate
+  // Accumulate with saturation
   logic signed [47:0] acc_zero;
   logic signed [47:0] acc_one;
   logic signed [47:0] acc_base;
@@ -182,7 +180,7 @@ module mme_lane (
     round_dest <= align_dest;
   end
 
-  // Stage 4: round to operand and state precision
+  // Round to operand and state precision
   logic signed [47:0] sum;
   logic signed [48:0] op_round;
   logic signed [48:0] st_round;

@@ -12,7 +12,7 @@ module mme_link_in (
   input  logic        accept_ok
 );
 
-  // Edge register, loaded in every ready cycle
+  // Load the edge register in every ready cycle
   // Ready is only high while the edge register is empty, so no flit can be overwritten.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

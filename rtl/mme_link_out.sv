@@ -11,7 +11,7 @@ module mme_link_out (
   output logic [2:0]  queued
 );
 
-  // Three places behind the output register
+  // Queue three flits behind the output register
   logic [79:0] held_data [3];
   logic [1:0]  head;
   logic [1:0]  tail;
@@ -35,7 +35,7 @@ module mme_link_out (
     return (index == 2'd2) ? 2'd0 : index + 2'd1;
   endfunction
 
-  // Write the arriving flit at the tail in any case, it only counts when pushed
+  // Write an arriving flit at the tail, where it only counts once pushed
   always_ff @(posedge clk) begin
     if (flit_in_valid && (held != 2'd3 || out_free)) begin
       held_data[tail] <= flit_in_data;

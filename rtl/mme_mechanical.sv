@@ -69,9 +69,9 @@ module mme_mechanical #(
     return level[1:0];
   endfunction
 
-  // Radix-4 Booth rows of x * (y + carry_in), negated on request. Each row
-  // carries an inverted sign bit in place of its sign extension; the tenth row
-  // holds the negation bits and the constant that balances the inverted sign bits.
+  // Form the radix-4 Booth rows of x * (y + carry_in), negated on request. Each
+  // row carries an inverted sign bit in place of its sign extension, and the tenth
+  // row holds the negation bits and the constant that balances those sign bits.
   function automatic product_rows_t booth(
     input logic signed [OperandWidth-1:0] x,
     input logic [17:0]                    y,
@@ -103,7 +103,7 @@ module mme_mechanical #(
     return rows;
   endfunction
 
-  // Highest lane delivering a result index, with a hit flag on top
+  // Pick the highest lane that delivers a result index, hit flag on top
   function automatic logic [27:0] delivery(
     input logic [LANES-1:0]    valid,
     input logic [4*LANES-1:0]  dest,
@@ -126,8 +126,8 @@ module mme_mechanical #(
     return value[26:0];
   endfunction
 
-  // Cycle marks after start, counted from the arrival of word 14 in cycle 16
-  logic [29:17] at;
+  // Mark the cycles after start, counted from word 14 in cycle 16
+  logic [30:17] at;
   logic         last_word;
   logic         clock_enable;
   logic         gated_clk;
@@ -146,10 +146,10 @@ module mme_mechanical #(
     if (!rst_n)
       at <= '0;
     else
-      at <= {at[28:17], last_word};
+      at <= {at[29:17], last_word};
   end
 
-  // State words, copied at word 14 so that the next machine's reads cannot overwrite them
+  // Copy the state words at word 14, before the next machine's reads arrive
   logic [3:0]  machine_started;
   logic [31:0] theta_read;
   logic [31:0] omega_read;
@@ -157,8 +157,8 @@ module mme_mechanical #(
   logic [3:0]  machine;
   logic [31:0] theta;
   logic signed [31:0] omega;
-  logic signed [31:0] te_last;
-  logic signed [31:0] t_in;
+  logic signed [32:0] omega_round;
+  logic signed [33:0] t_offset;
 
   always_ff @(posedge gated_clk) begin
     if (start)
@@ -173,12 +173,12 @@ module mme_mechanical #(
       machine <= machine_started;
       theta <= theta_read;
       omega <= omega_read;
-      te_last <= te_last_read;
-      t_in <= st_data;
+      omega_round <= 33'(signed'(omega_read)) + 33'sd16;
+      t_offset <= 34'(signed'(st_data)) - 34'(signed'(te_last_read)) + 34'sd17;
     end
   end
 
-  // Swing-equation coefficients from lane 5, slots 8 to 10
+  // Capture the coefficients of lane 5, slots 8 to 10
   logic signed [17:0] m_ww;
   logic [3:0]         s_ww;
   logic signed [17:0] m_wt;
@@ -201,7 +201,7 @@ module mme_mechanical #(
     end
   end
 
-  // Flux and current results, cleared once the torque products have taken them
+  // Capture the fluxes and currents, cleared when the torque takes them
   logic [27:0] psi_d_delivery;
   logic [27:0] psi_q_delivery;
   logic [27:0] i_d_delivery;
@@ -242,73 +242,74 @@ module mme_mechanical #(
     end
   end
 
-  // Terms known before the torque, cycles 17 and 18
-  logic signed [32:0] omega_round;
-  logic signed [33:0] t_offset;
+  // Prepare OP(omega) and t_sum for a clamped torque
   logic signed [26:0] omega_operand;
-  logic signed [26:0] w_sum_high;
-  logic signed [26:0] w_sum_low;
   logic signed [26:0] t_sum_high;
   logic signed [26:0] t_sum_low;
 
   always_ff @(posedge gated_clk) begin
     if (at[17]) begin
-      omega_round <= 33'(omega) + 33'sd16;
-      t_offset <= 34'(t_in) - 34'(te_last) + 34'sd17;
-    end
-    if (at[18]) begin
       omega_operand <= saturate27(36'(omega_round) >>> 5);
-      w_sum_high <= saturate27((36'(omega_round) + 36'sd2147483647) >>> 5);
-      w_sum_low <= saturate27((36'(omega_round) - 36'sd2147483648) >>> 5);
       t_sum_high <= saturate27((36'(t_offset) - 36'sd2147483648) >>> 5);
       t_sum_low <= saturate27((36'(t_offset) + 36'sd2147483647) >>> 5);
     end
   end
 
-  // Multiplier schedule of the shared tree (two Booth products and one addend):
+  // Share the shifters by cycle. The right shifter takes the adder result and a
+  // registered amount, s_ww in cycle 22, s_wt in cycle 26 and s_th in cycle 30.
+  logic [Width-1:0] result;
+  logic [3:0]       right_amount;
+  logic [Width-1:0] right_shifted;
+  logic [Width-1:0] left_input;
+  logic [3:0]       left_amount;
+  logic [Width-1:0] left_shifted;
+
+  always_ff @(posedge gated_clk) begin
+    if (at[21])
+      right_amount <= s_ww;
+    else if (at[25])
+      right_amount <= s_wt;
+    else if (at[29])
+      right_amount <= s_th;
+  end
+
+  assign right_shifted = signed'(result) >>> right_amount;
+  assign left_input = at[20] ? Width'(signed'({omega, 8'h80})) : right_shifted;
+  assign left_amount = at[20] ? s_ww : s_wt;
+  assign left_shifted = left_input << left_amount;
+
+  // Share the tree of two Booth products and one addend by cycle:
   //   cycle 20  OP(omega) * m_ww + (256 omega + 128) << s_ww
   //   cycle 22  psi_d * SHORTOP(i_q) - psi_q * SHORTOP(i_d) + 256
   //   cycle 24  t_sum * m_wt + Z << s_wt, Z = MUL(OP(omega), m_ww, s_ww) + 256 omega + 128
-  //   cycle 27  w_sum * m_th + 2^(s_th + 12)
-  // The second pair adds one more row: 512 (t_in - te_last + 17) + 1 minus the
-  // torque pair in cycle 22, and (omega + 16) << (s_wt + 8) in cycle 24.
+  //   cycle 28  w_sum * m_th + 2^(s_th + 12)
   logic signed [26:0] w_sum;
   logic [Width-1:0] speed_row;
-  logic [Width-1:0] step_row;
   logic signed [26:0] first_operand;
   logic [17:0] first_multiplier;
   logic        first_carry;
   logic signed [26:0] second_operand;
   logic [Width-1:0] addend;
-  logic [Width-1:0] second_addend;
-  logic        invert;
   tree_rows_t  rows;
-  tree_rows_t  second_rows;
   tree_pair_t  pair;
-  tree_pair_t  second_pair;
   logic [Width-1:0] sum;
   logic [Width-1:0] carry;
-  logic [Width-1:0] second_sum;
-  logic [Width-1:0] second_carry;
-  logic [Width-1:0] total;
-  logic [Width-1:0] second_total;
-  logic [Width-1:0] result;
-  logic [Width-1:0] second_result;
 
-  // SHORTOP is the upper 18 bits plus the rounding bit, which is dropped at the positive limit
+  // Round SHORTOP through the Booth carry-in, which is dropped at the positive limit
   logic i_d_round;
   logic i_q_round;
 
   assign i_d_round = i_d[8] && i_d[26:9] != 18'h1_FFFF;
   assign i_q_round = i_q[8] && i_q[26:9] != 18'h1_FFFF;
 
-  // Select operands by cycle with one-hot AND-OR terms; the t_sum choice is
-  // registered in cycle 23 so that cycle 24 starts with a single AND-OR level
+  // Select operands by cycle with one-hot AND-OR terms. The t_sum choice is
+  // registered in cycle 23, so cycle 24 starts with a single AND-OR level.
   logic pick_high;
   logic pick_low;
   logic pick_max;
   logic pick_min;
   logic pick_raw;
+  logic [26:0] t_sum_raw;
 
   always_comb begin
     first_operand = ({27{at[20]}} & omega_operand)
@@ -317,20 +318,18 @@ module mme_mechanical #(
                   | ({27{pick_low}} & t_sum_low)
                   | ({27{pick_max}} & 27'h3FF_FFFF)
                   | ({27{pick_min}} & 27'h400_0000)
-                  | ({27{pick_raw}} & second_result[40:14])
-                  | ({27{at[27]}} & w_sum);
+                  | ({27{pick_raw}} & t_sum_raw)
+                  | ({27{at[28]}} & w_sum);
     first_multiplier = ({18{at[20]}} & m_ww)
                      | ({18{at[22]}} & i_q[26:9])
                      | ({18{at[24]}} & m_wt)
-                     | ({18{at[27]}} & m_th);
+                     | ({18{at[28]}} & m_th);
     first_carry = at[22] && i_q_round;
     second_operand = {27{at[22]}} & psi_q;
-    addend = ({Width{at[20]}} & (Width'(signed'({omega, 8'h80})) << s_ww))
+    addend = ({Width{at[20]}} & left_shifted)
            | ({Width{at[22]}} & Width'(256))
            | ({Width{at[24]}} & speed_row)
-           | ({Width{at[27]}} & (Width'(1) << (s_th + 5'd12)));
-    second_addend = at[22] ? Width'(signed'({t_offset, 9'h001})) : step_row;
-    invert = at[22];
+           | ({Width{at[28]}} & (Width'(1) << (s_th + 5'd12)));
   end
 
   always_comb begin
@@ -342,44 +341,41 @@ module mme_mechanical #(
 
   assign pair = compress(rows, 21);
 
-  always_comb begin
-    second_rows = '0;
-    second_rows[0] = pair[0] ^ {Width{invert}};
-    second_rows[1] = pair[1] ^ {Width{invert}};
-    second_rows[2] = second_addend;
-  end
-
-  assign second_pair = compress(second_rows, 3);
-
   always_ff @(posedge gated_clk) begin
     sum <= pair[0];
     carry <= pair[1];
-    second_sum <= second_pair[0];
-    second_carry <= second_pair[1];
   end
 
-  // Carry-propagate adders, their results are taken one cycle later
+  // Add the pairs. In cycle 23 the second adder forms t_sum before its shift,
+  // as 512 (t_in - te_last + 17) + 1 minus the torque pair.
+  tree_rows_t       t_sum_rows;
+  tree_pair_t       t_sum_pair;
+  logic [Width-1:0] total;
+  logic [Width-1:0] t_sum_total;
+
+  always_comb begin
+    t_sum_rows = '0;
+    t_sum_rows[0] = ~sum;
+    t_sum_rows[1] = ~carry;
+    t_sum_rows[2] = Width'(signed'({t_offset, 9'h001}));
+  end
+
+  assign t_sum_pair = compress(t_sum_rows, 3);
   assign total = sum + carry;
-  assign second_total = second_sum + second_carry;
+  assign t_sum_total = t_sum_pair[0] + t_sum_pair[1];
 
   always_ff @(posedge gated_clk) begin
     result <= total;
-    second_result <= second_total;
+    t_sum_raw <= t_sum_total[40:14];
   end
 
-  // Speed term and shifted rows, cycles 22 and 23
-  logic signed [45:0] ww_term;
-
+  // Hold the speed row for cycle 24
   always_ff @(posedge gated_clk) begin
-    if (at[22]) begin
-      ww_term <= 46'(signed'(result) >>> s_ww);
-      step_row <= Width'(signed'({omega_round, 8'h00})) << s_wt;
-    end
-    if (at[23])
-      speed_row <= Width'(ww_term) << s_wt;
+    if (at[22])
+      speed_row <= left_shifted;
   end
 
-  // Torque limits and the t_sum choice, cycle 23
+  // Choose t_sum from the torque limits
   logic te_over;
   logic te_under;
   logic t_sum_over;
@@ -389,8 +385,8 @@ module mme_mechanical #(
 
   assign te_over = !total[47] && (|total[46:40]);
   assign te_under = total[47] && !(&total[46:40]);
-  assign t_sum_over = !second_total[47] && (|second_total[46:40]);
-  assign t_sum_under = second_total[47] && !(&second_total[46:40]);
+  assign t_sum_over = !t_sum_total[47] && (|t_sum_total[46:40]);
+  assign t_sum_under = t_sum_total[47] && !(&t_sum_total[46:40]);
 
   always_ff @(posedge gated_clk) begin
     if (at[23]) begin
@@ -415,45 +411,24 @@ module mme_mechanical #(
     end
   end
 
-
-  // omega_new and w_sum from the cycle 25 sums, shifted by s_wt + 8 and s_wt + 13
-  logic [Width-1:0] speed_shifted;
-  logic [Width-1:0] w_sum_shifted;
+  // Shift the speed sum by s_wt + 8 for omega_new, then form w_sum
   logic omega_high;
   logic omega_low;
-  logic w_sum_over;
-  logic w_sum_under;
 
-  assign speed_shifted = signed'(result) >>> s_wt;
-  assign w_sum_shifted = signed'(second_result) >>> s_wt;
-  assign omega_high = !speed_shifted[59] && (|speed_shifted[58:39]);
-  assign omega_low = speed_shifted[59] && !(&speed_shifted[58:39]);
-  assign w_sum_over = !w_sum_shifted[59] && (|w_sum_shifted[58:39]);
-  assign w_sum_under = w_sum_shifted[59] && !(&w_sum_shifted[58:39]);
+  assign omega_high = !right_shifted[59] && (|right_shifted[58:39]);
+  assign omega_low = right_shifted[59] && !(&right_shifted[58:39]);
 
   always_ff @(posedge gated_clk) begin
-    if (at[26]) begin
-      if (omega_high)
-        w_sum <= w_sum_high;
-      else if (omega_low)
-        w_sum <= w_sum_low;
-      else if (w_sum_over)
-        w_sum <= 27'sh3FF_FFFF;
-      else if (w_sum_under)
-        w_sum <= 27'sh400_0000;
-      else
-        w_sum <= w_sum_shifted[39:13];
-    end
+    if (at[27])
+      w_sum <= saturate27((36'(signed'(omega_new)) + 36'(omega_round)) >>> 5);
   end
 
-  // Angle step from the cycle 28 sum, shifted by s_th + 13
-  logic [Width-1:0] angle_shifted;
-  logic [31:0]      d_theta;
+  // Shift the angle sum by s_th + 13
+  logic [31:0] d_theta;
 
-  assign angle_shifted = signed'(result) >>> s_th;
-  assign d_theta = angle_shifted[44:13];
+  assign d_theta = right_shifted[44:13];
 
-  // Outputs
+  // Register the outputs
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       te_new <= '0;
@@ -467,14 +442,14 @@ module mme_mechanical #(
       if (at[24])
         te_new <= te_high ? 32'h7FFF_FFFF : te_low ? 32'h8000_0000 : result[40:9];
       if (at[26])
-        omega_new <= omega_high ? 32'h7FFF_FFFF : omega_low ? 32'h8000_0000 : speed_shifted[39:8];
-      if (at[29]) begin
+        omega_new <= omega_high ? 32'h7FFF_FFFF : omega_low ? 32'h8000_0000 : right_shifted[39:8];
+      if (at[30]) begin
         theta_new <= theta + d_theta;
         theta_pred <= theta + {d_theta[30:0], 1'b0};
         mech_machine <= machine;
       end
-      theta_pred_valid <= at[29];
-      mech_valid <= at[29];
+      theta_pred_valid <= at[30];
+      mech_valid <= at[30];
     end
   end
 

@@ -21,19 +21,21 @@ module mme_saturation #(
   output logic [31:0]           ksat_word
 );
 
-  localparam int TreeRows = 37;
-  localparam int TreeWidth = 38;
-  localparam int TreeDepth = 8;
+  localparam int Width = 37;
+  localparam int OperandWidth = 21;
+  localparam int TreeRows = 21;
+  localparam int TreeDepth = 7;
 
-  typedef logic [TreeRows-1:0][TreeWidth-1:0] tree_rows_t;
-  typedef logic [1:0][TreeWidth-1:0] tree_pair_t;
+  typedef logic [TreeRows-1:0][Width-1:0] tree_rows_t;
+  typedef logic [1:0][Width-1:0] tree_pair_t;
+  typedef logic [9:0][Width-1:0] product_rows_t;
 
   // Reduce rows to a sum and a carry row with 3:2 counters
   function automatic tree_pair_t compress(input tree_rows_t rows, input int count);
     tree_rows_t level;
-    logic [TreeWidth-1:0] first;
-    logic [TreeWidth-1:0] second;
-    logic [TreeWidth-1:0] third;
+    logic [Width-1:0] first;
+    logic [Width-1:0] second;
+    logic [Width-1:0] third;
     int remaining;
     int next;
     level = rows;
@@ -61,7 +63,39 @@ module mme_saturation #(
     return level[1:0];
   endfunction
 
-  // Highest lane delivering a result index, with a hit flag on top
+  // Form the radix-4 Booth rows of x * y. Each row carries an inverted sign bit
+  // in place of its sign extension, and the tenth row holds the negation bits and
+  // the constant that balances those sign bits.
+  function automatic product_rows_t booth(
+    input logic signed [OperandWidth-1:0] x,
+    input logic [17:0]                    y
+  );
+    product_rows_t rows;
+    logic [18:0] digits;
+    logic [OperandWidth:0] multiple;
+    logic [Width-1:0] minus_bits;
+    logic [Width-1:0] balance;
+    logic one;
+    logic two;
+    logic minus;
+    digits = {y, 1'b0};
+    minus_bits = '0;
+    balance = '0;
+    for (int k = 0; k < 9; k++) begin
+      one = digits[2*k+1] ^ digits[2*k];
+      two = (digits[2*k+2] && !digits[2*k+1] && !digits[2*k]) || (!digits[2*k+2] && digits[2*k+1] && digits[2*k]);
+      minus = digits[2*k+2];
+      multiple = one ? {x[OperandWidth-1], x} : two ? {x, 1'b0} : '0;
+      multiple = multiple ^ {(OperandWidth + 1){minus}};
+      rows[k] = Width'({~multiple[OperandWidth], multiple[OperandWidth-1:0]}) << (2 * k);
+      minus_bits = minus_bits | (Width'(minus) << (2 * k));
+      balance = balance - (Width'(1) << (OperandWidth + 2 * k));
+    end
+    rows[9] = minus_bits | balance;
+    return rows;
+  endfunction
+
+  // Pick the highest lane that delivers a result index, hit flag on top
   function automatic logic [27:0] delivery(
     input logic [LANES-1:0]    valid,
     input logic [4*LANES-1:0]  dest,
@@ -76,7 +110,7 @@ module mme_saturation #(
     return found;
   endfunction
 
-  // SHORTOP: round away 9 bits, only the positive end can overflow
+  // Round away 9 bits for SHORTOP, only the positive end can overflow
   function automatic logic signed [17:0] short_operand(input logic signed [26:0] value);
     logic signed [18:0] rounded;
     rounded = 19'((28'(value) + 28'sd256) >>> 9);
@@ -85,7 +119,7 @@ module mme_saturation #(
     return rounded[17:0];
   endfunction
 
-  // Two start timers, so that a machine can start while the previous one still waits
+  // Time each start with one of two timers, since a machine can start while the previous one waits
   logic [1:0]      timer_busy;
   logic [1:0][4:0] timer_count;
   logic [1:0][3:0] timer_machine;
@@ -105,7 +139,7 @@ module mme_saturation #(
     .gclk   (gated_clk)
   );
 
-  // Count cycles 1 to 30 after each start, then begin the machine in cycle 31
+  // Count cycles 1 to 30 after each start and begin the machine in cycle 31
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       timer_busy <= '0;
@@ -137,7 +171,7 @@ module mme_saturation #(
     end
   end
 
-  // Magnetizing flux results, cleared when the machine begins
+  // Capture the magnetizing fluxes, cleared when the machine begins
   logic [27:0] md_delivery;
   logic [27:0] mq_delivery;
   logic signed [26:0] md;
@@ -162,127 +196,117 @@ module mme_saturation #(
     end
   end
 
-  // Squared flux magnitude, cycles 31 to 33
+  // Share the tree of two Booth products and one addend by cycle:
+  //   cycle 32  a * a + b * b
+  //   cycle 37  frac * S + 1024 V + 512
   logic [3:0]  machine;
   logic [2:0]  curve;
   logic        curve_enable;
   logic signed [17:0] a;
   logic signed [17:0] b;
-  tree_rows_t  square_rows;
-  tree_pair_t  square_pair;
-  logic [35:0] square_sum;
-  logic [35:0] square_carry;
-  logic [35:0] x;
-
-  always_comb begin
-    square_rows = '0;
-    for (int j = 0; j < 17; j++) begin
-      square_rows[j] = a[j] ? TreeWidth'(a) << j : '0;
-      square_rows[18+j] = b[j] ? TreeWidth'(b) << j : '0;
-    end
-    square_rows[17] = a[17] ? (~TreeWidth'(a)) << 17 : '0;
-    square_rows[35] = b[17] ? (~TreeWidth'(b)) << 17 : '0;
-    square_rows[36] = (TreeWidth'(a[17] & b[17]) << 18) | (TreeWidth'(a[17] ^ b[17]) << 17);
-  end
-
-  assign square_pair = compress(square_rows, 37);
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      machine <= '0;
-      curve <= '0;
-      curve_enable <= 1'b0;
-      a <= '0;
-      b <= '0;
-      square_sum <= '0;
-      square_carry <= '0;
-      x <= '0;
-    end else begin
-      if (begin_machine) begin
-        machine <= waiting_machine;
-        curve <= satsel[4*waiting_machine +: 3];
-        curve_enable <= satsel[4*waiting_machine+3];
-        a <= short_operand(md);
-        b <= short_operand(mq);
-      end
-      if (at[32]) begin
-        square_sum <= square_pair[0][35:0];
-        square_carry <= square_pair[1][35:0];
-      end
-      if (at[33])
-        x <= square_sum + square_carry;
-    end
-  end
-
-  // Segment and fraction, read of the curve word in cycle 35
-  (* keep *) logic       sat_beyond;
-  (* keep *) logic [9:0] sat_frac_carry;
-  logic [4:0]  segment;
   logic [19:0] frac;
-
-  // A0 keeps the carry bits above the segment, so the last segment is extrapolated
-  assign sat_beyond = |x[35:30];
-  assign sat_frac_carry = sat_beyond ? 10'(x[35:25] - 11'd31) : 10'd0;
-  assign segment = sat_beyond ? 5'd31 : x[29:25];
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frac <= '0;
-      sat_rd_en <= 1'b0;
-      sat_rd_addr <= '0;
-    end else begin
-      if (at[34]) begin
-        frac <= {sat_frac_carry, x[24:15]};
-        sat_rd_addr <= {curve, segment};
-      end
-      sat_rd_en <= at[34];
-    end
-  end
-
-  // Interpolate the curve word, cycles 37 and 38
   logic signed [17:0] curve_value;
   logic signed [13:0] curve_slope;
-  tree_rows_t  interp_rows;
-  tree_pair_t  interp_pair;
-  logic [35:0] interp_sum;
-  logic [35:0] interp_carry;
-  logic signed [35:0] interp_total;
-  logic signed [17:0] k18;
+  logic signed [20:0] first_operand;
+  logic [17:0] first_multiplier;
+  logic signed [20:0] second_operand;
+  logic [Width-1:0] addend;
+  tree_rows_t  rows;
+  tree_pair_t  pair;
+  logic [Width-1:0] sum;
+  logic [Width-1:0] carry;
+  logic [Width-1:0] total;
 
   assign curve_value = sat_rd_data[31:14];
   assign curve_slope = sat_rd_data[13:0];
 
   always_comb begin
-    interp_rows = '0;
-    for (int j = 0; j < 20; j++)
-      interp_rows[j] = frac[j] ? TreeWidth'(curve_slope) << j : '0;
-    interp_rows[20] = (TreeWidth'(curve_value) << 10) | TreeWidth'(512);
+    if (at[32]) begin
+      first_operand = 21'(a);
+      first_multiplier = a;
+      second_operand = 21'(b);
+      addend = '0;
+    end else begin
+      first_operand = 21'(frac);
+      first_multiplier = 18'(curve_slope);
+      second_operand = '0;
+      addend = (Width'(curve_value) << 10) | Width'(512);
+    end
   end
 
-  assign interp_pair = compress(interp_rows, 21);
-  assign interp_total = interp_sum + interp_carry;
-
   always_comb begin
-    if (!interp_total[35] && (|interp_total[34:27]))
-      k18 = 18'sd131071;
-    else if (interp_total[35] && !(&interp_total[34:27]))
-      k18 = -18'sd131072;
-    else
-      k18 = interp_total[27:10];
+    rows = '0;
+    rows[9:0] = booth(first_operand, first_multiplier);
+    rows[19:10] = booth(second_operand, b);
+    rows[20] = addend;
+  end
+
+  assign pair = compress(rows, 21);
+  assign total = sum + carry;
+
+  always_ff @(posedge gated_clk) begin
+    sum <= pair[0];
+    carry <= pair[1];
+  end
+
+  // Take the fluxes as short factors
+  always_ff @(posedge gated_clk) begin
+    if (begin_machine) begin
+      machine <= waiting_machine;
+      curve <= satsel[4*waiting_machine +: 3];
+      curve_enable <= satsel[4*waiting_machine+3];
+      a <= short_operand(md);
+      b <= short_operand(mq);
+    end
+  end
+
+  // Find the segment and fraction of x = a * a + b * b, read the curve word in cycle 35
+  (* keep *) logic       sat_beyond;
+  (* keep *) logic [9:0] sat_frac_carry;
+  logic [35:0] x;
+  logic [4:0]  segment;
+
+  // Keep the carry bits above the segment, so the last segment is extrapolated
+  assign sat_beyond = |x[35:30];
+  assign sat_frac_carry = sat_beyond ? 10'(x[35:25] - 11'd31) : 10'd0;
+  assign segment = sat_beyond ? 5'd31 : x[29:25];
+
+  always_ff @(posedge gated_clk) begin
+    if (at[33])
+      x <= total[35:0];
+    if (at[34])
+      frac <= {sat_frac_carry, x[24:15]};
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      interp_sum <= '0;
-      interp_carry <= '0;
+      sat_rd_en <= 1'b0;
+      sat_rd_addr <= '0;
+    end else begin
+      if (at[34])
+        sat_rd_addr <= {curve, segment};
+      sat_rd_en <= at[34];
+    end
+  end
+
+  // Clamp the interpolated factor
+  logic signed [17:0] k18;
+
+  always_comb begin
+    if (!total[35] && (|total[34:27]))
+      k18 = 18'sd131071;
+    else if (total[35] && !(&total[34:27]))
+      k18 = -18'sd131072;
+    else
+      k18 = total[27:10];
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ksat_valid <= 1'b0;
       ksat_machine <= '0;
       ksat_word <= '0;
     end else begin
-      if (at[37]) begin
-        interp_sum <= interp_pair[0][35:0];
-        interp_carry <= interp_pair[1][35:0];
-      end
       if (at[38]) begin
         ksat_machine <= machine;
         ksat_word <= curve_enable ? {k18, 14'd0} : 32'd0;

@@ -70,7 +70,7 @@ module mme_sequencer #(
   input  logic [32*LANES-1:0] res_st
 );
 
-  // State word order of the start reads
+  // Order the start reads by machine kind
   function automatic logic [3:0] read_order(input logic induction, input logic [3:0] step);
     logic [3:0] word;
     case (step)
@@ -93,7 +93,7 @@ module mme_sequencer #(
     return word;
   endfunction
 
-  // Operand table of the d bus
+  // Look up the d bus operand of a slot
   function automatic logic [3:0] d_operand(input logic induction, input logic [3:0] slot);
     logic [3:0] index;
     if (induction) begin
@@ -120,7 +120,7 @@ module mme_sequencer #(
     return index;
   endfunction
 
-  // Operand table of the q bus
+  // Look up the q bus operand of a slot
   function automatic logic [3:0] q_operand(input logic induction, input logic [3:0] slot);
     logic [3:0] index;
     if (induction) begin
@@ -145,7 +145,7 @@ module mme_sequencer #(
     return index;
   endfunction
 
-  // State word as an operand
+  // Convert a state word to an operand
   function automatic logic [26:0] to_operand(input logic [31:0] word);
     logic [32:0] rounded;
     rounded = {word[31], word} + 33'd16;
@@ -155,7 +155,7 @@ module mme_sequencer #(
     return {rounded[32], {26{~rounded[32]}}};
   endfunction
 
-  // State word as a short factor
+  // Convert a state word to a short factor
   function automatic logic [17:0] to_short(input logic [31:0] word);
     logic [32:0] rounded;
     rounded = {word[31], word} + 33'd8192;
@@ -165,7 +165,7 @@ module mme_sequencer #(
     return {rounded[32], {17{~rounded[32]}}};
   endfunction
 
-  // Sum of two operands with saturation
+  // Add two operands with saturation
   function automatic logic [26:0] add_operands(input logic [26:0] a, input logic [26:0] b);
     logic [27:0] total;
     total = {a[26], a} + {b[26], b};
@@ -175,7 +175,7 @@ module mme_sequencer #(
     return {total[27], {26{~total[27]}}};
   endfunction
 
-  // Machine start
+  // Start a machine once its last write-back is done
   logic [3:0]  flit_machine;
   logic [15:0] in_flight;
   logic [15:0] start_mask;
@@ -207,7 +207,7 @@ module mme_sequencer #(
     end
   end
 
-  // In-flight table
+  // Track machines in flight
   logic [15:0] in_flight_next;
 
   assign in_flight_next = (in_flight | start_mask) & ~done_mask;
@@ -293,14 +293,14 @@ module mme_sequencer #(
   // cycles after the last start.
   assign accept_ok = run & (since_start >= 4'd13) & (credit_count < 5'd4);
 
-  // State reads on port 1, one word a cycle
+  // Read 15 state words on port 1, one a cycle
   logic       read_active;
   logic [3:0] read_step;
   logic [3:0] read_machine;
   logic       read_kind;
   logic       read_page;
-  logic [3:0] issue_machine;
-  logic [3:0] issue_word;
+  logic [3:0] request_machine;
+  logic [3:0] request_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -323,10 +323,10 @@ module mme_sequencer #(
     end
   end
 
-  assign issue_machine = read_active ? read_machine : flit_machine;
-  assign issue_word    = read_active ? read_order(read_kind, read_step) : 4'd0;
-  assign rd_en         = start | read_active;
-  assign rd_addr       = {issue_machine, issue_word};
+  assign request_machine = read_active ? read_machine : flit_machine;
+  assign request_word    = read_active ? read_order(read_kind, read_step) : 4'd0;
+  assign rd_en           = start | read_active;
+  assign rd_addr         = {request_machine, request_word};
 
   // Tag the read data as it reaches the capture register
   logic       fetch_valid;
@@ -344,8 +344,8 @@ module mme_sequencer #(
       st_machine    <= 4'd0;
     end else begin
       fetch_valid   <= rd_en;
-      fetch_word    <= issue_word;
-      fetch_machine <= issue_machine;
+      fetch_word    <= request_word;
+      fetch_machine <= request_machine;
       st_valid      <= fetch_valid;
       st_word       <= fetch_word;
       st_machine    <= fetch_machine;
@@ -385,7 +385,7 @@ module mme_sequencer #(
   assign take_field   = st_valid & (st_word == 4'd13);
   assign take_speed   = st_valid & (st_word == 4'd1);
 
-  // Operands from state words
+  // Keep operands and old states
   logic [26:0] op_x0;
   logic [26:0] op_x1;
   logic [26:0] op_x2;
@@ -428,7 +428,7 @@ module mme_sequencer #(
     end
   end
 
-  // Operand preparation, one multiplier for four products
+  // Prepare four products on one multiplier
   localparam logic [1:0] PREP_WQ = 2'd0;
   localparam logic [1:0] PREP_WD = 2'd1;
   localparam logic [1:0] PREP_SD = 2'd2;
@@ -472,6 +472,7 @@ module mme_sequencer #(
     end
   end
 
+  // Multiply in two stages, rounding with the second
   logic [44:0] prep_sum;
 
   assign prep_sum = {prep_high, 9'd0} + {{9{prep_low[35]}}, prep_low} + 45'd8192;
@@ -482,6 +483,7 @@ module mme_sequencer #(
     prep_rounded <= prep_sum[44:14];
   end
 
+  // Saturate and store by target
   assign prep_result  = (prep_rounded[30:26] == 5'h00 || prep_rounded[30:26] == 5'h1F)
                       ? prep_rounded[26:0]
                       : {prep_rounded[30], {26{~prep_rounded[30]}}};
@@ -497,7 +499,7 @@ module mme_sequencer #(
     end
   end
 
-  // Input sums, one cycle after the last voltage word
+  // Add the input voltages to the last ones
   logic [26:0] vd_hold;
   logic [26:0] vq_hold;
   logic [26:0] vd_now;
@@ -514,6 +516,7 @@ module mme_sequencer #(
     end
   end
 
+  // Take vd and vq straight from the transform when they arrive as late as the sum itself
   assign vd_now = dq_valid ? vd : vd_hold;
   assign vq_now = dq_valid ? vq : vq_hold;
 
@@ -536,7 +539,7 @@ module mme_sequencer #(
     end
   end
 
-  // Slot counter, one cycle ahead of the coefficient read
+  // Count slots one cycle ahead of the coefficient read
   logic       slot_active;
   logic [3:0] slot;
   logic [3:0] slot_machine;
@@ -570,7 +573,7 @@ module mme_sequencer #(
   assign coef_rd_en   = slot_active;
   assign coef_rd_addr = {slot_page, slot_machine, slot};
 
-  // Operand buses, two registers from the table to the lanes
+  // Drive the operand buses through two registers
   function automatic logic [26:0] operand_value(input logic [3:0] index, input logic [26:0] x0,
       input logic [26:0] x1, input logic [26:0] x2, input logic [26:0] x3, input logic [26:0] x4,
       input logic [26:0] vds, input logic [26:0] vqs, input logic [26:0] field,
@@ -639,7 +642,7 @@ module mme_sequencer #(
     end
   end
 
-  // Old states for the lanes, moved over while slots 1 to 6 are read
+  // Move the old states to the lanes while slots 1 to 6 are read
   // Words that arrive before the previous machine has left the lanes wait in stage_x.
   logic preload_copy;
 
@@ -714,7 +717,7 @@ module mme_sequencer #(
     end
   end
 
-  // Two banks, one per machine in turn, written back once the machine's slots are done
+  // Keep the results in two banks, one per machine in turn
   // A machine's results are complete at slot 15 and its bank is reused two machines later, so
   // every dest is written once per machine whatever the micro-code delivers.
   logic [RESULTS-1:0] bank_pend [2];
@@ -753,7 +756,7 @@ module mme_sequencer #(
     end
   end
 
-  // Other write-back words
+  // Hold the other write-back words
   logic        vd_pend;
   logic        vq_pend;
   logic [3:0]  voltage_tag;
@@ -893,7 +896,7 @@ module mme_sequencer #(
     end
   end
 
-  // Port 0 engine write, one cycle after the pick
+  // Write on port 0 one cycle after the pick
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eng_en     <= 1'b0;

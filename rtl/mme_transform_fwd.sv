@@ -59,9 +59,9 @@ module mme_transform_fwd (
     return level[1:0];
   endfunction
 
-  // Radix-4 Booth rows of x * y, negated on request. Each row carries an
-  // inverted sign bit in place of its sign extension; the tenth row holds the
-  // negation bits and the constant that balances the inverted sign bits.
+  // Form the radix-4 Booth rows of x * y, negated on request. Each row carries
+  // an inverted sign bit in place of its sign extension, and the tenth row holds
+  // the negation bits and the constant that balances those sign bits.
   function automatic product_rows_t booth(
     input logic signed [OperandWidth-1:0] x,
     input logic [17:0]                    y,
@@ -100,7 +100,7 @@ module mme_transform_fwd (
     return value[26:0];
   endfunction
 
-  // Cycle marks after start
+  // Mark the cycles after start
   logic [9:1] at;
   logic       theta_take;
   logic       clock_enable;
@@ -123,7 +123,7 @@ module mme_transform_fwd (
       at <= {at[8:1], start};
   end
 
-  // Clarke inputs, 2 va - vb - vc and vb - vc
+  // Form the Clarke inputs
   logic signed [23:0] va;
   logic signed [23:0] vb;
   logic signed [23:0] vc;
@@ -141,7 +141,7 @@ module mme_transform_fwd (
     end
   end
 
-  // Angle and table reads in cycles 3 and 4, the cosine address is the complement
+  // Read the sine in cycle 3 and the cosine at the complement address in cycle 4
   logic [1:0] quadrant;
   logic [9:0] fraction;
   logic       sine_negative;
@@ -170,7 +170,7 @@ module mme_transform_fwd (
     end
   end
 
-  // Multiplier schedule of the d and q trees:
+  // Share the d and q trees by cycle:
   //   cycle 1     Clarke products by 43691 and 75674
   //   cycles 5, 6 sine and cosine interpolation (d tree only)
   //   cycle 7     Park products with the sine
@@ -257,7 +257,7 @@ module mme_transform_fwd (
     q_carry <= q_pair[1];
   end
 
-  // Carry-propagate adders and results
+  // Add the pairs and take the results
   logic [Width-1:0] d_total;
   logic [Width-1:0] q_total;
 

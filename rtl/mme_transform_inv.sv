@@ -21,19 +21,21 @@ module mme_transform_inv #(
   output logic [79:0]           flit_data
 );
 
-  localparam int TreeRows = 19;
-  localparam int TreeWidth = 48;
-  localparam int TreeDepth = 6;
+  localparam int Width = 47;
+  localparam int OperandWidth = 28;
+  localparam int TreeRows = 12;
+  localparam int TreeDepth = 5;
 
-  typedef logic [TreeRows-1:0][TreeWidth-1:0] tree_rows_t;
-  typedef logic [1:0][TreeWidth-1:0] tree_pair_t;
+  typedef logic [TreeRows-1:0][Width-1:0] tree_rows_t;
+  typedef logic [1:0][Width-1:0] tree_pair_t;
+  typedef logic [9:0][Width-1:0] product_rows_t;
 
   // Reduce rows to a sum and a carry row with 3:2 counters
   function automatic tree_pair_t compress(input tree_rows_t rows, input int count);
     tree_rows_t level;
-    logic [TreeWidth-1:0] first;
-    logic [TreeWidth-1:0] second;
-    logic [TreeWidth-1:0] third;
+    logic [Width-1:0] first;
+    logic [Width-1:0] second;
+    logic [Width-1:0] third;
     int remaining;
     int next;
     level = rows;
@@ -61,7 +63,40 @@ module mme_transform_inv #(
     return level[1:0];
   endfunction
 
-  // Highest lane delivering a result index, with a hit flag on top
+  // Form the radix-4 Booth rows of x * y, negated on request. Each row carries
+  // an inverted sign bit in place of its sign extension, and the tenth row holds
+  // the negation bits and the constant that balances those sign bits.
+  function automatic product_rows_t booth(
+    input logic signed [OperandWidth-1:0] x,
+    input logic [17:0]                    y,
+    input logic                           negate
+  );
+    product_rows_t rows;
+    logic [18:0] digits;
+    logic [OperandWidth:0] multiple;
+    logic [Width-1:0] minus_bits;
+    logic [Width-1:0] balance;
+    logic one;
+    logic two;
+    logic minus;
+    digits = {y, 1'b0};
+    minus_bits = '0;
+    balance = '0;
+    for (int k = 0; k < 9; k++) begin
+      one = digits[2*k+1] ^ digits[2*k];
+      two = (digits[2*k+2] && !digits[2*k+1] && !digits[2*k]) || (!digits[2*k+2] && digits[2*k+1] && digits[2*k]);
+      minus = digits[2*k+2] ^ negate;
+      multiple = one ? {x[OperandWidth-1], x} : two ? {x, 1'b0} : '0;
+      multiple = multiple ^ {(OperandWidth + 1){minus}};
+      rows[k] = Width'({~multiple[OperandWidth], multiple[OperandWidth-1:0]}) << (2 * k);
+      minus_bits = minus_bits | (Width'(minus) << (2 * k));
+      balance = balance - (Width'(1) << (OperandWidth + 2 * k));
+    end
+    rows[9] = minus_bits | balance;
+    return rows;
+  endfunction
+
+  // Pick the highest lane that delivers a result index, hit flag on top
   function automatic logic [27:0] delivery(
     input logic [LANES-1:0]    valid,
     input logic [4*LANES-1:0]  dest,
@@ -84,7 +119,7 @@ module mme_transform_inv #(
     return value[23:0];
   endfunction
 
-  // Cycle marks, counted from theta_pred in cycle 31
+  // Mark the cycles after theta_pred, which arrives in cycle 31
   logic [40:32] at;
   logic         clock_enable;
   logic         gated_clk;
@@ -105,7 +140,7 @@ module mme_transform_inv #(
       at <= {at[39:32], theta_pred_valid};
   end
 
-  // Machine numbers in start order, taken when the predicted angle arrives
+  // Queue the machine numbers in start order
   logic [1:0][3:0] queue;
   logic [1:0]      queue_count;
   logic [3:0]      machine;
@@ -114,12 +149,9 @@ module mme_transform_inv #(
     if (!rst_n) begin
       queue <= '0;
       queue_count <= '0;
-      machine <= '0;
     end else begin
-      if (theta_pred_valid) begin
-        machine <= queue[0];
+      if (theta_pred_valid)
         queue[0] <= queue[1];
-      end
       if (start && theta_pred_valid)
         queue[queue_count-2'd1] <= start_machine;
       else if (start)
@@ -131,7 +163,7 @@ module mme_transform_inv #(
     end
   end
 
-  // History currents, taken with the predicted angle and cleared for the next machine
+  // Capture the history currents, cleared for the next machine when taken
   logic [27:0] id_delivery;
   logic [27:0] iq_delivery;
   logic signed [26:0] id_result;
@@ -146,8 +178,6 @@ module mme_transform_inv #(
     if (!rst_n) begin
       id_result <= '0;
       iq_result <= '0;
-      id <= '0;
-      iq <= '0;
     end else begin
       if (id_delivery[27])
         id_result <= id_delivery[26:0];
@@ -157,224 +187,166 @@ module mme_transform_inv #(
         iq_result <= iq_delivery[26:0];
       else if (theta_pred_valid)
         iq_result <= '0;
-      if (theta_pred_valid) begin
-        id <= id_result;
-        iq <= iq_result;
-      end
     end
   end
 
-  // Sine and cosine reads on port 0, cycles 32 and 33
+  // Read the sine in cycle 32 and the cosine at the complement address in cycle 33
   logic [1:0] quadrant;
   logic [9:0] fraction;
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quadrant <= '0;
-      fraction <= '0;
-      sin_en <= 1'b0;
-      sin_addr <= '0;
-    end else begin
-      if (theta_pred_valid) begin
-        quadrant <= theta_pred[31:30];
-        fraction <= theta_pred[21:12];
-        sin_addr <= theta_pred[29:22] ^ {8{theta_pred[30]}};
-      end else if (at[32]) begin
-        sin_addr <= ~sin_addr;
-      end
-      sin_en <= theta_pred_valid | at[32];
-    end
-  end
-
-  // Sign the Park operands by quadrant
-  logic sine_negative;
-  logic cosine_negative;
-  logic signed [27:0] alpha_sine_operand;
-  logic signed [27:0] beta_sine_operand;
-  logic signed [27:0] alpha_cosine_operand;
-  logic signed [27:0] beta_cosine_operand;
+  logic       sine_negative;
+  logic       cosine_negative;
 
   assign sine_negative = quadrant[1];
   assign cosine_negative = quadrant[1] ^ quadrant[0];
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alpha_sine_operand <= '0;
-      beta_sine_operand <= '0;
-      alpha_cosine_operand <= '0;
-      beta_cosine_operand <= '0;
-    end else if (at[32]) begin
-      alpha_sine_operand <= sine_negative ? 28'(iq) : -28'(iq);
-      beta_sine_operand <= sine_negative ? -28'(id) : 28'(id);
-      alpha_cosine_operand <= cosine_negative ? -28'(id) : 28'(id);
-      beta_cosine_operand <= cosine_negative ? -28'(iq) : 28'(iq);
+  always_ff @(posedge gated_clk) begin
+    if (theta_pred_valid) begin
+      quadrant <= theta_pred[31:30];
+      fraction <= theta_pred[21:12];
+      id <= id_result;
+      iq <= iq_result;
+      machine <= queue[0];
     end
   end
 
-  // Interpolate the table word, sine in cycle 34 and cosine in cycle 35
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sin_en <= 1'b0;
+      sin_addr <= '0;
+    end else begin
+      if (theta_pred_valid)
+        sin_addr <= theta_pred[29:22] ^ {8{theta_pred[30]}};
+      else if (at[32])
+        sin_addr <= ~sin_addr;
+      sin_en <= theta_pred_valid | at[32];
+    end
+  end
+
+  // Share the alpha and beta trees by cycle:
+  //   cycles 34, 35 sine and cosine interpolation (alpha tree only)
+  //   cycle 36      inverse Park products with the sine
+  //   cycle 37      inverse Park products with the cosine, added to the cycle 36 sums
+  //   cycle 39      i_beta * 113512 - i_alpha * 65536 + 2^19, negated product for ic
   logic [17:0] table_value;
   logic [13:0] table_slope;
   logic [9:0]  step_fraction;
-  tree_rows_t  interp_rows;
-  tree_pair_t  interp_pair;
-  logic [31:0] interp_sum;
-  logic [31:0] interp_carry;
-  logic [31:0] interp_total;
   logic [16:0] magnitude;
+  logic signed [27:0] i_alpha;
+  logic signed [27:0] i_beta;
+  logic [Width-1:0] clarke_row;
+  logic signed [27:0] alpha_operand;
+  logic signed [27:0] beta_operand;
+  logic [17:0] alpha_multiplier;
+  logic [17:0] beta_multiplier;
+  logic        alpha_negate;
+  logic        beta_negate;
+  logic [Width-1:0] alpha_addend;
+  logic [Width-1:0] beta_addend;
+  logic [Width-1:0] alpha_extra;
+  logic [Width-1:0] beta_extra;
+  logic [Width-1:0] alpha_sum;
+  logic [Width-1:0] alpha_carry;
+  logic [Width-1:0] beta_sum;
+  logic [Width-1:0] beta_carry;
+  tree_rows_t alpha_rows;
+  tree_rows_t beta_rows;
+  tree_pair_t alpha_pair;
+  tree_pair_t beta_pair;
 
   assign table_value = sin_rdata[31:14];
   assign table_slope = sin_rdata[13:0];
   assign step_fraction = fraction ^ {10{quadrant[0] ^ at[35]}};
 
+  // Negate the alpha row of the Clarke step and add its +1 to the rounding constant
+  assign clarke_row = ~(Width'(i_alpha) << 16);
+
+  // Select operands by cycle
   always_comb begin
-    interp_rows = '0;
-    for (int j = 0; j < 10; j++)
-      interp_rows[j] = step_fraction[j] ? TreeWidth'(table_slope) << j : '0;
-    interp_rows[10] = (TreeWidth'(table_value) << 13) | TreeWidth'(4096);
-  end
-
-  assign interp_pair = compress(interp_rows, 11);
-  assign interp_total = interp_sum + interp_carry;
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      interp_sum <= '0;
-      interp_carry <= '0;
-      magnitude <= '0;
-    end else begin
-      if (at[34] || at[35]) begin
-        interp_sum <= interp_pair[0][31:0];
-        interp_carry <= interp_pair[1][31:0];
-      end
-      if (at[35] || at[36])
-        magnitude <= (|interp_total[31:30]) ? 17'h1FFFF : interp_total[29:13];
+    alpha_operand = 28'(table_slope);
+    alpha_multiplier = 18'(step_fraction);
+    alpha_negate = 1'b0;
+    alpha_addend = (Width'(table_value) << 13) | Width'(4096);
+    alpha_extra = '0;
+    beta_operand = 28'(id);
+    beta_multiplier = 18'(magnitude);
+    beta_negate = sine_negative;
+    beta_addend = Width'(1 << 16);
+    beta_extra = '0;
+    if (at[36]) begin
+      alpha_operand = 28'(iq);
+      alpha_multiplier = 18'(magnitude);
+      alpha_negate = !sine_negative;
+      alpha_addend = Width'(1 << 16);
+    end else if (at[37]) begin
+      alpha_operand = 28'(id);
+      alpha_multiplier = 18'(magnitude);
+      alpha_negate = cosine_negative;
+      alpha_addend = alpha_sum;
+      alpha_extra = alpha_carry;
+      beta_operand = 28'(iq);
+      beta_negate = cosine_negative;
+      beta_addend = beta_sum;
+      beta_extra = beta_carry;
+    end else if (at[39]) begin
+      alpha_operand = i_beta;
+      alpha_multiplier = 18'd113512;
+      alpha_addend = clarke_row;
+      alpha_extra = Width'((1 << 19) + 1);
+      beta_operand = i_beta;
+      beta_multiplier = 18'd113512;
+      beta_negate = 1'b1;
+      beta_addend = clarke_row;
+      beta_extra = Width'((1 << 19) + 1);
     end
   end
 
-  // Inverse Park, sine products in cycle 36 and cosine products in cycle 37
-  logic signed [27:0] alpha_operand;
-  logic signed [27:0] beta_operand;
-  tree_rows_t alpha_rows;
-  tree_rows_t beta_rows;
-  tree_pair_t alpha_pair;
-  tree_pair_t beta_pair;
-  logic [TreeWidth-1:0] alpha_sum;
-  logic [TreeWidth-1:0] alpha_carry;
-  logic [TreeWidth-1:0] beta_sum;
-  logic [TreeWidth-1:0] beta_carry;
-  logic [TreeWidth-1:0] alpha_total;
-  logic [TreeWidth-1:0] beta_total;
-  logic signed [27:0] i_alpha;
-  logic signed [27:0] i_beta;
-
-  assign alpha_operand = at[36] ? alpha_sine_operand : alpha_cosine_operand;
-  assign beta_operand = at[36] ? beta_sine_operand : beta_cosine_operand;
-
-  // Start the sum from the rounding constant, then add the cosine products to it
   always_comb begin
     alpha_rows = '0;
     beta_rows = '0;
-    for (int j = 0; j < 17; j++) begin
-      alpha_rows[j] = magnitude[j] ? TreeWidth'(alpha_operand) << j : '0;
-      beta_rows[j] = magnitude[j] ? TreeWidth'(beta_operand) << j : '0;
-    end
-    alpha_rows[17] = at[36] ? TreeWidth'(1 << 16) : alpha_sum;
-    alpha_rows[18] = at[36] ? '0 : alpha_carry;
-    beta_rows[17] = at[36] ? TreeWidth'(1 << 16) : beta_sum;
-    beta_rows[18] = at[36] ? '0 : beta_carry;
+    alpha_rows[9:0] = booth(alpha_operand, alpha_multiplier, alpha_negate);
+    beta_rows[9:0] = booth(beta_operand, beta_multiplier, beta_negate);
+    alpha_rows[10] = alpha_addend;
+    beta_rows[10] = beta_addend;
+    alpha_rows[11] = alpha_extra;
+    beta_rows[11] = beta_extra;
   end
 
-  assign alpha_pair = compress(alpha_rows, 19);
-  assign beta_pair = compress(beta_rows, 19);
+  assign alpha_pair = compress(alpha_rows, 12);
+  assign beta_pair = compress(beta_rows, 12);
+
+  always_ff @(posedge gated_clk) begin
+    alpha_sum <= alpha_pair[0];
+    alpha_carry <= alpha_pair[1];
+    beta_sum <= beta_pair[0];
+    beta_carry <= beta_pair[1];
+  end
+
+  // Add the pairs and take the results
+  logic [Width-1:0] alpha_total;
+  logic [Width-1:0] beta_total;
+  logic [23:0]      ia;
+
   assign alpha_total = alpha_sum + alpha_carry;
   assign beta_total = beta_sum + beta_carry;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alpha_sum <= '0;
-      alpha_carry <= '0;
-      beta_sum <= '0;
-      beta_carry <= '0;
-      i_alpha <= '0;
-      i_beta <= '0;
-    end else begin
-      if (at[36] || at[37]) begin
-        alpha_sum <= alpha_pair[0];
-        alpha_carry <= alpha_pair[1];
-        beta_sum <= beta_pair[0];
-        beta_carry <= beta_pair[1];
-      end
-      if (at[38]) begin
-        i_alpha <= alpha_total[44:17];
-        i_beta <= beta_total[44:17];
-      end
+  always_ff @(posedge gated_clk) begin
+    if (at[35] || at[36])
+      magnitude <= (|alpha_total[31:30]) ? 17'h1_FFFF : alpha_total[29:13];
+    if (at[38]) begin
+      i_alpha <= alpha_total[44:17];
+      i_beta <= beta_total[44:17];
     end
+    if (at[39])
+      ia <= saturate24(28'((29'(i_alpha) + 29'sd4) >>> 3));
   end
-
-  // Inverse Clarke, 113512 = 2^17 - 2^14 - 2^10 - 2^7 - 2^5 + 2^3, cycles 39 and 40
-  logic [TreeWidth-1:0] alpha_wide;
-  logic [TreeWidth-1:0] beta_wide;
-  tree_rows_t b_rows;
-  tree_rows_t c_rows;
-  tree_pair_t b_pair;
-  tree_pair_t c_pair;
-  logic [TreeWidth-1:0] b_sum;
-  logic [TreeWidth-1:0] b_carry;
-  logic [TreeWidth-1:0] c_sum;
-  logic [TreeWidth-1:0] c_carry;
-  logic [TreeWidth-1:0] b_total;
-  logic [TreeWidth-1:0] c_total;
-  logic [23:0] ia;
-
-  assign alpha_wide = TreeWidth'(i_alpha);
-  assign beta_wide = TreeWidth'(i_beta);
-
-  // Each negated row adds its +1 to the rounding constant 2^19
-  always_comb begin
-    b_rows = '0;
-    b_rows[0] = beta_wide << 17;
-    b_rows[1] = beta_wide << 3;
-    b_rows[2] = ~(beta_wide << 14);
-    b_rows[3] = ~(beta_wide << 10);
-    b_rows[4] = ~(beta_wide << 7);
-    b_rows[5] = ~(beta_wide << 5);
-    b_rows[6] = ~(alpha_wide << 16);
-    b_rows[7] = TreeWidth'((1 << 19) + 5);
-    c_rows = '0;
-    c_rows[0] = ~(beta_wide << 17);
-    c_rows[1] = ~(beta_wide << 3);
-    c_rows[2] = beta_wide << 14;
-    c_rows[3] = beta_wide << 10;
-    c_rows[4] = beta_wide << 7;
-    c_rows[5] = beta_wide << 5;
-    c_rows[6] = ~(alpha_wide << 16);
-    c_rows[7] = TreeWidth'((1 << 19) + 3);
-  end
-
-  assign b_pair = compress(b_rows, 8);
-  assign c_pair = compress(c_rows, 8);
-  assign b_total = b_sum + b_carry;
-  assign c_total = c_sum + c_carry;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_sum <= '0;
-      b_carry <= '0;
-      c_sum <= '0;
-      c_carry <= '0;
-      ia <= '0;
       flit_valid <= 1'b0;
       flit_data <= '0;
     end else begin
-      if (at[39]) begin
-        b_sum <= b_pair[0];
-        b_carry <= b_pair[1];
-        c_sum <= c_pair[0];
-        c_carry <= c_pair[1];
-        ia <= saturate24(28'((29'(i_alpha) + 29'sd4) >>> 3));
-      end
       if (at[40])
-        flit_data <= {4'd0, machine, ia, saturate24(b_total[47:20]), saturate24(c_total[47:20])};
+        flit_data <= {4'd0, machine, ia, saturate24(28'(signed'(alpha_total[46:20]))), saturate24(28'(signed'(beta_total[46:20])))};
       flit_valid <= at[40];
     end
   end

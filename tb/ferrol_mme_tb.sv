@@ -721,6 +721,7 @@ module ferrol_mme_tb;
     else fail("sol_in_ready high while CTRL.run is clear");
 
   // Resets
+  // Apply both resets, release the core first and ask for a monitor packet in the first router cycle
   task automatic power_up();
     #1;
     rst_core_n = 1'b0;
