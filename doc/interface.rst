@@ -228,7 +228,10 @@ Header word
    * - 31:28
      - opcode
      - See below
-   * - 27:24
+   * - 27
+     - reserved
+     - Ignored, so that a packet never exceeds eight words
+   * - 26:24
      - count
      - Data words that follow a WRITE, or words requested by a READ (0 to 7)
    * - 23:20

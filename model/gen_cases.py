@@ -5,6 +5,7 @@ import argparse
 import math
 import random
 import sys
+from collections import Counter
 from dataclasses import replace
 from pathlib import Path
 
@@ -60,6 +61,8 @@ class Case:
         self.flits = []
         self.events = []
         self.steps = 0
+        self.previous = None
+        self.page_at_load = False
 
     def set_machine(self, machine, words, page=0):
         self.coefficients[(page, machine)] = [list(lane) for lane in words]
@@ -74,9 +77,23 @@ class Case:
     def set_saturation(self, machine, curve, enable=True):
         self.satsel = (self.satsel & ~(15 << 4 * machine)) | (int(enable) << 3 | curve) << 4 * machine
 
+    def follow(self, previous):
+        """Run after `previous` and a core reset, keeping its memories and loading nothing into them."""
+        self.previous = previous
+        self.states = list(previous.states)
+        self.kind = previous.kind
+        self.satsel = previous.satsel
+
     # Router words
 
     def load_mem(self):
+        if self.previous is not None:
+            return []
+        for (page, machine), lanes in sorted(self.coefficients.items()):
+            try:
+                compiler.check_rules((self.kind >> machine) & 1, lanes)
+            except compiler.RuleError as error:
+                raise compiler.RuleError(f"case {self.name}, page {page}, machine {machine}: {error}") from None
         words = []
         for lane in range(LANES):
             image = {}
@@ -94,12 +111,18 @@ class Case:
 
     def load_regs(self):
         registers = [self.kind, self.satsel & 0xFFFFFFFF, self.satsel >> 32]
-        return (formats.write_packets(formats.TARGET_REGISTERS, formats.REG_KIND, registers)
-                + formats.write_packets(formats.TARGET_REGISTERS, formats.REG_CTRL, [1]))
+        words = formats.write_packets(formats.TARGET_REGISTERS, formats.REG_KIND, registers)
+        if self.page_at_load:
+            words += formats.write_packets(formats.TARGET_REGISTERS, formats.REG_PAGE, [1])
+        return words + formats.write_packets(formats.TARGET_REGISTERS, formats.REG_CTRL, [1])
 
     def simulate(self):
         """Run the model from the load files; return the engine and the machine steps."""
-        model = engine.Engine(LANES)
+        if self.previous is None:
+            model = engine.Engine(LANES)
+        else:
+            model, _ = self.previous.simulate()
+            model.core_reset()
         for words in (self.load_mem(), self.load_state(), self.load_regs()):
             model.apply_packets(words)
         requests = {}
@@ -486,13 +509,311 @@ def machine_population_steady(case):
     return abs(point.voltage_dq), source_angle
 
 
+# Random micro-code
+
+MANTISSA_LOW = -(1 << 17)
+MANTISSA_HIGH = (1 << 17) - 1
+SUM_SIZES = (1, 1, 2, 2, 3, 3, 4, 4, 5, 6, 8, 11, 16)
+DEST_WEIGHTS = [3] * 11 + [1] * 5
+LATE_DESTS = (2, 3, 4, engine.DEST_PSI_MD, engine.DEST_PSI_MQ, engine.DEST_IH_D, engine.DEST_IH_Q)
+DISCARDED_DESTS = range(11, 16)
+
+
+def draw_mantissa(generator):
+    roll = generator.random()
+    if roll < 0.05:
+        return MANTISSA_LOW
+    if roll < 0.10:
+        return MANTISSA_HIGH
+    return generator.randint(MANTISSA_LOW, MANTISSA_HIGH)
+
+
+def draw_dest(generator, last, banned):
+    choices = [dest for dest in range(16) if dest not in banned
+               and not (dest in compiler.EARLY_DESTS and last > compiler.EARLY_LAST_SLOT)]
+    return generator.choices(choices, [DEST_WEIGHTS[dest] for dest in choices])[0]
+
+
+def draw_preload(generator, kind, dest, slot):
+    if dest > 4:
+        return generator.random() < 0.15
+    return slot >= compiler.PRELOAD_FIRST_SLOT[kind][dest] and generator.random() < 0.5
+
+
+def idle_word(generator):
+    """A disabled slot, in some cases with stray fields that the lane must ignore."""
+    if generator.random() < 0.7:
+        return 0
+    return generator.getrandbits(32) & ~(1 << 5)
+
+
+def draw_lane(generator, kind, lane, anchors=(), fixed=None, free_acc=None, banned=()):
+    """Sixteen words of random sums on one lane.
+
+    `anchors` holds (slot, dest) pairs at which a preload sum starts, `fixed`
+    maps slots to words that are placed unchanged, `free_acc` confines the
+    random sums to one accumulator, and dests in `banned` are not delivered.
+    """
+    fixed = fixed or {}
+    closed = set(fixed)
+    if lane == engine.MECH_LANE:
+        closed |= set(engine.MECH_SLOTS)
+    if free_acc is not None:
+        accumulators = (free_acc,)
+    elif generator.random() < 0.6:
+        accumulators = (0, 1)
+    else:
+        accumulators = (generator.randrange(2),)
+
+    # Give the open slots to accumulators
+    idle = generator.choice((0.0, 0.15, 0.35))
+    owners = {}
+    for slot in range(engine.SLOTS):
+        if slot not in closed and generator.random() >= idle:
+            owners[slot] = generator.choice(accumulators)
+    anchor_dests = dict(anchors)
+    for slot in anchor_dests:
+        owners[slot] = generator.choice(accumulators)
+
+    # Cut each accumulator's slots into sums
+    sums = []
+    for acc in accumulators:
+        group = []
+        size = generator.choice(SUM_SIZES)
+        for slot in sorted(slot for slot, owner in owners.items() if owner == acc):
+            early = (group and anchor_dests.get(group[0]) in compiler.EARLY_DESTS
+                     and slot > compiler.EARLY_LAST_SLOT)
+            if group and (len(group) == size or slot in anchor_dests or early):
+                sums.append((acc, group))
+                group, size = [], generator.choice(SUM_SIZES)
+            group.append(slot)
+        if group:
+            sums.append((acc, group))
+
+    # Fill in the words
+    words = [0 if slot in closed else idle_word(generator) for slot in range(engine.SLOTS)]
+    for slot, word in fixed.items():
+        words[slot] = word
+    for acc, group in sums:
+        first, last = group[0], group[-1]
+        if first in anchor_dests:
+            dest, preload = anchor_dests[first], True
+        else:
+            dest = draw_dest(generator, last, banned)
+            preload = draw_preload(generator, kind, dest, first)
+        for slot in group:
+            words[slot] = formats.CoefWord(
+                mant=draw_mantissa(generator), shift=generator.randrange(16), bus=generator.randrange(2),
+                acc=acc, start=int(slot == first), last=int(slot == last), en=1,
+                preload=int(preload and slot == first), dest=dest).pack()
+    return words
+
+
+def state_operand_slots(kind):
+    """Slots in which a bus carries one of x0..x4, with that bus."""
+    d_table, q_table = engine.OPERAND_TABLES[kind]
+    slots = []
+    for slot in range(engine.SLOTS):
+        if 1 <= d_table[slot] <= 5:
+            slots.append((slot, 0))
+        elif 1 <= q_table[slot] <= 5:
+            slots.append((slot, 1))
+    return slots
+
+
+def chain_words(kind, mant, acc, dest, opening):
+    """Extreme products on the state operands: a sum opened in one machine and closed in the next."""
+    slots = state_operand_slots(kind)
+    words = {}
+    for index, (slot, bus) in enumerate(slots):
+        words[slot] = formats.CoefWord(
+            mant=mant, bus=bus, acc=acc, en=1, start=int(opening and index == 0),
+            last=int(not opening and index == len(slots) - 1), dest=dest).pack()
+    return words
+
+
+def microcode_states(generator, corner):
+    words = [0] * 16
+    words[engine.WORD_THETA] = generator.getrandbits(32)
+    words[engine.WORD_OMEGA] = compiler.state_word(generator.uniform(0.9, 1.1))
+    for index in range(5):
+        words[engine.WORD_X0 + index] = FULL_SCALE if corner else compiler.state_word(generator.uniform(-0.4, 0.4))
+    for word in (engine.WORD_VD_LAST, engine.WORD_VQ_LAST, engine.WORD_PSI_MD, engine.WORD_PSI_MQ):
+        words[word] = compiler.state_word(generator.uniform(-0.5, 0.5))
+    for word in (engine.WORD_TE_LAST, engine.WORD_UF, engine.WORD_TIN):
+        words[word] = compiler.state_word(generator.uniform(-1.0, 1.0))
+    words[engine.WORD_KSAT] = compiler.state_word(generator.uniform(0.0, 0.4))
+
+    # Fill the spare word, which the engine never touches
+    words[15] = generator.getrandbits(32)
+    return words
+
+
+def microcode():
+    """Random lane micro-code on 16 machines, within the hardware rules.
+
+    Two neighbouring induction machines hold their fluxes at -8 pu and carry
+    two sums of extreme products from the first into the second, so that
+    both accumulators saturate; the rest keep most results in range.
+    """
+    case = Case("microcode")
+    generator = random.Random(5)
+    kinds = [engine.SYNCHRONOUS] * 8 + [engine.INDUCTION] * 6
+    generator.shuffle(kinds)
+    corner = generator.randrange(MACHINES - 1)
+    kinds[corner:corner] = [engine.INDUCTION] * 2
+    swings = {engine.SYNCHRONOUS: compiler.compile_machine(compiler.TURBOGENERATOR, LANES).swing.quantized(),
+              engine.INDUCTION: compiler.compile_machine(compiler.INDUCTION_MOTOR, LANES).swing.quantized()}
+    for curve in range(4):
+        case.curves[curve] = compiler.curve_words(*compiler.SATURATION_CURVES[curve])
+
+    # Chains of the corner pair: positive on accumulator 0, negative on accumulator 1
+    chain_lanes = generator.sample(range(engine.MECH_LANE), 2)
+    chains = ((chain_lanes[0], MANTISSA_LOW, 0, engine.DEST_IH_D),
+              (chain_lanes[1], MANTISSA_HIGH, 1, engine.DEST_PSI_MQ))
+
+    # Preload starts at every slot bound, spread over the ordinary machines
+    anchors = {}
+    ordinal = {engine.SYNCHRONOUS: 0, engine.INDUCTION: 0}
+    for machine, kind in enumerate(kinds):
+        if machine in (corner, corner + 1):
+            continue
+        bounds = compiler.PRELOAD_FIRST_SLOT[kind]
+        dests = (ordinal[kind] % 5, (ordinal[kind] + 2) % 5)
+        ordinal[kind] += 1
+        for lane, dest in zip(generator.sample(range(LANES), 2), dests):
+            anchors[(machine, lane)] = [(bounds[dest], dest)]
+
+    for machine, kind in enumerate(kinds):
+        case.set_kind(machine, kind)
+        case.set_saturation(machine, generator.randrange(4), enable=generator.random() < 0.6)
+        in_corner = machine in (corner, corner + 1)
+        words = []
+        for lane in range(LANES):
+            if in_corner and lane in chain_lanes:
+                _, mant, acc, dest = chains[chain_lanes.index(lane)]
+                fixed = chain_words(kind, mant, acc, dest, opening=machine == corner)
+                words.append(draw_lane(generator, kind, lane, fixed=fixed, free_acc=1 - acc, banned=range(5)))
+            elif in_corner:
+                words.append(draw_lane(generator, kind, lane, banned=range(5)))
+            else:
+                words.append(draw_lane(generator, kind, lane, anchors=anchors.get((machine, lane), ())))
+        for slot, (mant, shift) in zip(engine.MECH_SLOTS, swings[kind]):
+            words[engine.MECH_LANE][slot] = formats.mech_word(mant, shift)
+        case.set_machine(machine, words)
+        case.set_states(machine, microcode_states(generator, in_corner))
+
+    sources = {machine: (generator.uniform(0.1, 0.8), generator.uniform(-math.pi, math.pi))
+               for machine in range(MACHINES)}
+    add_steps(case, [list(range(MACHINES))] * 2, source_voltages(sources))
+    return case
+
+
+def microcode_features(case, results):
+    """Counts of the micro-code features that the case exercises, by name."""
+    counts = Counter()
+    shifts = Counter()
+    bounds = Counter()
+    spans = []
+    for machine in range(MACHINES):
+        kind = (case.kind >> machine) & 1
+        deliveries = {}
+        for lane, lane_words in enumerate(case.coefficients[(0, machine)]):
+            decoded = []
+            for slot, raw in enumerate(lane_words):
+                word = formats.CoefWord.unpack(raw)
+                if lane == engine.MECH_LANE and slot in engine.MECH_SLOTS:
+                    word = formats.CoefWord()
+                elif not word.en and raw:
+                    counts["idle words with stray fields"] += 1
+                decoded.append(word)
+            opened = {}
+            for slot, word in enumerate(decoded):
+                if not word.en:
+                    continue
+                shifts[word.shift] += 1
+                counts["extreme negative mantissas"] += word.mant == MANTISSA_LOW
+                counts["extreme positive mantissas"] += word.mant == MANTISSA_HIGH
+                if word.start and word.preload and word.dest <= 4:
+                    counts["preload starts"] += 1
+                    if slot == compiler.PRELOAD_FIRST_SLOT[kind][word.dest]:
+                        bounds[(kind, word.dest)] += 1
+                elif word.start:
+                    counts["plain starts"] += 1
+                    counts["ignored preloads (dest 5..15)"] += word.preload
+                if word.start or word.acc not in opened:
+                    opened[word.acc] = slot
+                if not word.last:
+                    continue
+                first = opened.pop(word.acc)
+                spans.append(slot - first + 1)
+                inside = decoded[first + 1:slot]
+                counts["sums with the other accumulator inside"] += any(
+                    other.en and other.acc != word.acc for other in inside)
+                idle = sum(not other.en for other in inside)
+                counts["sums with idle slots inside"] += idle > 0
+                counts["idle slots inside sums"] += idle
+                deliveries.setdefault(word.dest, []).append(slot)
+                counts["late deliveries of dests 2..4, 7..10"] += (
+                    word.dest in LATE_DESTS and slot > compiler.EARLY_LAST_SLOT)
+                counts["deliveries of dests 11..15"] += word.dest in DISCARDED_DESTS
+        for slots in deliveries.values():
+            counts["dests delivered twice or more in a machine"] += len(slots) > 1
+            counts["dests delivered by two lanes in one slot"] += len(slots) > len(set(slots))
+
+    for result in results:
+        counts["adder saturations (lane, machine step)"] += sum(flags.sat_add for flags in result.lane_flags)
+        counts["rounding saturations"] += sum(delivery.sat_round for delivery in result.deliveries)
+        counts["deliveries simulated"] += len(result.deliveries)
+    counts["shifts used"] = len(shifts)
+    counts["preload slot bounds hit"] = len(bounds)
+    counts["shortest sum"] = min(spans)
+    counts["longest sum"] = max(spans)
+    return counts
+
+
+def check_microcode(counts):
+    """Refuse a draw that leaves out a feature."""
+    least = {"shifts used": 16, "preload slot bounds hit": 10, "longest sum": 12,
+             "adder saturations (lane, machine step)": 2, "rounding saturations": 2}
+    missing = [name for name, value in counts.items() if name != "shortest sum" and value < least.get(name, 1)]
+    if counts["shortest sum"] > 1:
+        missing.append("shortest sum")
+    if missing:
+        raise RuntimeError("microcode draw misses " + ", ".join(missing))
+
+
+def resetpage():
+    """Step 0 and part of step 1 on page 1, then the rest of step 1 after a core reset."""
+    first = Case("resetpage_a")
+    sources = machine_population(first, seed=6, pages=(0, 1))
+    voltage = source_voltages(sources)
+    split = 7
+    add_steps(first, [list(range(MACHINES)), list(range(split))], voltage)
+    first.steps = 1
+    first.events = [(MACHINES, EVENT_PAGE_SWITCH)]
+
+    second = Case("resetpage_b")
+    second.follow(first)
+    second.page_at_load = True
+    second.flits = [formats.pack_flit(machine, *phase_voltages(voltage(machine, 2)))
+                    for machine in range(split, MACHINES)]
+    second.steps = 1
+    return first, second
+
+
 def render():
     """Every file of every case, by file name."""
     files = {}
-    for build in (workload, pageswitch, angles, saturation, steady):
-        case = build()
+    cases = [workload(), pageswitch(), angles(), saturation(), steady(), microcode(), *resetpage()]
+    for case in cases:
         print(f"case {case.name}: {len(case.flits)} flits, {case.steps} steps", flush=True)
         files.update(case.files())
+        if case.name == "microcode":
+            counts = microcode_features(case, case.simulate()[1])
+            for name, value in counts.items():
+                print(f"  {name}: {value}")
+            check_microcode(counts)
     files.update(memories())
     print("case memories: images only", flush=True)
     return files

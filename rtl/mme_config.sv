@@ -164,7 +164,7 @@ module mme_config #(
     // Inbound word register
     assign word_header = word[32];
     assign word_opcode = word[31:28];
-    assign word_count = word[27:24];
+    assign word_count = {1'b0, word[26:24]};
     assign word_target = word[23:20];
 
     assign consume = word_valid & ((state == DECODE_IDLE) | issue_write);

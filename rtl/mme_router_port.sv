@@ -66,7 +66,7 @@ module mme_router_port (
             else if (in_opcode == OP_READ || in_opcode == OP_MONITOR)
                 frame_remaining <= 4'd0;
             else
-                frame_remaining <= in_data[27:24];
+                frame_remaining <= {1'b0, in_data[26:24]};
         end
     end
 

@@ -301,6 +301,41 @@ SLOT_PLANS = {
 }
 
 
+# Micro-code rules that the hardware relies on
+PRELOAD_FIRST_SLOT = {
+    engine.SYNCHRONOUS: (0, 0, 4, 5, 0),
+    engine.INDUCTION: (0, 0, 3, 0, 5),
+}
+EARLY_DESTS = (0, 1, engine.DEST_ID, engine.DEST_IQ)
+EARLY_LAST_SLOT = 6
+MECH_FIELD_MASK = 0x3FF
+
+
+class RuleError(ValueError):
+    """A coefficient word that the hardware does not execute as the model does."""
+
+
+def check_rules(kind, words):
+    """Raise RuleError for the first word of a machine's micro-code that breaks a hardware rule."""
+    for lane, lane_words in enumerate(words):
+        for slot, raw in enumerate(lane_words):
+            where = f"lane {lane} slot {slot} ({raw:08x})"
+            if lane == engine.MECH_LANE and slot in engine.MECH_SLOTS:
+                if raw & MECH_FIELD_MASK:
+                    raise RuleError(f"{where}: a mechanical word must have bits 9:0 clear")
+                continue
+            word = formats.CoefWord.unpack(raw)
+            if not word.en:
+                continue
+            if word.last and word.dest in EARLY_DESTS and slot > EARLY_LAST_SLOT:
+                raise RuleError(f"{where}: dest {word.dest} is taken by the mechanical unit "
+                                f"and must be delivered by slot {EARLY_LAST_SLOT}")
+            if word.start and word.preload and word.dest <= 4:
+                first = PRELOAD_FIRST_SLOT[kind][word.dest]
+                if slot < first:
+                    raise RuleError(f"{where}: the old x{word.dest} reaches the lanes in slot {first}")
+
+
 @dataclass
 class Swing:
     """Trapezoidal swing equation 2H dw/dt = T_m - T_e - D (w - 1) and angle integration."""
@@ -352,6 +387,7 @@ def lay_out(kind, rows, swing, lanes=engine.LANES):
                 preload=int(preload and slot == first), dest=dest).pack()
     for slot, (mant, shift) in zip(engine.MECH_SLOTS, swing.quantized()):
         words[engine.MECH_LANE][slot] = formats.mech_word(mant, shift)
+    check_rules(kind, words)
     return words
 
 

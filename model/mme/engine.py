@@ -123,6 +123,7 @@ class Delivery:
     dest: int
     op_result: int
     st_result: int
+    sat_round: bool
 
 
 @dataclass
@@ -152,10 +153,10 @@ def run_lane(lane, words, dbus, qbus, old_states, accumulators):
         if word.last:
             rounded = rnd(accumulators[word.acc], 13)
             op_result = sat(rounded, 27)
-            if op_result != rounded:
-                flags.sat_round = True
+            clamped = op_result != rounded
+            flags.sat_round |= clamped
             st_result = sat(rnd(accumulators[word.acc], 8), 32)
-            deliveries.append(Delivery(slot, lane, word.dest, op_result, st_result))
+            deliveries.append(Delivery(slot, lane, word.dest, op_result, st_result, clamped))
     return deliveries, flags
 
 
@@ -263,7 +264,11 @@ class Engine:
         self.state = [0] * 256
         self.sine = [0] * 256
         self.satcurve = [0] * 256
-        self.accumulators = [[0, 0] for _ in range(lanes)]
+        self.core_reset()
+
+    def core_reset(self):
+        """Clear the registers and the lane accumulators; the memories keep their contents."""
+        self.accumulators = [[0, 0] for _ in range(self.lanes)]
         self.run = 0
         self.monitor = 0
         self.kind = 0
@@ -339,7 +344,7 @@ class Engine:
         while position < len(words):
             word = words[position]
             opcode = word >> 28
-            count = (word >> 24) & 15
+            count = (word >> 24) & 7
             target = (word >> 20) & 15
             address = word & 0xFFFF
             position += 1

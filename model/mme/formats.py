@@ -101,7 +101,7 @@ def unpack_flit(flit):
 
 
 def header(opcode, count, target, address):
-    return opcode << 28 | count << 24 | target << 20 | (address & 0xFFFF)
+    return opcode << 28 | (count & 7) << 24 | target << 20 | (address & 0xFFFF)
 
 
 def write_packets(target, address, words):

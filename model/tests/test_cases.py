@@ -7,7 +7,8 @@ import gen_cases
 from mme import formats
 
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
-CASE_NAMES = ("workload", "memories", "pageswitch", "angles", "saturation", "steady")
+CASE_NAMES = ("workload", "memories", "pageswitch", "angles", "saturation", "steady", "microcode",
+              "resetpage_a", "resetpage_b")
 LOAD_BUDGET = 5000
 
 
@@ -31,7 +32,7 @@ def packets(words):
     position = 0
     while position < len(words):
         header = words[position]
-        count = (header >> 24) & 15 if header >> 28 == formats.OPCODE_WRITE else 0
+        count = (header >> 24) & 7 if header >> 28 == formats.OPCODE_WRITE else 0
         yield header, words[position + 1:position + 1 + count]
         position += 1 + count
 
@@ -66,8 +67,9 @@ class VectorFileTest(unittest.TestCase):
                 for header, data in packets([int(line, 16) for line in data_lines(text)]):
                     self.assertEqual(header >> 28, formats.OPCODE_WRITE)
                     self.assertEqual((header >> 16) & 15, 0)
+                    self.assertEqual((header >> 27) & 1, 0)
                     self.assertGreaterEqual(len(data), 1)
-                    self.assertEqual(len(data), (header >> 24) & 15)
+                    self.assertEqual(len(data), (header >> 24) & 7)
                     self.assertLessEqual(len(data), 7)
 
     def test_load_sizes(self):
@@ -91,6 +93,18 @@ class VectorFileTest(unittest.TestCase):
                 self.assertEqual(len(data_lines(self.files[f"{case}.expect.hex"])), len(flits))
                 self.assertEqual(len(data_lines(self.files[f"{case}.readback.hex"])), 256)
                 self.assertTrue(all(len(line) == 20 for line in flits))
+
+    def test_reset_case_resumes_on_page_one(self):
+        self.assertEqual(data_lines(self.files["resetpage_b.load_mem.hex"]), [])
+        registers = [int(line, 16) for line in data_lines(self.files["resetpage_b.load_regs.hex"])]
+        addresses = [word & 0xFFFF for word in registers if word >> 28 == formats.OPCODE_WRITE]
+        self.assertEqual(addresses, [formats.REG_KIND, formats.REG_PAGE, formats.REG_CTRL])
+        self.assertEqual(self.files["resetpage_b.load_state.hex"], self.files["resetpage_a.load_state.hex"])
+        first, second = gen_cases.resetpage()
+        _, results = second.simulate()
+        self.assertEqual([result.page for result in results], [1] * len(second.flits))
+        machines = [formats.unpack_flit(flit)[0] for flit in first.flits + second.flits]
+        self.assertEqual(machines, list(range(16)) * 2)
 
 
 if __name__ == "__main__":

@@ -5,7 +5,7 @@ import unittest
 import numpy as np
 
 import gen_cases
-from mme import compiler, engine
+from mme import compiler, engine, formats
 from mme.fixed import signed
 
 TOLERANCE = 0.01
@@ -55,6 +55,64 @@ class QuantizeTest(unittest.TestCase):
             for dest, row in machine.rows.items():
                 with self.subTest(kind=machine.kind, dest=dest):
                     np.testing.assert_allclose(decoded[dest], row, rtol=1e-4, atol=2 ** -29)
+
+
+class RuleTest(unittest.TestCase):
+    def words(self, lane, slot, **fields):
+        words = [[0] * engine.SLOTS for _ in range(engine.LANES)]
+        words[lane][slot] = formats.CoefWord(**fields).pack()
+        return words
+
+    def test_compiled_and_drawn_micro_code_pass(self):
+        for parameters in (compiler.TURBOGENERATOR, compiler.INDUCTION_MOTOR):
+            machine = compiler.compile_machine(parameters)
+            compiler.check_rules(machine.kind, machine.words)
+        case = gen_cases.microcode()
+        for machine in range(gen_cases.MACHINES):
+            compiler.check_rules((case.kind >> machine) & 1, case.coefficients[(0, machine)])
+
+    def test_early_dests_by_slot_six(self):
+        for dest in compiler.EARLY_DESTS:
+            for kind in (engine.SYNCHRONOUS, engine.INDUCTION):
+                with self.subTest(dest=dest, kind=kind):
+                    compiler.check_rules(kind, self.words(1, 6, en=1, start=1, last=1, dest=dest))
+                    with self.assertRaisesRegex(compiler.RuleError, "by slot 6"):
+                        compiler.check_rules(kind, self.words(1, 7, en=1, start=1, last=1, dest=dest))
+        for dest in (2, 3, 4, 7, 8, 9, 10, 11, 15):
+            compiler.check_rules(engine.SYNCHRONOUS, self.words(2, 15, en=1, last=1, dest=dest))
+
+    def test_preload_slot_bounds(self):
+        for kind, bounds in compiler.PRELOAD_FIRST_SLOT.items():
+            for dest, first in enumerate(bounds):
+                with self.subTest(kind=kind, dest=dest):
+                    compiler.check_rules(kind, self.words(0, first, en=1, start=1, preload=1, dest=dest))
+                    if first:
+                        with self.assertRaisesRegex(compiler.RuleError, f"old x{dest}"):
+                            compiler.check_rules(kind, self.words(0, first - 1, en=1, start=1, preload=1,
+                                                                  dest=dest))
+        self.assertEqual(compiler.PRELOAD_FIRST_SLOT[engine.SYNCHRONOUS], (0, 0, 4, 5, 0))
+        self.assertEqual(compiler.PRELOAD_FIRST_SLOT[engine.INDUCTION], (0, 0, 3, 0, 5))
+
+    def test_ignored_fields_pass(self):
+        compiler.check_rules(engine.SYNCHRONOUS, self.words(0, 15, last=1, dest=0))
+        compiler.check_rules(engine.SYNCHRONOUS, self.words(0, 0, start=1, preload=1, dest=2))
+        compiler.check_rules(engine.SYNCHRONOUS, self.words(0, 0, en=1, start=1, preload=1,
+                                                            dest=engine.DEST_PSI_MD))
+        compiler.check_rules(engine.INDUCTION, self.words(0, 2, en=1, preload=1, dest=2))
+
+    def test_mechanical_words_carry_no_lane_fields(self):
+        for slot in engine.MECH_SLOTS:
+            with self.subTest(slot=slot):
+                with self.assertRaisesRegex(compiler.RuleError, "mechanical"):
+                    compiler.check_rules(engine.SYNCHRONOUS, self.words(engine.MECH_LANE, slot, mant=5, en=1))
+        compiler.check_rules(engine.SYNCHRONOUS, self.words(engine.MECH_LANE, 8, mant=5, shift=15))
+
+    def test_generator_refuses_a_bad_word(self):
+        case = gen_cases.Case("bad")
+        case.set_kind(3, engine.INDUCTION)
+        case.set_machine(3, self.words(4, 4, en=1, start=1, last=1, preload=1, dest=4))
+        with self.assertRaisesRegex(compiler.RuleError, "machine 3: lane 4 slot 4"):
+            case.load_mem()
 
 
 class SteadyStateTest(unittest.TestCase):

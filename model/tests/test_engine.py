@@ -101,9 +101,9 @@ class LaneTest(unittest.TestCase):
 
     def test_preload_only_for_states(self):
         model, result = self.run_machine([
-            (0, 0, word(mant=UNITY, en=1, start=1, last=1, preload=1, dest=2)),
-            (1, 0, word(mant=UNITY, en=1, start=1, last=1, preload=1, dest=engine.DEST_PSI_MD)),
-        ], states={engine.WORD_X0: ONE_STATE, engine.WORD_X0 + 2: 5 * ONE_STATE})
+            (0, 4, word(mant=UNITY, en=1, start=1, last=1, preload=1, dest=2)),
+            (1, 4, word(mant=UNITY, en=1, start=1, last=1, preload=1, dest=engine.DEST_PSI_MD)),
+        ], states={engine.WORD_UF: ONE_STATE, engine.WORD_X0 + 2: 5 * ONE_STATE})
         self.assertEqual(state(model, 3, engine.WORD_X0 + 2), 6 * ONE_STATE)
         self.assertEqual(result.results[engine.DEST_PSI_MD].st_result, ONE_STATE)
 
@@ -129,7 +129,7 @@ class LaneTest(unittest.TestCase):
         self.assertEqual(second.results[engine.DEST_IH_D].op_result, (1 << 26) - 1)
 
     def test_write_back_of_an_induction_machine(self):
-        entries = [(dest, 0, word(mant=0, en=1, start=1, last=1, preload=1, dest=dest)) for dest in range(4)]
+        entries = [(dest, 5, word(mant=0, en=1, start=1, last=1, preload=1, dest=dest)) for dest in range(4)]
         states = {6: 0x1234, 13: 0x13, 14: 0x14, 15: 0x15}
         model, result = self.run_machine(entries, states, kind=engine.INDUCTION)
         self.assertEqual(set(result.written), {0, 1, 2, 3, 4, 5, 7, 8, 9, 10})
