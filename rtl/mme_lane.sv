@@ -58,7 +58,16 @@ module mme_lane (
   logic signed [26:0] operand;
   logic [31:0]        state_base;
 
-  assign operand = use_qbus ? qbus : dbus;
+  // Register the operand buses at the lane
+  logic [26:0] dbus_lane;
+  logic [26:0] qbus_lane;
+
+  always_ff @(posedge clk) begin
+    dbus_lane <= dbus;
+    qbus_lane <= qbus;
+  end
+
+  assign operand = use_qbus ? qbus_lane : dbus_lane;
 
   always_comb begin
     state_base = 32'd0;

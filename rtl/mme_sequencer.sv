@@ -611,14 +611,18 @@ module mme_sequencer #(
   assign d_index = d_operand(slot_kind, slot);
   assign q_index = q_operand(slot_kind, slot);
 
+  // Drive the buses one cycle ahead of the lanes. The second bus register
+  // sits in each lane, so the long run down to the lane field has a whole
+  // cycle to itself.
   always_ff @(posedge clk) begin
     dbus_early <= operand_value(d_index, op_x0, op_x1, op_x2, op_x3, op_x4, vd_sum, vq_sum,
                                 op_field, p_wq, p_wd, p_sd, p_sq);
     qbus_early <= operand_value(q_index, op_x0, op_x1, op_x2, op_x3, op_x4, vd_sum, vq_sum,
                                 op_field, p_wq, p_wd, p_sd, p_sq);
-    dbus       <= dbus_early;
-    qbus       <= qbus_early;
   end
+
+  assign dbus = dbus_early;
+  assign qbus = qbus_early;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
