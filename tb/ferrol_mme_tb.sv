@@ -5,7 +5,7 @@
 module ferrol_mme_tb;
 
   // Sizes and limits
-  localparam int LANES = 6;
+  localparam int PLANNED_LANES = 6;
   localparam int MAX_FLITS = 2048;
   localparam int MAX_FILE_WORDS = 8192;
   localparam int MAX_EVENTS = 64;
@@ -157,6 +157,10 @@ module ferrol_mme_tb;
     else
       $display("BENCH FAIL (%0d errors)", errors);
     $finish;
+
+    // Park the calling thread, because $finish lets it run on to the end of the time step
+    forever
+      @(posedge clk_core);
   endtask
 
   task automatic fatal(input string message);
@@ -188,10 +192,24 @@ module ferrol_mme_tb;
   logic [32:0] load_regs [MAX_FILE_WORDS];
   logic [32:0] image [512];
   string case_path = "";
+  int lanes = PLANNED_LANES;
   int flit_count = 0;
+  int order [MAX_FLITS];
   int step_count = 0;
   int flits_per_step = 16;
   int event_count = 0;
+
+  // Take the lane count from the highest coefficient target that the load file writes
+  function automatic void find_lanes();
+    int index;
+    index = 0;
+    while (index < MAX_FILE_WORDS && !load_mem[index][32]) begin
+      if (load_mem[index][31:28] == OP_WRITE && load_mem[index][23:20] == 4'd7)
+        lanes = 7;
+      index += 1 + (load_mem[index][31:28] == OP_READ || load_mem[index][31:28] == OP_MONITOR ? 0 :
+                    int'(load_mem[index][27:24]));
+    end
+  endfunction
 
   task automatic read_case(input string name, input bit with_flits, input bit with_events);
     case_path = {"tests/cases/", name};
@@ -204,6 +222,8 @@ module ferrol_mme_tb;
     $readmemh({case_path, ".load_mem.hex"}, load_mem);
     $readmemh({case_path, ".load_state.hex"}, load_state);
     $readmemh({case_path, ".load_regs.hex"}, load_regs);
+    find_lanes();
+    shadow_clear();
     if (!with_flits)
       return;
 
@@ -216,6 +236,8 @@ module ferrol_mme_tb;
     if (flit_count == 0 || flit_count > MAX_FLITS || step_count == 0 || flit_count % step_count != 0)
       fatal($sformatf("%s.count.hex gives %0d flits in %0d steps", case_path, flit_count, step_count));
     flits_per_step = flit_count / step_count;
+    foreach (order[position])
+      order[position] = position;
 
     foreach (flits[index])
       flits[index] = NO_FLIT;
@@ -255,7 +277,7 @@ module ferrol_mme_tb;
   logic [32:0] shadow [16 * 512];
 
   function automatic logic [15:0] address_mask(input logic [3:0] target);
-    if (target >= 4'd1 && target <= 4'(LANES))
+    if (target >= 4'd1 && target <= 4'(lanes))
       return 16'h01FF;
     if (target == TARGET_STATE || target == TARGET_SINE || target == TARGET_SATCURVE)
       return 16'h00FF;
@@ -277,11 +299,11 @@ module ferrol_mme_tb;
       shadow[shadow_index(target, address)] = NO_WORD;
   endfunction
 
-  initial begin : shadow_reset
+  function automatic void shadow_clear();
     for (int target = 0; target < 16; target++)
       for (int address = 0; address < 512; address++)
         shadow[target * 512 + address] = (target == 0 || address_mask(4'(target)) != 0) ? NO_WORD : 33'h0;
-  end
+  endfunction
 
   // Router port, inbound
   bit rtr_gaps = 1'b0;
@@ -349,7 +371,8 @@ module ferrol_mme_tb;
     int length;
     int index;
     int packets;
-    name = {case_path, file == FILE_MEM ? ".load_mem.hex" : file == FILE_STATE ? ".load_state.hex" : ".load_regs.hex"};
+    name = {case_path, file == FILE_MEM ? ".load_mem.hex" :
+                       file == FILE_STATE ? ".load_state.hex" : ".load_regs.hex"};
     header = file_word(file, 0);
     if (header[32])
       fatal({name, " is missing or empty"});
@@ -510,6 +533,26 @@ module ferrol_mme_tb;
     check_value($sformatf("register %0d", address), packet[1], want);
   endtask
 
+  // Take exactly count words of the answer that rtr_out_ready holds back, then hold it again
+  task automatic rtr_let_through(input int count);
+    int waited;
+    waited = 0;
+    while (!rtr_out_valid) begin
+      @(negedge clk_rtr);
+      waited++;
+      if (waited == WAIT_LIMIT)
+        fatal("router port sent no answer");
+    end
+    rtr_out_limit = rx_words + count;
+    rtr_out_mode = READY_BUDGET;
+    while (rx_words < rtr_out_limit) begin
+      @(negedge clk_rtr);
+      waited++;
+      if (waited == WAIT_LIMIT)
+        fatal($sformatf("router port did not send %0d words of an answer", count));
+    end
+  endtask
+
   task automatic rtr_wait(input int cycles);
     repeat (cycles) @(negedge clk_rtr);
   endtask
@@ -529,7 +572,9 @@ module ferrol_mme_tb;
   int out_count = 0;
   int in_edge [MAX_FLITS];
   int out_edge [MAX_FLITS];
+  int in_index [MAX_FLITS];
   logic [3:0] in_machine [MAX_FLITS];
+  int offered_index = 0;
   int last_accept_edge = -1000;
   int worst_latency = 0;
   bit flits_stop = 1'b0;
@@ -550,24 +595,27 @@ module ferrol_mme_tb;
     return $sformatf("%02h %06h %06h %06h", flit[79:72], flit[71:48], flit[47:24], flit[23:0]);
   endfunction
 
+  // Compare in acceptance order against the expected flit of the voltage flit that was accepted
   function automatic void take_injection();
+    int position;
     int index;
-    index = out_count;
+    position = out_count;
     out_count++;
-    if (index >= in_count) begin
+    if (position >= in_count) begin
       fail($sformatf("injection flit %s came with no voltage flit outstanding", flit_text(sol_out_data)));
       return;
     end
-    if (sol_out_data[79:72] != {4'h0, in_machine[index]})
+    index = in_index[position];
+    if (sol_out_data[79:72] != {4'h0, in_machine[position]})
       fail($sformatf("injection flit %0d has header %02h, but machine %0d is the oldest started",
-                     index, sol_out_data[79:72], in_machine[index]));
+                     index, sol_out_data[79:72], in_machine[position]));
     if (sol_out_data != expected[index][79:0])
       fail($sformatf("injection flit %0d (machine %0d, step %0d): expected %s, got %s", index,
-                     in_machine[index], index / flits_per_step, flit_text(expected[index][79:0]),
+                     in_machine[position], index / flits_per_step, flit_text(expected[index][79:0]),
                      flit_text(sol_out_data)));
-    out_edge[index] = core_edge;
-    if (core_edge - in_edge[index] > worst_latency)
-      worst_latency = core_edge - in_edge[index];
+    out_edge[position] = core_edge;
+    if (core_edge - in_edge[position] > worst_latency)
+      worst_latency = core_edge - in_edge[position];
   endfunction
 
   always @(posedge clk_core) begin
@@ -575,6 +623,7 @@ module ferrol_mme_tb;
       if (sol_in_valid && sol_in_ready) begin
         if (in_count < MAX_FLITS) begin
           in_edge[in_count] = core_edge;
+          in_index[in_count] = offered_index;
           in_machine[in_count] = sol_in_data[75:72];
         end
         in_count++;
@@ -602,6 +651,7 @@ module ferrol_mme_tb;
     int first_edge;
     int waited;
     first_edge = core_edge + 1;
+    offered_index = index;
     sol_in_data = flits[index][79:0];
     sol_in_valid = 1'b1;
     waited = 0;
@@ -614,8 +664,8 @@ module ferrol_mme_tb;
     if (sol_in_ready) begin
       last_accept_edge = core_edge + 1;
       if (at_once && last_accept_edge != first_edge)
-        fail($sformatf("voltage flit %0d offered %0d cycles after the last acceptance waited %0d cycles",
-                       index, spacing_of(index), last_accept_edge - first_edge));
+        fail($sformatf("voltage flit %0d waited %0d cycles for sol_in_ready after a long enough spacing",
+                       index, last_accept_edge - first_edge));
       @(negedge clk_core);
     end
     sol_in_valid = 1'b0;
@@ -625,14 +675,14 @@ module ferrol_mme_tb;
   task automatic offer_flits(input int first, input int last, input bit spaced);
     flits_running = 1'b1;
     @(negedge clk_core);
-    for (int index = first; index < last && !flits_stop; index++) begin
-      if (index % flits_per_step == 0)
-        $display("  step %0d at core edge %0d", index / flits_per_step, core_edge);
-      run_events(index);
+    for (int position = first; position < last && !flits_stop; position++) begin
+      if (position % flits_per_step == 0)
+        $display("  step %0d at core edge %0d", position / flits_per_step, core_edge);
+      run_events(position);
       if (spaced)
-        while (core_edge + 1 < last_accept_edge + spacing_of(index))
+        while (core_edge + 1 < last_accept_edge + spacing_of(position))
           @(negedge clk_core);
-      offer_flit(index, spaced && index != first);
+      offer_flit(order[position], spaced && position != first);
     end
     flits_running = 1'b0;
   endtask
@@ -811,7 +861,7 @@ module ferrol_mme_tb;
     return $sformatf("target %0d word %03h", target, address);
   endfunction
 
-  // Send every READ of the range at once and take the answers as they come, while image holds the expected words
+  // Send every READ of the range at once and take the answers as they come (image holds the expected words)
   task automatic check_range(input logic [3:0] target, input int size, input string name);
     int count;
     int differ;
@@ -898,7 +948,8 @@ module ferrol_mme_tb;
     if (worst_step > STEP_CYCLES_GOAL)
       fail($sformatf("a step took %0d cycles, above the goal of %0d", worst_step, STEP_CYCLES_GOAL));
     if (worst_latency > LATENCY_GOAL)
-      fail($sformatf("an injection flit took %0d cycles, above the goal of %0d", worst_latency, LATENCY_GOAL));
+      fail($sformatf("an injection flit took %0d cycles, above the goal of %0d", worst_latency,
+                     LATENCY_GOAL));
   endtask
 
   // Runs
@@ -923,9 +974,24 @@ module ferrol_mme_tb;
   endtask
 
   task automatic run_spacing();
+    int base;
     read_case("workload", 1'b1, 1'b0);
+    if (step_count < 4)
+      fatal("the spacing run needs four steps of the workload");
     load_case_memories();
-    offer_flits(0, flit_count, 1'b1);
+    offer_flits(0, 2 * flits_per_step, 1'b1);
+
+    // Offer each machine's flits of the last two steps back to back, so that the second waits in the edge
+    // register until the first has written its states
+    base = 2 * flits_per_step;
+    for (int machine = 0; machine < flits_per_step; machine++) begin
+      order[base + 2 * machine] = base + machine;
+      order[base + 2 * machine + 1] = base + flits_per_step + machine;
+      if (flits[base + machine][75:72] != flits[base + flits_per_step + machine][75:72])
+        fatal("the workload steps do not list the machines in one order");
+    end
+    $display("  machines back to back from flit %0d", base);
+    offer_flits(base, flit_count, 1'b0);
     wait_injections(flit_count);
     check_readback();
   endtask
@@ -956,10 +1022,10 @@ module ferrol_mme_tb;
     int lane;
     int address;
     rtr_gaps = 1'b1;
-    rtr_out_mode = READY_RANDOM;
     lane = 0;
     address = 0;
     while (flits_running) begin
+      // Queue three READ answers behind a low rtr_out_ready, then drain them at random
       rtr_out_mode = READY_LOW;
       rtr_align();
       rtr_put(read_header(TARGET_SINE, 16'(address), 7));
@@ -973,7 +1039,7 @@ module ferrol_mme_tb;
       check_read_data(4'(1 + lane), 16'(address), 7);
       rtr_take_read(TARGET_SATCURVE, 16'(address), 7);
       check_read_data(TARGET_SATCURVE, 16'(address), 7);
-      lane = (lane + 1) % LANES;
+      lane = (lane + 1) % lanes;
       address = (address + 37) % 256;
     end
     rtr_gaps = 1'b0;
@@ -1048,12 +1114,7 @@ module ferrol_mme_tb;
     rtr_out_mode = READY_LOW;
     rtr_align();
     rtr_put(read_header(4'd1, 16'h0000, 7));
-    while (!rtr_out_valid)
-      @(negedge clk_rtr);
-    rtr_out_limit = rx_words + 3;
-    rtr_out_mode = READY_BUDGET;
-    while (rx_words < rtr_out_limit)
-      @(negedge clk_rtr);
+    rtr_let_through(3);
     rtr_put(read_header(4'd2, 16'h0000, 7));
     rtr_wait(30);
     pulse_core_reset(5);
@@ -1082,10 +1143,17 @@ module ferrol_mme_tb;
     start_flits();
     wait_accepted(6);
 
-    // Reset the router side in mid traffic
+    // Reset the router side in mid traffic, with a request offered from inside the reset
     $display("router reset in mid traffic after flit %0d", in_count);
-    pulse_router_reset(4);
-    rtr_monitor();
+    fork
+      pulse_router_reset(4);
+      begin
+        wait (!rst_rtr_n);
+        rtr_align();
+        rtr_put(MONITOR_REQUEST);
+      end
+    join
+    rtr_take_monitor("a MONITOR request offered during a router reset");
     check_value("STATUS after a router reset", monitor_status & ~STATUS_BUSY, STATUS_ROUTER_RESET);
     rtr_write_reg(REG_STATUS, STATUS_ROUTER_RESET);
     rtr_monitor();
@@ -1115,12 +1183,7 @@ module ferrol_mme_tb;
     rtr_out_mode = READY_LOW;
     rtr_align();
     rtr_put(read_header(4'd1, 16'h0000, 7));
-    while (!rtr_out_valid)
-      @(negedge clk_rtr);
-    rtr_out_limit = rx_words + 3;
-    rtr_out_mode = READY_BUDGET;
-    while (rx_words < rtr_out_limit)
-      @(negedge clk_rtr);
+    rtr_let_through(3);
     pulse_router_reset(4);
     rtr_out_mode = READY_HIGH;
     rtr_monitor();
@@ -1232,7 +1295,7 @@ module ferrol_mme_tb;
       fail($sformatf("READ of 0 words answered with %0d words", packet_words));
 
     // Read zeros from targets without memory
-    for (int target = LANES + 1; target < 16; target++) begin
+    for (int target = lanes + 1; target < 16; target++) begin
       if (address_mask(4'(target)) != 0)
         continue;
       rtr_align();
@@ -1264,7 +1327,7 @@ module ferrol_mme_tb;
 
     // Wrap addresses within a memory
     rtr_check_read(4'd1, 16'h01FC, 7);
-    rtr_check_read(4'(LANES), 16'h01FE, 7);
+    rtr_check_read(4'(lanes), 16'h01FE, 7);
     rtr_check_read(TARGET_SATCURVE, 16'h00FD, 7);
     rtr_check_read(TARGET_SINE, 16'h00FA, 7);
   endtask
@@ -1279,7 +1342,7 @@ module ferrol_mme_tb;
     check_reg(REG_KIND, reg_written[REG_KIND] & 32'hFFFF);
     check_reg(REG_SATSEL0, reg_written[REG_SATSEL0]);
     check_reg(REG_SATSEL1, reg_written[REG_SATSEL1]);
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < lanes; lane++)
       check_image(4'(1 + lane), 512, $sformatf("img_coef%0d", lane));
     check_image(TARGET_STATE, 256, "img_state");
     check_image(TARGET_SINE, 256, "img_sine");
