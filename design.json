@@ -22,16 +22,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "clk_rtr", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "clk_rtr",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_rtr_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rtr_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ferrol_mme_tb",
-    "files": ["tb/ferrol_mme_tb.sv"],
+    "files": [
+      "tb/ferrol_mme_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -43,14 +65,30 @@
       "+test=router_reset",
       "+test=angles",
       "+test=saturation",
-      "+test=steady"
+      "+test=steady",
+      "+test=microcode",
+      "+test=resetpage"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mme/engine.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/ferrol_mme.func.sdc", "constraints/ferrol_mme.shift.sdc"]},
-  "goal": {"figure": "bench_injection_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/ferrol_mme.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_injection_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

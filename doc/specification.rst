@@ -727,6 +727,36 @@ The loop outputs that the rotor loop needs are all complete by slot 6. The plan
 is written for lanes 0 to 5. At seven lanes it stays as it is, and lane 6 has
 the same slot timing as the other lanes.
 
+Any micro-code, compiled or not, must keep two timing rules, because the
+hardware relies on them and does not check them. The compiler and the vector
+generator refuse a word that breaks either.
+
+* Dests 0, 1, 5 and 6 are taken by the mechanical unit in cycle 21, so they
+  must be delivered in slots 0 to 6. A later delivery of them is not defined.
+  The other dests may be delivered in any slot.
+* A sum that starts from the old state of dest d must start at or after the
+  slot in which that state word reaches the lanes:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 35 35
+
+     * - Old state
+       - Synchronous
+       - Induction
+     * - x0, x1
+       - slot 0
+       - slot 0
+     * - x2
+       - slot 4
+       - slot 3
+     * - x3
+       - slot 5
+       - slot 0
+     * - x4
+       - slot 0
+       - slot 5
+
 Mechanical unit
 ---------------
 

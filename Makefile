@@ -1,0 +1,123 @@
+# Ferrol-MME build
+
+THREADS ?= 8
+DESIGN ?= design.json
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= python3
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# Design sources, relative to the folder that holds design.json
+SOURCE_ROOT := $(patsubst %/,%,$(dir $(abspath $(DESIGN))))
+TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN))
+RTL := $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN)))
+
+BUILD_DIR := $(abspath $(BUILD))
+FLOW := $(CURDIR)/flow
+SDC_FUNC := $(CURDIR)/constraints/$(TOP).func.sdc
+SDC_SHIFT := $(CURDIR)/constraints/$(TOP).shift.sdc
+
+export BUILD_DIR PDK_ROOT PYTHON_EXE THREADS
+export RTL_FILES := $(RTL)
+export SDC_FUNC SDC_SHIFT
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS := yosys -q -l
+
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
+
+.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place check-floorplan clean-flow FORCE
+flow: place
+
+synth: $(BUILD_DIR)/synth/$(TOP).v
+floorplan: $(BUILD_DIR)/floorplan/$(TOP).odb
+pdn: $(BUILD_DIR)/pdn/$(TOP).odb
+place: $(BUILD_DIR)/place/$(TOP).odb
+
+# Stage inputs
+SYNTH_INPUTS := $(DESIGN) $(RTL) $(FLOW)/synth.tcl $(SRAM_LIBS)
+FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/$(TOP).v $(FLOW)/kit.tcl $(FLOW)/floorplan.tcl $(SRAM_LIBS)
+PDN_INPUTS := $(BUILD_DIR)/floorplan/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/pdn.tcl
+PLACE_INPUTS := $(BUILD_DIR)/pdn/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/spares.tcl $(FLOW)/scan_chains.tcl \
+    $(FLOW)/layout_image.py $(SDC_FUNC)
+
+# Stamp a stage's inputs by content, and touch the stamp only when the
+# content changes, so that a new date alone rebuilds nothing. Of the
+# settings, a stage hashes the kit's and those with its own prefixes.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); \
+	   echo 'source $(FLOW)/settings.tcl; foreach prefix {kit $(2)} { foreach name [lsort [info vars $${prefix}_*]] { puts "$$name [set $$name]" } }' | tclsh; \
+	   $(3); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
+endef
+
+$(BUILD_DIR)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),synth,yosys -V)
+
+$(BUILD_DIR)/floorplan/inputs.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),floorplan place_spare,openroad -version)
+
+$(BUILD_DIR)/pdn/inputs.sha: $(PDN_INPUTS) FORCE
+	$(call stamp,$(PDN_INPUTS),pdn,openroad -version)
+
+$(BUILD_DIR)/place/inputs.sha: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS),place floorplan,openroad -version)
+
+# Copy the SRAM views without their input slew limit
+$(BUILD_DIR)/kit/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Stages
+$(BUILD_DIR)/synth/$(TOP).v: $(BUILD_DIR)/synth/inputs.sha
+	@echo "synth: $(TOP) from $(words $(RTL)) files"
+	$(YOSYS) $(@D)/synth.log -c $(FLOW)/synth.tcl
+
+$(BUILD_DIR)/floorplan/$(TOP).odb: $(BUILD_DIR)/floorplan/inputs.sha
+	$(OPENROAD) -log $(@D)/floorplan.log $(FLOW)/floorplan.tcl
+
+$(BUILD_DIR)/pdn/$(TOP).odb: $(BUILD_DIR)/pdn/inputs.sha
+	$(OPENROAD) -log $(@D)/pdn.log $(FLOW)/pdn.tcl
+
+$(BUILD_DIR)/place/$(TOP).odb: $(BUILD_DIR)/place/inputs.sha
+	$(OPENROAD) -log $(@D)/place.log $(FLOW)/place.tcl
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(@D)/place.log; then \
+	    echo "place: the constraints name objects that do not exist"; rm -f $@; exit 1; fi
+
+# Reference model and its vectors
+model-test:
+	python3 -m unittest discover -s model/tests -t model -v
+
+vectors:
+	python3 model/gen_cases.py --out tests/cases
+
+# Sign-off checks of the RTL and testbench. The tool empties its output
+# folder and refuses one that holds other files, so give it its own.
+signoff-function:
+	rm -rf $(BUILD_DIR)/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function -j 4
+
+# Constraints and taps of the placed design
+signoff-early: $(BUILD_DIR)/place/$(TOP).odb
+	rm -rf $(BUILD_DIR)/signoff/early
+	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/place/$(TOP).odb --out $(BUILD_DIR)/signoff/early
+
+# Continuous integration: the function checks run beside the flow
+ci:
+	$(MAKE) model-test
+	$(MAKE) -j 2 signoff-function flow
+	$(MAKE) signoff-early check-floorplan
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(BUILD_DIR)/place/$(TOP).odb
+	$(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/kit
+
+FORCE:

@@ -1,0 +1,81 @@
+# Layout picture from a DEF
+
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Colours of the die outline, macros, standard cells and spare cells
+COLOURS = {"die": 0x202020, "macro": 0x9a9a9a, "cell": 0x3c6fb0, "spare": 0xd03020}
+
+
+def main():
+    def_path, image_path = sys.argv[1], sys.argv[2]
+    lef_paths = sys.argv[3:]
+
+    # Read the DEF with the kit's LEF views
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lef_paths
+    config.read_lef_with_def = False
+    config.produce_cell_outlines = True
+    config.cell_outline_layer = "OUTLINE"
+    config.instance_property_name = 1
+    print(f"layout_image: reading {def_path}")
+    source = db.Layout()
+    source.read(def_path, options)
+    top = source.top_cell()
+
+    # Take each cell's size from its LEF, since the DEF reader leaves cells empty
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as lef:
+            text = lef.read()
+        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+            sizes[name] = db.Box(0, 0, round(float(width) / source.dbu), round(float(height) / source.dbu))
+
+    # Draw each instance as its box, and the die as its outline
+    image = db.Layout()
+    image.dbu = source.dbu
+    cell = image.create_cell("placement")
+    layers = {kind: image.layer(index + 1, 0) for index, kind in enumerate(COLOURS)}
+    outline = source.find_layer("OUTLINE")
+    if outline is not None:
+        for shape in top.shapes(outline).each():
+            cell.shapes(layers["die"]).insert(shape.polygon)
+    for instance in top.each_inst():
+        master = instance.cell.name
+        name = str(instance.property(1) or "")
+        if master not in sizes:
+            continue
+        if master.startswith("sky130_sram"):
+            kind = "macro"
+        elif name.startswith("spare_"):
+            kind = "spare"
+        else:
+            kind = "cell"
+        cell.shapes(layers[kind]).insert(sizes[master].transformed(instance.trans))
+
+    # Render the picture
+    view = lay.LayoutView()
+    view.show_layout(image, False)
+    view.clear_layers()
+    for kind, colour in COLOURS.items():
+        node = lay.LayerProperties()
+        node.source_layer_index = layers[kind]
+        node.fill_color = colour
+        node.frame_color = colour
+        node.dither_pattern = 1 if kind == "die" else 0
+        node.width = 2 if kind == "die" else 0
+        view.insert_layer(view.end_layers(), node)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(image_path, 1600, 1000)
+    print(f"layout_image: wrote {image_path}")
+
+
+if __name__ == "__main__":
+    main()

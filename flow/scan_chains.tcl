@@ -1,0 +1,152 @@
+# Scan chains by location
+
+# Sort the flops by clock domain
+set domain_of {}
+set domain_flops {}
+foreach domain $place_scan_domains {
+    dict set domain_flops $domain {}
+    foreach cell [all_registers -clock $domain -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![string match *__sdf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[dict exists $domain_of [$inst getName]]} {
+            puts "scan: [$inst getName] is clocked by two domains"
+            exit 1
+        }
+        dict set domain_of [$inst getName] $domain
+        dict lappend domain_flops $domain $inst
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match *__sdf* [[$inst getMaster] getName]] && ![dict exists $domain_of [$inst getName]]} {
+        puts "scan: [$inst getName] has no clock domain"
+        exit 1
+    }
+}
+
+# A chain must not end on a flop that samples another domain, a port or a
+# constant, such as the first stage of a synchroniser
+proc may_end_chain {inst domain} {
+    global domain_of kit_tie
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getName] eq [lindex $kit_tie 0]} {
+            return 0
+        }
+        if {[dict exists $domain_of [$driver getName]] && [dict get $domain_of [$driver getName]] ne $domain} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Order each domain's flops along a serpentine of horizontal bands and cut
+# the core domain into equal chains
+set band [expr {10 * $floorplan_row_height}]
+set chains {}
+set chain_domains {}
+foreach domain $place_scan_domains {
+    set keyed {}
+    foreach inst [dict get $domain_flops $domain] {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / [dbu $band])}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    set count [expr {$domain eq [lindex $place_scan_domains 0] ? $place_scan_chains : 1}]
+    set total [llength $ordered]
+    set start 0
+    set pieces {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set length [expr {$total / $count + ($chain < $total % $count)}]
+        set piece [lrange $ordered $start [expr {$start + $length - 1}]]
+        set start [expr {$start + $length}]
+
+        # End the chain on the last flop that may end it
+        set last [expr {[llength $piece] - 1}]
+        while {$last >= 0 && ![may_end_chain [lindex $piece $last] $domain]} {
+            incr last -1
+        }
+        if {$last < 0} {
+            puts "scan: no flop may end chain $chain of $domain"
+            exit 1
+        }
+        set piece [concat [lreplace $piece $last $last] [list [lindex $piece $last]]]
+        set sum 0
+        foreach inst $piece {
+            set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+        }
+        lappend pieces [list [expr {$sum / max(1, [llength $piece])}] $piece]
+    }
+
+    # Number the chains from west to east, as their pins are on the south edge
+    foreach item [lsort -real -index 0 $pieces] {
+        lappend chains [lindex $item 1]
+        lappend chain_domains $domain
+    }
+}
+
+# Stitch the chains between their ports
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $out/scan_chains.rpt w]
+puts $report [format "%-6s %-9s %7s  %-40s %s" chain clock flops "first" "last"]
+set chain 0
+foreach piece $chains domain $chain_domains {
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $piece {
+        [$inst findITerm SCE] connect $scan_enable
+        [$inst findITerm SCD] connect $previous
+        set output [$inst findITerm Q]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            $output connect $previous
+        }
+    }
+
+    # Drive scan_out through the buffer that held it low
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match *buf* [[$driver getMaster] getName]]} {
+        puts "scan: scan_out\[$chain\] is not driven by a buffer"
+        exit 1
+    }
+    set input [$driver findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $previous
+
+    # Remove the tie cell once nothing else uses it
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        set used 0
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $tie_net} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tie_net
+        }
+    }
+
+    set line [format "%-6d %-9s %7d  %-40s %s" $chain $domain [llength $piece] [[lindex $piece 0] getName] [[lindex $piece end] getName]]
+    puts $report $line
+    puts "scan: $line"
+    incr chain
+}
+close $report

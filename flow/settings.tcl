@@ -1,0 +1,111 @@
+# Ferrol-MME flow settings
+
+# Kit
+set kit_root $::env(PDK_ROOT)/sky130A
+set kit_cells $kit_root/libs.ref/sky130_fd_sc_hd
+set kit_srams $kit_root/libs.ref/sky130_sram_macros
+set kit_tech_lef $kit_cells/techlef/sky130_fd_sc_hd__nom.tlef
+set kit_cell_lef $kit_cells/lef/sky130_fd_sc_hd.lef
+set kit_sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set kit_sram_lefs {}
+foreach master $kit_sram_masters {
+    lappend kit_sram_lefs $kit_srams/lef/$master.lef
+}
+set kit_corner ss_100C_1v60
+set kit_cell_lib $kit_cells/lib/sky130_fd_sc_hd__$kit_corner.lib
+
+# The SRAMs have only a typical view, and its 0.04 ns input slew limit is
+# met by no cell. The flow reads copies without that limit (made by make).
+set kit_sram_libs {}
+foreach master $kit_sram_masters {
+    lappend kit_sram_libs $::env(BUILD_DIR)/kit/${master}_TT_1p8V_25C.lib
+}
+
+set kit_site unithd
+set kit_tap sky130_fd_sc_hd__tapvpwrvgnd_1
+set kit_tie {sky130_fd_sc_hd__conb_1 HI LO}
+set kit_dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__o21ai_0
+}
+set kit_power_net VDD
+set kit_ground_net VSS
+
+# Synthesis
+set synth_top ferrol_mme
+set synth_period_ps 13333
+
+# Map every register to a flop that has a plain scan twin, so that the
+# placement stage can swap it in place.
+set synth_dont_use {
+    sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfrtn_*
+    sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl*
+}
+
+# ABC maps for delay (map, not amap) and then sizes the result.
+set synth_abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set synth_abc_load_ff 5
+set synth_abc_driver sky130_fd_sc_hd__buf_2
+
+# Floorplan
+set floorplan_utilization 0.45
+set floorplan_utilization_tolerance 0.01
+set floorplan_local_density 0.65
+set floorplan_notch_width 0.40
+set floorplan_notch_height 0.35
+set floorplan_core_margin 10.12
+set floorplan_halo 10.0
+set floorplan_min_channel 40.0
+set floorplan_row_height 2.72
+set floorplan_site_width 0.46
+set floorplan_tap_distance 14
+
+# Instances by the first part of their name, for the region table
+set floorplan_regions {
+    west   {u_link_in u_link_out u_transform_inv u_reset_*}
+    lanes  {u_lane* u_coef*}
+    upper  {u_sequencer u_transform_fwd u_mechanical u_saturation u_state u_sine u_satcurve}
+    notch  {u_config u_monitor u_fifo_* u_router_port u_sync_*}
+}
+set floorplan_default_region upper
+
+# Upper macro row from west to east: the sine table next to the links,
+# the saturation curves next to the notch
+set floorplan_upper_row {u_sine u_state u_satcurve}
+
+set floorplan_pin_layer_horizontal met3
+set floorplan_pin_layer_vertical met2
+
+# Power grid
+set pdn_rail_width 0.48
+set pdn_strap_width 1.6
+set pdn_met4_pitch 27.14
+set pdn_met5_pitch 27.2
+set pdn_macro_halo 2.0
+
+# Placement
+set place_density 0.55
+set place_signal_layers met1-met4
+set place_clock_layers met3-met4
+
+set place_scan_chains 15
+set place_scan_domains {clk_core clk_rtr}
+
+set place_spare_cells {
+    sky130_fd_sc_hd__nand2_1 2 sky130_fd_sc_hd__nor2_1 2 sky130_fd_sc_hd__inv_1 2
+    sky130_fd_sc_hd__and2_1 1 sky130_fd_sc_hd__or2_1 1 sky130_fd_sc_hd__a21oi_1 1
+    sky130_fd_sc_hd__o21ai_1 1 sky130_fd_sc_hd__mux2_1 1 sky130_fd_sc_hd__xor2_1 1
+    sky130_fd_sc_hd__buf_4 1
+}
+set place_spare_flop sky130_fd_sc_hd__sdfrtp_1
+set place_spare_share 0.03
+set place_spare_reach 80.0
+
+# Extra spare groups beside these cells (patterns of instance names)
+set place_spare_extra {
+    rounding   {u_lane*.res_op*}
+    saturation {u_saturation.*}
+}
+set place_spare_path_from {u_lane*.acc*}
+set place_spare_path_to {u_config.*}
