@@ -29,14 +29,18 @@ YOSYS := yosys -q -l
 
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
-.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place check-floorplan clean-flow FORCE
+.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place cts route finish check-floorplan clean-flow FORCE
 flow: place
 
 synth: $(BUILD_DIR)/synth/$(TOP).v
 floorplan: $(BUILD_DIR)/floorplan/$(TOP).odb
 pdn: $(BUILD_DIR)/pdn/$(TOP).odb
 place: $(BUILD_DIR)/place/$(TOP).odb
+cts: $(BUILD_DIR)/cts/$(TOP).odb
+route: $(BUILD_DIR)/route/$(TOP).odb
+finish: $(BUILD_DIR)/final/$(TOP).odb
 
 # Stage inputs
 SYNTH_INPUTS := $(DESIGN) $(RTL) $(FLOW)/synth.tcl $(SRAM_LIBS)
@@ -44,6 +48,9 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/$(TOP).v $(FLOW)/kit.tcl $(FLOW)/floorpla
 PDN_INPUTS := $(BUILD_DIR)/floorplan/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/pdn.tcl
 PLACE_INPUTS := $(BUILD_DIR)/pdn/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/spares.tcl $(FLOW)/scan_chains.tcl \
     $(FLOW)/layout_image.py $(SDC_FUNC)
+CTS_INPUTS := $(BUILD_DIR)/place/$(TOP).odb $(FLOW)/cts.tcl $(SDC_FUNC) $(SRAM_LIBS)
+ROUTE_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/route.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+FINISH_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(FLOW)/finish.tcl $(FLOW)/layout_image.py
 
 # Stamp a stage's inputs by content, and touch the stamp only when the
 # content changes, so that a new date alone rebuilds nothing. Of the
@@ -68,10 +75,25 @@ $(BUILD_DIR)/pdn/inputs.sha: $(PDN_INPUTS) FORCE
 $(BUILD_DIR)/place/inputs.sha: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),place floorplan,openroad -version)
 
+$(BUILD_DIR)/cts/inputs.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),cts place,openroad -version)
+
+$(BUILD_DIR)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),route cts,openroad -version)
+
+$(BUILD_DIR)/final/inputs.sha: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS),finish route,openroad -version; klayout -v)
+
 # Copy the SRAM views without their input slew limit
 $(BUILD_DIR)/kit/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Copy the SRAM abstracts with a gate area on every input pin, which the
+# kit's abstracts lack
+$(BUILD_DIR)/kit/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Stages
 $(BUILD_DIR)/synth/$(TOP).v: $(BUILD_DIR)/synth/inputs.sha
@@ -88,6 +110,17 @@ $(BUILD_DIR)/place/$(TOP).odb: $(BUILD_DIR)/place/inputs.sha
 	$(OPENROAD) -log $(@D)/place.log $(FLOW)/place.tcl
 	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(@D)/place.log; then \
 	    echo "place: the constraints name objects that do not exist"; rm -f $@; exit 1; fi
+
+$(BUILD_DIR)/cts/$(TOP).odb: $(BUILD_DIR)/cts/inputs.sha
+	$(OPENROAD) -log $(@D)/cts.log $(FLOW)/cts.tcl
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(@D)/cts.log; then \
+	    echo "cts: the constraints name objects that do not exist"; rm -f $@; exit 1; fi
+
+$(BUILD_DIR)/route/$(TOP).odb: $(BUILD_DIR)/route/inputs.sha
+	$(OPENROAD) -log $(@D)/route.log $(FLOW)/route.tcl
+
+$(BUILD_DIR)/final/$(TOP).odb: $(BUILD_DIR)/final/inputs.sha
+	$(OPENROAD) -log $(@D)/finish.log $(FLOW)/finish.tcl
 
 # Reference model and its vectors
 model-test:

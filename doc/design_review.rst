@@ -176,7 +176,9 @@ all four were fixed in the plan.
      - Fixed in the plan. The angle is a 32-bit fraction of a turn in its state
        word and in the mechanical addition, and only its upper 20 bits reach
        the sine lookup.
-     - ``angles``, ``steady`` (theta compared with the model at 32 bits)
+     - Model test ``test_resolution`` (1.0 and 1.00004 pu separate within 1,000
+       steps, a 24-bit angle does not), ``angles``, ``steady`` (theta compared
+       with the model at 32 bits)
    * - R2-2
      - The 32-bit states had only 27-bit paths into and out of the lanes. Each
        sum was rounded to 27 bits, so a slow winding whose increment falls
@@ -186,7 +188,9 @@ all four were fixed in the plan.
        rounding is kept for operands and loop outputs only. A 10 s winding
        then stops within about 0.004 pu of its final value, where its
        increment falls below half a state LSB.
-     - Model tests (time constants within 1%), ``steady``
+     - Model tests (time constants within 1%, and ``test_resolution``: a 10 s
+       winding 0.02 pu from its final value moves every step and stops
+       3.73e-3 pu short), ``steady``
    * - R2-3
      - A packet that sets run is accepted whole into the inbound FIFO, and a
        core reset follows before the core reads it. With the pointers kept the
@@ -206,9 +210,12 @@ all four were fixed in the plan.
      - Fixed in the plan. A switch takes effect at once when run is 0 and no
        machine is in flight, and the host waits for page_pending to read 0
        before it sets run.
-     - ``core_reset`` (restart at machine 7 after the switch),
-       ``pageswitch``
+     - ``resetpage`` (core reset after machine 6 with page 1 active, the
+       switch requested while run is 0, machines 7 to 15 compared with the
+       model on page 1), ``pageswitch``
 
-No run named in these tables has been made yet. The B1 runs (DR-5 and the B1
-half of DR-10) are planned for the B1 configuration and wait for the first
-routed A0 database.
+The testbench runs and model tests named in these tables pass, as the run
+records in ``runs/`` and the sign-off tool's bench check show, and the
+floorplan and placement runs are recorded there too. The B1 runs (DR-5 and the
+B1 half of DR-10) are planned for the B1 configuration and wait for the first
+routed A0 database, so they have not been run.

@@ -1,0 +1,101 @@
+Runs
+====
+
+Every run that decided something, failed ones too. Slack is setup slack at
+ss_100C_1v60 in ``func`` with 5% derates, the SRAMs' typical-only view derated
+10% and placement parasitics, before any clock tree (ideal clocks). Figures
+that time the SRAMs rest on their typical-only view and are estimates. Hold,
+overflow and DRC are given only for runs that reached the stage that measures
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells (synthesis)
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Core area (mm2), utilization
+     - Record
+   * - first synthesis
+     - as first integrated
+     - synth
+     - 170,796
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r00 <r00-first-synthesis.rst>`_
+   * - r01
+     - between 7119a75 and 6bdc519
+     - place
+     - 139,670
+     - +0.442
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4.332, 45.51%
+     - `r01 <r01-first-placement.rst>`_
+   * - r02
+     - aaef76e
+     - place
+     - 125,341
+     - -1.283
+     - -4.748
+     - not run
+     - not run
+     - not run
+     - 4.125, 45.85%
+     - `r02 <r02-operand-bus.rst>`_
+   * - r03
+     - aaef76e
+     - place
+     - 125,341
+     - -1.243
+     - -4.460
+     - not run
+     - not run
+     - not run
+     - 4.125, 45.85%
+     - `r02 <r02-operand-bus.rst>`_
+   * - rD
+     - 7d52d54, area mapping
+     - place
+     - 85,225
+     - -21.219
+     - -648.614
+     - not run
+     - not run
+     - not run
+     - 3.782, 46.15%
+     - `rD <rD-area-mapping.rst>`_
+   * - r04
+     - 7d52d54
+     - place
+     - 124,513
+     - +0.241
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4.144, 45.59%
+     - `r02 <r02-operand-bus.rst>`_
+   * - r05
+     - 7d52d54, notch blocked
+     - place
+     - 124,513
+     - +0.700
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4.144, 45.66%
+     - `r05 <r05-notch-blockage.rst>`_
