@@ -22,7 +22,32 @@ This is the trial netlist: the full-size RTL with its testbench and reference mo
 both modes, and the flow through placement. Clock trees, routing, GDS and the full sign-off run are
 not done yet, so the block is not signed off. Open items are listed in `signoff/pending`.
 
-TARGETS
+## Targets and measured results
+
+Figures name the run that made them. Timing through the SRAMs rests on their
+typical-only view (derated 10%) and is an estimate. Nothing below has been
+through the clock tree, routing or extraction yet.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | +0.700 ns worst setup slack at placement, TNS 0 (ideal clocks) | r05 |
+| router clock | 50 MHz, 0.60 ns setup uncertainty | met at placement (no failing endpoint) | r05 |
+| scan shift | 25 MHz on both clock pins | constraints pass `signoff --early`; not timed after placement | r05 |
+| sixteen machines per step | at most 300 cycles | 283 cycles (`FIGURE step_cycles`) | testbench, `workload` |
+| injection latency | at most 44 cycles | 43 cycles | testbench, `workload` |
+| size | about 37,000 instances (locked planned size 74,000) | 124,513 cells after synthesis, LANES = 6 | r04 |
+| utilization | 45% at global placement, with spares | 45.66% | r05 |
+| outline | L, router in the northeast 40% x 35% | 2728.72 x 1806.08 um bounding box, notch 1091.12 x 631.04 um, core 4.144 mm2 | r05 |
+| pin edges | solver links west, router port on the notch's inner edges, clocks, resets and scan south | all 272 ports on their edges | r05, `scripts/check_floorplan.tcl` |
+| spare cells | at least 3% of cell area, no cell over 80 um from a group | 381 groups, 4.81% of standard-cell area | r05 |
+| scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,776 flops on 16 chains, core chains of 559 to 560 | r05 |
+| layers | met1 to met4 for signals, met5 for the supply | settings and pins only; not routed | r05 |
+| static IR drop | 3% per rail at 6 mW per SRAM | not measured | |
+| discrete time constants | within 1% of the continuous ones | worst 0.16% (field mode, 11.50 s) | model tests |
+| coverage | 90% of lines and branches | passed | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | see `signoff/pending` | `signoff --only mutants` |
+
+The run records are in [runs/runs.rst](runs/runs.rst).
 
 ## Using the repository
 
