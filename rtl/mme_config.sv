@@ -389,7 +389,7 @@ module mme_config #(
 
     always_ff @(posedge clk) begin
         if (state == DECODE_IDLE && word_valid && word_header && word_opcode == OP_READ)
-            resp_data <= {word[31:20], 4'd0, word[15:0]};
+            resp_data <= {word[31:28], 1'b0, word[26:20], 4'd0, word[15:0]};
         else if (state == DECODE_IDLE && word_valid && word_header && word_opcode == OP_MONITOR)
             resp_data <= {OP_MONITOR, 4'd3, 24'd0};
         else if (state == DECODE_MONITOR && resp_taken && monitor_word != 2'd3)

@@ -53,3 +53,19 @@ legalization move (763 um) was not traced to its cell in this run.
    :width: 600
 
 Not run: clock tree, hold, routing, the full sign-off.
+
+Own checks seen to fail
+-----------------------
+
+``scripts/check_floorplan.tcl`` was run on a copy of the placed database with
+``u_coef[4].u_macro`` turned to R0 at the same corner. It printed
+``FAIL orientation: u_coef\[4\].u_macro is R0, not MX`` and ``1 checks failed``
+and exited with status 1. On r05 itself every item passed.
+
+The place stage refuses constraints that name nothing by searching its log for
+OpenSTA's "not found" warnings. A copy of the functional SDC with an extra
+port name (``sol_in_bogus``) read on the r04 netlist gave
+``[WARNING STA-0366] port 'sol_in_bogus' not found.``, which the Makefile's
+pattern matches. The stage's other refusals (``check_setup`` with unconstrained
+endpoints, ``check_placement``, ``check_power_grid`` in the pdn stage) were not
+tried on a bad input.

@@ -10,6 +10,8 @@ module ferrol_mme_tb;
   localparam int MAX_FILE_WORDS = 8192;
   localparam int MAX_EVENTS = 64;
   localparam int HELD_FLITS = 4;
+  localparam int START_SPACING = 16;
+  localparam int REFILL_CYCLES = 3;
   localparam int WAIT_LIMIT = 5000;
   localparam int MAX_MESSAGES = 16;
   localparam realtime WATCHDOG_NS = 1_000_000.0;
@@ -198,6 +200,8 @@ module ferrol_mme_tb;
   int step_count = 0;
   int flits_per_step = 16;
   int event_count = 0;
+  bit first_page = 1'b0;
+  bit full_rate = 1'b0;
 
   // Take the lane count from the highest coefficient target that the load file writes
   function automatic void find_lanes();
@@ -207,7 +211,7 @@ module ferrol_mme_tb;
       if (load_mem[index][31:28] == OP_WRITE && load_mem[index][23:20] == 4'd7)
         lanes = 7;
       index += 1 + (load_mem[index][31:28] == OP_READ || load_mem[index][31:28] == OP_MONITOR ? 0 :
-                    int'(load_mem[index][27:24]));
+                    int'(load_mem[index][26:24]));
     end
   endfunction
 
@@ -260,6 +264,8 @@ module ferrol_mme_tb;
       if (readback[index][32])
         fatal({case_path, ".readback.hex has fewer than 256 words"});
 
+    first_page = 1'b0;
+    full_rate = 1'b0;
     event_count = 0;
     if (with_events) begin
       foreach (events[index])
@@ -341,6 +347,8 @@ module ferrol_mme_tb;
     rtr_put({OP_WRITE, 4'(count), target, 4'h0, address});
     for (int n = 0; n < count; n++) begin
       shadow_write(target, address + 16'(n), data_words[n]);
+      if (target == TARGET_REGS && address + 16'(n) < 16'd8)
+        reg_written[3'(address + 16'(n))] = data_words[n];
       rtr_put(data_words[n]);
       if (target == TARGET_REGS && address + 16'(n) == REG_CTRL && data_words[n][0])
         run_expected = 1'b1;
@@ -363,44 +371,55 @@ module ferrol_mme_tb;
     endcase
   endfunction
 
-  task automatic rtr_send_file(input int file);
-    string name;
+  function automatic string file_name(input int file);
+    return {case_path, file == FILE_MEM ? ".load_mem.hex" : file == FILE_STATE ? ".load_state.hex" : ".load_regs.hex"};
+  endfunction
+
+  function automatic int packet_length(input logic [31:0] header);
+    return (header[31:28] == OP_READ || header[31:28] == OP_MONITOR) ? 0 : int'(header[26:24]);
+  endfunction
+
+  // Send the packet of a load file that starts at index and step index past it
+  task automatic rtr_send_packet(input int file, inout int index);
     logic [32:0] header;
     logic [32:0] word;
     logic [15:0] address;
     int length;
+    header = file_word(file, index);
+    length = packet_length(header[31:0]);
+    rtr_put(header[31:0]);
+    for (int n = 1; n <= length; n++) begin
+      word = file_word(file, index + n);
+      if (word[32])
+        fatal({file_name(file), " ends inside a packet"});
+      address = header[15:0] + 16'(n - 1);
+      if (header[31:28] == OP_WRITE && header[23:20] == TARGET_REGS && address < 16'd8)
+        reg_written[address[2:0]] = word[31:0];
+      if (header[31:28] == OP_WRITE)
+        shadow_write(header[23:20], address, word[31:0]);
+      rtr_put(word[31:0]);
+      if (header[31:28] == OP_WRITE && header[23:20] == TARGET_REGS && address == REG_CTRL && word[0])
+        run_expected = 1'b1;
+    end
+    index += 1 + length;
+  endtask
+
+  task automatic rtr_send_file(input int file);
+    logic [32:0] header;
     int index;
     int packets;
-    name = {case_path, file == FILE_MEM ? ".load_mem.hex" :
-                       file == FILE_STATE ? ".load_state.hex" : ".load_regs.hex"};
     header = file_word(file, 0);
     if (header[32])
-      fatal({name, " is missing or empty"});
+      fatal({file_name(file), " is missing or empty"});
     rtr_align();
     index = 0;
     packets = 0;
-    header = file_word(file, index);
     while (!header[32]) begin
-      length = (header[31:28] == OP_READ || header[31:28] == OP_MONITOR) ? 0 : int'(header[27:24]);
-      rtr_put(header[31:0]);
-      for (int n = 1; n <= length; n++) begin
-        word = file_word(file, index + n);
-        if (word[32])
-          fatal({name, " ends inside a packet"});
-        address = header[15:0] + 16'(n - 1);
-        if (header[31:28] == OP_WRITE && header[23:20] == TARGET_REGS && address < 16'd8)
-          reg_written[address[2:0]] = word[31:0];
-        if (header[31:28] == OP_WRITE)
-          shadow_write(header[23:20], address, word[31:0]);
-        rtr_put(word[31:0]);
-        if (header[31:28] == OP_WRITE && header[23:20] == TARGET_REGS && address == REG_CTRL && word[0])
-          run_expected = 1'b1;
-      end
-      index += 1 + length;
+      rtr_send_packet(file, index);
       packets++;
       header = file_word(file, index);
     end
-    $display("  sent %s: %0d packets, %0d words", name, packets, index);
+    $display("  sent %s: %0d packets, %0d words", file_name(file), packets, index);
   endtask
 
   // Router port, outbound
@@ -434,8 +453,8 @@ module ferrol_mme_tb;
       rx_words++;
       if (rx_length == 0) begin
         rx_needed = 0;
-        if (rtr_out_data[31:28] == OP_READ && rtr_out_data[27:24] <= 4'd7 && rtr_out_data[19:16] == 4'h0)
-          rx_needed = 1 + int'(rtr_out_data[27:24]);
+        if (rtr_out_data[31:28] == OP_READ && rtr_out_data[19:16] == 4'h0)
+          rx_needed = 1 + int'(rtr_out_data[26:24]);
         else if (rtr_out_data == MONITOR_HEADER)
           rx_needed = 4;
         else
@@ -469,7 +488,7 @@ module ferrol_mme_tb;
         fatal({"no packet came back for ", purpose});
     end
     packet[0] = rx_queue.pop_front();
-    packet_words = packet[0][31:28] == OP_READ ? 1 + int'(packet[0][27:24]) : 4;
+    packet_words = packet[0][31:28] == OP_READ ? 1 + int'(packet[0][26:24]) : 4;
     for (int n = 1; n < packet_words; n++)
       packet[n] = rx_queue.pop_front();
   endtask
@@ -533,6 +552,17 @@ module ferrol_mme_tb;
     check_value($sformatf("register %0d", address), packet[1], want);
   endtask
 
+  task automatic check_reset_values(input string what);
+    rtr_read(TARGET_REGS, REG_CTRL, 7);
+    check_value({"CTRL ", what}, packet[1], 32'h0);
+    check_value({"STATUS ", what}, packet[2], STATUS_CORE_RESET);
+    check_value({"PAGE ", what}, packet[3], 32'h0);
+    check_value({"KIND ", what}, packet[4], 32'h0);
+    check_value({"SATSEL0 ", what}, packet[5], 32'h0);
+    check_value({"SATSEL1 ", what}, packet[6], 32'h0);
+    check_value({"STEPS ", what}, packet[7], 32'h0);
+  endtask
+
   // Take exactly count words of the answer that rtr_out_ready holds back, then hold it again
   task automatic rtr_let_through(input int count);
     int waited;
@@ -567,6 +597,7 @@ module ferrol_mme_tb;
 
   // Solver links
   ready_mode_t sol_out_mode = READY_HIGH;
+  int sol_out_limit = 0;
   logic [31:0] sol_random = 32'h2545_F491;
   int in_count = 0;
   int out_count = 0;
@@ -587,6 +618,7 @@ module ferrol_mme_tb;
         sol_random = xorshift(sol_random);
         sol_out_ready = sol_random[0];
       end
+      READY_BUDGET: sol_out_ready = out_count < sol_out_limit;
       default: sol_out_ready = 1'b1;
     endcase
   end
@@ -618,9 +650,16 @@ module ferrol_mme_tb;
       worst_latency = core_edge - in_edge[position];
   endfunction
 
+  int previous_accept_edge = -1000;
+
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (!rst_core_n) begin
+      previous_accept_edge = -1000;
+    end else begin
       if (sol_in_valid && sol_in_ready) begin
+        if (core_edge - previous_accept_edge < START_SPACING)
+          fail($sformatf("voltage flits accepted %0d cycles apart", core_edge - previous_accept_edge));
+        previous_accept_edge = core_edge;
         if (in_count < MAX_FLITS) begin
           in_edge[in_count] = core_edge;
           in_index[in_count] = offered_index;
@@ -647,10 +686,8 @@ module ferrol_mme_tb;
   endfunction
 
   // Offer a flit from the falling edge on; it is taken at the first rising edge with ready high
-  task automatic offer_flit(input int index, input bit at_once);
-    int first_edge;
+  task automatic offer_flit(input int index, input int due_edge);
     int waited;
-    first_edge = core_edge + 1;
     offered_index = index;
     sol_in_data = flits[index][79:0];
     sol_in_valid = 1'b1;
@@ -662,27 +699,36 @@ module ferrol_mme_tb;
         fatal($sformatf("voltage flit %0d not accepted within %0d cycles", index, WAIT_LIMIT));
     end
     if (sol_in_ready) begin
+      if (due_edge != 0 && core_edge + 1 != due_edge)
+        fail($sformatf("voltage flit %0d accepted %0d cycles after the last one, expected %0d", index,
+                       core_edge + 1 - last_accept_edge, due_edge - last_accept_edge));
       last_accept_edge = core_edge + 1;
-      if (at_once && last_accept_edge != first_edge)
-        fail($sformatf("voltage flit %0d waited %0d cycles for sol_in_ready after a long enough spacing",
-                       index, last_accept_edge - first_edge));
       @(negedge clk_core);
     end
     sol_in_valid = 1'b0;
   endtask
 
-  // The first flit after CTRL.run is set may wait for sol_in_ready, so its start is not timed
+  // The first flit after CTRL.run is set may wait for sol_in_ready, so its start is not timed.
+  // At full rate every later flit must be taken exactly one start spacing after the last one.
   task automatic offer_flits(input int first, input int last, input bit spaced);
+    bit paused;
+    int due_edge;
     flits_running = 1'b1;
     @(negedge clk_core);
     for (int position = first; position < last && !flits_stop; position++) begin
       if (position % flits_per_step == 0)
         $display("  step %0d at core edge %0d", position / flits_per_step, core_edge);
-      run_events(position);
-      if (spaced)
+      run_events(position, paused);
+      due_edge = 0;
+      if (spaced) begin
         while (core_edge + 1 < last_accept_edge + spacing_of(position))
           @(negedge clk_core);
-      offer_flit(order[position], spaced && position != first);
+        if (position != first)
+          due_edge = core_edge + 1;
+      end else if (full_rate && position != first && !paused) begin
+        due_edge = last_accept_edge + START_SPACING;
+      end
+      offer_flit(order[position], due_edge);
     end
     flits_running = 1'b0;
   endtask
@@ -728,9 +774,11 @@ module ferrol_mme_tb;
       fail($sformatf("STATUS.page_pending not set after a PAGE write (STATUS %08h)", packet[1]));
   endtask
 
-  task automatic run_events(input int index);
+  task automatic run_events(input int index, output bit paused);
+    paused = 1'b0;
     for (int n = 0; n < event_count; n++) begin
       if (int'(events[n][31:16]) == index) begin
+        paused = 1'b1;
         if (events[n][15:0] == 16'd1)
           request_page_switch(index);
         else
@@ -796,6 +844,7 @@ module ferrol_mme_tb;
     #1;
     rst_core_n = 1'b0;
     run_expected = 1'b0;
+    reg_written = '{default: 32'h0};
     in_count = 0;
     out_count = 0;
     last_accept_edge = -1000;
@@ -894,7 +943,7 @@ module ferrol_mme_tb;
     bit page;
     completions = 0;
     pending = 1'b0;
-    page = 1'b0;
+    page = first_page;
     for (int index = 0; index < flit_count; index++) begin
       for (int n = 0; n < event_count; n++)
         if (int'(events[n][31:16]) == index && events[n][15:0] == 16'd1)
@@ -952,9 +1001,346 @@ module ferrol_mme_tb;
                      LATENCY_GOAL));
   endtask
 
+  // Machine steps worked out in the bench from the words written through the router port
+  function automatic longint rnd(input longint value, input int shift);
+    return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint sat(input longint value, input int width);
+    longint high;
+    high = (longint'(1) <<< (width - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
+  function automatic longint operand_of(input logic [31:0] word);
+    return sat(rnd(longint'(signed'(word)), 5), 27);
+  endfunction
+
+  function automatic longint short_of(input logic [31:0] word);
+    return sat(rnd(longint'(signed'(word)), 14), 18);
+  endfunction
+
+  function automatic longint shortop_of(input longint value);
+    return sat(rnd(value, 9), 18);
+  endfunction
+
+  // Multiply by the mantissa and shift of a coefficient word
+  function automatic longint coef_product(input longint value, input logic [31:0] word);
+    return (value * longint'(signed'(word[31:14]))) >>> word[13:10];
+  endfunction
+
+  function automatic logic [31:0] known_word(input logic [3:0] target, input logic [15:0] address);
+    logic [32:0] word;
+    word = shadow[shadow_index(target, address)];
+    if (word[32])
+      fail($sformatf("the bench needs %s, which was never written", word_name(target, int'(address))));
+    return word[31:0];
+  endfunction
+
+  function automatic longint sine_of(input logic [31:0] angle);
+    logic [17:0] position;
+    logic [31:0] word;
+    longint magnitude;
+    position = angle[30] ? ~angle[29:12] : angle[29:12];
+    word = known_word(TARGET_SINE, 16'(position[17:10]));
+    magnitude = longint'(word[31:14]) + rnd(longint'(word[13:0]) * longint'(position[9:0]), 13);
+    if (magnitude > 131071)
+      magnitude = 131071;
+    return angle[31] ? -magnitude : magnitude;
+  endfunction
+
+  function automatic int operand_index(input bit induction, input bit q_bus, input int slot);
+    int sync_d [16] = '{1, 9, 11, 6, 8, 3, 4, 1, 9, 11, 6, 8, 3, 4, 0, 0};
+    int sync_q [16] = '{2, 10, 5, 12, 7, 0, 0, 2, 10, 5, 12, 7, 0, 0, 0, 0};
+    int induction_d [16] = '{1, 9, 11, 6, 3, 1, 9, 11, 6, 3, 1, 9, 11, 6, 3, 0};
+    int induction_q [16] = '{2, 10, 4, 12, 7, 2, 10, 4, 12, 7, 2, 10, 4, 12, 7, 0};
+    if (induction)
+      return q_bus ? induction_q[slot] : induction_d[slot];
+    return q_bus ? sync_q[slot] : sync_d[slot];
+  endfunction
+
+  // Forward sums before their rounding, for picking input voltages
+  function automatic void forward_sums(input logic [79:0] flit, input logic [31:0] theta, output longint beta_sum,
+                                       output longint park_q_sum);
+    longint a;
+    longint b;
+    longint c;
+    longint v_alpha;
+    longint v_beta;
+    a = 8 * longint'(signed'(flit[71:48]));
+    b = 8 * longint'(signed'(flit[47:24]));
+    c = 8 * longint'(signed'(flit[23:0]));
+    v_alpha = sat(rnd((2 * a - b - c) * 43691, 17), 27);
+    beta_sum = (b - c) * 75674;
+    v_beta = sat(rnd(beta_sum, 17), 27);
+    park_q_sum = v_beta * sine_of(theta + 32'h4000_0000) - v_alpha * sine_of(theta);
+  endfunction
+
+  logic [31:0] model_words [16];
+  logic [79:0] model_flit;
+  longint model_te_new;
+
+  // One machine step on the given page, from the shadow copy of the memories and the registers written
+  function automatic void model_step(input logic [79:0] flit, input bit page);
+    logic [3:0] machine;
+    bit induction;
+    logic [31:0] old [16];
+    logic [31:0] word;
+    logic [3:0] satsel;
+    longint a;
+    longint b;
+    longint c;
+    longint v_alpha;
+    longint v_beta;
+    longint sine;
+    longint cosine;
+    longint vd;
+    longint vq;
+    longint operands [16];
+    longint accumulators [8][2];
+    longint value;
+    longint base;
+    longint op_result [16];
+    longint st_result [16];
+    bit delivered [16];
+    longint t_sum;
+    longint omega;
+    longint omega_new;
+    longint w_sum;
+    logic [31:0] d_theta;
+    logic [31:0] theta_pred;
+    longint squared;
+    longint segment;
+    longint fraction;
+    longint k18;
+    longint i_alpha;
+    longint i_beta;
+    longint phase_a;
+    longint phase_b;
+    longint phase_c;
+
+    machine = flit[75:72];
+    induction = reg_written[REG_KIND][machine];
+    for (int w = 0; w < 16; w++)
+      old[w] = known_word(TARGET_STATE, {8'h00, machine, 4'(w)});
+
+    // Forward transform
+    a = 8 * longint'(signed'(flit[71:48]));
+    b = 8 * longint'(signed'(flit[47:24]));
+    c = 8 * longint'(signed'(flit[23:0]));
+    v_alpha = sat(rnd((2 * a - b - c) * 43691, 17), 27);
+    v_beta = sat(rnd((b - c) * 75674, 17), 27);
+    sine = sine_of(old[0]);
+    cosine = sine_of(old[0] + 32'h4000_0000);
+    vd = sat(rnd(v_alpha * cosine + v_beta * sine, 17), 27);
+    vq = sat(rnd(v_beta * cosine - v_alpha * sine, 17), 27);
+
+    // Operands
+    operands = '{default: 0};
+    for (int x = 0; x < 5; x++)
+      operands[1 + x] = operand_of(old[2 + x]);
+    operands[6] = sat(vd + operand_of(old[7]), 27);
+    operands[7] = sat(vq + operand_of(old[8]), 27);
+    operands[8] = operand_of(old[13]);
+    operands[9] = sat(rnd(operand_of(old[3]) * short_of(old[1]), 14), 27);
+    operands[10] = sat(rnd(operand_of(old[2]) * short_of(old[1]), 14), 27);
+    operands[11] = sat(rnd(operand_of(old[11]) * short_of(old[10]), 14), 27);
+    operands[12] = sat(rnd(operand_of(old[12]) * short_of(old[10]), 14), 27);
+
+    // Lanes, slot by slot so that the later delivery of a dest wins
+    accumulators = '{default: '{default: 0}};
+    op_result = '{default: 0};
+    st_result = '{default: 0};
+    delivered = '{default: 1'b0};
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        word = known_word(4'(1 + lane), {7'h00, page, machine, 4'(slot)});
+        if (!word[5])
+          continue;
+        value = coef_product(operands[operand_index(induction, word[9], slot)], word);
+        if (!word[7])
+          base = accumulators[lane][word[8]];
+        else if (word[4] && word[3:0] <= 4'd4)
+          base = longint'(signed'(old[2 + word[3:0]])) * 256;
+        else
+          base = 0;
+        accumulators[lane][word[8]] = sat(base + value, 48);
+        if (word[6]) begin
+          op_result[word[3:0]] = sat(rnd(accumulators[lane][word[8]], 13), 27);
+          st_result[word[3:0]] = sat(rnd(accumulators[lane][word[8]], 8), 32);
+          delivered[word[3:0]] = 1'b1;
+        end
+      end
+    end
+
+    // Mechanical unit
+    model_te_new = sat(rnd(op_result[0] * shortop_of(op_result[6]) - op_result[1] * shortop_of(op_result[5]), 9), 32);
+    t_sum = sat(rnd(longint'(signed'(old[14])) - model_te_new - longint'(signed'(old[9])), 5), 27);
+    omega = longint'(signed'(old[1]));
+    omega_new = sat(omega + rnd(coef_product(operand_of(old[1]), known_word(4'd6, {7'h00, page, machine, 4'd8})) +
+                                coef_product(t_sum, known_word(4'd6, {7'h00, page, machine, 4'd9})), 8), 32);
+    w_sum = sat(rnd(omega_new + omega, 5), 27);
+    d_theta = 32'(rnd(coef_product(w_sum, known_word(4'd6, {7'h00, page, machine, 4'd10})), 13));
+    theta_pred = old[0] + 2 * d_theta;
+
+    // Saturation unit
+    satsel = 4'({reg_written[REG_SATSEL1], reg_written[REG_SATSEL0]} >> (4 * int'(machine)));
+    squared = shortop_of(op_result[7]) * shortop_of(op_result[7]) + shortop_of(op_result[8]) * shortop_of(op_result[8]);
+    segment = squared >>> 25;
+    fraction = segment > 31 ? (squared >>> 15) - 31 * 1024 : (squared >>> 15) & 1023;
+    if (segment > 31)
+      segment = 31;
+    word = known_word(TARGET_SATCURVE, 16'({satsel[2:0], 5'(segment)}));
+    k18 = sat(longint'(signed'(word[31:14])) + rnd(longint'(signed'(word[13:0])) * fraction, 10), 18);
+
+    // Inverse transform
+    sine = sine_of(theta_pred);
+    cosine = sine_of(theta_pred + 32'h4000_0000);
+    i_alpha = rnd(op_result[9] * cosine - op_result[10] * sine, 17);
+    i_beta = rnd(op_result[9] * sine + op_result[10] * cosine, 17);
+    phase_a = sat(rnd(i_alpha, 3), 24);
+    phase_b = sat(rnd(i_beta * 113512 - i_alpha * 65536, 20), 24);
+    phase_c = sat(rnd(-i_beta * 113512 - i_alpha * 65536, 20), 24);
+    model_flit = {4'h0, machine, 24'(phase_a), 24'(phase_b), 24'(phase_c)};
+
+    // Write-back
+    model_words = old;
+    model_words[0] = old[0] + d_theta;
+    model_words[1] = 32'(omega_new);
+    for (int x = 0; x < 5; x++)
+      if (delivered[x])
+        model_words[2 + x] = 32'(st_result[x]);
+    model_words[7] = 32'(vd * 32);
+    model_words[8] = 32'(vq * 32);
+    model_words[9] = 32'(model_te_new);
+    model_words[10] = satsel[3] ? 32'(k18 * 16384) : 32'h0;
+    if (delivered[7])
+      model_words[11] = 32'(st_result[7]);
+    if (delivered[8])
+      model_words[12] = 32'(st_result[8]);
+  endfunction
+
+  // Coefficient word of a slot that accumulates
+  function automatic logic [31:0] slot_word(input int mantissa, input int shift, input bit q_bus, input bit acc,
+                                            input bit first, input bit last, input int dest);
+    return {18'(mantissa), 4'(shift), q_bus, acc, first, last, 1'b1, 1'b0, 4'(dest)};
+  endfunction
+
+  logic [31:0] block [16];
+
+  task automatic rtr_write_block(input logic [3:0] target, input logic [15:0] address, input int count);
+    for (int first = 0; first < count; first += 7) begin
+      for (int n = 0; n < 7 && first + n < count; n++)
+        data_words[n] = block[first + n];
+      rtr_align();
+      rtr_write_words(target, address + 16'(first), count - first < 7 ? count - first : 7);
+    end
+  endtask
+
+  // Pick vb so that the Park sum of vq (machines 0, 1) or the Clarke sum of v_beta (machines 2, 3) lies
+  // just below or just above a rounding step
+  function automatic logic [79:0] edge_flit(input int machine, input logic [31:0] theta);
+    logic [79:0] flit;
+    longint beta_sum;
+    longint park_q_sum;
+    longint residue;
+    for (int tries = 0; tries < 1 << 18; tries++) begin
+      flit = {4'h0, 4'(machine), 24'h0A_0000, 24'(24'h01_2000 + 24'(tries)), 24'hFD_8000};
+      forward_sums(flit, theta, beta_sum, park_q_sum);
+      residue = machine < 2 ? (park_q_sum + 65536) & 131071 : (beta_sum + 65536) & 131071;
+      case (machine)
+        0: if (residue < 16) return flit;
+        1: if (residue >= 131072 - 16) return flit;
+        2: if (residue < 128) return flit;
+        default: if (residue >= 131072 - 128) return flit;
+      endcase
+    end
+    fail($sformatf("no input voltages put machine %0d next to a rounding step", machine));
+    return flit;
+  endfunction
+
+  // Four synchronous machines on page 1. Lane 2 alone delivers ih_d and ih_q in slots 14 and 15,
+  // and t_in puts t_sum one LSB below a rounding step, which a large m_wt shows in omega.
+  task automatic run_directed();
+    localparam int MACHINES = 4;
+    logic [79:0] flit;
+    int first;
+    $display("directed machines");
+    first = flit_count;
+    rtr_write_reg(REG_KIND, reg_written[REG_KIND] & 32'hFFF0);
+    rtr_write_reg(REG_SATSEL0, (reg_written[REG_SATSEL0] & 32'hFFFF_0000) | 32'h8888);
+    for (int machine = 0; machine < MACHINES; machine++) begin
+      // Write the micro-code
+      for (int lane = 0; lane < lanes; lane++) begin
+        block = '{default: 32'h0};
+        case (lane)
+          0: begin
+            block[0] = slot_word(6144, 1, 1'b0, 1'b0, 1'b1, 1'b0, 0);
+            block[3] = slot_word(4096 + 512 * machine, 0, 1'b0, 1'b0, 1'b0, 1'b1, 0);
+          end
+          1: block[0] = slot_word(-10240, 0, 1'b1, 1'b0, 1'b1, 1'b1, 6);
+          2: begin
+            block[0] = slot_word(5000 + 1111 * machine, 1, 1'b1, 1'b1, 1'b1, 1'b0, 10);
+            block[7] = slot_word(-7000 + 2222 * machine, 0, 1'b0, 1'b0, 1'b1, 1'b0, 9);
+            block[14] = slot_word(0, 0, 1'b0, 1'b0, 1'b0, 1'b1, 9);
+            block[15] = slot_word(0, 0, 1'b0, 1'b1, 1'b0, 1'b1, 10);
+          end
+          3: block[4] = slot_word(8192, 0, 1'b1, 1'b0, 1'b1, 1'b1, 7);
+          4: begin
+            block[1] = slot_word(24576, 2, 1'b0, 1'b1, 1'b1, 1'b0, 8);
+            block[2] = slot_word(-4096, 0, 1'b0, 1'b1, 1'b0, 1'b1, 8);
+          end
+          5: begin
+            block[8] = {18'(-2048), 4'd4, 10'h000};
+            block[9] = {18'(65536), 4'd0, 10'h000};
+            block[10] = {18'(12288), 4'd3, 10'h000};
+          end
+          default: ;
+        endcase
+        rtr_write_block(4'(1 + lane), {7'h01, 4'(machine), 4'h0}, 16);
+      end
+
+      // Write the states
+      block = '{32'h2000_0000 + 32'h1357_9BDF * 32'(machine), 32'h0100_0000 - 32'h0080_0000 * 32'(machine),
+                32'h0C3A_5E71 + 32'h0001_3579 * 32'(machine), 32'hF61B_C3D5, 32'h0234_5678, 32'hFDCB_A988,
+                32'h0111_1111, 32'h0081_2345, 32'hFF43_21AB, 32'h0020_1357 + 32'h0011_0000 * 32'(machine),
+                32'h0E1F_2E3D, 32'h0904_8C2A, 32'hFB07_6E5D, 32'h0183_3C7B, 32'h0, 32'h5A5A_0000 + 32'(machine)};
+      rtr_write_block(TARGET_STATE, {8'h00, 4'(machine), 4'h0}, 16);
+      flit = edge_flit(machine, block[0]);
+      model_step(flit, 1'b1);
+      block[0] = 32'(model_te_new + longint'(signed'(known_word(TARGET_STATE, {8'h00, 4'(machine), 4'd9}))) +
+                     32 * machine + 15);
+      rtr_write_block(TARGET_STATE, {8'h00, 4'(machine), 4'd14}, 1);
+
+      // Work out the step
+      model_step(flit, 1'b1);
+      flits[first + machine] = {1'b0, flit};
+      expected[first + machine] = {1'b0, model_flit};
+      $display("  machine %0d: voltages %s, injection %s, omega %08h", machine, flit_text(flit),
+               flit_text(model_flit), model_words[1]);
+      for (int w = 0; w < 16; w++)
+        readback[16 * machine + w] = {1'b0, model_words[w]};
+    end
+
+    // Switch to page 1 at the first machine 0 and run the four machines
+    request_page_switch(first);
+    offer_flits(first, first + MACHINES, 1'b0);
+    wait_injections(first + MACHINES);
+    wait_idle();
+    check_reg(REG_STATUS, STATUS_ACTIVE_PAGE);
+    foreach (readback[index])
+      image[index] = readback[index];
+    check_range(TARGET_STATE, 256, "state readback");
+  endtask
+
   // Runs
   task automatic run_model_case(input string name, input bit measure);
     read_case(name, 1'b1, 1'b0);
+    full_rate = 1'b1;
     load_case_memories();
     if (measure)
       rtr_write_reg(REG_CTRL, 32'h3);
@@ -964,8 +1350,8 @@ module ferrol_mme_tb;
       report_figures();
       for (int step = 1; step <= step_count; step++) begin
         rtr_take_monitor($sformatf("machine 15 of step %0d", step - 1));
-        check_value($sformatf("STATUS in the monitor packet of step %0d", step - 1),
-                    monitor_status & ~STATUS_BUSY, 32'h0);
+        check_value($sformatf("STATUS in the monitor packet of step %0d", step - 1), monitor_status,
+                    step < step_count ? STATUS_BUSY : 32'h0);
         check_value($sformatf("STEPS in the monitor packet of step %0d", step - 1), monitor_steps, 32'(step));
         check_value($sformatf("CTRL in the monitor packet of step %0d", step - 1), monitor_ctrl, 32'h3);
       end
@@ -1004,15 +1390,27 @@ module ferrol_mme_tb;
     check_readback();
   endtask
 
+  task automatic check_held(input string what);
+    if (in_count - out_count != HELD_FLITS)
+      fail($sformatf("%0d flits held %s, expected %0d", in_count - out_count, what, HELD_FLITS));
+    if (sol_in_ready)
+      fail({"sol_in_ready high with four injection flits held ", what});
+  endtask
+
+  // Fill the injection queue, then let one flit out, which must free a place for one more voltage flit
+  // at once, because sol_in_ready follows the queue count after one register
   task automatic hold_injections(input int cycles);
     $display("  sol_out_ready low for %0d cycles from flit %0d", cycles, in_count);
     sol_out_mode = READY_LOW;
     repeat (cycles) @(negedge clk_core);
-    if (in_count - out_count != HELD_FLITS)
-      fail($sformatf("%0d flits held after %0d cycles with sol_out_ready low, expected %0d",
-                     in_count - out_count, cycles, HELD_FLITS));
-    if (sol_in_ready)
-      fail("sol_in_ready high with four injection flits held");
+    check_held($sformatf("after %0d cycles with sol_out_ready low", cycles));
+    sol_out_limit = out_count + 1;
+    sol_out_mode = READY_BUDGET;
+    repeat (cycles) @(negedge clk_core);
+    check_held($sformatf("after one injection flit left and %0d more cycles", cycles));
+    if (in_edge[in_count - 1] - out_edge[out_count - 1] > REFILL_CYCLES)
+      fail($sformatf("voltage flit taken %0d cycles after an injection flit freed a place, expected at most %0d",
+                     in_edge[in_count - 1] - out_edge[out_count - 1], REFILL_CYCLES));
     sol_out_mode = READY_HIGH;
   endtask
 
@@ -1021,10 +1419,24 @@ module ferrol_mme_tb;
   task automatic router_backpressure();
     int lane;
     int address;
+    logic [15:0] spare;
+    logic [31:0] saved;
     rtr_gaps = 1'b1;
     lane = 0;
     address = 0;
+    spare = 16'h000F;
     while (flits_running) begin
+      // Write a spare state word while the write-back holds port 0, then put the old word back
+      saved = shadow[shadow_index(TARGET_STATE, spare)][31:0];
+      data_words[0] = ~saved;
+      rtr_align();
+      rtr_write_words(TARGET_STATE, spare, 1);
+      rtr_check_read(TARGET_STATE, spare, 1);
+      data_words[0] = saved;
+      rtr_align();
+      rtr_write_words(TARGET_STATE, spare, 1);
+      spare = (spare + 16'h0010) & 16'h00FF;
+
       // Queue three READ answers behind a low rtr_out_ready, then drain them at random
       rtr_out_mode = READY_LOW;
       rtr_align();
@@ -1051,7 +1463,10 @@ module ferrol_mme_tb;
   task automatic run_backpressure();
     read_case("workload", 1'b1, 1'b0);
     load_case_memories();
+
+    // Fill the injection queue from an idle engine, then again in mid traffic
     start_flits();
+    hold_injections(250);
     router_running = 1'b1;
     fork
       router_backpressure();
@@ -1073,20 +1488,45 @@ module ferrol_mme_tb;
     return n % 2 == 0 ? read_header(TARGET_REGS, REG_ID, 1) : MONITOR_REQUEST;
   endfunction
 
+  task automatic check_link_closed(input int cycles, input string what);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk_core);
+      if (sol_in_ready) begin
+        fail($sformatf("sol_in_ready high %0d cycles %s", cycle, what));
+        break;
+      end
+    end
+    if (in_count != 0 || out_count != 0)
+      fail($sformatf("%0d voltage and %0d injection flits passed %s", in_count, out_count, what));
+  endtask
+
   task automatic run_core_reset();
     read_case("workload", 1'b1, 1'b0);
     load_case_memories();
 
-    // Reset the core in mid traffic
+    // Set the router_reset flag, STEPS, monitor and a pending page switch before the reset
     start_flits();
-    wait_accepted(flits_per_step + 5);
-    repeat (7) @(negedge clk_core);
+    wait_accepted(2);
+    pulse_router_reset(4);
+    rtr_monitor();
+    check_value("STATUS after a router reset", monitor_status & ~STATUS_BUSY, STATUS_ROUTER_RESET);
+    wait_accepted(flits_per_step + 3);
+    rtr_write_reg(REG_PAGE, 32'h1);
+    rtr_write_reg(REG_CTRL, 32'h3);
+    rtr_read(TARGET_REGS, REG_CTRL, 7);
+    check_value("CTRL before the core reset", packet[1], 32'h3);
+    check_value("STATUS before the core reset", packet[2] & ~STATUS_BUSY, STATUS_ROUTER_RESET | STATUS_PAGE_PENDING);
+    check_value("STEPS before the core reset", packet[7], 32'h1);
+
+    // Reset the core in mid traffic
     $display("core reset in mid traffic after flit %0d", in_count);
     flits_stop = 1'b1;
     pulse_core_reset(6);
     wait (!flits_running);
     flits_stop = 1'b0;
     start_flits();
+    check_router_quiet("after a core reset in mid traffic");
+    check_reset_values("after a core reset in mid traffic");
     rtr_monitor();
     check_value("STATUS after a core reset", monitor_status, STATUS_CORE_RESET);
     check_value("STEPS after a core reset", monitor_steps, 32'h0);
@@ -1094,6 +1534,36 @@ module ferrol_mme_tb;
     rtr_write_reg(REG_STATUS, STATUS_CORE_RESET);
     rtr_monitor();
     check_value("STATUS after clearing core_reset", monitor_status, 32'h0);
+
+    // Reset the core just after a whole WRITE of CTRL.run has been taken
+    $display("core reset right after a WRITE of CTRL.run");
+    rtr_write_reg(REG_CTRL, 32'h1);
+    pulse_core_reset(4);
+    check_reg(REG_CTRL, 32'h0);
+    check_link_closed(400, "after a core reset that cut a WRITE of CTRL.run");
+
+    // Reset it just after a READ; the answer may have been committed before the reset, else none comes
+    $display("core reset right after a READ of KIND");
+    rtr_write_reg(REG_KIND, 32'h0000_C35A);
+    check_reg(REG_KIND, 32'h0000_C35A);
+    rtr_align();
+    rtr_put(read_header(TARGET_REGS, REG_KIND, 1));
+    pulse_core_reset(4);
+    rtr_align();
+    rtr_put(MONITOR_REQUEST);
+    rtr_get_packet("a MONITOR request after a READ of KIND");
+    if (packet[0] != MONITOR_HEADER) begin
+      $display("  READ of KIND answered in full");
+      if (packet[0] != read_header(TARGET_REGS, REG_KIND, 1) || packet[1] != 32'h0000_C35A)
+        fail($sformatf("READ of KIND cut by a core reset answered with %08h %08h", packet[0], packet[1]));
+      rtr_get_packet("a MONITOR request after a READ of KIND");
+    end else begin
+      $display("  READ of KIND discarded");
+    end
+    monitor_status = packet[1];
+    check_value("STATUS after a core reset that cut a READ", monitor_status, STATUS_CORE_RESET);
+    check_reg(REG_KIND, 32'h0);
+    check_link_closed(100, "after the core resets");
 
     // Reset it inside an inbound packet
     $display("core reset inside an inbound packet");
@@ -1133,6 +1603,48 @@ module ferrol_mme_tb;
     $display("workload after the core resets");
     rtr_send_file(FILE_STATE);
     rtr_send_file(FILE_REGS);
+    wait_injections(flit_count);
+    check_readback();
+  endtask
+
+  function automatic bit writes_register(input logic [31:0] header, input logic [15:0] address);
+    return header[31:28] == OP_WRITE && header[23:20] == TARGET_REGS && address >= header[15:0] &&
+           address < header[15:0] + 16'(header[26:24]);
+  endfunction
+
+  task automatic run_resetpage();
+    logic [32:0] header;
+    int index;
+    read_case("resetpage_a", 1'b1, 1'b1);
+    full_rate = 1'b1;
+    load_case_memories();
+    offer_flits(0, flit_count, 1'b0);
+    wait_injections(flit_count);
+    check_readback();
+
+    // Reset the core alone with page 1 active
+    $display("core reset with page 1 active");
+    pulse_core_reset(5);
+    check_reset_values("after a core reset with page 1 active");
+
+    // Reload and watch the page switch take effect at once while stopped
+    read_case("resetpage_b", 1'b1, 1'b0);
+    first_page = 1'b1;
+    full_rate = 1'b1;
+    rtr_send_file(FILE_STATE);
+    index = 0;
+    header = file_word(FILE_REGS, index);
+    while (!header[32]) begin
+      if (writes_register(header[31:0], REG_PAGE))
+        check_reg(REG_STATUS, STATUS_CORE_RESET);
+      rtr_align();
+      rtr_send_packet(FILE_REGS, index);
+      if (writes_register(header[31:0], REG_PAGE))
+        check_reg(REG_STATUS, STATUS_CORE_RESET | STATUS_ACTIVE_PAGE);
+      header = file_word(FILE_REGS, index);
+    end
+    rtr_write_reg(REG_STATUS, STATUS_CORE_RESET);
+    offer_flits(0, flit_count, 1'b0);
     wait_injections(flit_count);
     check_readback();
   endtask
@@ -1216,6 +1728,17 @@ module ferrol_mme_tb;
       check_value($sformatf("unused register %0d", REG_ID + 16'(n)), packet[1 + n], 32'h0);
 
     // Write and read back KIND and SATSEL
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      data_words[0] = pattern == 0 ? 32'h5555_5555 : 32'hAAAA_AAAA;
+      data_words[1] = ~data_words[0];
+      data_words[2] = data_words[0];
+      rtr_align();
+      rtr_write_words(TARGET_REGS, REG_KIND, 3);
+      rtr_read(TARGET_REGS, REG_KIND, 3);
+      check_value("KIND", packet[1], data_words[0] & 32'hFFFF);
+      check_value("SATSEL0", packet[2], data_words[1]);
+      check_value("SATSEL1", packet[3], data_words[2]);
+    end
     rtr_write_reg(REG_KIND, 32'hFFFF_FFFF);
     check_reg(REG_KIND, 32'h0000_FFFF);
     rtr_write_reg(REG_KIND, 32'hA5A5_5A3C);
@@ -1230,7 +1753,7 @@ module ferrol_mme_tb;
     // Write CTRL and see run open the solver link
     rtr_write_reg(REG_CTRL, 32'hFFFF_FFFE);
     check_reg(REG_CTRL, 32'h0000_0002);
-    rtr_write_reg(REG_CTRL, 32'h0000_0001);
+    rtr_write_reg(REG_CTRL, 32'hFFFF_FFFD);
     check_reg(REG_CTRL, 32'h0000_0001);
     repeat (4) @(negedge clk_core);
     if (!sol_in_ready)
@@ -1330,6 +1853,23 @@ module ferrol_mme_tb;
     rtr_check_read(4'(lanes), 16'h01FE, 7);
     rtr_check_read(TARGET_SATCURVE, 16'h00FD, 7);
     rtr_check_read(TARGET_SINE, 16'h00FA, 7);
+
+    // Ignore the reserved header bit 27 in a WRITE and in a READ
+    rtr_align();
+    rtr_put({OP_WRITE, 4'b1010, 4'd1, 4'h0, 16'h0123});
+    for (int n = 0; n < 2; n++) begin
+      shadow_write(4'd1, 16'h0123 + 16'(n), 32'h2700_0000 + 32'(n));
+      rtr_put(32'h2700_0000 + 32'(n));
+    end
+    rtr_put(MONITOR_REQUEST);
+    rtr_take_monitor("a MONITOR request after a WRITE with header bit 27 set");
+    rtr_check_read(4'd1, 16'h0123, 3);
+    rtr_align();
+    rtr_put(read_header(4'd1, 16'h0123, 2) | 32'h0800_0000);
+    rtr_get_packet("a READ with header bit 27 set");
+    if ((packet[0] & ~32'h0800_0000) != read_header(4'd1, 16'h0123, 2))
+      fail($sformatf("READ with header bit 27 set answered by a packet with header %08h", packet[0]));
+    check_read_data(4'd1, 16'h0123, 2);
   endtask
 
   task automatic run_memories();
@@ -1365,8 +1905,13 @@ module ferrol_mme_tb;
       "core_reset": run_core_reset();
       "router_reset": run_router_reset();
       "angles": run_model_case("angles", 1'b0);
-      "saturation": run_model_case("saturation", 1'b0);
+      "saturation": begin
+        run_model_case("saturation", 1'b0);
+        run_directed();
+      end
       "steady": run_model_case("steady", 1'b0);
+      "microcode": run_model_case("microcode", 1'b0);
+      "resetpage": run_resetpage();
       default: fail($sformatf("no run is named '%s'", test));
     endcase
     finish_run();
