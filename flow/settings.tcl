@@ -109,3 +109,33 @@ set place_spare_extra {
 }
 set place_spare_path_from {u_lane*.acc*}
 set place_spare_path_to {u_config.*}
+
+# Clock trees
+set cts_hold_corner ff_n40C_1v95
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+set cts_setup_margin 0.0
+set cts_hold_margin 0.05
+
+# Routing. The SRAM abstracts are run-time copies with a gate area on
+# each input pin (made by make).
+set route_signal_layers met1-met4
+set route_clock_layers met3-met4
+set route_layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
+set route_congestion_iterations 50
+set route_sram_lefs {}
+foreach master $kit_sram_masters {
+    lappend route_sram_lefs $::env(BUILD_DIR)/kit/$master.lef
+}
+set route_diode sky130_fd_sc_hd__diode_2
+set route_antenna_iterations 5
+set route_antenna_margin 30
+set route_antenna_rounds 2
+set route_rcx_rules $kit_root/libs.tech/openlane/rules.openrcx.sky130A
+
+# Finishing
+set finish_fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set finish_rcx_corners {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}
+set finish_layer_map $kit_root/libs.tech/klayout/tech/sky130A.map

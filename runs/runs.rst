@@ -6,7 +6,8 @@ ss_100C_1v60 in ``func`` with 5% derates, the SRAMs' typical-only view derated
 10% and placement parasitics, before any clock tree (ideal clocks). Figures
 that time the SRAMs rest on their typical-only view and are estimates. Hold,
 overflow and DRC are given only for runs that reached the stage that measures
-them.
+them. From r06 on, setup slack is with the clock tree built (propagated
+clocks).
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,14 @@ them.
      - not run
      - 4.144, 45.66%
      - `r05 <r05-notch-blockage.rst>`_
+   * - r06
+     - 7d52d54, as r05
+     - cts; global route with overflow
+     - 124,513
+     - +0.198 (after the tree)
+     - 0
+     - +0.039 at ff_n40C_1v95
+     - not converged after 50 iterations
+     - not run
+     - 4.144
+     - `r06 <r06-clock-tree.rst>`_
