@@ -111,3 +111,14 @@ clocks).
      - not run
      - 4.144
      - `r06 <r06-clock-tree.rst>`_
+   * - r07
+     - b2fa548 (RTL of ac510d4), a CI run from a clean clone
+     - place
+     - 
+     - +0.422
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4.144
+     - this table (CI log: all floorplan checks passed, signoff --early PARTIAL with 5 passed)
