@@ -372,7 +372,8 @@ module ferrol_mme_tb;
   endfunction
 
   function automatic string file_name(input int file);
-    return {case_path, file == FILE_MEM ? ".load_mem.hex" : file == FILE_STATE ? ".load_state.hex" : ".load_regs.hex"};
+    return {case_path, file == FILE_MEM ? ".load_mem.hex" :
+                       file == FILE_STATE ? ".load_state.hex" : ".load_regs.hex"};
   endfunction
 
   function automatic int packet_length(input logic [31:0] header);
@@ -1001,7 +1002,7 @@ module ferrol_mme_tb;
                      LATENCY_GOAL));
   endtask
 
-  // Machine steps worked out in the bench from the words written through the router port
+  // Reference arithmetic for directed machines
   function automatic longint rnd(input longint value, input int shift);
     return (value + (longint'(1) <<< (shift - 1))) >>> shift;
   endfunction
@@ -1063,9 +1064,9 @@ module ferrol_mme_tb;
     return q_bus ? sync_q[slot] : sync_d[slot];
   endfunction
 
-  // Forward sums before their rounding, for picking input voltages
-  function automatic void forward_sums(input logic [79:0] flit, input logic [31:0] theta, output longint beta_sum,
-                                       output longint park_q_sum);
+  // Form the Clarke sum of v_beta and the Park sum of vq before rounding
+  function automatic void forward_sums(input logic [79:0] flit, input logic [31:0] theta,
+                                       output longint beta_sum, output longint park_q_sum);
     longint a;
     longint b;
     longint c;
@@ -1084,7 +1085,7 @@ module ferrol_mme_tb;
   logic [79:0] model_flit;
   longint model_te_new;
 
-  // One machine step on the given page, from the shadow copy of the memories and the registers written
+  // Work out one machine step from the shadow memories and the registers written
   function automatic void model_step(input logic [79:0] flit, input bit page);
     logic [3:0] machine;
     bit induction;
@@ -1151,7 +1152,7 @@ module ferrol_mme_tb;
     operands[11] = sat(rnd(operand_of(old[11]) * short_of(old[10]), 14), 27);
     operands[12] = sat(rnd(operand_of(old[12]) * short_of(old[10]), 14), 27);
 
-    // Lanes, slot by slot so that the later delivery of a dest wins
+    // Run the lanes slot by slot, so that a later delivery wins
     accumulators = '{default: '{default: 0}};
     op_result = '{default: 0};
     st_result = '{default: 0};
@@ -1178,18 +1179,20 @@ module ferrol_mme_tb;
     end
 
     // Mechanical unit
-    model_te_new = sat(rnd(op_result[0] * shortop_of(op_result[6]) - op_result[1] * shortop_of(op_result[5]), 9), 32);
+    model_te_new = sat(rnd(op_result[0] * shortop_of(op_result[6]) -
+                           op_result[1] * shortop_of(op_result[5]), 9), 32);
     t_sum = sat(rnd(longint'(signed'(old[14])) - model_te_new - longint'(signed'(old[9])), 5), 27);
     omega = longint'(signed'(old[1]));
-    omega_new = sat(omega + rnd(coef_product(operand_of(old[1]), known_word(4'd6, {7'h00, page, machine, 4'd8})) +
-                                coef_product(t_sum, known_word(4'd6, {7'h00, page, machine, 4'd9})), 8), 32);
+    omega_new = sat(omega + rnd(coef_product(operand_of(old[1]), known_word(4'd6, {7'h00, page, machine, 4'd8}))
+                                + coef_product(t_sum, known_word(4'd6, {7'h00, page, machine, 4'd9})), 8), 32);
     w_sum = sat(rnd(omega_new + omega, 5), 27);
     d_theta = 32'(rnd(coef_product(w_sum, known_word(4'd6, {7'h00, page, machine, 4'd10})), 13));
     theta_pred = old[0] + 2 * d_theta;
 
     // Saturation unit
     satsel = 4'({reg_written[REG_SATSEL1], reg_written[REG_SATSEL0]} >> (4 * int'(machine)));
-    squared = shortop_of(op_result[7]) * shortop_of(op_result[7]) + shortop_of(op_result[8]) * shortop_of(op_result[8]);
+    squared = shortop_of(op_result[7]) * shortop_of(op_result[7]) +
+              shortop_of(op_result[8]) * shortop_of(op_result[8]);
     segment = squared >>> 25;
     fraction = segment > 31 ? (squared >>> 15) - 31 * 1024 : (squared >>> 15) & 1023;
     if (segment > 31)
@@ -1224,7 +1227,7 @@ module ferrol_mme_tb;
       model_words[12] = 32'(st_result[8]);
   endfunction
 
-  // Coefficient word of a slot that accumulates
+  // Encode an enabled slot
   function automatic logic [31:0] slot_word(input int mantissa, input int shift, input bit q_bus, input bit acc,
                                             input bit first, input bit last, input int dest);
     return {18'(mantissa), 4'(shift), q_bus, acc, first, last, 1'b1, 1'b0, 4'(dest)};
@@ -1263,14 +1266,17 @@ module ferrol_mme_tb;
     return flit;
   endfunction
 
-  // Four synchronous machines on page 1. Lane 2 alone delivers ih_d and ih_q in slots 14 and 15,
-  // and t_in puts t_sum one LSB below a rounding step, which a large m_wt shows in omega.
+  // Run four synchronous machines on page 1. Lane 2 alone delivers ih_d and ih_q in slots 14 and 15,
+  // when nothing else runs the inverse transform's clock, and t_in puts t_sum one LSB below a rounding
+  // step, which the large m_wt carries into omega.
   task automatic run_directed();
     localparam int MACHINES = 4;
     logic [79:0] flit;
     int first;
     $display("directed machines");
     first = flit_count;
+
+    // Make the machines synchronous, with curve 0 and saturation on
     rtr_write_reg(REG_KIND, reg_written[REG_KIND] & 32'hFFF0);
     rtr_write_reg(REG_SATSEL0, (reg_written[REG_SATSEL0] & 32'hFFFF_0000) | 32'h8888);
     for (int machine = 0; machine < MACHINES; machine++) begin
@@ -1308,8 +1314,11 @@ module ferrol_mme_tb;
       block = '{32'h2000_0000 + 32'h1357_9BDF * 32'(machine), 32'h0100_0000 - 32'h0080_0000 * 32'(machine),
                 32'h0C3A_5E71 + 32'h0001_3579 * 32'(machine), 32'hF61B_C3D5, 32'h0234_5678, 32'hFDCB_A988,
                 32'h0111_1111, 32'h0081_2345, 32'hFF43_21AB, 32'h0020_1357 + 32'h0011_0000 * 32'(machine),
-                32'h0E1F_2E3D, 32'h0904_8C2A, 32'hFB07_6E5D, 32'h0183_3C7B, 32'h0, 32'h5A5A_0000 + 32'(machine)};
+                32'h0E1F_2E3D, 32'h0904_8C2A, 32'hFB07_6E5D, 32'h0183_3C7B, 32'h0,
+                32'h5A5A_0000 + 32'(machine)};
       rtr_write_block(TARGET_STATE, {8'h00, 4'(machine), 4'h0}, 16);
+
+      // Choose the voltages, then t_in from the torque they give
       flit = edge_flit(machine, block[0]);
       model_step(flit, 1'b1);
       block[0] = 32'(model_te_new + longint'(signed'(known_word(TARGET_STATE, {8'h00, 4'(machine), 4'd9}))) +
@@ -1409,7 +1418,7 @@ module ferrol_mme_tb;
     repeat (cycles) @(negedge clk_core);
     check_held($sformatf("after one injection flit left and %0d more cycles", cycles));
     if (in_edge[in_count - 1] - out_edge[out_count - 1] > REFILL_CYCLES)
-      fail($sformatf("voltage flit taken %0d cycles after an injection flit freed a place, expected at most %0d",
+      fail($sformatf("voltage flit taken %0d cycles after an injection flit left, expected %0d or fewer",
                      in_edge[in_count - 1] - out_edge[out_count - 1], REFILL_CYCLES));
     sol_out_mode = READY_HIGH;
   endtask
@@ -1515,7 +1524,8 @@ module ferrol_mme_tb;
     rtr_write_reg(REG_CTRL, 32'h3);
     rtr_read(TARGET_REGS, REG_CTRL, 7);
     check_value("CTRL before the core reset", packet[1], 32'h3);
-    check_value("STATUS before the core reset", packet[2] & ~STATUS_BUSY, STATUS_ROUTER_RESET | STATUS_PAGE_PENDING);
+    check_value("STATUS before the core reset", packet[2] & ~STATUS_BUSY,
+                STATUS_ROUTER_RESET | STATUS_PAGE_PENDING);
     check_value("STEPS before the core reset", packet[7], 32'h1);
 
     // Reset the core in mid traffic
@@ -1542,7 +1552,7 @@ module ferrol_mme_tb;
     check_reg(REG_CTRL, 32'h0);
     check_link_closed(400, "after a core reset that cut a WRITE of CTRL.run");
 
-    // Reset it just after a READ; the answer may have been committed before the reset, else none comes
+    // Reset it just after a READ, which may only be answered in full, from before the reset
     $display("core reset right after a READ of KIND");
     rtr_write_reg(REG_KIND, 32'h0000_C35A);
     check_reg(REG_KIND, 32'h0000_C35A);
@@ -1552,15 +1562,15 @@ module ferrol_mme_tb;
     rtr_align();
     rtr_put(MONITOR_REQUEST);
     rtr_get_packet("a MONITOR request after a READ of KIND");
-    if (packet[0] != MONITOR_HEADER) begin
+    if (packet[0] == MONITOR_HEADER) begin
+      $display("  READ of KIND discarded");
+      monitor_status = packet[1];
+    end else begin
       $display("  READ of KIND answered in full");
       if (packet[0] != read_header(TARGET_REGS, REG_KIND, 1) || packet[1] != 32'h0000_C35A)
         fail($sformatf("READ of KIND cut by a core reset answered with %08h %08h", packet[0], packet[1]));
-      rtr_get_packet("a MONITOR request after a READ of KIND");
-    end else begin
-      $display("  READ of KIND discarded");
+      rtr_take_monitor("a MONITOR request after a READ of KIND");
     end
-    monitor_status = packet[1];
     check_value("STATUS after a core reset that cut a READ", monitor_status, STATUS_CORE_RESET);
     check_reg(REG_KIND, 32'h0);
     check_link_closed(100, "after the core resets");
@@ -1867,7 +1877,7 @@ module ferrol_mme_tb;
     rtr_align();
     rtr_put(read_header(4'd1, 16'h0123, 2) | 32'h0800_0000);
     rtr_get_packet("a READ with header bit 27 set");
-    if ((packet[0] & ~32'h0800_0000) != read_header(4'd1, 16'h0123, 2))
+    if (packet[0] != read_header(4'd1, 16'h0123, 2))
       fail($sformatf("READ with header bit 27 set answered by a packet with header %08h", packet[0]));
     check_read_data(4'd1, 16'h0123, 2);
   endtask
