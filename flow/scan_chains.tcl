@@ -25,12 +25,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A chain must not end on a flop that samples another domain, a port or a
-# constant, such as the first stage of a synchroniser
-proc may_end_chain {inst domain} {
+# Find the flop that a flop's output reaches at its D pin, if there is exactly one
+proc sampled_by {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set readers {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [$iterm getInst] ne $inst} {
+            lappend readers [$iterm getInst]
+        }
+    }
+    if {[llength $readers] != 1} {
+        return {}
+    }
+    return [lindex $readers 0]
+}
+
+# Tell whether a flop samples another domain or a constant, as the first
+# stage of a synchronizer does
+proc samples_foreign {inst domain} {
     global domain_of kit_tie
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    if {$net eq "NULL"} {
         return 0
     }
     foreach iterm [$net getITerms] {
@@ -39,20 +57,30 @@ proc may_end_chain {inst domain} {
         }
         set driver [$iterm getInst]
         if {[[$driver getMaster] getName] eq [lindex $kit_tie 0]} {
-            return 0
+            return 1
         }
         if {[dict exists $domain_of [$driver getName]] && [dict get $domain_of [$driver getName]] ne $domain} {
-            return 0
+            return 1
         }
     }
-    return 1
+    return 0
 }
 
-# Order each domain's flops along a serpentine of horizontal bands and cut
-# the core domain into equal chains
+# A chain must not end on a flop that samples another domain, a port or a
+# constant, such as the first stage of a synchronizer
+proc may_end_chain {inst domain} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    return [expr {![samples_foreign $inst $domain]}]
+}
+
+# Order each domain's flops along a serpentine of horizontal bands
 set band [expr {10 * $floorplan_row_height}]
 set chains {}
 set chain_domains {}
+set first_stages {}
 foreach domain $place_scan_domains {
     set keyed {}
     foreach inst [dict get $domain_flops $domain] {
@@ -61,34 +89,74 @@ foreach domain $place_scan_domains {
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
     set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+    # Keep each synchronizer's second stage right behind its first stage, so
+    # that the first stage drives nothing else. A scan wire to another flop
+    # would load the first stage and take settling time from it.
+    set second_stages {}
+    foreach inst $ordered {
+        if {![samples_foreign $inst $domain]} {
+            continue
+        }
+        set next [sampled_by $inst]
+        if {$next ne "" && [dict exists $domain_of [$next getName]] && [dict get $domain_of [$next getName]] eq $domain
+                && ![samples_foreign $next $domain]} {
+            dict set first_stages [$inst getName] $next
+            lappend second_stages [$next getName]
+        }
+    }
+    set groups {}
+    foreach inst $ordered {
+        if {[$inst getName] in $second_stages} {
+            continue
+        }
+        if {[dict exists $first_stages [$inst getName]]} {
+            lappend groups [list $inst [dict get $first_stages [$inst getName]]]
+        } else {
+            lappend groups [list $inst]
+        }
+    }
+    puts "scan: $domain has [llength $ordered] flops and [llength $second_stages] synchronizers"
+
+    # Cut the domain into chains of nearly equal length, one for the router domain
     set count [expr {$domain eq [lindex $place_scan_domains 0] ? $place_scan_chains : 1}]
     set total [llength $ordered]
-    set start 0
     set pieces {}
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set length [expr {$total / $count + ($chain < $total % $count)}]
-        set piece [lrange $ordered $start [expr {$start + $length - 1}]]
-        set start [expr {$start + $length}]
+    set piece {}
+    set placed 0
+    set chain 0
+    foreach group $groups {
+        lappend piece $group
+        incr placed [llength $group]
+        if {$placed >= ($chain + 1) * $total / $count && $chain < $count - 1} {
+            lappend pieces $piece
+            set piece {}
+            incr chain
+        }
+    }
+    lappend pieces $piece
 
-        # End the chain on the last flop that may end it
+    set located {}
+    foreach piece $pieces {
+        # End the chain on the last group whose last flop may end it
         set last [expr {[llength $piece] - 1}]
-        while {$last >= 0 && ![may_end_chain [lindex $piece $last] $domain]} {
+        while {$last >= 0 && ![may_end_chain [lindex $piece $last end] $domain]} {
             incr last -1
         }
         if {$last < 0} {
-            puts "scan: no flop may end chain $chain of $domain"
+            puts "scan: no flop may end chain [llength $located] of $domain"
             exit 1
         }
-        set piece [concat [lreplace $piece $last $last] [list [lindex $piece $last]]]
+        set flops [concat {*}[lreplace $piece $last $last] [lindex $piece $last]]
         set sum 0
-        foreach inst $piece {
+        foreach inst $flops {
             set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
         }
-        lappend pieces [list [expr {$sum / max(1, [llength $piece])}] $piece]
+        lappend located [list [expr {$sum / max(1, [llength $flops])}] $flops]
     }
 
     # Number the chains from west to east, as their pins are on the south edge
-    foreach item [lsort -real -index 0 $pieces] {
+    foreach item [lsort -real -index 0 $located] {
         lappend chains [lindex $item 1]
         lappend chain_domains $domain
     }
@@ -150,3 +218,19 @@ foreach piece $chains domain $chain_domains {
     incr chain
 }
 close $report
+
+# Check that every first stage feeds its second stage and no other flop
+set faults 0
+dict for {name next} $first_stages {
+    foreach iterm [[[[$block findInst $name] findITerm Q] getNet] getITerms] {
+        set reader [$iterm getInst]
+        if {[$iterm isInputSignal] && $reader ne $next && [string match *__sdf* [[$reader getMaster] getName]]} {
+            puts "scan: $name feeds [$reader getName]/[[$iterm getMTerm] getName] beside its second stage"
+            incr faults
+        }
+    }
+}
+if {$faults} {
+    exit 1
+}
+puts "scan: [dict size $first_stages] synchronizer first stages feed only their second stages"
