@@ -31,7 +31,8 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
-.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place cts route finish check-floorplan clean-flow FORCE
+.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place cts route finish check-floorplan clean-flow FORCE \
+    check-scan check-x check-layout checks views signoff eco-rehearsal
 flow: place
 
 synth: $(BUILD_DIR)/synth/$(TOP).v
@@ -122,6 +123,11 @@ $(BUILD_DIR)/route/$(TOP).odb: $(BUILD_DIR)/route/inputs.sha
 $(BUILD_DIR)/final/$(TOP).odb: $(BUILD_DIR)/final/inputs.sha
 	$(OPENROAD) -log $(@D)/finish.log $(FLOW)/finish.tcl
 
+# Map the B1 changes onto the spare cells of the routed database
+eco-rehearsal: $(BUILD_DIR)/route/$(TOP).odb
+	@mkdir -p $(BUILD_DIR)/eco
+	$(OPENROAD) -log $(BUILD_DIR)/eco/b1_rehearsal.log $(CURDIR)/eco/b1_rehearsal.tcl
+
 # Reference model and its vectors
 model-test:
 	python3 -m unittest discover -s model/tests -t model -v
@@ -154,3 +160,49 @@ clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/kit
 
 FORCE:
+
+# Own sign-off checks: scan shift on the final netlist, unknown values at
+# the RTL's outputs after reset, and the layout rules of the final database
+CHECKS_DIR := $(BUILD_DIR)/checks
+
+check-scan: $(BUILD_DIR)/final/$(TOP).odb
+	python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/final/$(TOP).v \
+	    --report $(BUILD_DIR)/place/scan_chains.rpt --work $(CHECKS_DIR)/scan_shift
+
+check-x:
+	python3 scripts/xcheck.py --design $(DESIGN) --work $(CHECKS_DIR)/xcheck
+
+check-layout: $(BUILD_DIR)/final/$(TOP).odb
+	$(OPENROAD) $(CURDIR)/scripts/check_layout.tcl
+
+# Run every own check, even after one fails
+checks: $(BUILD_DIR)/final/$(TOP).odb
+	@failed=""; \
+	for check in check-floorplan check-x check-scan check-layout; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: all own checks passed"
+
+# Hand-off views from the final database, each timing corner and each
+# mode's constraints in an OpenROAD session of its own
+VIEW_SESSIONS := layout func shift ss_100C_1v60 ff_n40C_1v95
+
+views: $(BUILD_DIR)/final/$(TOP).odb
+	@mkdir -p $(BUILD_DIR)/views/logs
+	for session in $(VIEW_SESSIONS); do \
+	    VIEWS_SESSION=$$session $(OPENROAD) -log $(BUILD_DIR)/views/logs/$$session.log $(FLOW)/views.tcl || exit 1; \
+	done
+
+# Full sign-off: the tool's run on the finished layout, then the own checks.
+# The tool's verdict line is repeated at the end, and either failure fails.
+signoff: finish
+	rm -rf $(BUILD_DIR)/signoff/full
+	@mkdir -p $(BUILD_DIR)/signoff
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/full 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=$$?; \
+	checks=0; \
+	$(MAKE) --no-print-directory checks || checks=1; \
+	echo "signoff: $$(tail -n 1 $(BUILD_DIR)/signoff/full.log) (exit $$status)"; \
+	if [ $$checks -ne 0 ]; then echo "signoff: own checks FAIL"; else echo "signoff: own checks pass"; fi; \
+	[ $$status -eq 0 ] && [ $$checks -eq 0 ]

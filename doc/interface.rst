@@ -204,7 +204,8 @@ The last condition keeps the four-place injection queue (output register
 included) from overflowing while the solver holds ``sol_out_ready`` low. The
 injection flits leave in start order, which is also their completion order.
 ``sol_out_valid`` and ``sol_out_data`` are registers, and an injection flit that
-finds the queue empty is offered in the cycle after it arrives. The latency and
+finds the queue empty is offered in the cycle after it arrives. ``sol_out_data``
+has no reset, and its value is undefined while ``sol_out_valid`` is 0. The latency and
 step limits are given in the specification, under Operation.
 
 

@@ -1,0 +1,158 @@
+Own sign-off checks
+===================
+
+Three checks stand beside the ``signoff`` command and cover what it does not
+judge: a shift through every scan chain of the gate netlist, unknown values at
+the RTL's outputs after reset, and the layout rules of the specification's
+floorplan section. ``make checks`` runs them together with
+``scripts/check_floorplan.tcl``, and ``make signoff`` runs them after the tool.
+No routed or final database exists yet, so each was run on the clock-tree
+database of r06 (``build/cts/ferrol_mme.odb`` and ``.v``) in place of the final
+one, with the global-placement database of r05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it judges
+     - Run on
+     - Result
+     - Time
+   * - ``scripts/scan_shift.py``
+     - A distinct random sequence shifted into each ``scan_in`` arrives at the
+       same chain's ``scan_out`` after exactly the traced number of flops, in
+       Icarus Verilog with the kit's functional cell models
+     - r06 netlist
+     - pass, 16 chains
+     - 118 s
+   * - ``scripts/xcheck.py``
+     - No control output or ``scan_out`` is unknown from the first edge after
+       each reset, idle and with a first transfer, in four-state Icarus
+       Verilog on the RTL
+     - RTL at a7b98ba
+     - pass
+     - 1 s
+   * - ``scripts/check_layout.tcl``
+     - Utilization, spare area and reach, pin edges, spare flops on chains and
+       on ungated ``clk_core`` leaves
+     - r06 database
+     - FAIL, spare reach
+     - 11 s
+
+Scan shift
+----------
+
+The chains are traced in the netlist from each ``scan_in`` port through
+buffers and ``SCD`` pins, and their lengths are compared with the placement's
+chain report. The testbench drives both clock pins with the 25 MHz shift
+clock, holds ``scan_en`` and ``test_mode`` at 1 and the resets inactive, and
+prints ``scan_out`` at each falling edge. The cell models are compiled with
+``UNIT_DELAY`` at 1 ns, which delays only the flip-flops and latches, so the
+zero-delay clock trees settle before any flop output moves. The run covers the
+longest chain plus 128 cycles.
+
+::
+
+   scan_shift: chain  netlist  report  shifted  result
+   scan_shift:     0      560     560      560  pass
+   scan_shift:     2      559     559      559  pass
+   scan_shift:    15      379     379      379  pass
+   scan_shift: pass all 16 chains shift, 8776 flops, 118 s
+
+Unknown values
+--------------
+
+The testbench applies both resets at power-up and releases the router's
+first, then idles for 60 core cycles, loads zeros for machine 0 through the
+router port, reads ``ID`` back, sends one voltage flit and takes its injection
+flit, and finally applies a core reset alone and a router reset alone, each
+followed by 60 idle cycles. Every output is sampled in the middle of each cycle
+of its clock. ``sol_out_data`` is unknown in 1,520 of the 1,670 core cycles, all
+with ``sol_out_valid`` low, because the output data register has no reset. The
+check allows this, since no transfer takes the data while valid is low.
+``rtr_out_data`` is never unknown.
+
+Layout
+------
+
+Utilization is 45.66% at global placement and 50.65% on the clock-tree
+database, whose buffers are counted there. The 381 spare groups hold 4.82% of
+the standard-cell area at global placement. Placement repair gave ten spare
+flip-flops a stronger drive (``sky130_fd_sc_hd__sdfrtp_2``), which the check
+accepts as the same flop. All 270 signal ports are on their edges, and all 381
+spare flip-flops are on ``clk_core`` chains and clocked from ``clk_core``
+through buffers alone.
+
+The reach item fails. The distance is taken from each cell's centre to the
+mean centre of a group's cells, and three buffers that repair added after the
+spares were placed lie just beyond 80 um:
+
+::
+
+   check_layout: FAIL spare_reach: largest distance 81.1 um (wire423), at most 80.0 um;
+       3 cells beyond: wire423 81.1 um, load_slew1852 80.5 um, wire2617 80.4 um
+
+The placed database of r05 gives the same three cells. Signal layers above
+met4 are not checked here, because the ``routing`` check of sign-off holds
+every signal and clock net to ``top_layer`` = met4.
+
+Checks seen to fail
+-------------------
+
+Each check was run once on a bad copy made outside the repository.
+
+The r06 netlist was copied with three faults: the ``SCD`` pin of the 300th
+flop of chain 5 tied to 0, the first flops of chains 3 and 4 given each
+other's scan input, and ten flops of chain 7 bypassed. ``python3
+scripts/scan_shift.py --netlist bad/scan_bad.v`` exited with status 1:
+
+::
+
+   scan_shift:     3        -     560      560  FAIL the netlist trace ends on scan_out[4]; scan_out repeats scan_in[4]
+   scan_shift:     4        -     560      560  FAIL the netlist trace ends on scan_out[3]; scan_out repeats scan_in[3]
+   scan_shift:     5        -     560        -  FAIL the netlist trace breaks after u_sequencer.mech_omega[0]_reg;
+       the report gives 560 flops; scan_out repeats no scan_in at any length
+   scan_shift:     7        -     560      550  FAIL the netlist trace forks after u_transform_inv.magnitude[2]_reg;
+       the report gives 560 flops; scan_out repeats scan_in after 550 cycles, not 560
+   scan_shift: FAIL 4 of 16 chains, 129 s
+
+The RTL was copied with the reset of ``sol_out_valid`` removed from
+``mme_link_out``. ``python3 scripts/xcheck.py --design bad/design.json``
+exited with status 1:
+
+::
+
+   xcheck: FAIL sol_out_valid is unknown in clk_core cycle 1 at 187000 ps
+   xcheck: FAIL 60 unknown values or failed transfers, 1 s
+
+The r06 database was copied with ``rtr_out_valid`` moved to the west edge,
+spare group 200 deleted, and ``spare_5_flop`` clocked from a leaf of lane 3's
+gated clock. ``CHECK_FINAL=bad/layout_bad.odb openroad -exit
+scripts/check_layout.tcl`` exited with status 1:
+
+::
+
+   check_layout: FAIL spare_reach: largest distance 84.2 um (u_sequencer.slot_page_reg), at most 80.0 um; 12 cells beyond
+   check_layout: FAIL pins: 1 misplaced, first rtr_out_valid is not on the notch's south-facing edge
+   check_layout: FAIL spare_flops: 34 faults, first spare_5_flop is clocked through
+       u_lane\[3\].u_gate.u_cell (sky130_fd_sc_hd__sdlclkp_1)
+   check_layout: 3 checks failed
+
+Deleting the group also broke the chain that its flop was on, which gave the
+other 33 faults. A missing database gives ``check_layout: FAIL ... is missing``
+and status 1. Not tried on a bad input: the utilization item, and an
+incomplete spare group.
+
+Hand-off views
+--------------
+
+``flow/views.tcl`` was run in each of its five sessions on the r06 database.
+There are no extracted parasitics before routing, so the Liberty models and
+the constraints were written from parasitics estimated from placement
+(``VIEWS_ESTIMATE=1``), and they are trial views only. The LEF abstract and the
+netlist were written. The layout session then stopped because the database
+has no GDS or SPEF beside it. The clock-to-output of ``sol_out_valid`` at the
+smallest load is 4.380 ns at ss_100C_1v60 and 1.654 ns at ff_n40C_1v95.
+
+Not run: ``make signoff`` and ``make views`` on a finished layout, which does
+not exist yet.
