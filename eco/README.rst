@@ -1,0 +1,195 @@
+==================
+B1 patch rehearsal
+==================
+
+B1 adds the saturation clamp and the sticky overflow flag to A0 by rewiring
+the spare groups in mcon and met1 to met4. The rehearsal script maps both
+changes onto named spare cells of a routed A0 database and checks that the
+mapping is correct. It reads the database and never writes it, so you can run
+it on any A0 database from the clock-tree stage on. The nets are the same at
+every later stage, and only the wires differ.
+
+
+Running
+=======
+
+Run the rehearsal from the top of the repository:
+
+::
+
+   openroad -no_init -no_splash -exit eco/b1_rehearsal.tcl
+
+``BUILD_DIR`` (set by make) selects the build folder and defaults to
+``build``.
+
+The inputs and outputs are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``ECO_DB``
+     - A0 database to read
+     - ``$BUILD_DIR/route/ferrol_mme.odb``
+   * - ``ECO_REPORT``
+     - Report to write
+     - ``$BUILD_DIR/eco/b1_rehearsal.rpt``
+
+The script prints its progress and one summary line per change. It exits
+with status 1 when a named net, a register or a spare cell that the mapping
+needs is missing, or when the logic check fails. A change that maps but does
+not fit within reach is reported without a failure status, so read the
+summary lines.
+
+
+What the script does
+====================
+
+#. It looks up each net that the plan keeps through synthesis. It follows
+   the fan-in of each net back to the registers and checks it against the
+   registers of the function (for example ``sat_beyond`` must depend on
+   ``x[35:30]`` only). A net that is missing or that carries other logic
+   is a failure.
+#. It collects the spare groups and counts a cell as free while every input
+   is on its group's tie and its output drives nothing.
+#. It maps each patch gate onto the nearest group with a free cell of a
+   suitable kind. A gate that the mix lacks is built from two cells, such as
+   an OR from a NOR and an inverter or an AND from a multiplexer with a tied
+   input.
+#. It evaluates the mapped cells from their liberty functions over every
+   input combination and compares each patched register input with its B1
+   function.
+#. It measures the Manhattan distance from each cell to the nearest pin of
+   every existing net that it taps and to each flop pin that it takes over.
+   A tap can be on any buffered copy of a net. A distance above the spare
+   reach of 80 um puts the cell beyond reach.
+
+
+The patch
+=========
+
+Saturation clamp
+----------------
+
+Beyond the last segment, B1 loads 1023 into ``frac[9:0]`` and clears
+``frac[19:10]``. The patch works on the D pins of the ``frac`` flops, so
+that it does not depend on how synthesis shaped the fraction logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gates
+     - Function
+   * - 1 AND, 1 NAND, 2 buf_4
+     - ``on = at[34] & sat_beyond`` and its complement, one buffer per half
+   * - 10 OR
+     - ``frac[i]`` D = old D | ``on`` (i = 0 to 9)
+   * - 10 AND
+     - ``frac[i]`` D = old D & !``on`` (i = 10 to 19)
+
+Because the old D input is ``at[34] ? x[15+i] : frac[i]``, the OR gives
+``x[15+i] | sat_beyond`` in the load cycle and leaves the hold path as it
+is.
+
+Overflow flag
+-------------
+
+Each lane gets two capture flops, one for ``sat_round & sum_last`` and one
+for ``sat_add``. The capture flops keep timing inside the lane, since both
+sources end long lane paths. ``sat_add`` already includes the slot enable
+(``align_valid``). A NOR and AND tree across the lane field gathers the
+twelve flops into one net, which is buffered to the flag flop beside the
+configuration unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Function
+   * - Flag flop
+     - next = !clear & (flag | any lane), reset by the core reset
+   * - Clear
+     - ``reg_write & reg_hit & host_addr[2:0] == 1 & host_wdata[4]``
+   * - Register read
+     - ``read2_reg_data[4]`` D gains flag when ``read1_reg & read1_reg_hit`` and the index is 1
+   * - MONITOR reply
+     - ``resp_data[4]`` D gains flag while the MONITOR header is taken
+       (``resp_first & resp_data[28] & resp_valid & resp_ready``)
+   * - Automatic packet
+     - ``wr_data[4]`` D gains flag in the packet state with ``auto_word`` = 1
+
+Each flop that the patch uses is a spare flop on an ungated ``clk_core``
+leaf, and the script traces every clock pin back to the ``clk_core`` port.
+The capture flops keep their reset pin on the tie. Their sources are cleared
+by the core reset, so they hold 0 from the first clock edge inside every
+reset.
+
+The MONITOR reply needs no decoder state. Only the MONITOR header has
+``resp_first`` set and opcode bit 28 set, and the STATUS word is loaded in the
+cycle in which that header is taken. The automatic packet state is one
+one-hot state register of the packer. The script finds it as the register,
+other than the reset state, in the fan-in of ``auto_word``.
+
+
+Trial on the clock-tree database
+================================
+
+The routed database does not exist yet, so the rehearsal was run on the
+clock-tree database of the same run (``build/cts/ferrol_mme.odb``). The nets
+are the same, so the mapping, the named-net findings and the logic check
+carry over. The distances are measured between pins and will not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 18 18
+
+   * - Change
+     - Gates
+     - Cells
+     - Groups
+     - Cells beyond reach
+     - Result
+   * - Saturation clamp
+     - 24
+     - 33
+     - 5
+     - 11
+     - does not fit
+   * - Overflow flag
+     - 54
+     - 55
+     - 28
+     - 5
+     - does not fit
+
+The logic check matched on every input combination of all 37 checks. The
+named nets are all present. The following findings matter for B1:
+
+* The ``frac`` register lies in a row about 200 um long in the channel
+  above ``u_state``. The group beside the saturation unit sits at the centre
+  of the whole unit, about 35 to 240 um from those flops. Only four groups
+  are near the register, and nine of the ten low bits are near only one of
+  them, so 11 clamp cells end up 84 to 123 um away. A group beside the ``frac`` register in A0 (a
+  ``place_spare_extra`` entry for ``u_saturation.frac*``) would close this.
+* ``sat_frac_carry[0]`` drives nothing. Synthesis recomputes bit 10 of the
+  fraction from ``x[25]`` and ``sat_beyond``, so cutting the
+  ``sat_frac_carry`` nets would not clear the carry bits. The patch
+  therefore works on the flop D pins.
+* The STATUS write-1-to-clear strobe is not a net of its own. It is rebuilt
+  from ``reg_write``, ``reg_hit`` and ``host_addr[2:0]``.
+* The constant 0 at STATUS bit 4 was removed from all three read paths, so
+  each path needs its own decoding and OR gate.
+* The flag cells beyond reach are one lane 3 capture flop (117 um) and the
+  decoding of the register index and of the packer state (121 to 153 um).
+* The lane tree and the wire to the flag flop are long patch wires. They run
+  from register to register. The 1,050 um wire to the flag flop is driven by
+  a buf_4, but a drive-1 cell of the tree drives 1,014 um, and the timing of
+  these wires has not been checked.
+
+Timing, routing resources, antenna rules and the XOR of the layers through
+li1 were not checked in this trial.
