@@ -7,12 +7,20 @@ import klayout.db as db
 import klayout.lay as lay
 
 # Colours of the die outline, macros, standard cells and spare cells
-COLOURS = {"die": 0x202020, "macro": 0x9a9a9a, "cell": 0x3c6fb0, "spare": 0xd03020}
+COLOURS = {"die": 0x202020, "macro": 0x9a9a9a, "cell": 0x3c6fb0, "spare": 0xd03020, "overflow": 0xf0a000}
+
+# Global-routing cells with overflow, from the router's congestion report
+MARKER = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
 
 
 def main():
-    def_path, image_path = sys.argv[1], sys.argv[2]
-    lef_paths = sys.argv[3:]
+    arguments = sys.argv[1:]
+    marker_path = None
+    if arguments[0] == "--overflow":
+        marker_path = arguments[1]
+        arguments = arguments[2:]
+    def_path, image_path = arguments[0], arguments[1]
+    lef_paths = arguments[2:]
 
     # Read the DEF with the kit's LEF views
     options = db.LoadLayoutOptions()
@@ -56,6 +64,15 @@ def main():
         else:
             kind = "cell"
         cell.shapes(layers[kind]).insert(sizes[master].transformed(instance.trans))
+
+    # Mark the congested routing cells over the placement
+    if marker_path is not None:
+        with open(marker_path) as report:
+            boxes = MARKER.findall(report.read())
+        for x0, y0, x1, y1 in boxes:
+            box = db.DBox(float(x0), float(y0), float(x1), float(y1))
+            cell.shapes(layers["overflow"]).insert(box.to_itype(image.dbu))
+        print(f"layout_image: {len(boxes)} congested routing cells from {marker_path}")
 
     # Render the picture
     view = lay.LayoutView()

@@ -66,10 +66,15 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route globally. It stops with an error if any overflow remains.
-global_route -congestion_iterations $route_congestion_iterations \
+# Route globally. Overflow that the router cannot remove is left for the
+# detailed router and recorded, with a picture of where it is.
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
     -congestion_report_file $out/congestion.rpt -verbose
 write_db $out/$synth_top.global.odb
+write_def $out/$synth_top.global.def
+exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py --overflow $out/congestion.rpt \
+    $out/$synth_top.global.def $out/congestion.png $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout
+file delete $out/$synth_top.global.def
 
 # Repair antennas with diodes, with a margin on the ratios
 repair_antennas $route_diode -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
@@ -92,14 +97,14 @@ foreach {corner side} [list $kit_corner max $cts_hold_corner min] {
 # Route in detail on the same layers
 detailed_route -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
     -top_routing_layer [lindex [split $route_signal_layers -] 1] \
-    -output_drc $out/drc.rpt -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter $route_detail_iterations -output_drc $out/drc.rpt -drc_report_iter_step 4 -verbose 1
 
 # Repair the antennas that the detailed routes break, and route again
 for {set round 0} {$round < $route_antenna_rounds && [check_antennas -report_file $out/antenna.rpt]} {incr round} {
     repair_antennas $route_diode -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
     detailed_route -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
         -top_routing_layer [lindex [split $route_signal_layers -] 1] \
-        -output_drc $out/drc.rpt -verbose 1
+        -droute_end_iter $route_detail_iterations -output_drc $out/drc.rpt -verbose 1
 }
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 

@@ -85,7 +85,7 @@ set pdn_met5_pitch 27.2
 set pdn_macro_halo 2.0
 
 # Placement
-set place_density 0.55
+set place_density 0.70
 set place_signal_layers met1-met4
 set place_clock_layers met3-met4
 
@@ -102,11 +102,15 @@ set place_spare_flop sky130_fd_sc_hd__sdfrtp_1
 set place_spare_share 0.03
 set place_spare_reach 80.0
 
-# Extra spare groups beside these cells (patterns of instance names)
+# Extra spare groups beside these cells (patterns of instance names), for
+# the two B1 changes: the lanes' rounding stage, the saturation fraction and
+# the STATUS read paths
 set place_spare_extra {
     rounding   {u_lane*.res_op*}
-    saturation {u_saturation.*}
+    saturation {u_saturation.frac* u_saturation.sat_*}
+    status     {u_config.read2_reg_data* u_config.resp_data* u_monitor.wr_data* u_monitor.state*}
 }
+set place_spare_extra_reach 40.0
 set place_spare_path_from {u_lane*.acc*}
 set place_spare_path_to {u_config.*}
 
@@ -124,7 +128,8 @@ set cts_hold_margin 0.05
 set route_signal_layers met1-met4
 set route_clock_layers met3-met4
 set route_layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
-set route_congestion_iterations 50
+set route_congestion_iterations 10
+set route_detail_iterations 12
 set route_sram_lefs {}
 foreach master $kit_sram_masters {
     lappend route_sram_lefs $::env(BUILD_DIR)/kit/$master.lef
@@ -132,7 +137,7 @@ foreach master $kit_sram_masters {
 set route_diode sky130_fd_sc_hd__diode_2
 set route_antenna_iterations 5
 set route_antenna_margin 30
-set route_antenna_rounds 2
+set route_antenna_rounds 1
 set route_rcx_rules $kit_root/libs.tech/openlane/rules.openrcx.sky130A
 
 # Finishing

@@ -72,31 +72,42 @@ for {set y [expr {[um [$core_box yMin]] + $pitch / 2}]} {$y < [um [$core_box yMa
 set grid_groups [expr {[llength $groups] / 3}]
 puts [format "spares: %d grid groups at a %.1f um pitch (at least %d for the area share)" $grid_groups $pitch $least]
 
-# Add groups beside the named stages, one for each unit that holds them
+# Add groups beside the named stages, so that each of their cells has a
+# group of its own label within the nearer reach. A B1 patch needs several
+# gates at every bit of such a stage.
 foreach {label patterns} $place_spare_extra {
-    set sums {}
+    set label_groups {}
+    set matched 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set box [$inst getBBox]
-                set unit [lindex [split $name .] 0]
-                dict lappend sums $unit [um [$box xMin]] [um [$box yMin]]
-                break
+            if {![string match $pattern $name]} {
+                continue
             }
+            incr matched
+            set box [$inst getBBox]
+            set x [expr {[um [$box xMin]] + [um [$box getDX]] / 2}]
+            set y [expr {[um [$box yMin]] + [um [$box getDY]] / 2}]
+            set covered 0
+            foreach {gx gy} $label_groups {
+                if {abs($gx - $x) + abs($gy - $y) <= $place_spare_extra_reach} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                set point [nearest_row_point $x $y]
+                lappend label_groups {*}$point
+                lappend groups $label {*}$point
+            }
+            break
         }
     }
-    dict for {unit coordinates} $sums {
-        set xs {}
-        set ys {}
-        foreach {x y} $coordinates {
-            lappend xs $x
-            lappend ys $y
-        }
-        set point [nearest_row_point [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        lappend groups $label {*}$point
-        puts [format "spares: group beside %s of %s at %.1f %.1f" $label $unit {*}$point]
+    if {$matched == 0} {
+        puts "spares: no cell matches the $label stage ($patterns)"
+        exit 1
     }
+    puts [format "spares: %d groups beside %d cells of the %s stage" [expr {[llength $label_groups] / 2}] $matched $label]
 }
 
 # Add groups along the path from the spine to the configuration unit
