@@ -102,6 +102,10 @@ set place_spare_flop sky130_fd_sc_hd__sdfrtp_1
 set place_spare_share 0.03
 set place_spare_reach 80.0
 
+# Repair buffers land after the spares, a few um beyond the placed cells,
+# so the groups are laid out for a shorter reach
+set place_spare_margin 8.0
+
 # Extra spare groups beside these cells (patterns of instance names), for
 # the two B1 changes: the lanes' rounding stage, the saturation fraction and
 # the STATUS read paths

@@ -58,7 +58,8 @@ proc nearest_row_point {x y} {
 
 # Lay a grid over the rows, fine enough for the reach and the area share
 set least [expr {int(ceil($place_spare_share / (1.0 - $place_spare_share) * $cell_area / $group_area))}]
-set pitch [expr {min(sqrt(2.0) * $place_spare_reach, sqrt($row_area / $least))}]
+set reach [expr {$place_spare_reach - $place_spare_margin}]
+set pitch [expr {min(sqrt(2.0) * $reach, sqrt($row_area / $least))}]
 set core_box [$block getCoreArea]
 set groups {}
 for {set y [expr {[um [$core_box yMin]] + $pitch / 2}]} {$y < [um [$core_box yMax]]} {set y [expr {$y + $pitch}]} {
@@ -152,7 +153,7 @@ foreach {x y} $cell_points {
                 continue
             }
             foreach {gx gy} [dict get $buckets $key] {
-                if {hypot($gx - $x, $gy - $y) <= $place_spare_reach} {
+                if {hypot($gx - $x, $gy - $y) <= $reach} {
                     set covered 1
                     break
                 }
