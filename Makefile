@@ -31,7 +31,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
-.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place cts route finish check-floorplan clean-flow FORCE \
+.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place cts grt route finish check-floorplan clean-flow FORCE \
     check-scan check-x check-layout checks views signoff eco-rehearsal
 flow: place
 
@@ -40,6 +40,7 @@ floorplan: $(BUILD_DIR)/floorplan/$(TOP).odb
 pdn: $(BUILD_DIR)/pdn/$(TOP).odb
 place: $(BUILD_DIR)/place/$(TOP).odb
 cts: $(BUILD_DIR)/cts/$(TOP).odb
+grt: $(BUILD_DIR)/grt/$(TOP).odb
 route: $(BUILD_DIR)/route/$(TOP).odb
 finish: $(BUILD_DIR)/final/$(TOP).odb
 
@@ -50,7 +51,8 @@ PDN_INPUTS := $(BUILD_DIR)/floorplan/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/pdn.tcl
 PLACE_INPUTS := $(BUILD_DIR)/pdn/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/spares.tcl $(FLOW)/scan_chains.tcl \
     $(FLOW)/layout_image.py $(SDC_FUNC)
 CTS_INPUTS := $(BUILD_DIR)/place/$(TOP).odb $(FLOW)/cts.tcl $(SDC_FUNC) $(SRAM_LIBS)
-ROUTE_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/route.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+GRT_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/global_route.tcl $(FLOW)/sram_antenna.tcl $(FLOW)/layout_image.py $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+ROUTE_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 FINISH_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(FLOW)/finish.tcl $(FLOW)/layout_image.py
 
 # Stamp a stage's inputs by content, and touch the stamp only when the
@@ -79,8 +81,11 @@ $(BUILD_DIR)/place/inputs.sha: $(PLACE_INPUTS) FORCE
 $(BUILD_DIR)/cts/inputs.sha: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS),cts place,openroad -version)
 
+$(BUILD_DIR)/grt/inputs.sha: $(GRT_INPUTS) FORCE
+	$(call stamp,$(GRT_INPUTS),route cts,openroad -version)
+
 $(BUILD_DIR)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_INPUTS),route cts,openroad -version)
+	$(call stamp,$(ROUTE_INPUTS),route drt,openroad -version)
 
 $(BUILD_DIR)/final/inputs.sha: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS),finish route,openroad -version; klayout -v)
@@ -116,6 +121,9 @@ $(BUILD_DIR)/cts/$(TOP).odb: $(BUILD_DIR)/cts/inputs.sha
 	$(OPENROAD) -log $(@D)/cts.log $(FLOW)/cts.tcl
 	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(@D)/cts.log; then \
 	    echo "cts: the constraints name objects that do not exist"; rm -f $@; exit 1; fi
+
+$(BUILD_DIR)/grt/$(TOP).odb: $(BUILD_DIR)/grt/inputs.sha
+	$(OPENROAD) -log $(@D)/global_route.log $(FLOW)/global_route.tcl
 
 $(BUILD_DIR)/route/$(TOP).odb: $(BUILD_DIR)/route/inputs.sha
 	$(OPENROAD) -log $(@D)/route.log $(FLOW)/route.tcl

@@ -133,7 +133,6 @@ set route_signal_layers met1-met4
 set route_clock_layers met3-met4
 set route_layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 set route_congestion_iterations 10
-set route_detail_iterations 12
 set route_sram_lefs {}
 foreach master $kit_sram_masters {
     lappend route_sram_lefs $::env(BUILD_DIR)/kit/$master.lef
@@ -141,8 +140,11 @@ foreach master $kit_sram_masters {
 set route_diode sky130_fd_sc_hd__diode_2
 set route_antenna_iterations 5
 set route_antenna_margin 30
-set route_antenna_rounds 1
 set route_rcx_rules $kit_root/libs.tech/openlane/rules.openrcx.sky130A
+
+# Detailed routing, bounded so that a congested run still ends
+set drt_end_iteration 12
+set drt_antenna_rounds 1
 
 # Finishing
 set finish_fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,81 @@
+# Ferrol-MME global routing
+
+source [file dirname [info script]]/settings.tcl
+set out $::env(BUILD_DIR)/grt
+file mkdir $out
+
+# Read the views at the setup and hold corners
+define_corners $kit_corner $cts_hold_corner
+read_liberty -corner $kit_corner $kit_cell_lib
+read_liberty -corner $cts_hold_corner $kit_cells/lib/sky130_fd_sc_hd__$cts_hold_corner.lib
+foreach lib $kit_sram_libs {
+    read_liberty -corner $kit_corner $lib
+    read_liberty -corner $cts_hold_corner $lib
+}
+read_db $::env(BUILD_DIR)/cts/$synth_top.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Set up timing with the built trees
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_dont_use $kit_dont_use
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_placement_padding -masters [lindex $kit_tie 0] -left 1 -right 1
+
+# Give the SRAM input pins the gate area of the run-time LEF copies
+source [file dirname [info script]]/sram_antenna.tcl
+
+# Block routing over the notch. The routers see the die's bounding box, and
+# the notch at its northeast corner lies inside the box but outside the
+# outline.
+set die [$block getDieArea]
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    if {[$point x] > [$die xMin] && [$point x] < [$die xMax] && [$point y] > [$die yMin] && [$point y] < [$die yMax]} {
+        foreach layer {met1 met2 met3 met4} {
+            odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+                [$point x] [$point y] [$die xMax] [$die yMax]
+        }
+        puts [format "grt: notch from %.2f %.2f blocked on met1 to met4" \
+            [ord::dbu_to_microns [$point x]] [ord::dbu_to_microns [$point y]]]
+    }
+}
+
+# Set the layers and the share of each layer's tracks that global routing
+# leaves to the detailed router
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally. Overflow that the router cannot remove is left for the
+# detailed router and recorded, with a picture of where it is.
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $out/congestion.rpt -verbose
+write_def $out/$synth_top.def
+exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py --overflow $out/congestion.rpt \
+    $out/$synth_top.def $out/congestion.png $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout
+file delete $out/$synth_top.def
+
+# Repair antennas with diodes, with a margin on the ratios
+repair_antennas $route_diode -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
+check_placement -verbose
+
+# Report timing on the global routes, setup at the slow corner and hold
+# at the fast corner
+estimate_parasitics -global_routing
+set report [open $out/timing_global.rpt w]
+foreach {corner side label} [list $kit_corner max setup $cts_hold_corner min hold] {
+    set slack [worst_slack -$side -scene $corner]
+    puts $report [format "worst %s slack at %s: %.3f ns" $label $corner $slack]
+    puts [format "grt: worst %s slack at %s %.3f ns" $label $corner $slack]
+}
+close $report
+foreach {corner side} [list $kit_corner max $cts_hold_corner min] {
+    report_checks -scenes $corner -path_delay $side -group_path_count 10 -format end >> $out/timing_global.rpt
+}
+
+write_db $out/$synth_top.odb
