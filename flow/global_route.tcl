@@ -44,6 +44,18 @@ for {set index 0} {$index < [$points size]} {incr index} {
     }
 }
 
+# Take the clock tree's non-default rules off its nets. With overflow left,
+# the global router drops them a few nets at a time and starts its
+# iterations over after each round, which did not end in 90 iterations.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "grt: non-default rules taken off $cleared clock nets"
+
 # Set the layers and the share of each layer's tracks that global routing
 # leaves to the detailed router
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
