@@ -72,10 +72,6 @@ exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py --overflow 
     $out/$synth_top.def $out/congestion.png $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout
 file delete $out/$synth_top.def
 
-# Repair antennas with diodes, with a margin on the ratios
-repair_antennas $route_diode -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
-check_placement -verbose
-
 # Report timing on the global routes, setup at the slow corner and hold
 # at the fast corner
 estimate_parasitics -global_routing

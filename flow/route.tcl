@@ -39,6 +39,7 @@ for {set round 0} {$round < $drt_antenna_rounds && [check_antennas -report_file 
         -droute_end_iter $drt_end_iteration -output_drc $out/drc.rpt -verbose 1
 }
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
+check_placement -verbose
 
 # Write the checkpoint ahead of extraction, which drops the router's patches
 write_db $out/$synth_top.odb
