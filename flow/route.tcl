@@ -26,17 +26,13 @@ set_placement_padding -masters [lindex $kit_tie 0] -left 1 -right 1
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 source [file dirname [info script]]/sram_antenna.tcl
 
-# Route in detail on the same layers
-detailed_route -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
-    -top_routing_layer [lindex [split $route_signal_layers -] 1] \
-    -droute_end_iter $drt_end_iteration -output_drc $out/drc.rpt -drc_report_iter_step 4 -verbose 1
+# Route in detail on the layers set above
+detailed_route -droute_end_iter $drt_end_iteration -output_drc $out/drc.rpt -drc_report_iter_step 4 -verbose 1
 
 # Repair the antennas that the detailed routes break, and route again
 for {set round 0} {$round < $drt_antenna_rounds && [check_antennas -report_file $out/antenna.rpt]} {incr round} {
     repair_antennas $route_diode -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
-    detailed_route -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
-        -top_routing_layer [lindex [split $route_signal_layers -] 1] \
-        -droute_end_iter $drt_end_iteration -output_drc $out/drc.rpt -verbose 1
+    detailed_route -droute_end_iter $drt_end_iteration -output_drc $out/drc.rpt -verbose 1
 }
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 check_placement -verbose
