@@ -142,9 +142,11 @@ set route_antenna_iterations 1
 set route_antenna_margin 30
 set route_rcx_rules $kit_root/libs.tech/openlane/rules.openrcx.sky130A
 
-# Detailed routing, bounded so that a congested run still ends
-set drt_end_iteration 12
-set drt_antenna_rounds 1
+# Detailed routing, bounded so that a congested run still ends. With the
+# overflow that global routing leaves, the first pass took about 40 minutes
+# on 8 threads and left about 100,000 markers.
+set drt_end_iteration 1
+set drt_antenna_rounds 0
 
 # Finishing
 set finish_fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
