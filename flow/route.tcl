@@ -41,31 +41,24 @@ check_placement -verbose
 write_db $out/$synth_top.odb
 write_verilog $out/$synth_top.v
 
-# Count the router's markers and the signal wire length
+# Count the router's markers and the unrouted nets
 set markers 0
 if {[file exists $out/drc.rpt]} {
     set channel [open $out/drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
-set length 0
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unrouted
-        }
-        continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
     }
-    incr length [$wire getLength]
 }
 set report [open $out/route.rpt w]
-foreach {label value} [list "router markers" $markers "antenna nets" $antenna_nets "unrouted nets" $unrouted \
-        "wire length um" [format %.0f [ord::dbu_to_microns $length]]] {
+foreach {label value} [list "router markers" $markers "antenna nets" $antenna_nets "unrouted nets" $unrouted] {
     puts $report [format "%-20s %12s" $label $value]
     puts [format "route: %-20s %12s" $label $value]
 }
