@@ -122,3 +122,14 @@ clocks).
      - not run
      - 4.144
      - this table (CI log: all floorplan checks passed, signoff --early PARTIAL with 5 passed)
+   * - r08
+     - 7d52d54, r06's clock-tree database
+     - global route with overflow (five iterations a round), density probes
+     - 124,513
+     - 
+     - 
+     - 
+     - 132,902
+     - not run
+     - 4.144
+     - `r08 <r08-congestion.rst>`_
