@@ -5,6 +5,8 @@ DESIGN ?= design.json
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -31,7 +33,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
-.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place cts grt route finish check-floorplan clean-flow FORCE \
+.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place cts grt route route-report finish check-floorplan clean-flow FORCE \
     check-scan check-x check-layout checks views signoff eco-rehearsal
 flow: place
 
@@ -42,6 +44,7 @@ place: $(BUILD_DIR)/place/$(TOP).odb
 cts: $(BUILD_DIR)/cts/$(TOP).odb
 grt: $(BUILD_DIR)/grt/$(TOP).odb
 route: $(BUILD_DIR)/route/$(TOP).odb
+route-report: $(BUILD_DIR)/route_report/timing.rpt
 finish: $(BUILD_DIR)/final/$(TOP).odb
 
 # Stage inputs
@@ -53,6 +56,7 @@ PLACE_INPUTS := $(BUILD_DIR)/pdn/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(
 CTS_INPUTS := $(BUILD_DIR)/place/$(TOP).odb $(FLOW)/cts.tcl $(SDC_FUNC) $(SRAM_LIBS)
 GRT_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/global_route.tcl $(FLOW)/sram_antenna.tcl $(FLOW)/layout_image.py $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+ROUTE_REPORT_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(FLOW)/route_report.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 FINISH_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(FLOW)/finish.tcl $(FLOW)/layout_image.py
 
 # Stamp a stage's inputs by content, and touch the stamp only when the
@@ -86,6 +90,9 @@ $(BUILD_DIR)/grt/inputs.sha: $(GRT_INPUTS) FORCE
 
 $(BUILD_DIR)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),route drt,openroad -version)
+
+$(BUILD_DIR)/route_report/inputs.sha: $(ROUTE_REPORT_INPUTS) FORCE
+	$(call stamp,$(ROUTE_REPORT_INPUTS),route drt,openroad -version)
 
 $(BUILD_DIR)/final/inputs.sha: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS),finish route,openroad -version; klayout -v)
@@ -127,6 +134,9 @@ $(BUILD_DIR)/grt/$(TOP).odb: $(BUILD_DIR)/grt/inputs.sha
 
 $(BUILD_DIR)/route/$(TOP).odb: $(BUILD_DIR)/route/inputs.sha
 	$(OPENROAD) -log $(@D)/route.log $(FLOW)/route.tcl
+
+$(BUILD_DIR)/route_report/timing.rpt: $(BUILD_DIR)/route_report/inputs.sha
+	$(OPENROAD) -log $(@D)/route_report.log $(FLOW)/route_report.tcl
 
 $(BUILD_DIR)/final/$(TOP).odb: $(BUILD_DIR)/final/inputs.sha
 	$(OPENROAD) -log $(@D)/finish.log $(FLOW)/finish.tcl
@@ -204,11 +214,12 @@ views: $(BUILD_DIR)/final/$(TOP).odb
 
 # Full sign-off: the tool's run on the finished layout, then the own checks.
 # The tool's verdict line is repeated at the end, and either failure fails.
-signoff: finish
+# SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
+signoff: finish route-report
 	rm -rf $(BUILD_DIR)/signoff/full
 	@mkdir -p $(BUILD_DIR)/signoff
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/full 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=$$?; \
+	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=$$?; \
 	checks=0; \
 	$(MAKE) --no-print-directory checks || checks=1; \
 	echo "signoff: $$(tail -n 1 $(BUILD_DIR)/signoff/full.log) (exit $$status)"; \

@@ -27,6 +27,7 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 source [file dirname [info script]]/sram_antenna.tcl
 
 # Route in detail on the layers set above
+set_thread_count $drt_threads
 detailed_route -droute_end_iter $drt_end_iteration -output_drc $out/drc.rpt -drc_report_iter_step 4 -verbose 1
 
 # Repair the antennas that the detailed routes break, and route again
@@ -34,58 +35,9 @@ for {set round 0} {$round < $drt_antenna_rounds && [check_antennas -report_file 
     repair_antennas $route_diode -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
     detailed_route -droute_end_iter $drt_end_iteration -output_drc $out/drc.rpt -verbose 1
 }
-set antenna_nets [check_antennas -report_file $out/antenna.rpt]
-check_placement -verbose
-
-# Write the checkpoint ahead of extraction, which drops the router's patches
+# Write the routed database at once, ahead of extraction, which drops the
+# router's patches. Its checks and timing are reported by route_report.tcl
+# in a session of its own, so that a failure there keeps this database.
 write_db $out/$synth_top.odb
 write_verilog $out/$synth_top.v
 
-# Count the router's markers and the unrouted nets
-set markers 0
-if {[file exists $out/drc.rpt]} {
-    set channel [open $out/drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
-set report [open $out/route.rpt w]
-foreach {label value} [list "router markers" $markers "antenna nets" $antenna_nets "unrouted nets" $unrouted] {
-    puts $report [format "%-20s %12s" $label $value]
-    puts [format "route: %-20s %12s" $label $value]
-}
-close $report
-
-# Extract each corner with its rules, then report setup at the slow corner
-# and hold at the fast corner
-define_process_corner -ext_model_index 0 X
-foreach {corner rules} [list $kit_corner max $cts_hold_corner min] {
-    extract_parasitics -ext_model_file $route_rcx_rules.$rules.calibre
-    file delete $out/$synth_top.$corner.spef
-    write_spef $out/$synth_top.$corner.spef
-    if {![file exists $out/$synth_top.$corner.spef]} {
-        puts "route: extraction with the $rules rules gave no parasitics"
-        exit 1
-    }
-    read_spef -corner $corner $out/$synth_top.$corner.spef
-}
-set report [open $out/timing.rpt w]
-foreach {corner side label} [list $kit_corner max setup $cts_hold_corner min hold] {
-    set slack [worst_slack -$side -scene $corner]
-    puts $report [format "worst %s slack at %s: %.3f ns" $label $corner $slack]
-    puts [format "route: extracted, worst %s slack at %s %.3f ns" $label $corner $slack]
-}
-close $report
-foreach {corner side} [list $kit_corner max $cts_hold_corner min] {
-    report_checks -scenes $corner -path_delay $side -group_path_count 20 -format end >> $out/timing.rpt
-    report_checks -scenes $corner -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 >> $out/timing.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt

@@ -143,9 +143,11 @@ set route_antenna_margin 30
 set route_rcx_rules $kit_root/libs.tech/openlane/rules.openrcx.sky130A
 
 # Detailed routing, bounded so that a congested run still ends. With the
-# overflow that global routing leaves, the first pass took about 40 minutes
-# on 8 threads and left about 100,000 markers.
+# overflow that global routing leaves, two passes took 53 minutes on 12
+# threads in run r10. The thread count is pinned, since the router's result
+# depends on it, and is the one stage that takes more than make's THREADS.
 set drt_end_iteration 1
+set drt_threads 12
 set drt_antenna_rounds 0
 
 # Finishing

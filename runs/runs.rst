@@ -133,3 +133,25 @@ clocks).
      - not run
      - 4.144
      - `r08 <r08-congestion.rst>`_
+   * - r09
+     - ac510d4 (flow 94fbafe)
+     - global route; detailed route stopped by hand
+     - 124,513
+     - +1.737 (after the tree); -3.311 at global route
+     - 
+     - +0.045 after the tree; -0.158 at global route
+     - 82,743
+     - not run
+     - 4.144, 45.38%
+     - `r09 and r10 <r09-r10-routing-stages.rst>`_
+   * - r10
+     - ac510d4 (flow 0f68dce to 29624b7)
+     - detailed route; the database was lost to a failing report
+     - 124,513
+     - +1.375 (after the tree); -2.378 at global route
+     - 
+     - +0.045 after the tree; -0.160 at global route
+     - 83,291
+     - 404,053 router markers
+     - 4.144, 45.45%
+     - `r09 and r10 <r09-r10-routing-stages.rst>`_
