@@ -874,6 +874,14 @@ flip-flops, clock gates, spares and taps and without clock-tree or repair
 buffers, fill or decap, and the outline is fixed at RTL freeze so that this
 figure is 45%. The routed figure is reported beside it and will be higher.
 
+The RTL is frozen as of commit ac510d4, the last change to ``rtl/``. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+given in its commit message. From the frozen netlist (124,452 cells in run
+r11) the floorplan script fixes the outline at a 2728.72 x 1806.08 um bounding
+box less a 1091.12 x 631.04 um notch, which is a die area of 4,239,746 um2 and
+a core area of 4,144,255 um2. Utilization after placement is then 45.47%
+(run r11).
+
 The macros take 2.279 mm2 at six lanes and 2.564 mm2 at seven (2kbyte macro
 683.10 x 416.54 um, 1kbyte macro 479.78 x 397.50 um). At the estimate of about
 0.70 mm2 of cells the L is therefore 2.279 + 0.70 / 0.45, about 3.83 mm2. The

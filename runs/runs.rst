@@ -136,7 +136,7 @@ clocks).
    * - r09
      - ac510d4 (flow 94fbafe)
      - global route; detailed route stopped by hand
-     - 124,513
+     - not recorded (same RTL and script as r11)
      - +1.737 (after the tree); -3.311 at global route
      - 
      - +0.045 after the tree; -0.158 at global route
@@ -147,7 +147,7 @@ clocks).
    * - r10
      - ac510d4 (flow 0f68dce to 29624b7)
      - detailed route; the database was lost to a failing report
-     - 124,513
+     - not recorded (same RTL and script as r11)
      - +1.375 (after the tree); -2.378 at global route
      - 
      - +0.045 after the tree; -0.160 at global route
