@@ -6,8 +6,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Colours of the die outline, macros, standard cells and spare cells
+# Colours of the die outline, macros, standard cells and spare cells, and of
+# the signal routing layers when the wires are drawn
 COLOURS = {"die": 0x202020, "macro": 0x9a9a9a, "cell": 0x3c6fb0, "spare": 0xd03020, "overflow": 0xf0a000}
+WIRE_COLOURS = {"met1": 0x3060ff, "met2": 0xe03060, "met3": 0x20a040, "met4": 0xb060e0}
 
 # Global-routing cells with overflow, from the router's congestion report
 MARKER = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
@@ -16,9 +18,16 @@ MARKER = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\
 def main():
     arguments = sys.argv[1:]
     marker_path = None
-    if arguments[0] == "--overflow":
-        marker_path = arguments[1]
-        arguments = arguments[2:]
+    wires = False
+    while arguments[0].startswith("--"):
+        if arguments[0] == "--overflow":
+            marker_path = arguments[1]
+            arguments = arguments[2:]
+        elif arguments[0] == "--wires":
+            wires = True
+            arguments = arguments[1:]
+        else:
+            sys.exit(f"layout_image: unknown option {arguments[0]}")
     def_path, image_path = arguments[0], arguments[1]
     lef_paths = arguments[2:]
 
@@ -61,9 +70,28 @@ def main():
             kind = "macro"
         elif name.startswith("spare_"):
             kind = "spare"
+        elif wires:
+            continue
         else:
             kind = "cell"
         cell.shapes(layers[kind]).insert(sizes[master].transformed(instance.trans))
+
+    # With the wires drawn, the standard cells and fill are left out, since
+    # they would cover the core. Copy the routed wires of each signal layer (the DEF's routing shapes,
+    # which the reader puts on a layer named as the LEF's)
+    colours = dict(COLOURS)
+    if wires:
+        copied = 0
+        for index in source.layer_indexes():
+            info = source.get_info(index)
+            if info.name in WIRE_COLOURS:
+                target = layers.setdefault(info.name, image.layer(len(layers) + 1, 0))
+                cell.shapes(target).insert(top.shapes(index))
+                colours[info.name] = WIRE_COLOURS[info.name]
+                copied += top.shapes(index).size()
+        if not copied:
+            sys.exit(f"layout_image: no routed wires on {', '.join(WIRE_COLOURS)} in {def_path}")
+        print(f"layout_image: {copied} wire shapes drawn")
 
     # Mark the congested routing cells over the placement
     if marker_path is not None:
@@ -78,12 +106,15 @@ def main():
     view = lay.LayoutView()
     view.show_layout(image, False)
     view.clear_layers()
-    for kind, colour in COLOURS.items():
+    for kind, colour in colours.items():
         node = lay.LayerProperties()
         node.source_layer_index = layers[kind]
         node.fill_color = colour
         node.frame_color = colour
-        node.dither_pattern = 1 if kind == "die" else 0
+        if kind == "die":
+            node.dither_pattern = 1
+        else:
+            node.dither_pattern = 0
         node.width = 2 if kind == "die" else 0
         view.insert_layer(view.end_layers(), node)
     view.set_config("background-color", "#ffffff")

@@ -31,11 +31,20 @@ source [file dirname [info script]]/sram_antenna.tcl
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 check_placement -verbose
 
-# Count the router's markers and the unrouted nets
-set markers "no report"
+# Count the router's markers: its own last count from the stage's log, and
+# those that it wrote to drc.rpt, which holds at most 10,000 of each type
+set markers "missing"
+if {[file exists $routed/route.log]} {
+    set channel [open $routed/route.log]
+    foreach {line count} [regexp -all -inline -line {Number of violations = (\d+)} [read $channel]] {
+        set markers $count
+    }
+    close $channel
+}
+set listed "missing"
 if {[file exists $routed/drc.rpt]} {
     set channel [open $routed/drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    set listed [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
 set unrouted 0
@@ -48,7 +57,7 @@ foreach net [$block getNets] {
     }
 }
 set report [open $out/route.rpt w]
-foreach {label value} [list "router markers" $markers "antenna nets" $antenna_nets "unrouted nets" $unrouted] {
+foreach {label value} [list "router markers" $markers "markers in drc.rpt" $listed "antenna nets" $antenna_nets "unrouted nets" $unrouted] {
     puts $report [format "%-20s %12s" $label $value]
     puts [format "route: %-20s %12s" $label $value]
 }
@@ -79,3 +88,9 @@ foreach {corner side} [list $kit_corner max $cts_hold_corner min] {
     report_checks -scenes $corner -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 >> $out/timing.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+# A count that could not be read fails the stage
+if {$markers eq "missing" || $listed eq "missing"} {
+    puts "route: the router's marker count is missing from route.log or drc.rpt"
+    exit 1
+}
