@@ -193,3 +193,55 @@ named nets are all present. The following findings matter for B1:
 
 Timing, routing resources, antenna rules and the XOR of the layers through
 li1 were not checked in this trial.
+
+On the routed database (run r11)
+================================
+
+``make eco-rehearsal`` was run on the routed database of run r11
+(``build/route/ferrol_mme.odb``), which was routed with about 420,000 router
+markers (see the run's record). The report is
+``build/eco/b1_rehearsal.rpt``; the figures below are copied from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 18 18
+
+   * - Change
+     - Gates
+     - Cells
+     - Groups
+     - Cells beyond reach
+     - Result
+   * - Saturation clamp
+     - 24
+     - 35
+     - 5
+     - 0
+     - fits
+   * - Overflow flag
+     - 54
+     - 54
+     - 31
+     - 2
+     - does not fit
+
+The logic check matched on every input combination of all 37 checks, and
+every named net and spare cell was present (0 failures).
+
+* The clamp now fits: the spare group beside the ``frac`` register that the
+  trial called for is in place (``place_spare_extra``, commit 94fbafe). Three
+  patch wires from the clamp's buffer to its gates are longer than the reach:
+  89, 87 and 126 um.
+* The two flag cells beyond reach are ``spare_144_flop``, the capture flop
+  for lane 5's adder clamp, 86 um from ``u_lane[5].sat_add``, and
+  ``spare_305_nand2_1_0``, 81 um from ``resp_first``.
+* The lane tree of the flag is long: patch wires of 86 to 309 um inside each
+  lane, 175 to 582 um between lanes, 841 um to the third column and 1,191 um
+  to the flag flop. Their timing has not been checked.
+* ``sat_frac_carry[0]`` again drives nothing (0 loads in the report). The
+  findings of the trial on the STATUS strobe and STATUS bit 4 were not
+  looked at again on this database; the patch maps onto the same nets.
+
+Not checked on the routed database: timing of the patch, routing resources
+for its wires (the routing around the spare groups is congested, see run
+r11), antenna rules, and the XOR of the layers through li1.
