@@ -39,6 +39,38 @@ one, with the global-placement database of r05.
      - FAIL, spare reach
      - 11 s
 
+On the final database of r11
+----------------------------
+
+Each check was run again on the final database and netlist of run r11
+(``build/final/ferrol_mme.odb`` and ``.v``), by the same commands that
+``make checks`` runs, while the sign-off tool ran beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - ``scripts/scan_shift.py``
+     - pass: all 16 chains shift, 8,743 flops, chain lengths as placed
+     - 104 s
+   * - ``scripts/xcheck.py``
+     - pass: no control output unknown after reset; ``sol_out_data`` unknown
+       in 1,520 cycles, all with its valid low
+     - under 1 s of simulation
+   * - ``scripts/check_layout.tcl``
+     - FAIL on spare reach: ``load_slew1068``, a buffer that repair added at
+       the clock-tree stage, is 80.9 um from the nearest group (limit 80 um).
+       Passed: utilization 45.47% at global placement (49.47% on the final
+       database), spare area 4.42% in 348 groups, 270 signal ports on their
+       edges, 348 spare flops on the clk_core chains
+     - under 1 min
+   * - ``scripts/check_floorplan.tcl``
+     - pass: utilization, outline, macros, keep-outs, orientation, 272 ports
+       on their edges, layers, 16 chains of 8,743 flops
+     - under 1 min
+
 Scan shift
 ----------
 
