@@ -63,8 +63,8 @@ Each check was run again on the final database and netlist of run r11
      - FAIL on spare reach: ``load_slew1068``, a buffer that repair added at
        the clock-tree stage, is 80.9 um from the nearest group (limit 80 um).
        Passed: utilization 45.47% at global placement (49.47% on the final
-       database), spare area 4.42% in 348 groups, 270 signal ports on their
-       edges, 348 spare flops on the clk_core chains
+       database), spare area 4.42% in 348 groups, 270 ports on their
+       edges (the supply ports aside), 348 spare flops on the clk_core chains
      - under 1 min
    * - ``scripts/check_floorplan.tcl``
      - pass: utilization, outline, macros, keep-outs, orientation, 272 ports
