@@ -44,4 +44,4 @@ puts "finish: $out/$synth_top.gds"
 # Draw the picture of the routed block: macros, spare cells and the wires
 # of met1 to met4
 exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py --wires $out/$synth_top.def $out/$synth_top.png \
-    $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout
+    $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout 2>@ stderr

@@ -69,7 +69,7 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
     -congestion_report_file $out/congestion.rpt -verbose
 write_def $out/$synth_top.def
 exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py --overflow $out/congestion.rpt \
-    $out/$synth_top.def $out/congestion.png $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout
+    $out/$synth_top.def $out/congestion.png $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout 2>@ stderr
 file delete $out/$synth_top.def
 
 # Report timing on the global routes, setup at the slow corner and hold

@@ -192,4 +192,4 @@ write_db $out/$synth_top.odb
 write_verilog $out/$synth_top.v
 write_def $out/$synth_top.def
 exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py $out/$synth_top.def $out/$synth_top.png \
-    $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout
+    $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout 2>@ stderr
