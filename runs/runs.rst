@@ -155,3 +155,14 @@ clocks).
      - 404,053 router markers
      - 4.144, 45.45%
      - `r09 and r10 <r09-r10-routing-stages.rst>`_
+   * - r11
+     - ac510d4 (flow 29624b7 to 4423c9b)
+     - GDS and the full sign-off: FAIL, every miss in ``signoff/pending``
+     - 124,452
+     - +1.748 (after the tree); -2.909 at global route; -14.857 at sign-off
+     - -1,623
+     - +0.044 after the tree; -0.835 at sign-off (ss_100C_1v60)
+     - 83,900
+     - 419,751 router markers; 98,287 DRC markers
+     - 4.144, 45.47% (49.47% final)
+     - `r11 <r11-first-full-pass.rst>`_
