@@ -97,7 +97,7 @@ The full sign-off is:
 It builds the block from the RTL to GDS, writes the route report, runs
 `signoff run signoff/ferrol_mme.toml` in full on the final database and GDS, and then the own
 checks (`make checks`). It fails if either fails; the tool's verdict line is repeated at the end.
-On 15 cores it takes about three hours, an hour of it in detailed routing. `SIGNOFF_JOBS` (default
+In run r11 the stages took about 1 h 40 min, an hour of it in detailed routing, and the tool's run 40 minutes. `SIGNOFF_JOBS` (default
 8) sets the tool's cores and `SIGNOFF_FLAGS=--record` adds its figures to `runs/signoff.csv`.
 
 Other targets:
