@@ -60,7 +60,7 @@ and is an estimate.
 | pin edges | solver links west, router port on the notch's inner edges, clocks, resets and scan south | all 272 ports on their edges | r11, `scripts/check_floorplan.tcl` |
 | spare cells | at least 3% of cell area, no cell over 80 um from a group | 348 groups, 4.42% of standard-cell area; one repair buffer at 80.9 um (miss) | r11, `scripts/check_layout.tcl` |
 | scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,743 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist | r11, `scripts/scan_shift.py` |
-| layers | met1 to met4 for signals, met5 for the supply | no signal wire on met5 (sign-off `routing`, wire length on li1 and met5 0) | r11 |
+| layers | met1 to met4 for signals, met5 for the supply | 0 nets above met4 and 0 above met5 for the supplies (sign-off `routing`, items top_layer and top_supply_layer); 0 open nets | r11 |
 | routing | no router marker, no open or short | 419,751 router markers after two passes; sign-off: 37,697 checker markers and 107,707 shorts (miss) | r11 |
 | antennas | no violation | 1,181 nets | r11, sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,287 markers over 19 rules; LVS 4,200 shorts and wires touching the SRAMs (miss) | r11 |
