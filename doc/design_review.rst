@@ -212,7 +212,9 @@ all four were fixed in the plan.
        before it sets run.
      - ``resetpage`` (core reset after machine 6 with page 1 active, the
        switch requested while run is 0, machines 7 to 15 compared with the
-       model on page 1), ``pageswitch``
+       model on page 1; then a switch left pending with run at 1 and a core
+       reset shorter than one cycle in test mode, after which STATUS reads 0x1
+       and the pending switch is not taken), ``pageswitch``
 
 The testbench runs and model tests named in these tables pass, as the run
 records in ``runs/`` and the sign-off tool's bench check show, and the

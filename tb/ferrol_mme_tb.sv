@@ -855,6 +855,28 @@ module ferrol_mme_tb;
     $display("  core reset released at core edge %0d", core_edge);
   endtask
 
+  // Pulse rst_core_n inside one core cycle with test_mode at 1, where it reaches the flip-flops directly.
+  // test_mode stays at 1 until the reset synchronizer has refilled, because dropping it earlier would
+  // apply a second, synchronized reset that hides what the short one left behind.
+  task automatic pulse_core_reset_direct();
+    @(posedge clk_core);
+    #1;
+    test_mode = 1'b1;
+    #1;
+    rst_core_n = 1'b0;
+    run_expected = 1'b0;
+    reg_written = '{default: 32'h0};
+    in_count = 0;
+    out_count = 0;
+    last_accept_edge = -1000;
+    #3;
+    rst_core_n = 1'b1;
+    repeat (4) @(posedge clk_core);
+    #1;
+    test_mode = 1'b0;
+    $display("  core reset in test mode released at core edge %0d", core_edge);
+  endtask
+
   task automatic pulse_router_reset(input int cycles);
     @(posedge clk_rtr);
     #1;
@@ -1657,6 +1679,17 @@ module ferrol_mme_tb;
     offer_flits(0, flit_count, 1'b0);
     wait_injections(flit_count);
     check_readback();
+
+    // Leave a switch pending with run at 1 and no machine 0 to take it
+    $display("core reset in test mode with a page switch pending");
+    rtr_write_reg(REG_CTRL, 32'h1);
+    rtr_write_reg(REG_PAGE, 32'h1);
+    check_reg(REG_STATUS, STATUS_ACTIVE_PAGE | STATUS_PAGE_PENDING);
+
+    // Reset the core within one cycle and expect the reset state with the request gone
+    pulse_core_reset_direct();
+    check_link_closed(20, "after a core reset in test mode");
+    check_reset_values("after a core reset in test mode with a page switch pending");
   endtask
 
   task automatic run_router_reset();
