@@ -234,3 +234,17 @@ What failed or went unchecked
   (worst slack +1.991 ns and other region counts, as r10) from the one in
   the working checkout (+2.224 ns, as r09), at the same thread count. The
   cause was not found.
+* Five mutants survived in r11's mutants check, although its bars were met:
+  ``fetch_valid``, ``since_start`` and ``page_pending`` in the sequencer and
+  stage 2 of the core-ready echo synchronizer lose their reset, and
+  ``recent_left[8]`` is stuck at 0. After r11 the ``resetpage`` run was
+  extended with a core reset in test mode while a page switch is pending
+  (commit 3c7902b). A ``signoff run --only bench,coverage,mutants`` on that
+  commit caught ``page_pending`` and left the other four. For those, no port
+  behaviour that the interface specification requires was found to differ:
+  ``fetch_valid`` only reloads a word that every machine start reloads again,
+  the echo's stage 2 only delays ``rtr_in_ready`` by a cycle after a router
+  reset (the specification gives no bound), ``since_start`` is at or above
+  13 before the run bit can be set again, and the stuck bit can only let a
+  flit in up to two cycles sooner while all four acceptance conditions hold.
+  These four stay as known survivors.
