@@ -117,7 +117,16 @@ Sign-off
      - lines 99.9%, branches 98.8%, mutants 96.7% and 80%; 133.1 mW, IR
        drop 0.049%; step 283 cycles, injection latency 43
 
-@@RECHECK@@
+With the pending rows set to r12's figures (commit 881f1fd),
+``signoff run --only slack,clocks,record,size`` on r12's build gave slack,
+clocks and size open, every failing item on the list. The ``record`` check
+then failed on one figure: setup slack -14.221 ns against the -14.857 ns of
+r11 in ``runs/signoff.csv``. The figures were therefore recorded again from
+r12's build by ``signoff run --only
+bench,placement,slack,constrained,exceptions,power,size,routing,record
+--record``, which wrote all 15 figures of ``runs/signoff.csv`` from r12
+(verdict PARTIAL, with size, routing and slack open and the rest of those
+checks passed).
 
 Own checks
 ----------

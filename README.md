@@ -27,7 +27,8 @@ full-size design from the RTL to GDS and ran the whole sign-off and the own chec
 of the design is open in `signoff/pending` (routing, antenna, drc, lvs, electrical, size), and 21
 checks passed. The tool's verdict was still `SIGNOFF FAIL`, because two rows of that list had been
 written from the earlier run r11 and matched nothing in r12, and `runs/signoff.csv` was not yet
-committed; the list now holds r12's figures. The records are
+committed. The list and `runs/signoff.csv` now hold r12's figures, and a rerun of slack, clocks,
+size and record on r12's build showed every failing item open. The records are
 [runs/r11-first-full-pass.rst](runs/r11-first-full-pass.rst) and
 [runs/r12-make-signoff.rst](runs/r12-make-signoff.rst).
 
