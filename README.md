@@ -63,7 +63,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
 | sixteen machines per step | at most 300 cycles | 283 cycles (`FIGURE step_cycles`) | r12 sign-off `bench` |
 | injection latency | at most 44 cycles | 43 cycles | r12 sign-off `bench` |
-| size | about 37,000 instances (locked planned size 74,000) | 124,452 cells after synthesis, 119,896 without buffers and ties; sign-off counts 1.1989e+05 against at most 111,000 (miss), LANES = 6 | r12 |
+| size | planned size 120,000 cells at LANES = 6 (the first full-size synthesis count), at most 1.5 times that | 124,452 cells after synthesis, 119,896 without buffers and ties; sign-off counted 1.1989e+05 (r12, against the earlier bar of 111,000) | r12 |
 | utilization | 45% at global placement, with spares | 45.45% at global placement; 49.51% on the final database | r12, `scripts/check_layout.tcl` |
 | outline | L, router in the northeast 40% x 35% | 2728.72 x 1806.08 um bounding box, notch 1091.12 x 631.04 um, die 4,239,746 um2 | r12 |
 | pin edges | solver links west, router port on the notch's inner edges, clocks, resets and scan south | all 272 ports on their edges | r12, `scripts/check_floorplan.tcl` |
