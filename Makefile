@@ -33,13 +33,14 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
-.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place cts grt route route-report finish check-floorplan clean-flow FORCE \
+.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place-global place cts grt route route-report finish check-floorplan clean-flow FORCE \
     check-scan check-x check-layout checks views signoff eco-rehearsal
 flow: place
 
 synth: $(BUILD_DIR)/synth/$(TOP).v
 floorplan: $(BUILD_DIR)/floorplan/$(TOP).odb
 pdn: $(BUILD_DIR)/pdn/$(TOP).odb
+place-global: $(BUILD_DIR)/place_global/$(TOP).odb
 place: $(BUILD_DIR)/place/$(TOP).odb
 cts: $(BUILD_DIR)/cts/$(TOP).odb
 grt: $(BUILD_DIR)/grt/$(TOP).odb
@@ -48,11 +49,12 @@ route-report: $(BUILD_DIR)/route_report/timing.rpt
 finish: $(BUILD_DIR)/final/$(TOP).odb
 
 # Stage inputs
-SYNTH_INPUTS := $(DESIGN) $(RTL) $(FLOW)/synth.tcl $(SRAM_LIBS)
+SYNTH_INPUTS := $(DESIGN) $(RTL) $(FLOW)/synth.tcl $(FLOW)/adder_map.v $(SRAM_LIBS)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/$(TOP).v $(FLOW)/kit.tcl $(FLOW)/floorplan.tcl $(SRAM_LIBS)
 PDN_INPUTS := $(BUILD_DIR)/floorplan/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/pdn.tcl
-PLACE_INPUTS := $(BUILD_DIR)/pdn/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/spares.tcl $(FLOW)/scan_chains.tcl \
-    $(FLOW)/layout_image.py $(SDC_FUNC)
+PLACE_GLOBAL_INPUTS := $(BUILD_DIR)/pdn/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place_global.tcl $(FLOW)/spares.tcl \
+    $(FLOW)/scan_chains.tcl $(SDC_FUNC)
+PLACE_INPUTS := $(BUILD_DIR)/place_global/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/layout_image.py $(SDC_FUNC)
 CTS_INPUTS := $(BUILD_DIR)/place/$(TOP).odb $(FLOW)/cts.tcl $(SDC_FUNC) $(SRAM_LIBS)
 GRT_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/global_route.tcl $(FLOW)/sram_antenna.tcl $(FLOW)/layout_image.py $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
@@ -64,8 +66,8 @@ FINISH_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(FLOW)/finish.tcl $(FLOW)/layout
 # settings, a stage hashes the kit's and those with its own prefixes.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); \
-	   echo 'source $(FLOW)/settings.tcl; foreach prefix {kit $(2)} { foreach name [lsort [info vars $${prefix}_*]] { puts "$$name [set $$name]" } }' | tclsh; \
+	@{ sha256sum $(1) | cut -c1-64; \
+	   echo 'source $(FLOW)/settings.tcl; foreach prefix {kit $(2)} { foreach name [lsort [info vars $${prefix}_*]] { puts "$$name [set $$name]" } }' | tclsh | sed -e "s|$(BUILD_DIR)|BUILD|g"; \
 	   $(3); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
@@ -78,6 +80,9 @@ $(BUILD_DIR)/floorplan/inputs.sha: $(FLOORPLAN_INPUTS) FORCE
 
 $(BUILD_DIR)/pdn/inputs.sha: $(PDN_INPUTS) FORCE
 	$(call stamp,$(PDN_INPUTS),pdn,openroad -version)
+
+$(BUILD_DIR)/place_global/inputs.sha: $(PLACE_GLOBAL_INPUTS) FORCE
+	$(call stamp,$(PLACE_GLOBAL_INPUTS),place floorplan,openroad -version)
 
 $(BUILD_DIR)/place/inputs.sha: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),place floorplan,openroad -version)
@@ -118,6 +123,11 @@ $(BUILD_DIR)/floorplan/$(TOP).odb: $(BUILD_DIR)/floorplan/inputs.sha
 
 $(BUILD_DIR)/pdn/$(TOP).odb: $(BUILD_DIR)/pdn/inputs.sha
 	$(OPENROAD) -log $(@D)/pdn.log $(FLOW)/pdn.tcl
+
+$(BUILD_DIR)/place_global/$(TOP).odb: $(BUILD_DIR)/place_global/inputs.sha
+	$(OPENROAD) -log $(@D)/place_global.log $(FLOW)/place_global.tcl
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(@D)/place_global.log; then \
+	    echo "place-global: the constraints name objects that do not exist"; rm -f $@; exit 1; fi
 
 $(BUILD_DIR)/place/$(TOP).odb: $(BUILD_DIR)/place/inputs.sha
 	$(OPENROAD) -log $(@D)/place.log $(FLOW)/place.tcl
@@ -175,7 +185,7 @@ check-floorplan: $(BUILD_DIR)/place/$(TOP).odb
 	$(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/kit
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place_global $(BUILD_DIR)/place $(BUILD_DIR)/kit
 
 FORCE:
 
@@ -185,7 +195,7 @@ CHECKS_DIR := $(BUILD_DIR)/checks
 
 check-scan: $(BUILD_DIR)/final/$(TOP).odb
 	python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/final/$(TOP).v \
-	    --report $(BUILD_DIR)/place/scan_chains.rpt --work $(CHECKS_DIR)/scan_shift
+	    --report $(BUILD_DIR)/place_global/scan_chains.rpt --work $(CHECKS_DIR)/scan_shift
 
 check-x:
 	python3 scripts/xcheck.py --design $(DESIGN) --work $(CHECKS_DIR)/xcheck

@@ -1,9 +1,10 @@
-# Ferrol-MME placement
+# Ferrol-MME placement: port buffers, repair of slew, capacitance and
+# fanout, and legalization of the global placement
 
 source [file dirname [info script]]/kit.tcl
 set out $::env(BUILD_DIR)/place
 file mkdir $out
-read_db $::env(BUILD_DIR)/pdn/$synth_top.odb
+read_db $::env(BUILD_DIR)/place_global/$synth_top.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -13,76 +14,6 @@ set_wire_rc -clock -layer met3
 set_routing_layers -signal $place_signal_layers -clock $place_clock_layers
 set_dont_use $kit_dont_use
 read_sdc $::env(SDC_FUNC)
-
-# Swap every flop for its scan twin. The scan pins stay open until the
-# chains are stitched by location after global placement.
-set swapped 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![regsub {__df([rsx]tp_\d)$} [$master getName] {__sdf\1} twin_name]} {
-        continue
-    }
-    set name [$inst getName]
-    set connections {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
-        }
-    }
-    odb::dbInst_destroy $inst
-    set twin [odb::dbInst_create $block [$db findMaster $twin_name] $name]
-    foreach {pin net} $connections {
-        [$twin findITerm $pin] connect $net
-    }
-    incr swapped
-}
-global_connect
-puts "place: $swapped flops swapped for scan flops"
-
-# Give each constant load its own tie cell, then place globally. Tie
-# cells get a site of padding on each side, because conb_1 next to some
-# cells breaks the npc.2 rule.
-set_placement_padding -masters [lindex $kit_tie 0] -left 1 -right 1
-foreach output [lrange $kit_tie 1 2] {
-    repair_tie_fanout [lindex $kit_tie 0]/$output
-}
-global_placement -density $place_density
-
-# Add spare groups and stitch the chains
-source [file dirname [info script]]/spares.tcl
-source [file dirname [info script]]/scan_chains.tcl
-
-# Measure utilization at global placement: standard cells with scan flops,
-# clock gates, spares and taps over the L-shaped core less the macros
-set points [[$block getCoreAreaPolygon] getPoints]
-set count [$points size]
-set twice_area 0.0
-for {set index 0} {$index < $count} {incr index} {
-    set point [$points get $index]
-    set next [$points get [expr {($index + 1) % $count}]]
-    set twice_area [expr {$twice_area + double([$point x]) * [$next y] - double([$next x]) * [$point y]}]
-}
-set core_area [expr {abs($twice_area) / 2.0 / [$block getDbUnitsPerMicron] / [$block getDbUnitsPerMicron]}]
-set macro_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-set report [open $out/utilization.rpt w]
-foreach {label value} [list "core area um2" $core_area "macro area um2" $macro_area \
-        "standard-cell area um2" $cell_area "utilization %" $utilization] {
-    puts $report [format "%-24s %12.2f" $label $value]
-    puts [format "place: %-24s %12.2f" $label $value]
-}
-close $report
-write_db $out/$synth_top.global.odb
 
 # Buffer the ports. Inputs held by case analysis are skipped by
 # buffer_ports, so they get their buffers by name.

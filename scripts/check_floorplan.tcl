@@ -3,7 +3,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 set placed_path $::env(BUILD_DIR)/place/$synth_top.odb
-set global_path $::env(BUILD_DIR)/place/$synth_top.global.odb
+set global_path $::env(BUILD_DIR)/place_global/$synth_top.odb
 if {[info exists ::env(CHECK_PLACED)]} {
     set placed_path $::env(CHECK_PLACED)
 }

@@ -3,7 +3,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 set final_path $::env(BUILD_DIR)/final/$synth_top.odb
-set global_path $::env(BUILD_DIR)/place/$synth_top.global.odb
+set global_path $::env(BUILD_DIR)/place_global/$synth_top.odb
 if {[info exists ::env(CHECK_FINAL)]} {
     set final_path $::env(CHECK_FINAL)
 }

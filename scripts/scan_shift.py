@@ -117,7 +117,7 @@ def main():
     build = os.path.abspath(os.environ.get("BUILD_DIR", os.path.join(ROOT, "build")))
     parser = argparse.ArgumentParser(description="Shift through every scan chain of a gate netlist")
     parser.add_argument("--netlist", default=os.path.join(build, "final", "ferrol_mme.v"))
-    parser.add_argument("--report", default=os.path.join(build, "place", "scan_chains.rpt"))
+    parser.add_argument("--report", default=os.path.join(build, "place_global", "scan_chains.rpt"))
     parser.add_argument("--work", default=os.path.join(build, "checks", "scan_shift"))
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
