@@ -22,8 +22,20 @@ hierarchy -check -top $synth_top
 setattr -mod -set keep_hierarchy 1 *
 setattr -mod -unset keep_hierarchy $synth_top
 
-# Map generic logic
-synth -top $synth_top -hieropt -booth -noabc -extra-map +/choices/kogge-stone.v
+# Map generic logic. Multipliers and sums of three or more terms become
+# carry-save trees of full adders (maccmap), which adder_map.v maps bit by
+# bit, and the final adders keep the parallel-prefix map. Left to ABC, each
+# full adder took about 20 two-input gates.
+synth -top $synth_top -hieropt -noabc -extra-map +/choices/kogge-stone.v -run begin:fine
+maccmap
+techmap -map [file dirname [info script]]/adder_map.v t:\$fa
+synth -top $synth_top -hieropt -noabc -extra-map +/choices/kogge-stone.v -run fine:
+
+# The transforms and the mechanical unit spell out their Booth rows and
+# 3:2 counters in the RTL: find those full adders in the gates and map them
+# to the same cells
+extract_fa -fa
+techmap -map [file dirname [info script]]/adder_map.v t:\$fa
 opt -purge
 
 # Map flops and logic at the slow corner
