@@ -59,6 +59,9 @@ opt_clean -purge
 # flatten, so that every cell carries the instance path of its unit (the
 # floorplan's region table and the spare groups find cells by it)
 yosys rename -wire -suffix _reg t:sky130_fd_sc_hd__df*
+# Number in name order. splitnets adds the split wires in the order of
+# their memory addresses, which changes from run to run.
+sort
 yosys rename -enumerate -pattern c%
 setattr -mod -unset keep_hierarchy
 flatten
