@@ -175,6 +175,18 @@ other 33 faults. A missing database gives ``check_layout: FAIL ... is missing``
 and status 1. Not tried on a bad input: the utilization item, and an
 incomplete spare group.
 
+CI runs ``scripts/check_floorplan.tcl`` on the global-placement database
+alone (``make check-floorplan-global``). There the keep-out item judges the
+rows only, because global placement leaves cells in the macro halos that
+legalization moves out: 416 cells lie in a halo in the global placement that
+``make ci`` built with the flow of d467b80. To see the row test fail, the
+script was run on that database with the halo raised from 10 um to 60 um in a
+copy outside the repository, and it exited with status 1:
+
+::
+
+   check_floorplan: FAIL keepouts: 2012 intrusions, first row ROW_0 in the halo of u_coef\[0\].u_macro
+
 Hand-off views
 --------------
 
