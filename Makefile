@@ -33,7 +33,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
-.PHONY: ci model-test vectors signoff-function signoff-early flow synth floorplan pdn place-global place cts grt route route-report finish check-floorplan clean-flow FORCE \
+.PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
     check-scan check-x check-layout checks views signoff eco-rehearsal
 flow: place
 
@@ -163,26 +163,49 @@ model-test:
 vectors:
 	python3 model/gen_cases.py --out tests/cases
 
-# Sign-off checks of the RTL and testbench. The tool empties its output
-# folder and refuses one that holds other files, so give it its own.
-signoff-function:
-	rm -rf $(BUILD_DIR)/signoff/function
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function -j 4
+# Sign-off checks of the RTL and testbench, in three runs of the tool. Each
+# check builds its own Verilator model of the bench, mostly one compiler
+# process on one large file for about 7 minutes. In a single run on four
+# cores the three builds ran one after another, so each run here has one
+# build, and make -j overlaps them. The tool empties its output folder and
+# refuses one that holds other files, so each run has its own.
+FUNCTION_RUNS := bench coverage mutants
+FUNCTION_ONLY_bench := lock,design,bench
+FUNCTION_ONLY_coverage := coverage
+FUNCTION_ONLY_mutants := mutants
 
-# Constraints and taps of the placed design
-signoff-early: $(BUILD_DIR)/place/$(TOP).odb
+# The bench and coverage runs need one core each, and the mutants run,
+# whose simulations follow its build, takes the rest of SIGNOFF_JOBS
+FUNCTION_JOBS_bench := 1
+FUNCTION_JOBS_coverage := 1
+FUNCTION_JOBS_mutants := $(shell echo $$(( $(SIGNOFF_JOBS) > 2 ? $(SIGNOFF_JOBS) - 2 : 1 )))
+
+signoff-function: $(addprefix signoff-function-,$(FUNCTION_RUNS))
+
+$(addprefix signoff-function-,$(FUNCTION_RUNS)): signoff-function-%:
+	rm -rf $(BUILD_DIR)/signoff/function/$*
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_ONLY_$*) --out $(BUILD_DIR)/signoff/function/$* -j $(FUNCTION_JOBS_$*)
+
+# Constraints and taps of the global placement. The run takes about three
+# minutes on one core, which CI spends while the function checks build.
+signoff-early: $(BUILD_DIR)/place_global/$(TOP).odb
 	rm -rf $(BUILD_DIR)/signoff/early
-	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/place/$(TOP).odb --out $(BUILD_DIR)/signoff/early
+	signoff run signoff/$(TOP).toml --early $< --out $(BUILD_DIR)/signoff/early -j 1
 
-# Continuous integration: the function checks run beside the flow
+# Continuous integration: the function checks, the model's tests and the
+# flow to global placement run side by side, and the early sign-off run
+# and the floorplan check then judge the global placement. Repair,
+# legalization and everything after them are left to make signoff.
 ci:
-	$(MAKE) model-test
-	$(MAKE) -j 2 signoff-function flow
-	$(MAKE) signoff-early check-floorplan
+	$(MAKE) -j 8 $(addprefix signoff-function-,mutants coverage bench) model-test signoff-early check-floorplan-global
 
-# Floorplan and scan targets on the placed database
-check-floorplan: $(BUILD_DIR)/place/$(TOP).odb
+# Floorplan and scan targets on the legalized database
+check-floorplan: $(BUILD_DIR)/place/$(TOP).odb $(BUILD_DIR)/place_global/$(TOP).odb
 	$(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
+
+# The same on the global placement alone
+check-floorplan-global: $(BUILD_DIR)/place_global/$(TOP).odb
+	CHECK_PLACED=$< $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place_global $(BUILD_DIR)/place $(BUILD_DIR)/kit

@@ -93,11 +93,16 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, checks that the committed vectors are what the model writes, runs
-`signoff run signoff/ferrol_mme.toml --only lock,design,bench,coverage,mutants` (so coverage and
-mutants run on every change), builds the flow through placement, runs `signoff run --early` on the
-placed database and holds the placed design to the floorplan and scan targets with
-`scripts/check_floorplan.tcl`.
+It runs the function checks, the model's tests (which also check that the committed vectors are
+what the model writes) and the flow through global placement side by side. The function checks are
+`signoff run signoff/ferrol_mme.toml` with `--only lock,design,bench`, `--only coverage` and `--only
+mutants`, three runs so that their Verilator builds overlap, and coverage and mutants run on every
+change. On the global-placement database it then runs `signoff run --early` and
+`scripts/check_floorplan.tcl`, which holds the design to the floorplan and scan targets. Cells in
+the macro halos are judged only after legalization, so repair, legalization and that part of the
+check are left to `make signoff`. The bench, coverage and early runs take one core each, and the mutants run
+takes `SIGNOFF_JOBS` less two (CI sets 8). With 4, beside
+other jobs, `make ci` took 11 minutes, of which the mutants run took 10.8 and the flow 4.2.
 
 The full sign-off is:
 
@@ -115,9 +120,10 @@ Other targets:
 |---|---|
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make model-test` | the model's own tests |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish` | one stage of the flow and those before it, each in `build/STAGE/` with its database |
+| `make synth`, `floorplan`, `pdn`, `place-global`, `place`, `cts`, `grt`, `route`, `finish` | one stage of the flow and those before it, each in `build/STAGE/` with its database |
 | `make route-report` | antennas, router markers, unrouted nets, and timing on extracted parasitics of the routed database, in `build/route_report/` |
-| `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make check-floorplan` | the floorplan and scan check on the legalized database, with utilization from the global placement |
+| `make check-floorplan-global`, `signoff-early` | the floorplan and scan check, and `signoff run --early`, on the global placement, as CI runs them |
 | `make checks` | every own check: `check-floorplan`, `check-x` (four-state simulation, no control output unknown after reset), `check-scan` (a shift through every chain of the final netlist) and `check-layout` (utilization of the L at global placement with the final figure beside it, spare area and reach, pin edges, spare flops on chains) |
 | `make views` | hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF for each corner, SDC for each mode, and Liberty for each corner, each corner in an OpenROAD session of its own |
 | `make eco-rehearsal` | maps both B1 changes onto spare cells of the routed database, `build/eco/b1_rehearsal.rpt` (see [eco/README.rst](eco/README.rst)) |
