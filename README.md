@@ -93,16 +93,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the function checks, the model's tests (which also check that the committed vectors are
-what the model writes) and the flow through global placement side by side. The function checks are
+It runs the function checks, the model's tests (which also check that the committed vectors are what
+the model writes) and the flow through global placement side by side. The function checks are
 `signoff run signoff/ferrol_mme.toml` with `--only lock,design,bench`, `--only coverage` and `--only
 mutants`, three runs so that their Verilator builds overlap, and coverage and mutants run on every
 change. On the global-placement database it then runs `signoff run --early` and
 `scripts/check_floorplan.tcl`, which holds the design to the floorplan and scan targets. Cells in
 the macro halos are judged only after legalization, so repair, legalization and that part of the
-check are left to `make signoff`. The bench, coverage and early runs take one core each, and the mutants run
-takes `SIGNOFF_JOBS` less two (CI sets 8). With 4, beside
-other jobs, `make ci` took 11 minutes, of which the mutants run took 10.8 and the flow 4.2.
+check are left to `make signoff`. The bench, coverage and early runs take one core each, and the
+mutants run takes `SIGNOFF_JOBS` less two (CI sets 8). In a clean clone with `SIGNOFF_JOBS=4`,
+beside other jobs, `.ci/run` took 11 min 20 s, the time of the mutants run. The bench run took 6.7
+min, coverage 8.0, the flow to global placement 4.4 and the early run 3.0.
 
 The full sign-off is:
 
