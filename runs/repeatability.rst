@@ -23,7 +23,7 @@ The checkout's path, the environment and the thread count played no part.
 Evidence
 --------
 
-Synthesis of commit 9911c7c, ``make synth PDK_ROOT=/opt/pdk THREADS=4``:
+Synthesis of commit d467b80 (with the stamp change below), ``make synth PDK_ROOT=/opt/pdk THREADS=4``:
 the clones ``a/ferrol`` and ``bb/x/ferrol-mme`` under
 ``/var/cache/ferrol-mme/wt-build-repeat`` wrote different netlists, and so
 did a second run of each clone at the same path (four runs, four md5 sums).
@@ -62,16 +62,16 @@ of its first iteration, however, is 0.00026294 for r11 and CI and
 Fix
 ---
 
-* ``flow/synth.tcl`` (commit 43c18ec): one ``sort`` before
+* ``flow/synth.tcl`` (commit 815bc1c): one ``sort`` before
   ``rename -enumerate``, so wires and cells are numbered in name order. The
   names that ``splitnets`` gives do not depend on addresses. The cell count
   stays at 124,452 and the flops keep their names, but cells and nets get
   new numbers. The placement is therefore new, and it is a new baseline for
   later runs.
-* ``Makefile`` (commit 9911c7c): the synthesis stamp listed
-  ``flow/adder_map.v``, which is not committed (the adder-mapping work in the
-  working checkout). A clean clone of d467b80 stopped with "No rule to make
-  target". The stamp now takes the file only where it exists.
+* The runs before the fix also took ``flow/adder_map.v`` out of the
+  synthesis stamp, since commit d467b80 listed that file before it was
+  committed (0a21814) and a clean clone stopped with "No rule to make
+  target". That change did not stay, because the file is now committed.
 
 Runs
 ----
@@ -89,17 +89,17 @@ All runs are under ``/var/cache/ferrol-mme/wt-build-repeat`` and used
      - Global placement: utilization, spare groups
      - Chains with 558 flops
    * - ``a/ferrol``, ``bb/x/ferrol-mme``, and each again
-     - 9911c7c, shell
+     - d467b80, shell
      - b725c30a, 9a8d1d48, 888082c8, 4a76fef2
      - not placed
      - 
    * - ``before/p/ferrol``
-     - 9911c7c, shell
+     - d467b80, shell
      - 80dc05d6
      - 45.45%, 346
      - 2, 3, 4, 7, 8, 11, 14
    * - ``before/longer-path-name/ferrol-mme``
-     - 9911c7c, shell
+     - d467b80, shell
      - fab77bed
      - 45.45%, 346 (same instance locations as above)
      - same
@@ -119,22 +119,22 @@ All runs are under ``/var/cache/ferrol-mme/wt-build-repeat`` and used
      - 45.41%, 339 (as the CI run)
      - none
    * - ``a/ferrol``, ``bb/x/ferrol-mme``
-     - 43c18ec, shell
+     - 815bc1c, shell
      - 0a30b735
      - 45.42%, 340
      - 10
    * - ``env/c1/ferrol``, ``env/deep/d2/ferrol-mme-env``
-     - 43c18ec, ``env -i HOME PATH PDK_ROOT``
+     - 815bc1c, ``env -i HOME PATH PDK_ROOT``
      - 0a30b735
      - 45.42%, 340
      - 10
    * - ``t8``: global placement of ``a/ferrol``'s build at 8 threads
-     - 43c18ec, shell
+     - 815bc1c, shell
      - 0a30b735
      - 45.42%, 340
      - 10
 
-With 43c18ec, the four clones at four paths (two of them with an empty
+With 815bc1c, the four clones at four paths (two of them with an empty
 environment) wrote the same files at every stage through global
 placement: ``synth/ferrol_mme.v``, the ``floorplan``, ``pdn`` and
 ``place_global`` databases, ``scan_chains.rpt``, ``utilization.rpt`` and
