@@ -34,7 +34,7 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
 .PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
-    check-scan check-x check-layout checks views signoff eco-rehearsal
+    check-scan check-x check-layout check-adder-map checks views signoff eco-rehearsal
 flow: place
 
 synth: $(BUILD_DIR)/synth/$(TOP).v
@@ -197,7 +197,7 @@ signoff-early: $(BUILD_DIR)/place_global/$(TOP).odb
 # and the floorplan check then judge the global placement. Repair,
 # legalization and everything after them are left to make signoff.
 ci:
-	$(MAKE) -j 8 $(addprefix signoff-function-,mutants coverage bench) model-test signoff-early check-floorplan-global
+	$(MAKE) -j 8 $(addprefix signoff-function-,mutants coverage bench) model-test check-adder-map signoff-early check-floorplan-global
 
 # Floorplan and scan targets on the legalized database
 check-floorplan: $(BUILD_DIR)/place/$(TOP).odb $(BUILD_DIR)/place_global/$(TOP).odb
@@ -220,6 +220,9 @@ check-scan: $(BUILD_DIR)/final/$(TOP).odb
 	python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/final/$(TOP).v \
 	    --report $(BUILD_DIR)/place_global/scan_chains.rpt --work $(CHECKS_DIR)/scan_shift
 
+check-adder-map:
+	scripts/check_adder_map.sh
+
 check-x:
 	python3 scripts/xcheck.py --design $(DESIGN) --work $(CHECKS_DIR)/xcheck
 
@@ -229,7 +232,7 @@ check-layout: $(BUILD_DIR)/final/$(TOP).odb
 # Run every own check, even after one fails
 checks: $(BUILD_DIR)/final/$(TOP).odb
 	@failed=""; \
-	for check in check-floorplan check-x check-scan check-layout; do \
+	for check in check-floorplan check-x check-scan check-layout check-adder-map; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \

@@ -200,3 +200,16 @@ smallest load is 4.380 ns at ss_100C_1v60 and 1.654 ns at ff_n40C_1v95.
 
 Not run: ``make signoff`` and ``make views`` on a finished layout, which does
 not exist yet.
+
+Adder map
+---------
+
+``scripts/check_adder_map.sh`` (``make check-adder-map``, in ``make checks``
+and in CI) maps a 10 x 6 bit multiplier and a three-term sum with a constant
+through ``flow/adder_map.v`` as synthesis does, with the cells' Liberty
+functions as models, and proves the result equal to the RTL by SAT. It
+passed on the committed map in a few seconds. A copy of the map whose sum
+cell took B in place of C failed (``proof did fail``), and a copy whose
+carry cell was an xor2 failed because no maj3 cell was left. The check
+proves the map file, not the full netlist, whose equivalence to the RTL is
+left to the sign-off tool's ``rtl`` and ``equiv`` checks.
