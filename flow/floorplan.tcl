@@ -44,12 +44,30 @@ set macro_area [expr {6 * $coef_width * $coef_height + 3 * $upper_width * $upper
 puts [format "floorplan: macros %.0f um2 (coefficient %.2f x %.2f, other %.2f x %.2f)" \
     $macro_area $coef_width $coef_height $upper_width $upper_height]
 
-# Sum cell area by region, with each flop at the size of its scan twin
+# Sum cell area by region, with each flop at the size of its scan twin.
+# The outline is sized from the regions of the rows arrangement, and the
+# region table follows the arrangement in use.
+proc region_of {unit table default} {
+    foreach {region patterns} $table {
+        foreach pattern $patterns {
+            if {[string match $pattern $unit]} {
+                return $region
+            }
+        }
+    }
+    return $default
+}
 set cells {}
 set areas {}
-foreach {region patterns} $floorplan_regions {
+set table_cells {}
+set table_areas {}
+foreach {region patterns} $floorplan_sizing_regions {
     dict set cells $region 0
     dict set areas $region 0.0
+}
+foreach {region patterns} $floorplan_regions {
+    dict set table_cells $region 0
+    dict set table_areas $region 0.0
 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -62,27 +80,20 @@ foreach inst [$block getInsts] {
         set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
     }
     set unit [lindex [split [$inst getName] .] 0]
-    set found {}
-    foreach {region patterns} $floorplan_regions {
-        foreach pattern $patterns {
-            if {$found eq "" && [string match $pattern $unit]} {
-                set found $region
-            }
-        }
-    }
-    if {$found eq ""} {
-        set found $floorplan_default_region
-    }
+    set found [region_of $unit $floorplan_sizing_regions $floorplan_default_region]
     dict incr cells $found
     dict set areas $found [expr {[dict get $areas $found] + $area}]
+    set found [region_of $unit $floorplan_regions $floorplan_default_region]
+    dict incr table_cells $found
+    dict set table_areas $found [expr {[dict get $table_areas $found] + $area}]
 }
 set logic_area [tcl::mathop::+ {*}[dict values $areas]]
 
 # Size the free area for the utilization target. Taps take one site in
-# twice their distance along every row, and spares a fixed share of all
+# twice their distance along every row, and spares a share of all
 # standard cells.
 set tap_share [expr {$floorplan_site_width / (2.0 * $floorplan_tap_distance)}]
-set spare_factor [expr {$place_spare_share / (1.0 - $place_spare_share)}]
+set spare_factor [expr {$floorplan_spare_share / (1.0 - $floorplan_spare_share)}]
 set free_area [expr {$logic_area * (1 + $spare_factor) / ($floorplan_utilization - $tap_share * (1 + $spare_factor))}]
 set growth [expr {($free_area * $floorplan_utilization) / $logic_area}]
 puts [format "floorplan: logic %.0f um2 with scan flops, %.0f um2 with taps and spares, free area %.0f um2" \
@@ -97,6 +108,27 @@ set halo $floorplan_halo
 set upper_band_width [expr {3 * $upper_width + 4 * $channel + 2 * $margin_x}]
 set die_width [snap [expr {$upper_band_width / (1.0 - $floorplan_notch_width)}] [expr {2 * $floorplan_site_width}]]
 
+# Size the south channel for the port-0 buses of the first macro row:
+# each macro's read data (dout0) runs to the configuration unit, beside the
+# write data, address and mask that the three macros share. Horizontal
+# tracks count met3 in full and half of met1, whose other half the cells'
+# pins take.
+set port0_outputs 0
+set port0_inputs 0
+foreach mterm [$coef_master getMTerms] {
+    set pin [$mterm getName]
+    if {[string match dout0* $pin]} {
+        incr port0_outputs
+    } elseif {[regexp {^(din0|addr0|wmask0|csb0|web0)} $pin]} {
+        incr port0_inputs
+    }
+}
+set tech [$db getTech]
+set horizontal_tracks [expr {0.5 / [um [[$tech findLayer met1] getPitch]] + 1.0 / [um [[$tech findLayer met3] getPitch]]}]
+set south_nets [expr {3 * $port0_outputs + $port0_inputs}]
+set south_channel [snap [expr {max($floorplan_min_channel, $south_nets / $horizontal_tracks + $floorplan_halo)}] $floorplan_row_height]
+puts [format "floorplan: south channel %.2f um for %d port-0 nets at %.2f tracks a um" $south_channel $south_nets $horizontal_tracks]
+
 # Set the height by the utilization target on the L-shaped core
 for {set pass 0} {$pass < 20} {incr pass} {
     set core_area [expr {$free_area + $macro_area}]
@@ -105,7 +137,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
     set die_height [expr {($core_area + 2 * $margin_y * $lower_width) / ((1.0 - $floorplan_notch_height) * $lower_width + $floorplan_notch_height * $upper_width_core)}]
 
     # Never go below the height that the macro rows need
-    set lower_least [expr {(2 * $coef_height + 3 * $channel + 2 * $margin_y) / (1.0 - $floorplan_notch_height)}]
+    set lower_least [expr {(2 * $coef_height + 2 * $channel + $south_channel + 2 * $margin_y) / (1.0 - $floorplan_notch_height)}]
     set upper_least [expr {($upper_height + 2 * $channel) / $floorplan_notch_height}]
     if {max($lower_least, $upper_least) > $die_height} {
         puts [format "floorplan: the macro rows need %.0f um of height, more than the %.0f um that the utilization gives" \
@@ -122,7 +154,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
     set upper_height_core [expr {$core_top - $core_notch_y}]
 
     # Give the spine all of the lower band height that the two outer channels don't need
-    set spine [expr {$lower_height - 2 * $coef_height - 2 * $channel}]
+    set spine [expr {$lower_height - 2 * $coef_height - $channel - $south_channel}]
     set middle [expr {($upper_height_core - $upper_height) / 2.0}]
     if {$spine < $channel || $middle < $channel} {
         puts "floorplan: the bands are too short for their macros (spine $spine um, upper channels $middle um)"
@@ -132,7 +164,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
     # Move the upper-band logic that does not fit there at the largest
     # local density to the west strip
     set need {}
-    foreach {region patterns} $floorplan_regions {
+    foreach {region patterns} $floorplan_sizing_regions {
         dict set need $region [expr {[dict get $areas $region] * $growth / $floorplan_local_density}]
     }
 
@@ -189,6 +221,37 @@ puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um" \
 puts [format "floorplan: west strip %.2f, lane gaps %.2f, notch corner %.2f and %.2f, spine %.2f, upper channels %.2f, upper gaps %.2f um" \
     $west $gap $east $router_side $spine $middle $upper_gap]
 
+# In the hub arrangement the loop's units (sequencer, transforms,
+# mechanical and saturation) sit in a hub after column
+# floorplan_hub_column of the coefficient macros. The hub opens into the spine on both sides
+# and into the upper band's lower channel, so that the state vector and the
+# lane results cross no macro row. The west strip keeps the links only, and
+# the upper macros move up to a channel of floorplan_min_channel under the
+# top edge, which widens the channel beneath them.
+set column_x [list [expr {$margin_x + $west}] [expr {$margin_x + $west + $coef_width + $gap}] \
+    [expr {$margin_x + $west + 2 * ($coef_width + $gap)}]]
+set hub 0.0
+set upper_y [snap [expr {$core_notch_y + $middle}] $floorplan_row_height]
+if {$floorplan_arrangement eq "hub"} {
+    set link_need [expr {[dict get $table_areas west] * $growth / $floorplan_local_density}]
+    set west [snap [expr {max($channel, $link_need / $lower_height) + $halo}] $floorplan_site_width]
+    set hub [snap [expr {$spare_width - $west - $gap - $east}] $floorplan_site_width]
+    set east [expr {$spare_width - $west - $hub - $gap}]
+    set column_x {}
+    set x [expr {$margin_x + $west}]
+    for {set column 0} {$column < 3} {incr column} {
+        lappend column_x $x
+        set x [expr {$x + $coef_width + ($column + 1 == $floorplan_hub_column ? $hub : $gap)}]
+    }
+    set upper_y [expr {floor(($core_top - $channel - $upper_height) / $floorplan_row_height) * $floorplan_row_height}]
+    set middle [expr {$upper_y - $core_notch_y}]
+    puts [format "floorplan: hub arrangement, west strip %.2f, hub %.2f, lane gap %.2f, notch corner %.2f, channel under the upper macros %.2f um" \
+        $west $hub $gap $east $middle]
+}
+set lane_right [expr {[lindex $column_x 2] + $coef_width}]
+set hub_left [expr {[lindex $column_x [expr {$floorplan_hub_column - 1}]] + $coef_width}]
+set hub_right [lindex $column_x $floorplan_hub_column]
+
 # Build the L-shaped die and core
 set die [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] $margin_y \
@@ -202,17 +265,25 @@ make_tracks
 # are then dragged hundreds of um to the nearest row.
 odb::dbBlockage_create $block [dbu $core_notch_x] [dbu $core_notch_y] [dbu $die_width] [dbu $die_height]
 
+# Obstruct the notch on every routing layer, so that neither the power
+# grid nor the routers put a shape there. The routers see the die's
+# bounding box, and the notch lies inside it.
+foreach layer {li1 met1 met2 met3 met4 met5} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+        [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
+}
+
 # Place the coefficient macros in two rows of three. Row 0 is upright and
 # row 1 mirrored, so both read-data faces (dout1) face the spine. No macro
 # is flush with the core edge, because every face has pins that can only
 # be reached from its own channel.
-set row_y [list [snap [expr {$margin_y + $channel}] $floorplan_row_height] 0]
+set row_y [list [expr {$margin_y + $south_channel}] 0]
 lset row_y 1 [expr {[lindex $row_y 0] + $coef_height + $spine}]
 set placed {}
 dict for {lane inst} $lanes {
     set column [expr {$lane % 3}]
     set row [expr {$lane / 3}]
-    set x [expr {$margin_x + $west + $column * ($coef_width + $gap)}]
+    set x [lindex $column_x $column]
     set y [lindex $row_y $row]
     $inst setOrient [expr {$row == 0 ? "R0" : "MX"}]
     $inst setLocation [dbu $x] [dbu $y]
@@ -221,7 +292,6 @@ dict for {lane inst} $lanes {
 }
 
 # Place the upper row mirrored, so that its read data faces the lanes
-set upper_y [snap [expr {$core_notch_y + $middle}] $floorplan_row_height]
 set column 0
 foreach unit $floorplan_upper_row {
     set inst [dict get $upper $unit]
@@ -237,7 +307,6 @@ foreach {name x y orient} $placed {
 }
 
 # Report the region table
-set lane_right [expr {$margin_x + $west + 3 * $coef_width + 2 * $gap}]
 set upper_right [expr {$core_notch_x - $router_side}]
 set regions [dict create \
     west [list [list $margin_x $margin_y [expr {$margin_x + $west}] $core_notch_y] \
@@ -246,6 +315,13 @@ set regions [dict create \
     upper [list [list [expr {$margin_x + $channel}] $core_notch_y $upper_right $core_top]] \
     notch [list [list $lane_right $margin_y [expr {$die_width - $margin_x}] $core_notch_y] \
                 [list $upper_right $core_notch_y $core_notch_x $core_top]]]
+if {$floorplan_arrangement eq "hub"} {
+    dict set regions west [list [list $margin_x $margin_y [expr {$margin_x + $west}] $core_notch_y]]
+    dict set regions lanes [list [list [lindex $column_x 0] $margin_y $hub_left $core_notch_y] \
+        [list $hub_right $margin_y $lane_right $core_notch_y]]
+    dict set regions hub [list [list $hub_left $margin_y $hub_right $core_notch_y]]
+    dict set regions upper [list [list $margin_x $core_notch_y $upper_right $core_top]]
+}
 set keepouts {}
 foreach inst [concat [dict values $lanes] [dict values $upper]] {
     set box [$inst getBBox]
@@ -270,13 +346,45 @@ foreach {region patterns} $floorplan_regions {
             }
         }
     }
-    set area [expr {[dict get $areas $region] * $growth}]
-    set line [format "%-8s %8d %12.0f %12.0f %12.0f %7.1f%%" $region [dict get $cells $region] \
+    set area [expr {[dict get $table_areas $region] * $growth}]
+    set line [format "%-8s %8d %12.0f %12.0f %12.0f %7.1f%%" $region [dict get $table_cells $region] \
         $area [expr {$area / $floorplan_local_density}] $free [expr {100.0 * $area / $free}]]
     puts $report $line
     puts "floorplan: $line"
 }
 close $report
+
+# Block placement softly in the dead-end strips between a macro and the
+# core edge and in channels narrower than floorplan_open_channel, so that
+# their tracks stay free for the wires that pass through them
+set dead_ends [list [list $margin_x $core_notch_y [expr {$margin_x + $channel}] $core_top]]
+foreach x $column_x {
+    lappend dead_ends [list $x $margin_y [expr {$x + $coef_width}] [lindex $row_y 0]]
+}
+if {$floorplan_arrangement eq "hub"} {
+    lappend dead_ends [list $margin_x [expr {$upper_y + $upper_height}] $upper_right $core_top]
+}
+set channels [list \
+    [list [expr {[lindex $column_x 0] + $coef_width}] $margin_y [lindex $column_x 1] $core_notch_y] \
+    [list [expr {[lindex $column_x 1] + $coef_width}] $margin_y [lindex $column_x 2] $core_notch_y]]
+for {set column 0} {$column < 2} {incr column} {
+    set x [expr {$margin_x + $channel + $column * ($upper_width + $upper_gap) + $upper_width}]
+    lappend channels [list $x $upper_y [expr {$x + $upper_gap}] [expr {$upper_y + $upper_height}]]
+}
+set blocked {}
+foreach rect $channels {
+    lassign $rect x0 y0 x1 y1
+    if {min($x1 - $x0, $y1 - $y0) < $floorplan_open_channel} {
+        lappend blocked $rect
+    }
+}
+foreach rect [concat $dead_ends $blocked] {
+    lassign $rect x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setSoft
+}
+set blocked [expr {[llength $dead_ends] + [llength $blocked]}]
+puts "floorplan: $blocked dead-end strips and narrow channels blocked softly for placement"
 
 # Keep the regions and the macro halo with the database for the later stages and checks
 dict for {region rects} $regions {
@@ -330,15 +438,25 @@ set middle_y [expr {($margin_y + $core_notch_y) / 2.0}]
 place_edge $solver_in $floorplan_pin_layer_horizontal {west 0} $margin_y $middle_y
 place_edge $solver_out $floorplan_pin_layer_horizontal {west 0} $middle_y $core_notch_y
 
-# Router port on the notch's inner edges
+# Router port on the notch's inner edges. The outputs keep to the west
+# end of the lower edge, next to the router-side channel, because below the
+# rest of that edge lies a macro.
 set router_in [concat rtr_in_valid rtr_in_ready [port_names rtr_in_data*]]
 set router_out [concat rtr_out_valid rtr_out_ready [port_names rtr_out_data*]]
 place_edge $router_in $floorplan_pin_layer_horizontal [list east $notch_x] $notch_y $die_height
-place_edge $router_out $floorplan_pin_layer_vertical [list north $notch_y] $notch_x $die_width
+place_edge $router_out $floorplan_pin_layer_vertical [list north $notch_y] $notch_x [expr {$notch_x + $floorplan_router_out_span}]
 
 # Clocks, resets and test on the south edge, clk_core in the middle and
-# clk_rtr at the east end
+# clk_rtr at the east end. In the hub arrangement the middle is the hub's,
+# since the first macro row covers the rest of the edge.
 set center [expr {$die_width / 2.0}]
+set chain_from $margin_x
+set chain_to [expr {$die_width - 8 * $margin_x}]
+if {$floorplan_arrangement eq "hub"} {
+    set center [expr {($hub_left + $hub_right) / 2.0}]
+    set chain_from [expr {$hub_left + $halo}]
+    set chain_to [expr {$hub_right - $halo}]
+}
 place_edge {rst_core_n test_mode scan_en} $floorplan_pin_layer_vertical {south 0} [expr {$center - 40}] $center 10
 place_edge {clk_core} $floorplan_pin_layer_vertical {south 0} [expr {$center - 1}] $center 1
 place_edge {rst_rtr_n clk_rtr} $floorplan_pin_layer_vertical {south 0} [expr {$die_width - 3 * $margin_x}] $die_width 10
@@ -346,8 +464,8 @@ set chain_pins {}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend chain_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_edge [lrange $chain_pins 0 15] $floorplan_pin_layer_vertical {south 0} $margin_x [expr {$center - 60}]
-place_edge [lrange $chain_pins 16 29] $floorplan_pin_layer_vertical {south 0} [expr {$center + 20}] [expr {$die_width - 8 * $margin_x}]
+place_edge [lrange $chain_pins 0 15] $floorplan_pin_layer_vertical {south 0} $chain_from [expr {$center - 60}]
+place_edge [lrange $chain_pins 16 29] $floorplan_pin_layer_vertical {south 0} [expr {$center + 20}] $chain_to
 place_edge [lrange $chain_pins 30 31] $floorplan_pin_layer_vertical {south 0} [expr {$die_width - 7 * $margin_x}] [expr {$die_width - 4 * $margin_x}]
 
 # Write the checkpoint

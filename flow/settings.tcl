@@ -61,20 +61,55 @@ set floorplan_row_height 2.72
 set floorplan_site_width 0.46
 set floorplan_tap_distance 14
 
-# Instances by the first part of their name, for the region table
-set floorplan_regions {
+# Spare groups as a share of the standard-cell area, for sizing the
+# outline. The reach grid and the extra groups beside the B1 logic came to
+# 4.4% (run r12) and 5.1% (run r13), above the 3% that the rule asks.
+set floorplan_spare_share 0.05
+
+# Macro arrangement: rows (the loop's units in the upper band and the west
+# strip) or hub (the loop's units between the first two lane columns)
+set floorplan_arrangement hub
+
+# The hub follows this many lane columns. After the second, with the
+# second row stepped up into the upper band, global routing overflowed
+# 2.3 times as much (run r14).
+set floorplan_hub_column 1
+
+# Instances by the first part of their name. The outline is sized from the
+# rows arrangement's regions, and the region table follows the arrangement.
+set floorplan_sizing_regions {
     west   {u_link_in u_link_out u_transform_inv u_reset_*}
     lanes  {u_lane* u_coef*}
     upper  {u_sequencer u_transform_fwd u_mechanical u_saturation u_state u_sine u_satcurve}
     notch  {u_config u_monitor u_fifo_* u_router_port u_sync_*}
 }
+set floorplan_regions [dict get {
+    rows {
+        west   {u_link_in u_link_out u_transform_inv u_reset_*}
+        lanes  {u_lane* u_coef*}
+        upper  {u_sequencer u_transform_fwd u_mechanical u_saturation u_state u_sine u_satcurve}
+        notch  {u_config u_monitor u_fifo_* u_router_port u_sync_*}
+    }
+    hub {
+        west   {u_link_in u_link_out u_reset_*}
+        lanes  {u_lane* u_coef*}
+        hub    {u_sequencer u_transform_fwd u_transform_inv u_mechanical u_saturation}
+        upper  {u_state u_sine u_satcurve}
+        notch  {u_config u_monitor u_fifo_* u_router_port u_sync_*}
+    }
+} $floorplan_arrangement]
 set floorplan_default_region upper
 
 # Upper macro row from west to east: the sine table next to the links,
 # the saturation curves next to the notch
 set floorplan_upper_row {u_sine u_state u_satcurve}
 
+# Channels narrower than this get a soft placement blockage
+set floorplan_open_channel 45.0
+
+
 set floorplan_pin_layer_horizontal met3
+set floorplan_router_out_span 200.0
 set floorplan_pin_layer_vertical met2
 
 # Power grid
@@ -104,7 +139,7 @@ set place_spare_reach 80.0
 
 # Repair buffers land after the spares, a few um beyond the placed cells,
 # so the groups are laid out for a shorter reach
-set place_spare_margin 8.0
+set place_spare_margin 12.0
 
 # Extra spare groups beside these cells (patterns of instance names), for
 # the two B1 changes: the lanes' rounding stage, the saturation fraction and
@@ -132,23 +167,29 @@ set cts_hold_margin 0.05
 set route_signal_layers met1-met4
 set route_clock_layers met3-met4
 set route_layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
-set route_congestion_iterations 10
+
+# Extra rip-up rounds of global routing. Three quarters of the overflow
+# that 10 rounds left in run r14 lay over the macros while the layers were
+# 60% used.
+set route_congestion_iterations 30
+set route_setup_margin 0.0
 set route_sram_lefs {}
 foreach master $kit_sram_masters {
     lappend route_sram_lefs $::env(BUILD_DIR)/kit/$master.lef
 }
 set route_diode sky130_fd_sc_hd__diode_2
 set route_antenna_iterations 1
+set route_global_antenna_iterations 5
 set route_antenna_margin 30
 set route_rcx_rules $kit_root/libs.tech/openlane/rules.openrcx.sky130A
 
-# Detailed routing, bounded so that a congested run still ends. With the
-# overflow that global routing leaves, two passes took 53 minutes on 12
-# threads in run r10. The thread count is pinned, since the router's result
-# depends on it, and is the one stage that takes more than make's THREADS.
-set drt_end_iteration 1
+# Detailed routing runs to convergence (the router's own limit of 64
+# passes). The thread count is pinned, since the router's result depends
+# on it, and is the one stage that takes more than make's THREADS. Antenna
+# repair after detailed routing takes up to two rounds.
+set drt_end_iteration 64
 set drt_threads 12
-set drt_antenna_rounds 0
+set drt_antenna_rounds 2
 
 # Finishing
 set finish_fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
