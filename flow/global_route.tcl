@@ -27,23 +27,6 @@ set_placement_padding -masters [lindex $kit_tie 0] -left 1 -right 1
 # Give the SRAM input pins the gate area of the run-time LEF copies
 source [file dirname [info script]]/sram_antenna.tcl
 
-# Block routing over the notch. The routers see the die's bounding box, and
-# the notch at its northeast corner lies inside the box but outside the
-# outline.
-set die [$block getDieArea]
-set points [[$block getDieAreaPolygon] getPoints]
-for {set index 0} {$index < [$points size]} {incr index} {
-    set point [$points get $index]
-    if {[$point x] > [$die xMin] && [$point x] < [$die xMax] && [$point y] > [$die yMin] && [$point y] < [$die yMax]} {
-        foreach layer {met1 met2 met3 met4} {
-            odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
-                [$point x] [$point y] [$die xMax] [$die yMax]
-        }
-        puts [format "grt: notch from %.2f %.2f blocked on met1 to met4" \
-            [ord::dbu_to_microns [$point x]] [ord::dbu_to_microns [$point y]]]
-    }
-}
-
 # Take the clock tree's non-default rules off its nets. With overflow left,
 # the global router drops them a few nets at a time and starts its
 # iterations over after each round, which did not end in 90 iterations.
@@ -67,8 +50,34 @@ foreach {layer adjustment} $route_layer_adjustments {
 # detailed router and recorded, with a picture of where it is.
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
     -congestion_report_file $out/congestion.rpt -verbose
+
+# Report timing on the global routes before repair
+estimate_parasitics -global_routing
+set before [worst_slack -max -scene $kit_corner]
+puts [format "grt: worst setup slack at %s before repair %.3f ns" $kit_corner $before]
+
+# Repair slew, capacitance and fanout, then setup, on the global routes.
+# Each repair is legalized and its nets routed again incrementally. With
+# repair_design inside the incremental mode instead, the stage had not
+# ended after 40 minutes (run r13).
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repaired.rpt
+
+# Repair antennas on the global routes with diodes, ahead of detailed
+# routing, where each round would cost another full route
+repair_antennas $route_diode -iterations $route_global_antenna_iterations -ratio_margin $route_antenna_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 write_def $out/$synth_top.def
-exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py --overflow $out/congestion.rpt \
+exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py --overflow $out/congestion_repaired.rpt \
     $out/$synth_top.def $out/congestion.png $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout 2>@ stderr
 file delete $out/$synth_top.def
 
@@ -76,6 +85,7 @@ file delete $out/$synth_top.def
 # at the fast corner
 estimate_parasitics -global_routing
 set report [open $out/timing_global.rpt w]
+puts $report [format "worst setup slack at %s before repair: %.3f ns" $kit_corner $before]
 foreach {corner side label} [list $kit_corner max setup $cts_hold_corner min hold] {
     set slack [worst_slack -$side -scene $corner]
     puts $report [format "worst %s slack at %s: %.3f ns" $label $corner $slack]
