@@ -68,7 +68,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repaired.rpt
+global_route -end_incremental -allow_congestion
 
 # Repair antennas on the global routes with diodes, ahead of detailed
 # routing, where each round would cost another full route
@@ -76,8 +76,11 @@ repair_antennas $route_diode -iterations $route_global_antenna_iterations -ratio
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+
+# Draw the repaired layout with the overflow of the first route, since the
+# incremental routes write no congestion report
 write_def $out/$synth_top.def
-exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py --overflow $out/congestion_repaired.rpt \
+exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py --overflow $out/congestion.rpt \
     $out/$synth_top.def $out/congestion.png $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout 2>@ stderr
 file delete $out/$synth_top.def
 
