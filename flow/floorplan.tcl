@@ -108,25 +108,31 @@ set halo $floorplan_halo
 set upper_band_width [expr {3 * $upper_width + 4 * $channel + 2 * $margin_x}]
 set die_width [snap [expr {$upper_band_width / (1.0 - $floorplan_notch_width)}] [expr {2 * $floorplan_site_width}]]
 
-# Size the south channel for the port-0 buses of the first macro row:
-# each macro's read data (dout0) runs to the configuration unit, beside the
-# write data, address and mask that the three macros share. Horizontal
+# Size the channels along the port-0 faces for the port-0 buses: each
+# macro's read data (dout0) runs to the configuration unit, beside the
+# write data, address and mask that the macros of a row share. Horizontal
 # tracks count met3 in full and half of met1, whose other half the cells'
-# pins take.
-set port0_outputs 0
-set port0_inputs 0
-foreach mterm [$coef_master getMTerms] {
-    set pin [$mterm getName]
-    if {[string match dout0* $pin]} {
-        incr port0_outputs
-    } elseif {[regexp {^(din0|addr0|wmask0|csb0|web0)} $pin]} {
-        incr port0_inputs
+# pins take, and the buses may use floorplan_channel_use of them.
+proc port0_nets {master count} {
+    set outputs 0
+    set inputs 0
+    foreach mterm [$master getMTerms] {
+        set pin [$mterm getName]
+        if {[string match dout0* $pin]} {
+            incr outputs
+        } elseif {[regexp {^(din0|addr0|wmask0|csb0|web0)} $pin]} {
+            incr inputs
+        }
     }
+    return [expr {$count * $outputs + $inputs}]
 }
 set tech [$db getTech]
 set horizontal_tracks [expr {0.5 / [um [[$tech findLayer met1] getPitch]] + 1.0 / [um [[$tech findLayer met3] getPitch]]}]
-set south_nets [expr {3 * $port0_outputs + $port0_inputs}]
-set south_channel [snap [expr {max($floorplan_min_channel, $south_nets / $horizontal_tracks + $floorplan_halo)}] $floorplan_row_height]
+set south_nets [port0_nets $coef_master 3]
+set south_channel [snap [expr {max($floorplan_min_channel, $south_nets / ($floorplan_channel_use * $horizontal_tracks) + $floorplan_halo)}] $floorplan_row_height]
+set north_nets [port0_nets $upper_master 3]
+set north_channel [snap [expr {max($floorplan_min_channel, $north_nets / ($floorplan_channel_use * $horizontal_tracks) + $floorplan_halo)}] $floorplan_row_height]
+puts [format "floorplan: north channel %.2f um for %d port-0 nets of the upper macros" $north_channel $north_nets]
 puts [format "floorplan: south channel %.2f um for %d port-0 nets at %.2f tracks a um" $south_channel $south_nets $horizontal_tracks]
 
 # Set the height by the utilization target on the L-shaped core
@@ -243,7 +249,7 @@ if {$floorplan_arrangement eq "hub"} {
         lappend column_x $x
         set x [expr {$x + $coef_width + ($column + 1 == $floorplan_hub_column ? $hub : $gap)}]
     }
-    set upper_y [expr {floor(($core_top - $channel - $upper_height) / $floorplan_row_height) * $floorplan_row_height}]
+    set upper_y [expr {floor(($core_top - $north_channel - $upper_height) / $floorplan_row_height) * $floorplan_row_height}]
     set middle [expr {$upper_y - $core_notch_y}]
     puts [format "floorplan: hub arrangement, west strip %.2f, hub %.2f, lane gap %.2f, notch corner %.2f, channel under the upper macros %.2f um" \
         $west $hub $gap $east $middle]
@@ -438,13 +444,13 @@ set middle_y [expr {($margin_y + $core_notch_y) / 2.0}]
 place_edge $solver_in $floorplan_pin_layer_horizontal {west 0} $margin_y $middle_y
 place_edge $solver_out $floorplan_pin_layer_horizontal {west 0} $middle_y $core_notch_y
 
-# Router port on the notch's inner edges. The outputs keep to the west
-# end of the lower edge, next to the router-side channel, because below the
-# rest of that edge lies a macro.
+# Router port on the notch's inner edges, within floorplan_router_span of
+# the corner, where the router-side channel meets both edges. Below the
+# rest of the lower edge lies a macro.
 set router_in [concat rtr_in_valid rtr_in_ready [port_names rtr_in_data*]]
 set router_out [concat rtr_out_valid rtr_out_ready [port_names rtr_out_data*]]
-place_edge $router_in $floorplan_pin_layer_horizontal [list east $notch_x] $notch_y $die_height
-place_edge $router_out $floorplan_pin_layer_vertical [list north $notch_y] $notch_x [expr {$notch_x + $floorplan_router_out_span}]
+place_edge $router_in $floorplan_pin_layer_horizontal [list east $notch_x] $notch_y [expr {$notch_y + $floorplan_router_span}]
+place_edge $router_out $floorplan_pin_layer_vertical [list north $notch_y] $notch_x [expr {$notch_x + $floorplan_router_span}]
 
 # Clocks, resets and test on the south edge, clk_core in the middle and
 # clk_rtr at the east end. In the hub arrangement the middle is the hub's,

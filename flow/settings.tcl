@@ -107,9 +107,13 @@ set floorplan_upper_row {u_sine u_state u_satcurve}
 # Channels narrower than this get a soft placement blockage
 set floorplan_open_channel 45.0
 
+# Share of a channel's tracks that the port-0 buses may take, as at the
+# cut lines
+set floorplan_channel_use 0.7
+
 
 set floorplan_pin_layer_horizontal met3
-set floorplan_router_out_span 200.0
+set floorplan_router_span 200.0
 set floorplan_pin_layer_vertical met2
 
 # Power grid
