@@ -108,6 +108,11 @@ module ferrol_mme_tb;
   int core_edge = 0;
   int rtr_edge = 0;
 
+  // Added to the low phase of clk_core while nonzero, so that the router side can do several cycles of work
+  // between two core edges (the clocks are asynchronous). Only the resetpage run sets it, for a short section.
+  real core_stretch_ns = 0.0;
+  realtime last_rtr_rise = 0.0;
+
   initial begin : core_clock
     int period_ps;
     int low_ps;
@@ -115,7 +120,7 @@ module ferrol_mme_tb;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     low_ps = period_ps / 2;
     forever begin
-      #(low_ps / 1000.0);
+      #(low_ps / 1000.0 + core_stretch_ns);
       core_edge = core_edge + 1;
       clk_core = 1'b1;
       #((period_ps - low_ps) / 1000.0);
@@ -129,6 +134,7 @@ module ferrol_mme_tb;
     forever begin
       #10.0;
       rtr_edge = rtr_edge + 1;
+      last_rtr_rise = $realtime;
       clk_rtr = 1'b1;
       #10.0;
       clk_rtr = 1'b0;
@@ -1445,6 +1451,49 @@ module ferrol_mme_tb;
     sol_out_mode = READY_HIGH;
   endtask
 
+  // Hold sol_out_ready low from an idle engine and offer five flits back to back. Four are taken, 16 cycles
+  // apart, and the fifth (E) waits (interface, Acceptance: machines in flight and injection flits queued
+  // number fewer than 4). Then let exactly one injection flit out, at the edge that ends cycle 42 of the third
+  // machine (cycle 0 being its start), just as that machine's own injection flit has been queued and its
+  // ksat word written.
+  // The interface only says when sol_in_ready may be high, not how soon it rises, so the edge at which E is
+  // taken pins the design as it stands: the sequencer counts a start against the four places for 43 cycles
+  // (RECENT_CYCLES), one or two cycles past the queuing of its injection flit, so with the third machine
+  // queued, the fourth in flight and one flit waiting, E is taken at the edge that ends cycle 45 of the third
+  // machine, 3 cycles after the injection flit left (within REFILL_CYCLES). In those cycles only the third
+  // machine's count, then second in the sequencer's list of recent starts, holds E back.
+  localparam int FILL_TAKE_CYCLE = 45;
+
+  task automatic fill_from_idle(input int first);
+    int base;
+    int release_edge;
+    base = in_count;
+    $display("  sol_out_ready low from an idle engine for flits %0d to %0d", first, first + HELD_FLITS);
+    sol_out_mode = READY_LOW;
+    flits_running = 1'b1;
+    fork
+      offer_flits(first, first + HELD_FLITS + 1, 1'b0);
+    join_none
+    wait_accepted(base + HELD_FLITS);
+    release_edge = in_edge[base + 2] + 1 + 42;
+    while (core_edge < release_edge - 1)
+      @(negedge clk_core);
+    if (core_edge != release_edge - 1 || in_count != base + HELD_FLITS)
+      fail($sformatf("queue fill: %0d flits taken by core edge %0d, expected %0d", in_count - base, core_edge,
+                     HELD_FLITS));
+    // Raise sol_out_ready after the falling edge and let the READY_LOW process drop it at the next one
+    #1;
+    sol_out_ready = 1'b1;
+    wait_accepted(base + HELD_FLITS + 1);
+    if (in_count == base + HELD_FLITS + 1 && in_edge[base + HELD_FLITS] != in_edge[base + 2] + 1 + FILL_TAKE_CYCLE)
+      fail($sformatf("fifth flit of a queue fill taken in cycle %0d of the third machine, expected %0d",
+                     in_edge[base + HELD_FLITS] - in_edge[base + 2] - 1, FILL_TAKE_CYCLE));
+    repeat (100) @(negedge clk_core);
+    check_held("after one injection flit left a full queue");
+    sol_out_mode = READY_HIGH;
+    wait_injections(base + HELD_FLITS + 1);
+  endtask
+
   bit router_running = 1'b0;
 
   task automatic router_backpressure();
@@ -1512,6 +1561,11 @@ module ferrol_mme_tb;
     wait_injections(flit_count);
     wait (!router_running);
     check_readback();
+
+    // Reload the states and fill the queue from an idle engine
+    $display("queue fill from an idle engine");
+    rtr_send_file(FILE_STATE);
+    fill_from_idle(0);
   endtask
 
   // Data words of a cut WRITE that would read as READ and MONITOR headers if decoded
@@ -1644,6 +1698,67 @@ module ferrol_mme_tb;
            address < header[15:0] + 16'(header[26:24]);
   endfunction
 
+  // Reset the core in test mode for 3 ns, 1 ns after a core edge, with the core clock slowed so that the router
+  // side does its part of the flush handshake and takes a WRITE of CTRL.run between two core edges; then
+  // count the core edges from the release to the first with sol_in_ready high. The interface says that a core
+  // reset returns every core-domain register to its reset value, so the count must not depend on what the
+  // engine did before the reset. The caller compares a reset of the idle engine with one in the cycle after
+  // a machine start: there the start spacing of 16 cycles must not carry over the reset, and the state words
+  // that the start began to read must not reach the engine (the reset cuts the read with its first word in the
+  // capture register). Without the slowed clock CTRL.run could not be set again within 16 core cycles of the
+  // release: the router side alone takes about 15 core cycles to see core_ready rise and pass the WRITE on.
+  localparam real CORE_STRETCH_NS = 400.0;
+
+  task automatic core_reset_then_run(input bit after_start, output int edges);
+    int released_edge;
+    if (after_start) begin
+      rtr_write_reg(REG_CTRL, 32'h1);
+      offer_flit(0, 0);
+      if (in_count != 1)
+        fail($sformatf("%0d voltage flits taken before the core reset in test mode, expected 1", in_count));
+    end
+    @(posedge clk_core);
+    #1;
+    core_stretch_ns = CORE_STRETCH_NS;
+    test_mode = 1'b1;
+    rst_core_n = 1'b0;
+    run_expected = 1'b0;
+    reg_written = '{default: 32'h0};
+    in_count = 0;
+    out_count = 0;
+    last_accept_edge = -1000;
+    #3;
+    rst_core_n = 1'b1;
+    released_edge = core_edge;
+    // Words taken before the router side has seen core_ready fall are flushed, so wait for that first
+    while (rtr_in_ready)
+      @(negedge clk_rtr);
+    if (core_edge != released_edge)
+      fail("rtr_in_ready still high at the first core edge after a core reset in test mode with the core clock slowed");
+    rtr_write_reg(REG_CTRL, 32'h1);
+    edges = 0;
+    while (!sol_in_ready && edges < 100) begin
+      @(negedge clk_core);
+      edges = core_edge - released_edge;
+    end
+    if (!sol_in_ready)
+      fail("sol_in_ready still low 100 core cycles after CTRL.run was set following a core reset in test mode");
+    if (after_start)
+      $display("  core reset in test mode in the cycle after a machine start: sol_in_ready high from core edge %0d after the release",
+               edges);
+    else
+      $display("  core reset in test mode with the engine idle: sol_in_ready high from core edge %0d after the release", edges);
+    core_stretch_ns = 0.0;
+    rtr_write_reg(REG_CTRL, 32'h0);
+    for (int cycle = 0; cycle < 100 && sol_in_ready; cycle++)
+      @(negedge clk_core);
+    if (sol_in_ready)
+      fail("sol_in_ready still high 100 core cycles after CTRL.run was cleared");
+    repeat (2) @(negedge clk_core);
+    run_expected = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
   task automatic run_resetpage();
     logic [32:0] header;
     int index;
@@ -1690,6 +1805,66 @@ module ferrol_mme_tb;
     pulse_core_reset_direct();
     check_link_closed(20, "after a core reset in test mode");
     check_reset_values("after a core reset in test mode with a page switch pending");
+
+    // Set run as soon as the core can take it after a core reset in test mode, idle and right after a start
+    begin
+      int idle_edges;
+      int start_edges;
+      $display("core resets in test mode with the core clock slowed");
+      core_reset_then_run(1'b0, idle_edges);
+      core_reset_then_run(1'b1, start_edges);
+      if (start_edges != idle_edges)
+        fail($sformatf("sol_in_ready rose %0d core edges after a core reset in test mode that followed a machine start, but %0d after one of the idle engine",
+                       start_edges, idle_edges));
+    end
+  endtask
+
+  // Pulse rst_rtr_n for 3 ns with test_mode at 1, where it reaches the flip-flops of both domains directly,
+  // 1 ns after a core edge and clear of router edges, so that no clock edge falls inside the reset. Then check
+  // the router edge at which rtr_in_ready rises. The interface says only that a word offered after the release
+  // waits for rtr_in_ready (flush handshake), so this pins the design as it stands: the core side sees the
+  // returned copy of core_ready low at the first two core edges after the release, sets core_ready at the
+  // third, and rtr_in_ready rises at the third router edge after that (two-flop synchronizer, then the ready
+  // register). A copy of the old, high echo left in the synchronizer by the reset would delay core_ready by a
+  // core cycle, which moves the rise by a router edge when a router edge falls within that core cycle. Three
+  // core cycles take 40 ns less 1 ps, two router cycles, so the third core edge lies as far before a router edge
+  // as the pulse's core edge. Trial 0 takes a core edge 4.5 to 13 ns before a router edge, where a late
+  // core_ready shows, and trial 1 one 13 ns or more before (the three core edges of every 40 ns lie 6.67 ns
+  // apart, so each window holds one).
+  task automatic check_router_reset_direct(input int trial);
+    realtime released;
+    realtime router_offset;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      router_offset = last_rtr_rise + 20.0 - $realtime;
+      waited++;
+    end while (!(trial == 0 ? router_offset > 4.5 && router_offset < 13.0 : router_offset >= 13.0) && waited < 10);
+    if (waited == 10)
+      fatal($sformatf("no core edge for the router reset in test mode of trial %0d", trial));
+    #1;
+    test_mode = 1'b1;
+    if (!rtr_in_ready)
+      fail($sformatf("rtr_in_ready low before the router reset in test mode (trial %0d)", trial));
+    rst_rtr_n = 1'b0;
+    #3;
+    rst_rtr_n = 1'b1;
+    released = $realtime;
+    repeat (3) @(posedge clk_core);
+    repeat (2) @(posedge clk_rtr);
+    #1;
+    if (rtr_in_ready)
+      fail($sformatf("rtr_in_ready high at the second router edge after the third core edge after a router reset in test mode (trial %0d)", trial));
+    @(posedge clk_rtr);
+    #1;
+    if (!rtr_in_ready)
+      fail($sformatf("rtr_in_ready low after the third router edge after the third core edge after a router reset in test mode (trial %0d)", trial));
+    repeat (3) @(posedge clk_rtr);
+    #1;
+    test_mode = 1'b0;
+    $display("  router reset in test mode released at %0.3f ns, core edge %0.3f ns before a router edge: rtr_in_ready rose at router edge %0d",
+             released, router_offset, rtr_edge - 3);
   endtask
 
   task automatic run_router_reset();
@@ -1746,6 +1921,17 @@ module ferrol_mme_tb;
                 monitor_status & ~STATUS_BUSY, STATUS_ROUTER_RESET);
     rtr_check_read(4'd1, 16'h0000, 7);
     check_router_quiet("after the packets that followed the router resets");
+    rtr_write_reg(REG_STATUS, STATUS_ROUTER_RESET);
+
+    // Reset the router side in test mode between two core edges, at both offsets to the router clock
+    $display("router resets in test mode after flit %0d", in_count);
+    for (int trial = 0; trial < 2; trial++) begin
+      rtr_monitor();
+      rtr_wait(4);
+      check_router_reset_direct(trial);
+    end
+    rtr_monitor();
+    check_value("STATUS after router resets in test mode", monitor_status & ~STATUS_BUSY, STATUS_ROUTER_RESET);
     rtr_write_reg(REG_STATUS, STATUS_ROUTER_RESET);
     $display("router resets done at flit %0d", in_count);
 
