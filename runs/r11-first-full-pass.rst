@@ -248,3 +248,7 @@ What failed or went unchecked
   13 before the run bit can be set again, and the stuck bit can only let a
   flit in up to two cycles sooner while all four acceptance conditions hold.
   These four stay as known survivors.
+  Follow-up: `mutants-survivors.rst <mutants-survivors.rst>`_ adds bench
+  checks that catch the last three (the echo's stage 2, ``since_start`` and
+  the stuck bit), with test-mode resets and one pinned acceptance cycle, and
+  gives the reason why ``fetch_valid`` still survives.

@@ -1705,8 +1705,8 @@ module ferrol_mme_tb;
   // engine did before the reset. The caller compares a reset of the idle engine with one in the cycle after
   // a machine start: there the start spacing of 16 cycles must not carry over the reset, and the state words
   // that the start began to read must not reach the engine (the reset cuts the read with its first word in the
-  // capture register). Without the slowed clock CTRL.run could not be set again within 16 core cycles of the
-  // release: the router side alone takes about 15 core cycles to see core_ready rise and pass the WRITE on.
+  // capture register). Without the slowed clock sol_in_ready rises 23 core edges after the release, when the
+  // spacing of 16 cycles from a start before the reset has passed anyway; with it, 12 edges after.
   localparam real CORE_STRETCH_NS = 400.0;
 
   task automatic core_reset_then_run(input bit after_start, output int edges);
