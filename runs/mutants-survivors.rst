@@ -13,7 +13,7 @@ left as it is:
 * 99: ``u_sequencer.recent_left[8]`` stuck at 0 (Yosys's ``$aldff``, pin Q,
   bit 2 of 6: bit 2 of the second place in the list of recent starts).
 
-The numbers are those of the tool's draw, the same in both runs below.
+The numbers are those of the tool's draw, the same in every run below.
 
 How the tool sees a lost reset
 ------------------------------
@@ -28,8 +28,8 @@ see `own checks <own_checks.rst>`_) remains the check for unknowns.
 
 In function mode a mutant of this kind shows only rarely: every reset is held
 by its synchronizer over at least two edges of its domain, and at those edges
-``fetch_valid`` and the echo's stage 2 load 0 from registers that are still in
-reset, while ``since_start`` counts on and reaches 15 long before CTRL.run can
+``fetch_valid`` and the echo's stage 2 load 0 (``rd_en`` of an engine in reset,
+and stage 1, itself in reset), while ``since_start`` counts on and reaches 15 long before CTRL.run can
 be written again. At power-up ``since_start`` starts at 15, its reset value.
 The new checks for the lost resets therefore use ``test_mode``, in which the
 reset pins reach the flip-flops directly (specification, Clocks and resets),
@@ -135,9 +135,9 @@ unmutated copy passed every run from all ones and from all zeros.
      - ``resetpage``
      - passes (see below)
 
-Then in the tool's own run, below, each of 90, 97 and 99 was caught by the run
-named above with the same message at the same simulated time (see
-``mutants/runs/NUMBER.log`` under the run's folder).
+Then in the tool's own runs ``mut1`` and ``mut2``, below, each of 90, 97 and
+99 was caught by the run named above with the same message at the same
+simulated time (see ``mutants/runs/NUMBER.log`` under the run's folder).
 
 Figures
 -------
@@ -161,8 +161,12 @@ bench,coverage,mutants -j 4`` from the work tree's root, with the same draw.
      - 9003530
      - 29 of 30, 96.7% (2 proved equivalent); survivor 26
      - 20 of 20, 100% (1 proved equivalent)
+   * - ``build/signoff/mut2``, after, again
+     - 3c966d3 (the bench as committed, with reworded comments)
+     - 29 of 30, 96.7% (2 proved equivalent); survivor 26
+     - 20 of 20, 100% (1 proved equivalent)
 
-In both runs bench passed 16 of 16 items and coverage 3 of 3 (lines 99.871%,
+In all three runs bench passed 16 of 16 items and coverage 3 of 3 (lines 99.871%,
 1,552 of 1,554; branches 98.931%, 648 of 655), with step 283 cycles and
 injection latency 43; the verdict was SIGNOFF PARTIAL, as ``--only`` leaves
 checks out. The README's mutants row still gives r12's figures (80% in control
