@@ -869,26 +869,114 @@ Outline
 The outline is an L. The chip's packet router takes the northeast corner,
 40% of the width and 35% of the height, so the L covers 86% of its bounding
 box. Utilization is the standard-cell area over the area of the L less the
-macros. It is measured at global placement of the frozen RTL, with scan
-flip-flops, clock gates, spares and taps and without clock-tree or repair
-buffers, fill or decap, and the outline is fixed at RTL freeze so that this
-figure is 45%. The routed figure is reported beside it and will be higher.
+macros. It is measured at global placement, with scan flip-flops, clock
+gates, spares and taps and without clock-tree or repair buffers, fill or
+decap, and the floorplan script sizes the outline so that this figure is
+45%. The routed figure is reported beside it and will be higher. The
+bounding box must stay within 4,928,300 um2, the box fixed at RTL freeze.
 
 The RTL is frozen as of commit ac510d4, the last change to ``rtl/``. A later
 change to the RTL needs a reason from a report, a review or a failing test,
-given in its commit message. From the frozen netlist (124,452 cells in run
-r11) the floorplan script fixes the outline at a 2728.72 x 1806.08 um bounding
-box less a 1091.12 x 631.04 um notch, which is a die area of 4,239,746 um2 and
-a core area of 4,144,255 um2. Utilization after placement is then 45.47%
-(run r11).
-
+given in its commit message. The netlist maps the carry-save adders of the
+multipliers and of the 3:2 trees to xor2, maj3 and half-adder cells (run
+r13), so it holds 98,225 cells where the first mapping gave 124,452. The
+floorplan script sizes the outline from it with spares taken at 5% of the
+cell area, since the reach grid and the extra groups came to 4.4% to 5.1%.
 The macros take 2.279 mm2 at six lanes and 2.564 mm2 at seven (2kbyte macro
-683.10 x 416.54 um, 1kbyte macro 479.78 x 397.50 um). At the estimate of about
-0.70 mm2 of cells the L is therefore 2.279 + 0.70 / 0.45, about 3.83 mm2. The
-bounding box is set by the floorplan script from the region table below.
+683.10 x 416.54 um, 1kbyte macro 479.78 x 397.50 um).
 
-Regions
--------
+The notch holds nothing of the block. It is a placement blockage and an
+obstruction on li1 and met1 to met5 from the floorplan on, so the power grid
+and both routers keep out of it.
+
+Data flow and cut lines
+-----------------------
+
+The lanes and the loop that feeds them carry most of the traffic between
+units. ``scripts/unit_nets.py`` counts the nets of the synthesized netlist
+that join two or more units. The main groups at six lanes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Units
+     - Nets
+     - Where they run
+   * - Sequencer to all lanes (operand buses, preload)
+     - 214
+     - Along the spine, one copy
+   * - Sequencer and one lane
+     - 32 a lane
+     - Along the spine
+   * - One lane to the mechanical, saturation and inverse units
+       (results)
+     - 36 a lane
+     - Along the spine
+   * - Configuration and one coefficient wrapper (host access)
+     - 33 a lane
+     - Outer channels and spine
+   * - Links and transforms
+     - 149
+     - West strip to the loop
+   * - Upper macros' wrappers and their units
+     - 139
+     - Channel under the upper macros
+   * - Configuration and the upper macros' wrappers
+     - 139
+     - Channel under the upper macros
+
+The macros block met1 to met4, so every net that crosses a macro row or
+column runs through the openings between macros. The budget of a cut line is
+the number of nets that cross it against the tracks of its openings, with
+half of met1 left to cell pins (2.94 horizontal tracks a um on met1 and met3,
+3.26 vertical on met2 and met4). Where the loop sits beside the lanes decides
+the largest crossing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 18 26
+
+   * - Loop's place and cut line
+     - Nets
+     - Tracks
+     - Use
+   * - Upper band, row of lane macros below it (rows arrangement)
+     - about 1,100
+     - about 1,950
+     - 56%, and the lanes' own wiring fills the spine
+   * - Hub after the first column, its east mouth (four lanes)
+     - about 590
+     - 860
+     - 69%
+   * - Hub after the second column, its west mouth (four lanes, links,
+       upper band), with the second row stepped up by 118 um
+     - about 1,020
+     - 1,510
+     - 68%
+
+The counts of the rows arrangement include only the traffic between the
+bands, and in each case the lanes' own wiring in the spine uses the same
+tracks. ``scripts/cut_lines.tcl`` measures each line on a placed database,
+with every net whose bounding box crosses it. On paper the hub after the
+second column spreads its load better, but global routing of that
+arrangement, with the second row stepped up to make its west spine taller,
+left 51,076 overflow against 22,435 for the hub after the first column,
+because the step starved the channel under the upper macros (run r14). The
+budget counts only the nets between units, so it ranks the arrangements
+before placement but does not replace the global route.
+
+Arrangement
+-----------
+
+The loop's units (sequencer, both transforms, mechanical and saturation)
+sit in a hub between the first and the second column of coefficient macros,
+which spans the lower band from the south edge to the upper band. The spine
+opens into the hub on both sides, so the operand buses, the preload words
+and the lane results cross no macro row, and the hub opens upward into the
+channel under the upper macros, which hold the state vector, the sine table
+and the saturation curves. Global routing left 22,435 overflow there against
+86,915 for the rows arrangement on the same netlist (runs r13 and r14).
 
 .. list-table::
    :header-rows: 1
@@ -896,22 +984,35 @@ Regions
 
    * - Region
      - Contents
-   * - Lower band, west strip
-     - Solver link registers and injection queue against the west edge,
-       Clarke and inverse Clarke
-   * - Lower band, lane field
-     - The ``u_coef`` macros in two rows with the spine channel between them.
-       The spine holds the read-data capture registers, the operand buses and
-       the accumulators. Each lane's multiplier sits in the spine or in the gap
-       between its macro and the next.
+   * - West strip
+     - Solver link registers and injection queue, against the west edge
+   * - Lane field
+     - The ``u_coef`` macros in two rows with the spine between them.
+       Each lane's logic sits in the spine beside its macro's read-data face
+       and in the gap next to it.
+   * - Hub
+     - Sequencer, Clarke and Park and their inverses, mechanical and
+       saturation units, and the south-edge pins
    * - Upper band
-     - ``u_state``, ``u_sine`` and ``u_satcurve`` in a row, with the sequencer,
-       Park, mechanical and saturation logic in the channels on both faces
+     - ``u_sine``, ``u_state`` and ``u_satcurve`` in a row under the north
+       edge, with their wrappers and the loop's overflow in the channel
+       beneath them
    * - Notch corner
-     - Configuration unit, both asynchronous FIFOs, the monitor packer and the
-       router port registers, against the two inner edges
+     - Configuration unit, both asynchronous FIFOs, the monitor packer and
+       the router port registers, against the two inner edges
 
-Logic that does not fit its band moves to the west strip or to the lane gaps.
+The floorplan script derives every width from the cell area of each region
+at no more than 65% local density, as in the rows arrangement:
+
+::
+
+   channel width = region cell area / (0.65 * channel length)
+
+The hub takes what the lower band has left after the west strip, one lane
+gap and the notch corner. It holds more than 65%, and its logic spills into
+the channel under the upper macros, which it joins. The script can still
+build the rows arrangement (``floorplan_arrangement`` in
+``flow/settings.tcl``), which run r13 compared.
 
 Macros
 ------
@@ -919,9 +1020,8 @@ Macros
 The macros have pins on all four faces. Upright, the port 1 read data
 (``dout1``) is on the north face, ``addr1`` and ``csb1`` reach the east face,
 port 0 data and part of both addresses are on the south face, and ``addr0``,
-``csb0`` and ``web0`` are on the west face. Every macro therefore needs a
-channel on every face. Only ``dout1`` is critical, so that face is turned
-toward the logic that uses it.
+``csb0`` and ``web0`` are on the west face. Only ``dout1`` is critical, so
+that face is turned toward the logic that uses it.
 
 .. list-table::
    :header-rows: 1
@@ -932,35 +1032,34 @@ toward the logic that uses it.
      - Placement
    * - ``u_coef[0]`` to ``u_coef[2]`` (row 0)
      - R0
-     - South row of the lane field, read data facing north into the spine
+     - South row, read data facing the spine, port 0 facing the south
+       channel
    * - ``u_coef[3]`` to ``u_coef[5]`` (row 1)
      - MX
-     - North row of the lane field, read data facing south into the spine
-   * - ``u_state``, ``u_sine``, ``u_satcurve``
-     - Set by the floorplan script
-     - One row in the upper band
+     - North row, read data facing the spine, port 0 facing the upper band
+   * - ``u_sine``, ``u_state``, ``u_satcurve``
+     - MX
+     - One row under the north edge, read data facing down, port 0 in a
+       channel of 40 um under the edge
 
-The gaps between the coefficient macros also reach their east-face read-address
-pins, and the host writes reach port 0 through the outer channels. At seven
-lanes the place of ``u_coef[6]`` is set by the floorplan script. The script
-places every macro by query, on the manufacturing grid and with a halo, and
-puts a macro flush with the core edge only where its pins on that face are
-reached from the sides.
+The south channel carries the port-0 buses of the first row: each macro's
+read data to the configuration unit and the write data, address and mask
+that the three share, 143 nets, which at 2.94 tracks a um need 49 um and
+the 10 um halo. At seven lanes the place of ``u_coef[6]`` is set by the
+floorplan script.
 
-Channels
---------
+Channels and blockages
+----------------------
 
-The floorplan script prints a table of each region's cell area and derives
-every channel width from it at no more than 65% local density:
+The strips between a macro and the core edge are dead ends and every
+channel narrower than 45 um carries only wires, so the floorplan script
+blocks them softly for placement. Cells that the placer leaves there would
+take the tracks at their mouths. Lane gaps, the spine, the hub and the
+channel under the upper macros stay open.
 
-::
-
-   channel width = region cell area / (0.65 * channel length)
-
-For example, the six lanes (about 19,800 cells, 0.29 mm2 at the estimate) along
-a macro row of about 2,050 um need a spine of about 220 um. The final widths
-and the bounding box are set by the floorplan script from the measured cell
-areas.
+The layer adjustments of global routing (0.3, 0.25, 0.1 and 0.1 on met1 to
+met4) are set once, in ``flow/settings.tcl``. The global placer runs without
+its routability mode, so placement does not read them.
 
 Pins
 ----
@@ -978,15 +1077,20 @@ Pins
    * - Notch, vertical inner edge (router's west side)
      - ``rtr_in_*``
      - 34
-   * - Notch, horizontal inner edge (router's south side)
+   * - Notch, horizontal inner edge (router's south side), within 200 um of
+       the corner
      - ``rtr_out_*``
      - 34
-   * - South
-     - ``clk_core`` (middle), ``clk_rtr`` (east end), ``rst_core_n``,
-       ``rst_rtr_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 38
+   * - South, under the hub
+     - ``clk_core`` (middle of the hub), ``rst_core_n``, ``test_mode``,
+       ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 14
+     - 34
+   * - South, east end
+     - ``clk_rtr``, ``rst_rtr_n``, ``scan_in[15]``, ``scan_out[15]``
+     - 4
 
-Pin positions and layers are set by the floorplan script.
+The first macro row covers the south edge outside the hub, so the pins
+there would be reached only through the south channel.
 
 Power grid
 ----------

@@ -205,3 +205,7 @@ Left open
 * Gate-level simulation (``gatesim``) was not run on the new checks: ``make
   synth`` does not start on this branch's base (d467b80), because the Makefile
   already lists ``flow/adder_map.v``, which arrives on main only with 0a21814.
+* The bench, unchanged by this work, fails at the first clock edge when the
+  RTL simulation starts its registers from random values (seeds 3 and 4).
+  The tool's bench and mutants checks start from fixed values and do not
+  show it. The cause was not traced.
