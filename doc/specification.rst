@@ -872,18 +872,23 @@ box. Utilization is the standard-cell area over the area of the L less the
 macros. It is measured at global placement, with scan flip-flops, clock
 gates, spares and taps and without clock-tree or repair buffers, fill or
 decap, and the floorplan script sizes the outline so that this figure is
-45%. The routed figure is reported beside it and will be higher. The
-bounding box must stay within 4,928,300 um2, the box fixed at RTL freeze.
+45%. Macro halos and the softly blocked strips count as free area, so the
+density where cells can stand is higher. The routed figure is reported
+beside it and will be higher. The bounding box must stay within
+4,928,300 um2, the box fixed at RTL freeze.
 
 The RTL is frozen as of commit ac510d4, the last change to ``rtl/``. A later
 change to the RTL needs a reason from a report, a review or a failing test,
 given in its commit message. The netlist maps the carry-save adders of the
 multipliers and of the 3:2 trees to xor2, maj3 and half-adder cells (run
-r13), so it holds 98,225 cells where the first mapping gave 124,452. The
-floorplan script sizes the outline from it with spares taken at 5% of the
-cell area, since the reach grid and the extra groups came to 4.4% to 5.1%.
-The macros take 2.279 mm2 at six lanes and 2.564 mm2 at seven (2kbyte macro
-683.10 x 416.54 um, 1kbyte macro 479.78 x 397.50 um).
+r13), so it holds 98,225 cells where the first mapping gave 124,452. Both
+lie within the planned size, which was corrected to the first full-size
+synthesis at six lanes. ``LANES`` is 6, and the floorplan is laid out for
+six lanes only. The floorplan script sizes the outline from the netlist
+with spares taken at 5% of the cell area, since the reach grid and the
+extra groups came to 4.4% to 5.1%, and the tolerance on utilization is one
+point. The nine macros take 2.279 mm2 (2kbyte macro 683.10 x 416.54 um,
+1kbyte macro 479.78 x 397.50 um).
 
 The notch holds nothing of the block. It is a placement blockage and an
 obstruction on li1 and met1 to met5 from the floorplan on, so the power grid
@@ -1001,6 +1006,34 @@ and the saturation curves. Global routing left 22,435 overflow there against
      - Configuration unit, both asynchronous FIFOs, the monitor packer and
        the router port registers, against the two inner edges
 
+The floorplan script writes the sizes into its log. From the netlist of
+commit 815bc1c they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size (um)
+   * - Die, bounding box
+     - 2731.48 x 1765.28
+   * - Notch
+     - 1092.50 x 617.44
+   * - Core margin, macro halo
+     - 10.12, 10.0
+   * - West strip, hub, lane gap, notch corner (lower band)
+     - 50.14, 460.00, 63.02, 88.78
+   * - South channel, spine, north strip of the lower band
+     - 81.60, 171.40, 40.00
+   * - Channel under the upper macros, north channel
+     - 136.00, 81.60
+   * - ``u_coef[0]``, ``u_coef[1]``, ``u_coef[2]`` (lower left corner)
+     - (60.26, 92.48), (1203.36, 92.48), (1949.48, 92.48)
+   * - ``u_coef[3]``, ``u_coef[4]``, ``u_coef[5]``
+     - (60.26, 680.42), (1203.36, 680.42), (1949.48, 680.42)
+   * - ``u_sine``, ``u_state``, ``u_satcurve``
+     - (50.12, 1272.96), (569.92, 1272.96), (1089.72, 1272.96)
+
 The floorplan script derives every width from the cell area of each region
 at no more than 65% local density, as in the rows arrangement:
 
@@ -1009,10 +1042,12 @@ at no more than 65% local density, as in the rows arrangement:
    channel width = region cell area / (0.65 * channel length)
 
 The hub takes what the lower band has left after the west strip, one lane
-gap and the notch corner. It holds more than 65%, and its logic spills into
-the channel under the upper macros, which it joins. The script can still
-build the rows arrangement (``floorplan_arrangement`` in
-``flow/settings.tcl``), which run r13 compared.
+gap and the notch corner. Its own cells need 78% of it, so the loop's
+region is the hub together with the channel under the upper macros, which
+it joins, and which holds only the upper macros' wrappers besides. The two
+hold the loop at about 60%. The script can still build the rows
+arrangement (``floorplan_arrangement`` in ``flow/settings.tcl``), which
+runs r13 and r14 compared.
 
 Macros
 ------
@@ -1039,14 +1074,15 @@ that face is turned toward the logic that uses it.
      - North row, read data facing the spine, port 0 facing the upper band
    * - ``u_sine``, ``u_state``, ``u_satcurve``
      - MX
-     - One row under the north edge, read data facing down, port 0 in a
-       channel of 40 um under the edge
+     - One row under the north edge, read data facing down, port 0 in the
+       north channel
 
 The south channel carries the port-0 buses of the first row: each macro's
 read data to the configuration unit and the write data, address and mask
-that the three share, 143 nets, which at 2.94 tracks a um need 49 um and
-the 10 um halo. At seven lanes the place of ``u_coef[6]`` is set by the
-floorplan script.
+that the three share, 143 nets. At 70% of 2.94 tracks a um, the use held at
+the cut lines, they need 70 um and the 10 um halo. The north channel is
+sized in the same way for the upper macros' 142 port-0 nets. The second
+row's port 0 faces the channel under the upper macros.
 
 Channels and blockages
 ----------------------
@@ -1074,11 +1110,12 @@ Pins
    * - West
      - ``sol_in_*``, ``sol_out_*``
      - 164
-   * - Notch, vertical inner edge (router's west side)
+   * - Notch, vertical inner edge (router's west side), within 200 um of
+       the corner, met3
      - ``rtr_in_*``
      - 34
    * - Notch, horizontal inner edge (router's south side), within 200 um of
-       the corner
+       the corner, met2
      - ``rtr_out_*``
      - 34
    * - South, under the hub
@@ -1089,8 +1126,12 @@ Pins
      - ``clk_rtr``, ``rst_rtr_n``, ``scan_in[15]``, ``scan_out[15]``
      - 4
 
-The first macro row covers the south edge outside the hub, so the pins
-there would be reached only through the south channel.
+Pins on the west edge and the notch's vertical edge are on met3, the
+others on met2, each 1 um deep and on a track. The first macro row covers
+the south edge outside the hub, so the pins there would be reached only
+through the south channel. ``clk_rtr`` stays at the east end of the south
+edge, under the notch corner's channel that leads to the router-side
+logic.
 
 Power grid
 ----------
