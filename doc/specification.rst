@@ -859,6 +859,47 @@ configuration registers when idle. Their test enable is ``scan_en``. The
 enable of a gate is a register or a simple function of registers, and it is
 high in every cycle in which a register behind the gate must change.
 
+Skew budget
+-----------
+
+Local skew is the clock latency at a capturing register less the latency at
+the register that launches its data. The block accepts at most 0.40 ns of it in
+either direction on ``clk_core`` and 0.60 ns on ``clk_rtr``, at ss_100C_1v60.
+
+A capture clock that arrives early spends the setup uncertainty, which the
+constraints reserve for skew and jitter before the tree is built. No jitter is
+specified, and routing takes the setup margin that the critical paths keep
+after placement (+1.991 ns in run r12, in lane 1's first multiply stage, and
+-2.559 ns after global routing), so skew may use the whole uncertainty and no
+more. A capture clock that arrives late spends hold margin, whose smallest
+value on a flop-to-flop path at ss_100C_1v60 with ideal clocks is 0.747 ns on
+``clk_core`` and 0.759 ns on ``clk_rtr`` (run r12's placement), and the 0.05 ns
+hold uncertainty leaves about 0.70 ns of it to skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Capture early, setup side (ns)
+     - Capture late, hold side (ns)
+     - Budget (ns)
+   * - ``clk_core``
+     - 0.40
+     - 0.70
+     - 0.40
+   * - ``clk_rtr``
+     - 0.60
+     - 0.71
+     - 0.60
+
+The budget is the smaller side. It is judged with propagated clocks on the
+database after the clock tree, over the register pairs that timed paths join,
+flip-flops and SRAM clock pins alike. The latency at a pin is the midpoint of
+its early and late arrival, so that the 5% derates cancel. The spread of
+latency over all registers of a clock is not limited, because registers that
+exchange no data may differ by more. Hold at ff_n40C_1v95 is left to the hold
+repair of the clock-tree stage.
+
 
 Floorplan
 =========
