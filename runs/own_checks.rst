@@ -213,3 +213,122 @@ cell took B in place of C failed (``proof did fail``), and a copy whose
 carry cell was an xor2 failed because no maj3 cell was left. The check
 proves the map file, not the full netlist, whose equivalence to the RTL is
 left to the sign-off tool's ``rtl`` and ``equiv`` checks.
+
+Clock skew
+----------
+
+``scripts/check_skew.tcl`` (``make check-skew``, in ``make checks``) reads the
+clock-tree database at ss_100C_1v60 with the SRAMs' run-time views, times it
+with propagated clocks and placement parasitics as the clock-tree stage does,
+and judges local skew against the budget of the specification (Clocks and
+resets). For each clock it prints the spread of latency over every register
+clock pin, the local skew of every launch and capture pair on the worst 10,000
+setup and 10,000 hold paths, and the figures of ``report_clock_skew`` beside
+them. It exits with status 1 when a pair exceeds the budget or when it cannot
+measure.
+
+It was run on the clock-tree databases of r12 and r14, read in place, by
+``make -o <database> BUILD=<build folder> THREADS=2 check-skew`` (``-o`` keeps
+make from remaking any stage). Each run took under 30 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - r12 ``clk_core``
+     - r14 ``clk_core``
+     - r12 ``clk_rtr``
+     - r14 ``clk_rtr``
+   * - Spread over all register clock pins
+     - 0.840
+     - 0.828
+     - 0.346
+     - 0.046
+   * - Capture earliest
+     - -0.606
+     - -0.744
+     - -0.318
+     - -0.041
+   * - Capture latest
+     - +0.649
+     - +0.744
+     - +0.330
+     - +0.041
+   * - ``report_clock_skew -setup``
+     - 2.433
+     - 2.256
+     - 0.980
+     - 0.711
+   * - ``report_clock_skew -hold``
+     - 1.533
+     - 1.365
+     - -0.747
+     - -0.434
+   * - Pairs over the budget
+     - 95 of 18,358
+     - 250 of 18,399
+     - 0 of 958
+     - 0 of 975
+   * - Result
+     - FAIL
+     - FAIL
+     - pass
+     - pass
+
+The spread matches ``build/cts/clock.rpt`` of each run. ``report_clock_skew``
+reports far more than the registers' arrival spread, because it counts the
+setup uncertainty and the derates, and on ``clk_core`` it ends its worst path
+at the clock pin of a clock gate, which sits above the gated tree. In r12 its setup figure for ``clk_core`` is a
+coefficient register at 3.308 ns against the clock gate of lane 1 at
+1.275 ns, plus 0.40 ns:
+
+::
+
+   check_skew: clk_core spread over 8380 register clock pins 0.840 ns, from 2.544 ns at u_saturation.ksat_valid_reg/CLK to 3.384 ns at spare_268_flop/CLK
+   check_skew: clk_core 18358 launch and capture pairs; paths left out: 572 at ports, 11 at clock gates, 0 other
+   check_skew: clk_core capture earliest -0.606 ns, spare_264_flop/CLK (rise) to u_saturation.sum[18]_reg/CLK (rise)
+   check_skew: clk_core capture latest   +0.649 ns, u_saturation.ksat_valid_reg/CLK (rise) to u_sequencer.ksat_data[6]_reg/CLK (rise)
+   check_skew: clk_core report_clock_skew -setup 2.433 ns: source 3.308 ns at u_coef[1].rd_data[5]_reg/CLK, target -1.275 ns at u_lane[1].u_gate.u_cell/CLK, uncertainty 0.400, CRPR 0.000
+   check_skew: FAIL clk_core: local skew 0.649 ns, budget 0.40 ns, 95 of 18358 pairs over (30 capture early, 65 late)
+
+Most pairs over the budget have one register on a net above the leaf buffers
+of its tree. On the free tree such registers see the clock 0.3 to 0.4 ns
+sooner than its leaf registers, 2.807 ns against 3.139 ns on average in r12
+and 2.621 ns against 3.008 ns in r14. They are spare flops, a few functional
+registers, and SRAM clock pins, which ``flow/cts.tcl`` hangs on the nearest net
+that drives registers. That net can be an upper one
+(``u_coef[1].u_macro/clk1`` on ``clknet_6_34__leaf_clk_core_regs`` in r12,
+``u_sine.u_macro/clk1`` on ``clknet_5_11__leaf_clk_core_regs`` in r14). In r14
+all 250 pairs have such a register, 98 of them an SRAM clock pin. In r12, 66 of
+the 95 have one, among them the worst pair, whose launch
+``u_saturation.ksat_valid_reg`` is on an upper net of the saturation unit's
+gated tree at 2.544 ns and whose capture is on a leaf of the free tree at
+3.193 ns. The other 29 join a leaf of a gated tree to a leaf of the free tree.
+No pair exceeds the 0.70 ns hold side of the budget in r12, and in r14 the
+worst pair (+0.744 ns) does. The flow was not changed here, so the miss stays
+open (``clock-skew`` in ``signoff/pending``).
+
+The check was seen to fail on three bad inputs:
+
+* A copy of r12's database, in the build folder, in which ``clkbuf_leaf_30_clk_rtr``, a leaf of the
+  ``clk_rtr`` tree with ten flops, was swapped to
+  ``sky130_fd_sc_hd__clkdlybuf4s50_1``. ``clk_rtr``, which passes on r12, then
+  failed with status 1:
+
+  ::
+
+     check_skew: clk_rtr capture earliest -1.161 ns, u_fifo_out.rd_ptr[1]_reg/CLK (rise) to u_fifo_out.rd_ptr[0]_reg/CLK (rise)
+     check_skew: FAIL clk_rtr: local skew 1.161 ns, budget 0.60 ns, 6 of 954 pairs over (3 capture early, 3 late)
+
+* r12's database with ``CHECK_SKEW_BUDGET="clk_rtr 0.30"``, just below the
+  measured 0.330 ns, which gave ``FAIL clk_rtr: local skew 0.330 ns, budget
+  0.30 ns, 9 of 958 pairs over``.
+* A database path that does not exist, which gave ``check_skew: FAIL ... is
+  missing`` and status 1.
+
+Not checked: pairs that only paths beyond the worst 10,000 of each kind join,
+the recovery and removal checks of the reset pins, and any corner but
+ss_100C_1v60. SRAM read data is launched on the falling edge, and those pairs
+are held to the same budget although their hold check has half a cycle of
+margin. The check was not run through ``make checks``, since no final
+database of this flow exists in the build folder.

@@ -74,7 +74,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each | r12 |
-| clock skew | (reported) | clk_core registers 0.840 ns at ss_100C_1v60, 0.389 ns at ff_n40C_1v95; SRAM clock pins 0.485 ns | r12, `build/cts/clock.rpt` |
+| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr; spread over all registers 0.840 ns and 0.346 ns (clk_core 0.389 ns at ff_n40C_1v95) | r12, `scripts/check_skew.tcl`, `build/cts/clock.rpt` |
 | B1 rehearsal | both changes on spare cells within 80 um | clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach) | r11 routed database, `eco/b1_rehearsal.tcl` |
 | discrete time constants | within 1% of the continuous ones | worst 0.16% (field mode, 11.50 s) | model tests |
 | coverage | 90% of lines and branches | 99.9% of lines, 98.8% of branches | r12 sign-off `coverage` |
@@ -125,7 +125,7 @@ Other targets:
 | `make route-report` | antennas, router markers, unrouted nets, and timing on extracted parasitics of the routed database, in `build/route_report/` |
 | `make check-floorplan` | the floorplan and scan check on the legalized database, with utilization from the global placement |
 | `make check-floorplan-global`, `signoff-early` | the floorplan and scan check, and `signoff run --early`, on the global placement, as CI runs them |
-| `make checks` | every own check: `check-floorplan`, `check-x` (four-state simulation, no control output unknown after reset), `check-scan` (a shift through every chain of the final netlist) and `check-layout` (utilization of the L at global placement with the final figure beside it, spare area and reach, pin edges, spare flops on chains) |
+| `make checks` | every own check: `check-floorplan`, `check-x` (four-state simulation, no control output unknown after reset), `check-scan` (a shift through every chain of the final netlist), `check-layout` (utilization of the L at global placement with the final figure beside it, spare area and reach, pin edges, spare flops on chains), `check-adder-map` and `check-skew` (local clock skew of register pairs on the clock-tree database against the specification's budget) |
 | `make views` | hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF for each corner, SDC for each mode, and Liberty for each corner, each corner in an OpenROAD session of its own |
 | `make eco-rehearsal` | maps both B1 changes onto spare cells of the routed database, `build/eco/b1_rehearsal.rpt` (see [eco/README.rst](eco/README.rst)) |
 
