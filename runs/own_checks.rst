@@ -308,7 +308,7 @@ No pair exceeds the 0.70 ns hold side of the budget in r12, and in r14 the
 worst pair (+0.744 ns) does. The flow was not changed here, so the miss stays
 open (``clock-skew`` in ``signoff/pending``).
 
-The check was seen to fail on three bad inputs:
+The check was seen to fail on four bad inputs:
 
 * A copy of r12's database, in the build folder, in which ``clkbuf_leaf_30_clk_rtr``, a leaf of the
   ``clk_rtr`` tree with ten flops, was swapped to
@@ -325,6 +325,9 @@ The check was seen to fail on three bad inputs:
   0.30 ns, 9 of 958 pairs over``.
 * A database path that does not exist, which gave ``check_skew: FAIL ... is
   missing`` and status 1.
+* A budget for ``clk_test``, a clock that the constraints do not define, which
+  gave ``FAIL clock clk_test is not defined`` and status 1 after judging the
+  two real clocks.
 
 Not checked: pairs that only paths beyond the worst 10,000 of each kind join,
 the recovery and removal checks of the reset pins, and any corner but
