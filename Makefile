@@ -34,7 +34,7 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
 .PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
-    check-scan check-x check-layout check-adder-map checks views signoff eco-rehearsal
+    check-scan check-x check-layout check-adder-map check-skew checks views signoff eco-rehearsal
 flow: place
 
 synth: $(BUILD_DIR)/synth/$(TOP).v
@@ -213,7 +213,8 @@ clean-flow:
 FORCE:
 
 # Own sign-off checks: scan shift on the final netlist, unknown values at
-# the RTL's outputs after reset, and the layout rules of the final database
+# the RTL's outputs after reset, the layout rules of the final database,
+# and the local clock skew of the clock-tree database
 CHECKS_DIR := $(BUILD_DIR)/checks
 
 check-scan: $(BUILD_DIR)/final/$(TOP).odb
@@ -229,10 +230,14 @@ check-x:
 check-layout: $(BUILD_DIR)/final/$(TOP).odb
 	$(OPENROAD) $(CURDIR)/scripts/check_layout.tcl
 
+# Local clock skew against the specification's budget, after the tree
+check-skew: $(BUILD_DIR)/cts/$(TOP).odb
+	$(OPENROAD) $(CURDIR)/scripts/check_skew.tcl
+
 # Run every own check, even after one fails
 checks: $(BUILD_DIR)/final/$(TOP).odb
 	@failed=""; \
-	for check in check-floorplan check-x check-scan check-layout check-adder-map; do \
+	for check in check-floorplan check-x check-scan check-layout check-adder-map check-skew; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
