@@ -221,3 +221,99 @@ records in ``runs/`` and the sign-off tool's bench check show, and the
 floorplan and placement runs are recorded there too. The B1 runs (DR-5 and the
 B1 half of DR-10) are planned for the B1 configuration and wait for the first
 routed A0 database, so they have not been run.
+
+Floorplan review
+================
+
+The hub floorplan was reviewed by one reviewer who was given only the
+requirements and the new floorplan section of the specification (as it
+stood after run r14), and no other part of the repository. The findings and
+what was done with each follow. Fault, risk and gap are the reviewer's
+marks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Case
+     - Finding
+     - Disposition
+   * - FR-1
+     - Risk. The chosen arrangement is not shown to route: 22,435 overflow
+       is the least of three, not a routable figure, and the cut-line use
+       leaves out the lanes' own wiring, the clock and the straps.
+     - Agreed and open. No detailed routing starts before global routing
+       shows no overflow (``ferrol_mme:routing`` rows in
+       ``signoff/pending``). The routability mode of the global placer was
+       not tried.
+   * - FR-2
+     - Fault. The south channel was sized to fill every track (143 nets at
+       2.94 tracks a um in 49 um).
+     - Fixed. Both port-0 channels are sized at 70% of their tracks, the use
+       held at the cut lines (``floorplan_channel_use``), which gives
+       81.6 um with the halo.
+   * - FR-3
+     - Fault. The north channel of 40 um had no net count behind it and is
+       softly blocked.
+     - Fixed. Sized like the south channel for the upper macros' 142
+       port-0 nets (81.6 um). It stays softly blocked for placement, since
+       it is a dead end and carries only wires.
+   * - FR-4
+     - Fault. The hub breaks the 65% rule and spills into the channel under
+       the upper macros.
+     - Stated in the section. The loop's region is the hub and that
+       channel together, about 60%. A unit was not moved out.
+   * - FR-5
+     - Fault. Seven lanes do not fit the fixed bounding box at 45%.
+     - Fixed in the text. ``LANES`` is 6, and the floorplan is laid out for
+       six lanes only. The seven-lane text was taken out of the section.
+   * - FR-6
+     - Gap. No dimensions.
+     - Fixed. The section gives the die, notch, channel widths and macro
+       positions from the floorplan script's log.
+   * - FR-7
+     - Gap. The power grid is missing.
+     - Covered by the power grid section that follows the floorplan in the
+       specification (met4 straps over the cell areas, met5 straps as the
+       block's pins). The reviewer did not have it.
+   * - FR-8
+     - Risk. A met5 obstruction in the notch may block the chip's grid in
+       the abstract.
+     - Open. The notch is the router's and holds nothing of the block on
+       any layer. The abstract view should describe the L by an outline;
+       this is not done yet.
+   * - FR-9
+     - Gap. Pin layers and positions; ``rtr_in`` had no span limit.
+     - Fixed. Layers are in the pin table, and both router groups keep
+       within 200 um of the notch corner. A pin map agreed with the router
+       is for chip integration.
+   * - FR-10
+     - Gap. Clock roots, latency targets and the read-data distance are not
+       given, and ``clk_rtr`` enters far from the notch corner.
+     - Open. ``clk_rtr`` stays at the east end of the south edge, under the
+       notch corner's channel. Latency targets and a budget for the clock
+       skew are in the clocks section, and the skew is measured by
+       ``scripts/check_skew.tcl``.
+   * - FR-11
+     - Fault. 5% for spares is below the 5.1% measured, and reach to repair
+       buffers is not covered.
+     - Partly. Utilization is held to 45% within one point and measured at
+       global placement (45.06% in r14c). Spare reach is checked on the
+       final database by ``scripts/check_layout.tcl``.
+   * - FR-12
+     - Gap. The B1 respin has no plan in this section.
+     - Covered by the B1 design-in section of the specification, which the
+       reviewer did not have. The rehearsal runs on the routed database.
+   * - FR-13
+     - Gap. Scan chains are not described.
+     - Covered by the scan section of the specification. Chains are
+       stitched by location after global placement.
+   * - FR-14
+     - Gap. Whether halos and blocked strips count in utilization.
+     - Fixed. The section says they count as free area.
+   * - FR-15
+     - Risk. Run names and the netlist of each run were ambiguous, and the
+       cell count is far above the requirements' 37,000.
+     - Fixed in the section and the records (r13 the adder map, r14 the
+       arrangements on r13's netlist). The planned size was corrected to
+       the first full-size synthesis at six lanes.
