@@ -291,9 +291,9 @@ marks.
      - Gap. Clock roots, latency targets and the read-data distance are not
        given, and ``clk_rtr`` enters far from the notch corner.
      - Open. ``clk_rtr`` stays at the east end of the south edge, under the
-       notch corner's channel. Latency targets and a budget for the clock
-       skew are in the clocks section, and the skew is measured by
-       ``scripts/check_skew.tcl``.
+       notch corner's channel. A budget for local clock skew is in the
+       clocks section and is measured by ``scripts/check_skew.tcl``.
+       Latency targets at the ports are not given.
    * - FR-11
      - Fault. 5% for spares is below the 5.1% measured, and reach to repair
        buffers is not covered.
@@ -306,8 +306,10 @@ marks.
        reviewer did not have. The rehearsal runs on the routed database.
    * - FR-13
      - Gap. Scan chains are not described.
-     - Covered by the scan section of the specification. Chains are
-       stitched by location after global placement.
+     - Covered by the integration notes (16 chains, 15 on ``clk_core`` and
+       one on ``clk_rtr``) and the interface specification. Chains are
+       stitched by location after global placement. The floorplan section
+       does not repeat it.
    * - FR-14
      - Gap. Whether halos and blocked strips count in utilization.
      - Fixed. The section says they count as free area.
