@@ -335,3 +335,14 @@ ss_100C_1v60. SRAM read data is launched on the falling edge, and those pairs
 are held to the same budget although their hold check has half a cycle of
 margin. The check was not run through ``make checks``, since no final
 database of this flow exists in the build folder.
+
+Floorplan check for the hub arrangement
+---------------------------------------
+
+In the hub arrangement ``clk_core`` sits in the middle of the hub's south
+edge and both router pin groups within 200 um of the notch corner, and
+``scripts/check_floorplan.tcl`` now checks those places. On r17's global
+placement it passed (272 ports on their edges). With the arrangement set
+to rows in a copy of the settings it failed (``clk_core is not in the
+middle of the south edge``), and with the router span set to 100 um it
+failed on 34 router pins.

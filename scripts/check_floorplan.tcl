@@ -244,11 +244,11 @@ foreach bterm [$block getBTerms] {
         set ok [expr {$x0 == 0.0}]
         set side "the west edge"
     } elseif {[string match rtr_in_* $name]} {
-        set ok [expr {$x1 == $notch_x && $y0 >= $notch_y}]
-        set side "the notch's west-facing edge"
+        set ok [expr {$x1 == $notch_x && $y0 >= $notch_y && $y1 <= $notch_y + $floorplan_router_span}]
+        set side "the notch's west-facing edge near the corner"
     } elseif {[string match rtr_out_* $name]} {
-        set ok [expr {$y1 == $notch_y && $x0 >= $notch_x}]
-        set side "the notch's south-facing edge"
+        set ok [expr {$y1 == $notch_y && $x0 >= $notch_x && $x1 <= $notch_x + $floorplan_router_span}]
+        set side "the notch's south-facing edge near the corner"
     } else {
         set ok [expr {$y0 == 0.0}]
         set side "the south edge"
@@ -259,7 +259,13 @@ foreach bterm [$block getBTerms] {
 }
 set clock_core [pin_box [$block findBTerm clk_core]]
 set clock_router [pin_box [$block findBTerm clk_rtr]]
-if {abs(([lindex $clock_core 0] + [lindex $clock_core 2]) / 2 - $die_width / 2) > 0.05 * $die_width} {
+set clock_x [expr {([lindex $clock_core 0] + [lindex $clock_core 2]) / 2}]
+if {$floorplan_arrangement eq "hub"} {
+    lassign [lindex [[odb::dbStringProperty_find $block "region hub"] getValue] 0] hub_x0 hub_y0 hub_x1 hub_y1
+    if {abs($clock_x - ($hub_x0 + $hub_x1) / 2) > ($hub_x1 - $hub_x0) / 6} {
+        lappend problems "clk_core is not in the middle of the hub's south edge"
+    }
+} elseif {abs($clock_x - $die_width / 2) > 0.05 * $die_width} {
     lappend problems "clk_core is not in the middle of the south edge"
 }
 if {[lindex $clock_router 0] < 0.9 * $die_width} {
