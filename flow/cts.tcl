@@ -51,12 +51,85 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 
-# Find the leaf nets of each free tree, the ones that reach registers
-# without a clock gate on the way
+# Name every register clock pin
 set register_names {}
 foreach pin [all_registers -clock_pins] {
     dict set register_names [get_full_name $pin] 1
 }
+
+# Move the register clock pins that the tree builder left on the upper
+# nets of a free tree to the nearest leaf of that tree, a net that drives
+# registers and no tree buffer. Run r14's tree had
+# 250 register pairs over the skew budget, all with one register on an
+# upper net, which sees the clock 0.3 to 0.4 ns before the leaves.
+set tree_masters [concat $cts_buffers $cts_root_buffer]
+set moved 0
+set leaf_nets_all {}
+foreach clock_port {clk_core clk_rtr} {
+    set upper {}
+    set leaf_nets {}
+    set queue [list [[$block findBTerm $clock_port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set drives_buffer 0
+        set drives_register 0
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {[[$inst getMaster] getName] in $tree_masters} {
+                set next [[$inst findITerm X] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                    set drives_buffer 1
+                }
+            } elseif {![string match *dlclkp* [[$inst getMaster] getName]]
+                    && [dict exists $register_names [$inst getName]/[[$load getMTerm] getName]]} {
+                set drives_register 1
+            }
+        }
+        if {$drives_buffer} {
+            lappend upper $net
+        } elseif {$drives_register} {
+            lappend leaf_nets $net
+            lappend leaf_nets_all $net
+        }
+    }
+    foreach net $upper {
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal] || [string match *dlclkp* [[$inst getMaster] getName]]
+                    || ![dict exists $register_names [$inst getName]/[[$load getMTerm] getName]]} {
+                continue
+            }
+            lassign [$load getAvgXY] found x y
+            set best NULL
+            set best_distance 1e30
+            foreach leaf $leaf_nets {
+                foreach driver [$leaf getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        lassign [$driver getAvgXY] found dx dy
+                        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                        if {$distance < $best_distance} {
+                            set best $leaf
+                            set best_distance $distance
+                        }
+                    }
+                }
+            }
+            if {$best ne "NULL"} {
+                $load disconnect
+                $load connect $best
+                incr moved
+            }
+        }
+    }
+}
+puts "cts: $moved register clock pins moved from upper tree nets to leaves"
+
+# Find the leaf nets of each free tree, the ones that reach registers
+# without a clock gate on the way
 set leaves {}
 foreach {iterm name} $sram_clock_pins {
     if {[dict exists $leaves $name]} {
@@ -81,7 +154,7 @@ foreach {iterm name} $sram_clock_pins {
                 set reaches_register 1
             }
         }
-        if {$reaches_register} {
+        if {$reaches_register && $net in $leaf_nets_all} {
             lappend found $net
         }
     }
