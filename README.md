@@ -32,16 +32,26 @@ size and record on r12's build showed every failing item open. The records are
 [runs/r11-first-full-pass.rst](runs/r11-first-full-pass.rst) and
 [runs/r12-make-signoff.rst](runs/r12-make-signoff.rst).
 
-The routing is a dirty first pass. The nine SRAMs take 55% of the core and block met1 to met4, the
-only signal layers, so global routing leaves about 83,000 overflow and detailed routing ends with
-about 415,000 markers, most of them shorts over the SRAMs and in the notch. After extraction the
-worst setup slack is -14.221 ns, on one net of lane 1's multiplier that the router ran a long way
-round; at global route it was -2.559 ns. The floorplan has to give the traffic across the macro
-field room before the next pass.
+The routing of r12 is a dirty first pass. The nine SRAMs take 55% of the core and block met1 to
+met4, the only signal layers, so global routing left about 83,000 overflow and detailed routing
+ended with about 415,000 markers, most of them shorts over the SRAMs and in the notch. After
+extraction the worst setup slack was -14.221 ns.
 
-Placement depends on where the checkout lies: the same commit at the same thread count placed
-differently in the working checkout (r11) and in clean clones (r10, r12). The cause is not known;
-the figures below are r12's, which a clean build repeats.
+**Since r12** the flow has changed in ways that no complete sign-off run has yet judged, so the
+targets table below still gives r12's figures:
+
+- Synthesis maps the carry-save adders to xor2, maj3 and half-adder cells: 98,225 cells instead of
+  124,452 and 10% less routed wire (run r13, [runs/r13-adder-map.rst](runs/r13-adder-map.rst)).
+- The floorplan puts the loop's units in a hub between the first two lane columns, open to the spine
+  and to the channel under the upper macros. On the same netlist, global routing left 22,435
+  overflow instead of 86,915 for the old arrangement (run r14,
+  [runs/r14-floorplans.rst](runs/r14-floorplans.rst)). It does not route clean yet, so no detailed
+  routing has run on it, as the specification requires.
+- Global routing now repairs slew, capacitance, setup and antennas, each followed by an incremental
+  route. The clock-tree stage moves clock pins off the upper nets of the tree.
+- Placement no longer changes from run to run. The cause was the net numbering of synthesis, not the
+  checkout's path ([runs/repeatability.rst](runs/repeatability.rst)).
+- CI runs the flow through global placement only, in about 11 minutes.
 
 **RTL freeze.** The RTL is frozen as of commit ac510d4, the last change to `rtl/`. A later change to
 the RTL needs a reason from a report, a review or a failing test, stated in its commit message.
