@@ -133,7 +133,9 @@ module mme_config #(
     logic            reg_write;
     logic            reg_hit;
     logic [2:0]      reg_index;
-    logic            status_write;
+    (* keep *) logic status_write;
+    (* keep *) logic status_overflow;
+    (* keep *) logic id_stepping;
     logic            status_core_reset;
     logic            status_router_reset;
     logic            router_seen;
@@ -467,9 +469,22 @@ module mme_config #(
             steps_count <= steps_count + 1'b1;
     end
 
+    // Drive STATUS bit 4 and the stepping bits of ID from tie cells, so that
+    // they reach their read paths as nets that B1 can move to other drivers.
+    // A constant would be optimized out of every read path.
+    (* keep *) sky130_fd_sc_hd__conb_1 u_overflow_tie (
+        .HI(),
+        .LO(status_overflow)
+    );
+
+    (* keep *) sky130_fd_sc_hd__conb_1 u_stepping_tie (
+        .HI(),
+        .LO(id_stepping)
+    );
+
     // Register views
     assign ctrl = {30'd0, monitor_en, run};
-    assign status = {26'd0, busy, 1'b0, active_page, page_pending, status_router_reset, status_core_reset};
+    assign status = {26'd0, busy, status_overflow, active_page, page_pending, status_router_reset, status_core_reset};
     assign steps = {16'd0, steps_count};
 
     always_comb begin
@@ -480,7 +495,7 @@ module mme_config #(
             REG_SATSEL0: reg_rdata = satsel[31:0];
             REG_SATSEL1: reg_rdata = satsel[63:32];
             REG_STEPS: reg_rdata = steps;
-            REG_ID: reg_rdata = ID_VALUE;
+            REG_ID: reg_rdata = ID_VALUE | {23'd0, id_stepping, 7'd0, id_stepping};
             default: reg_rdata = 32'd0;
         endcase
     end
