@@ -615,3 +615,49 @@ Clock crossings
 
 The outbound FIFO passes only its committed pointer to the router side, so the
 router side sends only whole packets that the monitor packer has committed.
+
+
+B1 stepping
+===========
+
+B1 is a metal-only revision of A0. Its ports, packets and timing are those of
+A0, and everything above holds for B1 except the differences below. The
+saturation clamp, which changes the ksat word beyond the last curve segment, is
+given in the specification under Saturation unit.
+
+Telling A0 from B1
+------------------
+
+Read ID. Bits 15:8 and 7:0 give the stepping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Stepping
+     - ID
+     - STATUS bit 4
+   * - A0
+     - 32'h4D4D_0A00
+     - Reads 0, ignores writes
+   * - B1
+     - 32'h4D4D_0B01
+     - overflow, W1C, 0 after a core reset
+
+Overflow flag
+-------------
+
+STATUS bit 4 is the overflow flag in B1. It is set when a lane saturates,
+either in the adder of an accumulating slot or in the rounding of a sum to its
+op_result, in any lane and for any machine. It stays set until you write 1 to
+STATUS bit 4, and a write of 0 to the bit leaves it as it is. It is carried in
+the STATUS word of every MONITOR packet, whether requested or automatic.
+
+A core reset clears the flag, so STATUS reads 0x1 after a core reset as in A0.
+A router reset leaves the flag as it is.
+
+A saturation and a write of 1 to the flag can meet in the same cycle. The set
+wins, as for the other STATUS flags, so the flag stays 1 and a saturation is
+never lost. The flag follows a saturation by up to two cycles, so a write
+that clears it while a machine is in flight can be followed by a new set from
+that machine.

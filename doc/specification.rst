@@ -797,13 +797,21 @@ curve c and enable e.
 
 In A0 the fraction keeps its carry bits beyond the last segment (frac =
 {g_raw - 31, x[24:15]}), so the last segment is extrapolated along its slope.
-In B1 the clamp replaces the fraction:
+The curve ends at x = 2^30 (4 pu^2), where A0 gives the end value of segment
+31, SAT(V + S, 18).
+
+B1 difference. The clamp replaces the fraction:
 
 ::
 
    frac = beyond ? 1023 : x[24:15]        B1 only
 
-This holds the value at the end of the last segment to within one bit.
+Below 4 pu^2 B1 and A0 give the same factor. From x = 2^30 - 2^15 on, that is
+from the last fraction step of segment 31 through the breakpoint at 4 pu^2 and
+beyond it, B1 gives the held value SAT(V + RND(S * 1023, 10), 18) of segment 31
+of the curve. The held value equals the end value when S lies in -511 to 512.
+Otherwise the two differ before saturation by ceil((S - 512) / 1024) LSB, which
+is at most 8 in magnitude for a 14-bit slope.
 
 Inverse transform
 -----------------
@@ -1221,35 +1229,86 @@ B1 design-in
 
 A0 is built so that both B1 changes are metal-only patches of spare cells. B1
 changes only mcon, met1 to met4 and their vias. The layers through li1 stay
-identical to A0, and no cell is added or moved. A0 carries the following:
+identical to A0, and no cell is added or moved.
 
-* Each lane keeps the nets ``sat_add`` (adder saturation in a slot with
-  en = 1), ``sat_round`` (the op_result clamp acted) and ``sum_last`` (en and
-  last of the slot in the accumulate stage) through synthesis.
-* The saturation unit keeps ``sat_beyond`` and ``sat_frac_carry`` (the carry
-  bits, g_raw - 31 when beyond), and its fraction carries the carry bits.
-* STATUS bit 4 reads 0. Its read path exists because KIND and SATSEL use bit 4,
-  and the STATUS write-1-to-clear strobe exists for bits 0 and 1.
-* Spare groups stand beside each lane's rounding stage, beside the saturation
-  unit and along the path from the spine to the configuration unit, with spare
-  flip-flops on ungated ``clk_core`` leaves.
-
-The two B1 changes are:
+What A0 keeps
+-------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 36 64
+
+   * - Net or cell
+     - Use in B1
+   * - ``sat_add``, ``sat_round`` and ``sum_last`` of each lane
+     - Sources of the overflow flag: adder saturation in a slot with en = 1,
+       the op_result clamp acted, and en and last of the slot in the round
+       stage
+   * - ``u_saturation.sat_beyond``
+     - Selects the clamp
+   * - ``u_saturation.sat_frac_carry``
+     - The carry bits of the fraction (g_raw - 31 when beyond)
+   * - ``u_config.status_write``
+     - Strobe of a register write to STATUS. The flag's clear is this strobe
+       and data bit 4.
+   * - Tie cell ``u_config.u_overflow_tie``, net ``u_config.status_overflow``
+     - STATUS bit 4 in every read path. A0 drives it from the tie's low
+       output, and B1 drives it from the flag.
+   * - Tie cell ``u_config.u_stepping_tie``, net ``u_config.id_stepping``
+     - Bits 8 and 0 of ID. A0 takes the tie's low output and B1 its high
+       output.
+   * - Spare groups beside each lane's rounding stage, beside the saturation
+       unit, beside the ``frac`` register and along the path from the spine
+       to the configuration unit
+     - Patch cells, with spare flip-flops on ungated ``clk_core`` leaves
+
+The nets carry the keep attribute, and the two tie cells are instances in the
+RTL. Synthesis removes a constant from every path that reads it, so in the RTL
+frozen at ac510d4 neither STATUS bit 4 nor the STATUS write strobe remained a
+net of its own. Synthesis also recomputes bit 10 of the fraction from x[25],
+so ``sat_frac_carry[0]`` drives nothing, and the clamp is therefore patched at
+the D pins of the ``frac`` flops.
+
+B1 changes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
    * - Change
      - Function
    * - Saturation clamp
      - When beyond is set, frac is forced to 1023 and the carry bits are
-       cleared (about 20 gates).
+       cleared (about 20 gates). The factor is given under Saturation unit.
    * - Overflow flag
-     - Set by (``sat_round`` and ``sum_last``) or (``sat_add`` and en) in any
-       lane, on a spare flip-flop on an ungated ``clk_core`` leaf near the
-       spine. Cleared by writing 1 to STATUS bit 4 and read at STATUS bit 4,
-       so monitor packets carry it.
+     - Sticky flag at STATUS bit 4, set by a saturation in any lane, cleared
+       by writing 1 to STATUS bit 4 (one spare flip-flop per lane source, the
+       flag flip-flop, and a few gates)
+   * - Stepping
+     - ID reads 32'h4D4D_0B01
+
+The flag is built as follows, with every flip-flop on an ungated ``clk_core``
+leaf:
+
+::
+
+   round_seen[k] <= sat_round[k] & sum_last[k]      lane k, no reset
+   add_seen[k]   <= sat_add[k]                      lane k, no reset
+   set           = OR over k of (round_seen[k] | add_seen[k])
+   clear         = status_write & wdata[4]
+   flag          <= set | (flag & ~clear)           cleared by the core reset
+
+A saturation in cycle t of a lane's accumulate or round stage sets the flag at
+the edge that ends cycle t + 1. A clearing write that takes effect at the same
+edge leaves the flag set, so the set wins. The router reset does not reach the
+flag. The register read, the MONITOR reply and the automatic monitor packet
+all read the flag through ``status_overflow``.
+
+The capture flip-flops have no reset, because their sources are cleared by the
+core reset and a functional reset lasts at least two cycles. A core reset
+shorter than one cycle, which only test mode can give, can therefore leave a
+saturation of the cycle before it in the flag.
 
 The B1 patch is rehearsed on the first routed A0 database before A0 is
 released. B1 has its own sign-off configuration with the same limits, and the
