@@ -266,3 +266,34 @@ signoff: finish route-report
 	echo "signoff: $$(tail -n 1 $(BUILD_DIR)/signoff/full.log) (exit $$status)"; \
 	if [ $$checks -ne 0 ]; then echo "signoff: own checks FAIL"; else echo "signoff: own checks pass"; fi; \
 	[ $$status -eq 0 ] && [ $$checks -eq 0 ]
+
+# B1: a copy of the tree with the patches of eco/ applied, its vectors and
+# its bench. The A0 sources are left as they are.
+B1_DIR := $(BUILD_DIR)/b1
+B1_SRC := $(B1_DIR)/src
+B1_PATCHES := $(CURDIR)/eco/b1_rtl.patch $(CURDIR)/eco/b1_model.patch $(CURDIR)/eco/b1_tb.patch
+
+.PHONY: b1-rtl b1-vectors b1-model-test b1-bench b1-nets
+
+b1-rtl:
+	rm -rf $(B1_SRC)
+	@mkdir -p $(B1_SRC)
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(B1_SRC)
+	for patch in $(B1_PATCHES); do \
+	    echo "b1-rtl: applying $$(basename $$patch)"; \
+	    patch -d $(B1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+
+b1-vectors: b1-rtl
+	cd $(B1_SRC) && python3 model/gen_cases.py --out tests/cases
+
+b1-model-test: b1-vectors
+	cd $(B1_SRC) && python3 -m unittest discover -s model/tests -t model -v
+
+b1-bench: b1-vectors
+	rm -rf $(B1_DIR)/bench
+	cd $(B1_SRC) && signoff run signoff/$(TOP).toml --only bench --out $(B1_DIR)/bench -j 4
+
+# Nets that the B1 patch taps, in the synthesized A0 netlist
+b1-nets:
+	python3 eco/b1_nets.py $(BUILD_DIR)/synth/$(TOP).v --report $(BUILD_DIR)/eco/b1_nets.rpt

@@ -3,9 +3,10 @@ B1 patch rehearsal
 ==================
 
 B1 adds the saturation clamp and the sticky overflow flag to A0 by rewiring
-the spare groups in mcon and met1 to met4. The rehearsal script maps both
-changes onto named spare cells of a routed A0 database and checks that the
-mapping is correct. It reads the database and never writes it, so you can run
+the spare groups in mcon and met1 to met4. This folder holds B1's changes to
+the sources, as patches against A0, and the rehearsal of the metal patch on an
+A0 database. The rehearsal script maps both changes onto named spare cells of
+a routed A0 database and checks that the mapping is correct. It reads the database and never writes it, so you can run
 it on any A0 database from the clock-tree stage on. The nets are the same at
 every later stage, and only the wires differ.
 
@@ -245,3 +246,75 @@ every named net and spare cell was present (0 failures).
 Not checked on the routed database: timing of the patch, routing resources
 for its wires (the routing around the spare groups is congested, see run
 r11), antenna rules, and the XOR of the layers through li1.
+
+
+B1 sources and bench
+====================
+
+A0's sources stay as they are. B1's changes to the RTL, the reference model
+and the testbench are three patches against A0, made with ``git diff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Patch
+     - Changes
+   * - ``b1_rtl.patch``
+     - The clamp of the fraction in the saturation unit, two capture flops in
+       each lane, the flag in the configuration unit, and the outputs of the
+       two tie cells moved. It is written as the gates that the spares build,
+       so that the RTL and the metal patch can be compared line by line.
+   * - ``b1_model.patch``
+     - The clamp, the flag and ID in the model, a file of the flag after every
+       flit of each case, all four standard curves in the saturation case, and
+       the model's tests of the clamp and the flag
+   * - ``b1_tb.patch``
+     - ID, the flag in every exact STATUS check, the clamp in the bench's own
+       model, and two parts added to the ``saturation`` run (below)
+
+The Makefile builds the B1 tree and runs its bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Result
+   * - ``make b1-rtl``
+     - Copies the tracked files to ``build/b1/src`` and applies the three
+       patches. A patch that does not apply stops the target.
+   * - ``make b1-vectors``
+     - Writes B1's vectors into the B1 tree with B1's model
+   * - ``make b1-model-test``
+     - The model's tests in the B1 tree
+   * - ``make b1-bench``
+     - The sign-off tool's bench check on the B1 tree, in ``build/b1/bench``
+   * - ``make b1-nets``
+     - Checks that the synthesized A0 netlist holds every net that the patch
+       taps, with the right fan-in, and that the two tie nets reach their read
+       flops (``eco/b1_nets.py``, report in ``build/eco/b1_nets.rpt``)
+
+The ``saturation`` run of the B1 bench adds two parts after the directed
+machines:
+
+* The clamp. Machines 8 to 15 run on curves 0 to 7 with the squared flux at
+  the last fraction step below 4 pu^2, at 4 pu^2 and at its largest. Curves 0
+  to 3 are the four standard curves, 4 and 5 the rising and the steep falling
+  curve of the case, and 6 and 7 have the steepest slopes (+8191 and -8192).
+  Each ksat word read back must equal the held value of segment 31, worked out
+  from the curve word. The automatic monitor packets of these steps carry the
+  flag set by the case and then cleared.
+* The flag. For each lane, a rounding clamp sets it, a write of 0 to bit 4
+  keeps it and a write of 1 clears it. A sum of extreme products opened on
+  one machine leaves it clear, and its adder clamp on the next machine sets
+  it again, which a machine without saturation keeps. A MONITOR reply carries
+  it, a router reset keeps it and a core reset clears it.
+
+The other eleven runs use B1's vectors, in which the flag after each case
+comes from the model. A saturation and a clearing write in the same cycle
+cannot be timed from the router port, so the bench does not check that the
+set wins.
+
+To change B1, apply the patches in a copy of the tree (``make b1-rtl``),
+change the copy, and write each patch again with ``git diff`` against A0.

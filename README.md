@@ -138,6 +138,8 @@ Other targets:
 | `make checks` | every own check: `check-floorplan`, `check-x` (four-state simulation, no control output unknown after reset), `check-scan` (a shift through every chain of the final netlist), `check-layout` (utilization of the L at global placement with the final figure beside it, spare area and reach, pin edges, spare flops on chains), `check-adder-map` and `check-skew` (local clock skew of register pairs on the clock-tree database against the specification's budget) |
 | `make views` | hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF for each corner, SDC for each mode, and Liberty for each corner, each corner in an OpenROAD session of its own |
 | `make eco-rehearsal` | maps both B1 changes onto spare cells of the routed database, `build/eco/b1_rehearsal.rpt` (see [eco/README.rst](eco/README.rst)) |
+| `make b1-rtl`, `b1-vectors`, `b1-model-test`, `b1-bench` | the B1 tree in `build/b1/src` (A0 with the patches of `eco/` applied), its vectors from B1's model, the model's tests there, and the sign-off tool's bench check of B1 in `build/b1/bench` |
+| `make b1-nets` | checks that the synthesized A0 netlist holds the nets that the B1 patch taps, `build/eco/b1_nets.rpt` |
 
 The routing-layer target (met1 to met4 for signals) is measured by the sign-off tool's `routing`
 check (`top_layer = "met4"` in the specification's limits), so no own script repeats it;
