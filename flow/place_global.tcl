@@ -44,6 +44,10 @@ puts "place: $swapped flops swapped for scan flops"
 # cells get a site of padding on each side, because conb_1 next to some
 # cells breaks the npc.2 rule.
 set_placement_padding -masters [lindex $kit_tie 0] -left 1 -right 1
+
+# Keep the two tie nets that B1 moves to other drivers in one piece, so
+# that the B1 patch finds them by name
+set_dont_touch [get_cells {u_config.u_overflow_tie u_config.u_stepping_tie}]
 foreach output [lrange $kit_tie 1 2] {
     repair_tie_fanout [lindex $kit_tie 0]/$output
 }
