@@ -1263,7 +1263,8 @@ What A0 keeps
      - Patch cells, with spare flip-flops on ungated ``clk_core`` leaves
 
 The nets carry the keep attribute, and the two tie cells are instances in the
-RTL. Synthesis removes a constant from every path that reads it, so in the RTL
+RTL that placement keeps whole, where it gives every other tie load a tie of
+its own. Synthesis removes a constant from every path that reads it, so in the RTL
 frozen at ac510d4 neither STATUS bit 4 nor the STATUS write strobe remained a
 net of its own. Synthesis also recomputes bit 10 of the fraction from x[25],
 so ``sat_frac_carry[0]`` drives nothing, and the clamp is therefore patched at

@@ -54,6 +54,9 @@ What the script does
    registers of the function (for example ``sat_beyond`` must depend on
    ``x[35:30]`` only). A net that is missing or that carries other logic
    is a failure.
+#. It checks that each tie net that B1 moves is driven by the low output of
+   its own tie cell, that the tie's high output is free, and that the net
+   reaches the read flops of its bits.
 #. It collects the spare groups and counts a cell as free while every input
    is on its group's tie and its output drives nothing.
 #. It maps each patch gate onto the nearest group with a free cell of a
@@ -113,16 +116,14 @@ configuration unit.
    * - Part
      - Function
    * - Flag flop
-     - next = !clear & (flag | any lane), reset by the core reset
+     - next = any lane | (flag & !clear), reset by the core reset. A
+       saturation wins over a clear in the same cycle.
    * - Clear
-     - ``reg_write & reg_hit & host_addr[2:0] == 1 & host_wdata[4]``
-   * - Register read
-     - ``read2_reg_data[4]`` D gains flag when ``read1_reg & read1_reg_hit`` and the index is 1
-   * - MONITOR reply
-     - ``resp_data[4]`` D gains flag while the MONITOR header is taken
-       (``resp_first & resp_data[28] & resp_valid & resp_ready``)
-   * - Automatic packet
-     - ``wr_data[4]`` D gains flag in the packet state with ``auto_word`` = 1
+     - ``status_write & host_wdata[4]``, one NAND on the kept strobe
+   * - STATUS bit 4
+     - The flag's buffer takes the place of the low output of
+       ``u_overflow_tie`` on ``status_overflow``, which reaches the register
+       read, the MONITOR reply and the automatic packet
 
 Each flop that the patch uses is a spare flop on an ungated ``clk_core``
 leaf, and the script traces every clock pin back to the ``clk_core`` port.
@@ -130,11 +131,16 @@ The capture flops keep their reset pin on the tie. Their sources are cleared
 by the core reset, so they hold 0 from the first clock edge inside every
 reset.
 
-The MONITOR reply needs no decoder state. Only the MONITOR header has
-``resp_first`` set and opcode bit 28 set, and the STATUS word is loaded in the
-cycle in which that header is taken. The automatic packet state is one
-one-hot state register of the packer. The script finds it as the register,
-other than the reset state, in the fan-in of ``auto_word``.
+Stepping
+--------
+
+``id_stepping`` moves from the low to the high output of ``u_stepping_tie``,
+so ID reads 32'h4D4D_0B01. It needs no spare cell.
+
+Up to r11 the A0 netlist kept neither the STATUS strobe nor a net for STATUS
+bit 4, and the patch rebuilt the clear from ``reg_write``, ``reg_hit`` and
+``host_addr[2:0]`` and decoded each of the three read paths (54 gates, with
+a clear that won over a saturation). The trials below used that plan.
 
 
 Trial on the clock-tree database
@@ -247,6 +253,50 @@ Not checked on the routed database: timing of the patch, routing resources
 for its wires (the routing around the spare groups is congested, see run
 r11), antenna rules, and the XOR of the layers through li1.
 
+
+On a global placement that keeps the STATUS nets (run rB1)
+==========================================================
+
+With the RTL of 9cd266c and ``dont_touch`` on the two tie cells, the script
+with the mapping above ran on the global placement of run rB1
+(``build/place_global/ferrol_mme.odb``, not legalized or repaired, so the
+distances are approximate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 18 18
+
+   * - Change
+     - Gates
+     - Cells
+     - Groups
+     - Cells beyond reach
+     - Result
+   * - Saturation clamp
+     - 24
+     - 34
+     - 5
+     - 1
+     - does not fit
+   * - Overflow flag
+     - 35
+     - 35
+     - 24
+     - 1
+     - does not fit
+   * - Stepping
+     - 0
+     - 0
+     - 0
+     - 0
+     - fits
+
+The logic check matched on every input combination of all 35 checks, and
+both tie nets reached their read flops. The clamp AND of ``frac[19]`` lies
+82 um from its flop and the flag's buffer 81 um from the tie's pin. On a copy
+of the database whose tie nets were split into one tie per load, the script
+failed with four failures. Timing, routing resources, antenna rules and the
+XOR were not checked.
 
 B1 sources and bench
 ====================

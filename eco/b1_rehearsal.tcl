@@ -240,6 +240,8 @@ lappend named_checks u_saturation.sat_beyond $beyond_support $beyond_support
 for {set bit 0} {$bit < 10} {incr bit} {
     lappend named_checks u_saturation.sat_frac_carry\[$bit\] {} [concat $beyond_support [list u_saturation.x*]]
 }
+set access {u_config.access_reg_en_reg u_config.host_we_reg u_config.access_addr[0]_reg u_config.access_addr[1]_reg u_config.access_addr[2]_reg}
+lappend named_checks u_config.status_write $access [concat $access [list u_config.access_addr*]]
 foreach {name required allowed} $named_checks {
     set net [find_net $name]
     if {$net eq "NULL"} {
@@ -279,6 +281,77 @@ foreach {name required allowed} $named_checks {
         note "  $name: merged or changed, fan-in [llength $cone] registers, extra $stray, absent $absent"
     } else {
         note [format "  %-34s present, fan-in of %3d registers, %d loads" $name [llength $cone] $load_count]
+    }
+}
+note ""
+
+# Collect the register pins that a net reaches through logic
+proc reached {net} {
+    set found {}
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [loads_of $current] {
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                lappend found [plain [$inst getName]]/[[$iterm getMTerm] getName]
+                continue
+            }
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend queue [$pin getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Tie nets that B1 moves: each must come from its tie's low output and
+# reach the read flops of its bits
+puts "b1: checking the tie nets"
+note "Tie nets"
+note "========"
+set tie_nets [list \
+    u_config.status_overflow u_config.u_overflow_tie \
+        {u_config.read2_reg_data[4]_reg u_config.resp_data[4]_reg u_monitor.wr_data[4]_reg} \
+    u_config.id_stepping u_config.u_stepping_tie \
+        {u_config.read2_reg_data[0]_reg u_config.read2_reg_data[8]_reg}]
+foreach {name tie flops} $tie_nets {
+    set net [find_net $name]
+    set inst [find_inst $tie]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+        fail "tie net $name or its tie $tie is missing"
+        note "  $name: missing"
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [$driver getInst] ne $inst || [[$driver getMTerm] getName] ne [lindex $kit_tie 2]} {
+        fail "tie net $name is not driven by the [lindex $kit_tie 2] output of $tie"
+        note "  $name: other driver"
+        continue
+    }
+    set high [[$inst findITerm [lindex $kit_tie 1]] getNet]
+    if {$high ne "NULL" && [llength [loads_of $high]]} {
+        fail "the [lindex $kit_tie 1] output of $tie already drives [$high getName]"
+    }
+    set pins [reached $net]
+    set absent {}
+    foreach flop $flops {
+        if {"$flop/D" ni $pins} {
+            lappend absent $flop
+        }
+    }
+    if {[llength $absent]} {
+        fail "tie net $name does not reach $absent"
+        note "  $name: does not reach $absent"
+    } else {
+        note [format "  %-34s from %s, %d loads, reaches %s" $name $tie [llength [loads_of $net]] [join $flops ", "]]
     }
 }
 note ""
@@ -407,61 +480,14 @@ for {set column 0} {$column < 3} {incr column} {
 lappend flag lanes_quiet AND2 {{gate column0_quiet} {gate column1_quiet}} {} {}
 lappend flag lanes_seen NAND2 {{gate lanes_quiet} {gate column2_quiet}} {} {}
 lappend flag lanes_seen_buf BUF {{gate lanes_seen}} {} {}
-lappend flag clear_low_index NOR2 {{net host_addr[2]} {net host_addr[1]}} {} {}
-lappend flag clear_write_n NAND2 {{net u_config.reg_write} {net u_config.reg_hit}} {} {}
-lappend flag clear_bit_n NAND2 {{net host_addr[0]} {net host_wdata[4]}} {} {}
-lappend flag clear_hit NOR2 {{gate clear_write_n} {gate clear_bit_n}} {} {}
-lappend flag clear AND2 {{gate clear_low_index} {gate clear_hit}} {} {}
-lappend flag overflow FLOP {{gate overflow_next} {pin u_config.steps[0]_reg RESET_B}} {} {{gate clear} {pin u_config.steps[0]_reg RESET_B}}
-lappend flag overflow_buf BUF {{gate overflow}} {} {{gate overflow}}
-lappend flag overflow_hold_n NOR2 {{gate overflow} {gate lanes_seen_buf}} {} {{gate overflow}}
-lappend flag overflow_next NOR2 {{gate clear} {gate overflow_hold_n}} {} {{gate overflow}}
+lappend flag clear_n NAND2 {{net u_config.status_write} {net host_wdata[4]}} {} {}
+lappend flag overflow FLOP {{gate overflow_next} {pin u_config.steps[0]_reg RESET_B}} {} {{gate clear_n} {pin u_config.steps[0]_reg RESET_B}}
+lappend flag overflow_next_n A21OI {{gate overflow} {gate clear_n} {gate lanes_seen_buf}} {} {{gate overflow}}
+lappend flag overflow_next INV {{gate overflow_next_n}} {} {{gate overflow}}
 
-# Register read of STATUS
-set target u_config.read2_reg_data\[4\]_reg
-lappend flag read_low_index NOR2 {{net u_config.read1_reg_index[2]} {net u_config.read1_reg_index[1]}} {} [list [list pin $target D]]
-lappend flag read_reg_n NAND2 {{net u_config.read1_reg} {net u_config.read1_reg_hit}} {} [list [list pin $target D]]
-lappend flag read_flag_n NAND2 {{net u_config.read1_reg_index[0]} {gate overflow_buf}} {} [list [list pin $target D]]
-lappend flag read_hit NOR2 {{gate read_reg_n} {gate read_flag_n}} {} [list [list pin $target D]]
-lappend flag read_term AND2 {{gate read_low_index} {gate read_hit}} {} [list [list pin $target D]]
-lappend flag read_data OR2 [list [list pin $target D] {gate read_term}] [list $target D] [list [list pin $target D]]
-
-# STATUS word of a MONITOR reply
-set target u_config.resp_data\[4\]_reg
-lappend flag reply_header_n NAND2 {{net resp_first} {net resp_data[28]}} {} [list [list pin $target D]]
-lappend flag reply_taken_n NAND2 {{net resp_valid} {net resp_ready}} {} [list [list pin $target D]]
-lappend flag reply_hit NOR2 {{gate reply_header_n} {gate reply_taken_n}} {} [list [list pin $target D]]
-lappend flag reply_term AND2 {{gate reply_hit} {gate overflow_buf}} {} [list [list pin $target D]]
-lappend flag reply_data OR2 [list [list pin $target D] {gate reply_term}] [list $target D] [list [list pin $target D]]
-
-# STATUS word of an automatic packet
-set target u_monitor.wr_data\[4\]_reg
-lappend flag auto_first_n NAND2 {{net AUTO_STATE} {net u_monitor.auto_word[0]}} {} [list [list pin $target D]]
-lappend flag auto_hit NOR2 {{gate auto_first_n} {net u_monitor.auto_word[1]}} {} [list [list pin $target D]]
-lappend flag auto_term AND2 {{gate auto_hit} {gate overflow_buf}} {} [list [list pin $target D]]
-lappend flag auto_data OR2 [list [list pin $target D] {gate auto_term}] [list $target D] [list [list pin $target D]]
-
-# Find the one-hot state bit of the automatic packet. It is the state
-# register, other than the reset state, that steps the packet word count.
-set auto_state {}
-set count_flop [find_inst u_monitor.auto_word\[1\]_reg]
-if {$count_flop ne "NULL"} {
-    foreach register [support [[$count_flop findITerm D] getNet]] {
-        if {![string match u_monitor.state* $register]} {
-            continue
-        }
-        if {[[[find_inst $register] getMaster] getName] ne "sky130_fd_sc_hd__sdfstp_1"} {
-            lappend auto_state $register
-        }
-    }
-}
-if {[llength $auto_state] == 1} {
-    set auto_state_net [plain [[[[find_inst [lindex $auto_state 0]] findITerm Q] getNet] getName]]
-    puts "b1: automatic packet state is $auto_state_net"
-    set flag [string map [list AUTO_STATE $auto_state_net] $flag]
-} else {
-    fail "the automatic packet state register is not unique: $auto_state"
-}
+# STATUS bit 4: the flag's buffer takes the place of the tie's low output
+# on the tie net, which reaches all three read paths
+lappend flag overflow_buf BUF {{gate overflow}} {u_config.u_overflow_tie LO} {{gate overflow}}
 
 # Resolve an input to an existing net
 proc input_net {ref} {
@@ -763,35 +789,12 @@ if {$complete} {
     }
     lappend checks "any lane" [truth_check "any lane" $lane_states 1 {} {gate lanes_seen_buf} $any_lane]
 
-    set variables {host_addr[2] host_addr[1] host_addr[0] host_wdata[4] u_config.reg_write u_config.reg_hit state:overflow gate:lanes_seen_buf}
-    set status_write "[value u_config.reg_write] && [value u_config.reg_hit] && ![value host_addr\[2\]] && ![value host_addr\[1\]] && [value host_addr\[0\]]"
+    set variables {u_config.status_write host_wdata[4] state:overflow gate:lanes_seen_buf}
+    set clear "[value u_config.status_write] && [value host_wdata\[4\]]"
     lappend checks "overflow flag" [truth_check "overflow flag" $variables 1 {} [list flop overflow] \
-        "!($status_write && [value host_wdata\[4\]]) && ([value state:overflow] || [value gate:lanes_seen_buf])"]
-
-    # Register read: A0 reads 0 at bit 4 of STATUS and the view of another register elsewhere
-    set flop u_config.read2_reg_data\[4\]_reg
-    set index "[value u_config.read1_reg_index\[2\]] * 4 + [value u_config.read1_reg_index\[1\]] * 2 + [value u_config.read1_reg_index\[0\]]"
-    set selected "[value u_config.read1_reg] && [value u_config.read1_reg_hit]"
-    lappend checks "STATUS read" [truth_check "STATUS read" \
-        {u_config.read1_reg u_config.read1_reg_hit u_config.read1_reg_index[2] u_config.read1_reg_index[1] u_config.read1_reg_index[0] other state:overflow} 1 \
-        [dict create $flop "($selected) && ($index) != 1 && [value other]"] [list gate read_data] \
-        "($selected) && (($index) == 1 ? [value state:overflow] : [value other])"]
-
-    # Monitor reply: the STATUS word is loaded as the MONITOR header is taken
-    set flop u_config.resp_data\[4\]_reg
-    set header "[value resp_first] && [value resp_data\[28\]] && [value resp_valid] && [value resp_ready]"
-    lappend checks "MONITOR reply" [truth_check "MONITOR reply" \
-        {resp_first resp_data[28] resp_valid resp_ready other state:overflow} 1 \
-        [dict create $flop "!($header) && [value other]"] [list gate reply_data] \
-        "($header) ? [value state:overflow] : [value other]"]
-
-    # Automatic packet: the STATUS word follows the header
-    set flop u_monitor.wr_data\[4\]_reg
-    set status_word "[value $auto_state_net] && [value u_monitor.auto_word\[0\]] && ![value u_monitor.auto_word\[1\]]"
-    lappend checks "automatic monitor packet" [truth_check "automatic monitor packet" \
-        [list $auto_state_net u_monitor.auto_word\[0\] u_monitor.auto_word\[1\] other state:overflow] 1 \
-        [dict create $flop "!($status_word) && [value other]"] [list gate auto_data] \
-        "($status_word) ? [value state:overflow] : [value other]"]
+        "[value gate:lanes_seen_buf] || ([value state:overflow] && !($clear))"]
+    lappend checks "STATUS bit 4" [truth_check "STATUS bit 4" {state:overflow} 1 {} {gate overflow_buf} \
+        [value state:overflow]]
 } else {
     fail "the logic check cannot run, because not every gate is mapped"
 }
@@ -924,6 +927,9 @@ set check_lines {}
 foreach {label rows} $checks {
     lappend check_lines [format "  %-28s %s" $label [expr {$rows ? "matches on $rows input combinations" : "FAILS"}]]
 }
+
+lappend summary [format "%-18s moves u_config.id_stepping from the %s to the %s output of u_config.u_stepping_tie, no spare cells" \
+    Stepping [lindex $kit_tie 2] [lindex $kit_tie 1]]
 
 set channel_lines {}
 lappend channel_lines "B1 rehearsal on $db_path"
