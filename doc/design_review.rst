@@ -66,8 +66,9 @@ run that covers it.
        the spare flip-flop is on an ungated leaf near the spine, and extra
        spare groups sit by the rounding stages and the path to the
        configuration unit.
-     - B1 testbench and the B1 patch on the first routed A0 database: planned
-       for the B1 configuration, not run yet
+     - B1 bench: the flag part of ``saturation``, which passes on B1's RTL.
+       The B1 patch on a routed A0 database that keeps the STATUS nets: not
+       run yet
    * - DR-6
      - serious
      - In the one shared interpolator, the inverse interpolation of a machine
@@ -115,9 +116,10 @@ run that covers it.
        clamped and only the low bits kept, A0 gives a sawtooth instead of
        extrapolating.
      - A0 keeps the carry bits of the fraction. B1 clears them and forces the
-       fraction to all ones, which holds the end value within one bit.
-     - ``saturation`` (A0 extrapolates). B1 half: planned for the B1
-       configuration, not run yet
+       fraction to all ones, which holds the end value exactly for slopes of
+       -511 to 512 LSB per segment and within 8 LSB otherwise.
+     - ``saturation`` (A0 extrapolates). B1 half: the clamp part of
+       ``saturation`` in the B1 bench, which passes on B1's RTL
    * - DR-11
      - moderate
      - The 45% utilization was not a measured figure. The example gave 42.6%,
@@ -219,8 +221,8 @@ all four were fixed in the plan.
 The testbench runs and model tests named in these tables pass, as the run
 records in ``runs/`` and the sign-off tool's bench check show, and the
 floorplan and placement runs are recorded there too. The B1 runs (DR-5 and the
-B1 half of DR-10) are planned for the B1 configuration and wait for the first
-routed A0 database, so they have not been run.
+B1 half of DR-10) are in the B1 bench, which passes on B1's RTL. The B1 patch
+has not yet been rehearsed on a routed A0 database that keeps the STATUS nets.
 
 Floorplan review
 ================

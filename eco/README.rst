@@ -254,13 +254,12 @@ for its wires (the routing around the spare groups is congested, see run
 r11), antenna rules, and the XOR of the layers through li1.
 
 
-On a global placement that keeps the STATUS nets (run rB1)
-==========================================================
+On a placed database that keeps the STATUS nets (run rB1)
+=========================================================
 
 With the RTL of 9cd266c and ``dont_touch`` on the two tie cells, the script
-with the mapping above ran on the global placement of run rB1
-(``build/place_global/ferrol_mme.odb``, not legalized or repaired, so the
-distances are approximate):
+with the mapping above ran on the placed database of run rB1
+(``build/place/ferrol_mme.odb``, after repair and legalization):
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +280,9 @@ distances are approximate):
    * - Overflow flag
      - 35
      - 35
-     - 24
-     - 1
-     - does not fit
+     - 23
+     - 0
+     - fits
    * - Stepping
      - 0
      - 0
@@ -293,10 +292,12 @@ distances are approximate):
 
 The logic check matched on every input combination of all 35 checks, and
 both tie nets reached their read flops. The clamp AND of ``frac[19]`` lies
-82 um from its flop and the flag's buffer 81 um from the tie's pin. On a copy
-of the database whose tie nets were split into one tie per load, the script
-failed with four failures. Timing, routing resources, antenna rules and the
-XOR were not checked.
+85 um from its flop, and the flag's buffer 78 um from the tie's pin. The
+earlier mapping on the same database needed 54 cells in 30 groups for the
+flag. On a copy of the global placement whose tie nets were split into one
+tie per load, the script failed with four failures. Timing, routing
+resources, antenna rules and the XOR were not checked.
+
 
 B1 sources and bench
 ====================
