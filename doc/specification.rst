@@ -926,9 +926,11 @@ density where cells can stand is higher. The routed figure is reported
 beside it and will be higher. The bounding box must stay within
 4,928,300 um2, the box fixed at RTL freeze.
 
-The RTL is frozen as of commit ac510d4, the last change to ``rtl/``. A later
-change to the RTL needs a reason from a report, a review or a failing test,
-given in its commit message. The netlist maps the carry-save adders of the
+The RTL was frozen at commit ac510d4. A later change to the RTL needs a
+reason from a report, a review or a failing test, given in its commit
+message. The one change since (commit 8bca3b0) keeps the STATUS write
+strobe, STATUS bit 4 and the ID stepping bits as nets for B1, because the B1
+rehearsal found them optimized away. The netlist maps the carry-save adders of the
 multipliers and of the 3:2 trees to xor2, maj3 and half-adder cells (run
 r13), so it holds 98,225 cells where the first mapping gave 124,452. Both
 lie within the planned size, which was corrected to the first full-size

@@ -53,12 +53,14 @@ targets table below still gives r12's figures:
   checkout's path ([runs/repeatability.rst](runs/repeatability.rst)).
 - CI runs the flow through global placement only, in about 11 minutes.
 
-**RTL freeze.** The RTL is frozen as of commit ac510d4, the last change to `rtl/`. A later change to
-the RTL needs a reason from a report, a review or a failing test, stated in its commit message.
-The outline is fixed from the frozen netlist at 45% utilization after placement (45.45% in r12,
-45.47% in r11): a 2728.72 x 1806.08 um bounding box less a 1091.12 x 631.04 um notch in the
-northeast corner, **die area 4,239,746 um2**, core area 4,144,255 um2 (the sign-off tool reports
-the bounding box, 4,928,287 um2). Coverage runs in CI (`make ci`) from the freeze on.
+**RTL freeze.** The RTL was frozen at commit ac510d4. A later change to the RTL needs a reason from
+a report, a review or a failing test, stated in its commit message; the one change since (8bca3b0)
+keeps the nets that B1's metal patch needs. The floorplan script derives the outline from the
+netlist at 45% utilization at global placement. r12's outline was a 2728.72 x 1806.08 um bounding
+box less a 1091.12 x 631.04 um notch (die area 4,239,746 um2; the sign-off tool reports the
+bounding box, 4,928,287 um2, which the specification now keeps as the limit). With the adder map
+the outline is 2731.48 x 1765.28 um less a 1092.50 x 617.44 um notch, **die area 4,147,313 um2**,
+bounding box 4,821,867 um2 (runs r16 and r17). Coverage runs in CI (`make ci`) from the freeze on.
 
 ## Targets and measured results
 
