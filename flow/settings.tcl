@@ -107,9 +107,11 @@ set floorplan_upper_row {u_sine u_state u_satcurve}
 # Channels narrower than this get a soft placement blockage
 set floorplan_open_channel 45.0
 
-# Share of a channel's tracks that the port-0 buses may take, as at the
-# cut lines
-set floorplan_channel_use 0.7
+# Share of a channel's tracks that the port-0 buses may take. At 0.7, as
+# at the cut lines, the wider south and north channels took their height
+# from the spine and the channel under the upper macros, and global routing
+# overflowed 49,596 against 29,160 at 1.0 (runs r17 and r16).
+set floorplan_channel_use 1.0
 
 
 set floorplan_pin_layer_horizontal met3
@@ -172,10 +174,9 @@ set route_signal_layers met1-met4
 set route_clock_layers met3-met4
 set route_layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 
-# Extra rip-up rounds of global routing. Three quarters of the overflow
-# that 10 rounds left in run r14 lay over the macros while the layers were
-# 60% used.
-set route_congestion_iterations 30
+# Extra rip-up rounds of global routing. With 30 (run r16) the overflow
+# stayed high and the wirelength grew, so 10 remain.
+set route_congestion_iterations 10
 set route_setup_margin 0.0
 set route_sram_lefs {}
 foreach master $kit_sram_masters {
