@@ -257,7 +257,7 @@ r11), antenna rules, and the XOR of the layers through li1.
 On a placed database that keeps the STATUS nets (run rB1)
 =========================================================
 
-With the RTL of 9cd266c and ``dont_touch`` on the two tie cells, the script
+With the RTL of 8bca3b0 and ``dont_touch`` on the two tie cells, the script
 with the mapping above ran on the placed database of run rB1
 (``build/place/ferrol_mme.odb``, after repair and legalization):
 

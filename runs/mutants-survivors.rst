@@ -158,11 +158,11 @@ bench,coverage,mutants -j 4`` from the work tree's root, with the same draw.
      - 29 of 30, 96.7% (2 proved equivalent); survivor 26
      - 17 of 20, 85% (1 proved equivalent); survivors 90, 97, 99
    * - ``build/signoff/mut1``, after
-     - 9003530
+     - 3295d4c
      - 29 of 30, 96.7% (2 proved equivalent); survivor 26
      - 20 of 20, 100% (1 proved equivalent)
    * - ``build/signoff/mut2``, after, again
-     - 3c966d3 (the bench as committed, with reworded comments)
+     - af1a72b (the bench as committed, with reworded comments)
      - 29 of 30, 96.7% (2 proved equivalent); survivor 26
      - 20 of 20, 100% (1 proved equivalent)
 

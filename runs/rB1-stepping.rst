@@ -41,7 +41,7 @@ flow/synth.tcl``), and ``flow/synth.tcl`` was not changed.
 Fix
 ---
 
-Commit 9cd266c puts the keep attribute on ``status_write`` and drives STATUS
+Commit 8bca3b0 puts the keep attribute on ``status_write`` and drives STATUS
 bit 4 and ID bits 8 and 0 from the low outputs of two kit tie cells
 (``u_overflow_tie``, ``u_stepping_tie``), so that each read path keeps a net
 that B1 moves. A0 still reads 0 at these bits. ``sat_frac_carry[0]`` was left
@@ -59,7 +59,7 @@ names:
    net u_config.status_overflow: u_monitor.c228/B u_config.u_overflow_tie/LO u_config.c2895/B u_config.c2462/A
    net u_config.id_stepping: u_config.u_stepping_tie/LO u_config.c2443/B
 
-The rehearsal script (d417b14) now maps the plan that these nets allow: the clear is
+The rehearsal script (5ec036e) now maps the plan that these nets allow: the clear is
 one NAND on ``status_write`` and ``host_wdata[4]``, the flag's next state is
 any lane | (flag & !clear) so that a saturation wins over a clear, the
 flag's buffer takes the place of the tie on ``status_overflow``, and the
@@ -71,7 +71,7 @@ the script checks both tie nets.
 
    * - Item
      - Frozen RTL (ac510d4)
-     - RTL of 9cd266c
+     - RTL of 8bca3b0
    * - Cells after synthesis
      - 124,452
      - 124,458
@@ -101,7 +101,7 @@ the script checks both tie nets.
      - the same
 
 Both rehearsal columns come from the placed database of this run
-(``build/place/ferrol_mme.odb``), the left one from the script of fc0c621,
+(``build/place/ferrol_mme.odb``), the left one from the script of 49fb03e,
 which still rebuilds the clear and the read paths. The flag's buffer lies
 78 um from the tie's pin. The one clamp cell beyond reach is the AND of
 ``frac[19]``, 85 um from its flop. The lane tree keeps long patch wires
