@@ -86,7 +86,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each | r12 |
-| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr; spread over all registers 0.840 ns and 0.346 ns (clk_core 0.389 ns at ff_n40C_1v95) | r12, `scripts/check_skew.tcl`, `build/cts/clock.rpt` |
+| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r18's clock tree, with clock pins moved off upper tree nets: 0.542 ns on clk_core (13 pairs over, miss), 0.319 ns on clk_rtr, spread 0.629 ns | r12, r18, `scripts/check_skew.tcl` |
 | B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups) | r11, rB1, `eco/b1_rehearsal.tcl` |
 | B1 bench | every run passes on B1's RTL | 16 of 16 items (`make b1-bench`); the same bench fails on A0's RTL in 4 runs | rB1 |
 | discrete time constants | within 1% of the continuous ones | worst 0.16% (field mode, 11.50 s) | model tests |
