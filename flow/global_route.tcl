@@ -65,7 +65,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
+# Bound the setup repair. Unbounded, it printed nothing more after pass 188
+# in run r16 and pass 450 in run r18 and was stopped after 25 minutes.
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $route_repair_passes \
+    -skip_last_gasp -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

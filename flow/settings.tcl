@@ -178,6 +178,7 @@ set route_layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 # stayed high and the wirelength grew, so 10 remain.
 set route_congestion_iterations 10
 set route_setup_margin 0.0
+set route_repair_passes 150
 set route_sram_lefs {}
 foreach master $kit_sram_masters {
     lappend route_sram_lefs $::env(BUILD_DIR)/kit/$master.lef

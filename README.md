@@ -45,8 +45,10 @@ targets table below still gives r12's figures:
 - The floorplan puts the loop's units in a hub between the first two lane columns, open to the spine
   and to the channel under the upper macros. On the same netlist, global routing left 22,435
   overflow instead of 86,915 for the old arrangement (run r14,
-  [runs/r14-floorplans.rst](runs/r14-floorplans.rst)). It does not route clean yet, so no detailed
-  routing has run on it, as the specification requires.
+  [runs/r14-floorplans.rst](runs/r14-floorplans.rst)). The flow as it stands left 24,991 overflow
+  in a clean clone (run r18, [runs/r16-r18-hub-global-route.rst](runs/r16-r18-hub-global-route.rst)),
+  most of it where the spine leaves the hub for the four lanes east of it. It does not route clean
+  yet, so no detailed routing has run on it, as the specification requires.
 - Global routing now repairs slew, capacitance, setup and antennas, each followed by an incremental
   route. The clock-tree stage moves clock pins off the upper nets of the tree.
 - Placement no longer changes from run to run. The cause was the net numbering of synthesis, not the
