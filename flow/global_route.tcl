@@ -65,8 +65,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-# Bound the setup repair. Unbounded, it printed nothing more after pass 188
-# in run r16 and pass 450 in run r18 and was stopped after 25 minutes.
+# Bound the setup repair. Unbounded, its log showed no progress after pass
+# 188 in run r16 and pass 450 in run r18, and bounded it ended in r18b.
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $route_repair_passes \
     -skip_last_gasp -verbose
 global_route -start_incremental

@@ -50,7 +50,10 @@ targets table below still gives r12's figures:
   most of it where the spine leaves the hub for the four lanes east of it. It does not route clean
   yet, so no detailed routing has run on it, as the specification requires.
 - Global routing now repairs slew, capacitance, setup and antennas, each followed by an incremental
-  route. The clock-tree stage moves clock pins off the upper nets of the tree.
+  route. On r18 the setup repair took the worst slack from -1.689 to -0.172 ns, but the incremental
+  route after it did not end on this congested layout, so the stage wrote no database (listed in
+  the r16 to r18 record). The clock-tree stage moves clock pins off the upper nets of the tree,
+  which brought clk_core's local skew from 0.649 to 0.542 ns.
 - Placement no longer changes from run to run. The cause was the net numbering of synthesis, not the
   checkout's path ([runs/repeatability.rst](runs/repeatability.rst)).
 - CI runs the flow through global placement only, in about 11 minutes.
