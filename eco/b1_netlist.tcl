@@ -233,8 +233,113 @@ proc cell_output {master pin values} {
     return [expr [cell_function $master $pin]]
 }
 
-# Value of a checked output: the next state of a mapped flop or a mapped
-# gate (both in b1_mapping.tcl)
+# Inputs of a check on a patched database. Each named net of the A0
+# database, with every buffered copy of it, reads as the variable given
+# with it: a name in the truth table, or {context FLOP} for the old net
+# of a flop pin that the patch took over.
+proc leaves_of {source_block names} {
+    set leaves {}
+    foreach {name variable} $names {
+        set net [$source_block findNet [escaped $name]]
+        if {$net eq "NULL"} {
+            error "net $name is missing"
+        }
+        foreach member [same_value_nets $net] {
+            dict set leaves [$member getName] $variable
+        }
+    }
+    return $leaves
+}
+
+# Evaluate a net of the database through its cells, down to the leaves,
+# registers (their state variables) and tie cells. Anything else in the
+# cone, such as a register that the truth table does not name, is an
+# error, so that a check cannot pass on a cone larger than intended.
+proc net_value {net leaves values context {depth 0}} {
+    global kit_tie
+    set name [$net getName]
+    if {[dict exists $leaves $name]} {
+        set variable [dict get $leaves $name]
+        if {[lindex $variable 0] eq "context"} {
+            return [dict get $context [lindex $variable 1]]
+        }
+        return [dict get $values $variable]
+    }
+    if {$depth > 32} {
+        error "the cone of [plain $name] is deeper than 32 cells"
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        error "[plain $name] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    if {$master eq [lindex $kit_tie 0]} {
+        return [expr {$pin eq [lindex $kit_tie 1] ? 1 : 0}]
+    }
+    if {[is_register $inst]} {
+        set key state:[plain [$inst getName]]
+        if {![dict exists $values $key]} {
+            error "[plain $name] comes from [plain [$inst getName]], which the check does not name"
+        }
+        return [dict get $values $key]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL"} {
+            error "[plain [$inst getName]]/[[$iterm getMTerm] getName] is not connected"
+        }
+        dict set inputs [[$iterm getMTerm] getName] [net_value [$iterm getNet] $leaves $values $context [expr {$depth + 1}]]
+    }
+    return [cell_output $master $pin $inputs]
+}
+
+# Leaves and registers that the cone of a net reaches
+proc cone_inputs {net leaves} {
+    global kit_tie
+    set found {}
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set name [$current getName]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        if {[dict exists $leaves $name]} {
+            lappend found [dict get $leaves $name]
+            continue
+        }
+        set driver [driver_of $current]
+        if {$driver eq "NULL"} {
+            lappend found undriven:[plain $name]
+            continue
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq [lindex $kit_tie 0]} {
+            continue
+        }
+        if {[is_register $inst]} {
+            lappend found register:[plain [$inst getName]]
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Value of a checked output: the next state of a mapped flop, a mapped
+# gate (both in b1_mapping.tcl), or a net of the database evaluated
+# through its cells
 proc output_value {output values context} {
     switch [lindex $output 0] {
         flop {
@@ -242,6 +347,9 @@ proc output_value {output values context} {
         }
         gate {
             return [gate_value [lindex $output 1] $values $context]
+        }
+        net {
+            return [net_value [lindex $output 1] [lindex $output 2] $values $context]
         }
     }
     error "no output of kind [lindex $output 0]"
