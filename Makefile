@@ -253,19 +253,25 @@ views: $(BUILD_DIR)/final/$(TOP).odb
 	    VIEWS_SESSION=$$session $(OPENROAD) -log $(BUILD_DIR)/views/logs/$$session.log $(FLOW)/views.tcl || exit 1; \
 	done
 
-# Full sign-off: the tool's run on the finished layout, then the own checks.
-# The tool's verdict line is repeated at the end, and either failure fails.
+# Full sign-off: the tool's run on the finished layout, the own checks, and
+# then B1's run. Both verdict lines are repeated at the end, and any
+# failure fails. B1 runs from a make of its own, so that a B1 build that
+# fails still leaves A0's verdict.
 # SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
 signoff: finish route-report
-	rm -rf $(BUILD_DIR)/signoff/full
+	rm -rf $(BUILD_DIR)/signoff/full $(BUILD_DIR)/signoff/b1.log
 	@mkdir -p $(BUILD_DIR)/signoff
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=$$?; \
 	checks=0; \
 	$(MAKE) --no-print-directory checks || checks=1; \
+	b1=0; \
+	$(MAKE) --no-print-directory signoff-b1 || b1=1; \
 	echo "signoff: $$(tail -n 1 $(BUILD_DIR)/signoff/full.log) (exit $$status)"; \
 	if [ $$checks -ne 0 ]; then echo "signoff: own checks FAIL"; else echo "signoff: own checks pass"; fi; \
-	[ $$status -eq 0 ] && [ $$checks -eq 0 ]
+	if [ -f $(BUILD_DIR)/signoff/b1.log ]; then echo "signoff: B1 $$(tail -n 1 $(BUILD_DIR)/signoff/b1.log) (exit $$b1)"; \
+	else echo "signoff: B1 not judged, since its layout or netlist was not built (exit $$b1)"; fi; \
+	[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$b1 -eq 0 ]
 
 # B1: a copy of the tree with the patches of eco/ applied, its vectors and
 # its bench. The A0 sources are left as they are.
@@ -297,3 +303,65 @@ b1-bench: b1-vectors
 # Nets that the B1 patch taps, in the synthesized A0 netlist
 b1-nets:
 	python3 eco/b1_nets.py $(BUILD_DIR)/synth/$(TOP).v --report $(BUILD_DIR)/eco/b1_nets.rpt
+
+# B1 layout: the metal-only ECO on A0's routed database, its finish and
+# views, and a synthesis of B1's RTL for the equivalence check. The finish,
+# views and synthesis run the flow's scripts with BUILD_DIR set to the B1
+# folder. B1_RTL is expanded in the recipes, after b1-rtl has written the
+# tree.
+B1_DESIGN := $(B1_SRC)/design.json
+B1_RTL = $(addprefix $(B1_SRC)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(B1_DESIGN)))
+B1_SRAM_LIBS := $(foreach sram,$(SRAMS),$(B1_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
+ECO_SCRIPTS := $(addprefix $(CURDIR)/eco/,b1_eco.tcl b1_check.tcl b1_mapping.tcl b1_netlist.tcl)
+
+B1_SYNTH_INPUTS := $(FLOW)/synth.tcl $(FLOW)/adder_map.v $(B1_SRAM_LIBS)
+B1_ROUTE_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(ECO_SCRIPTS) $(FLOW)/sram_antenna.tcl $(SRAM_LEFS)
+B1_FINISH_INPUTS := $(B1_DIR)/route/$(TOP).odb $(FLOW)/finish.tcl $(FLOW)/layout_image.py
+
+.PHONY: b1-synth b1-route b1-check b1-finish views-b1 signoff-b1
+
+b1-synth: $(B1_DIR)/synth/$(TOP).v
+b1-route: $(B1_DIR)/route/$(TOP).odb
+b1-finish: $(B1_DIR)/final/$(TOP).odb
+
+$(B1_DIR)/kit/%: $(BUILD_DIR)/kit/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(B1_DIR)/synth/inputs.sha: b1-rtl $(B1_SYNTH_INPUTS) FORCE
+	$(call stamp,$(B1_DESIGN) $(B1_RTL) $(B1_SYNTH_INPUTS),synth,yosys -V)
+
+$(B1_DIR)/route/inputs.sha: $(B1_ROUTE_INPUTS) FORCE
+	$(call stamp,$(B1_ROUTE_INPUTS),route drt place_spare,openroad -version)
+
+$(B1_DIR)/final/inputs.sha: $(B1_FINISH_INPUTS) FORCE
+	$(call stamp,$(B1_FINISH_INPUTS),finish route,openroad -version; klayout -v)
+
+$(B1_DIR)/synth/$(TOP).v: $(B1_DIR)/synth/inputs.sha
+	@echo "b1-synth: $(TOP) from $(words $(B1_RTL)) files of $(B1_SRC)"
+	BUILD_DIR=$(B1_DIR) RTL_FILES="$(B1_RTL)" $(YOSYS) $(@D)/synth.log -c $(FLOW)/synth.tcl
+
+# The ECO, then the check of its netlist and cells against A0. A failed
+# check removes the database.
+$(B1_DIR)/route/$(TOP).odb: $(B1_DIR)/route/inputs.sha
+	$(OPENROAD) -log $(@D)/b1_eco.log $(CURDIR)/eco/b1_eco.tcl
+	$(OPENROAD) -log $(@D)/b1_check.log $(CURDIR)/eco/b1_check.tcl
+
+b1-check: $(B1_DIR)/route/$(TOP).odb
+	$(OPENROAD) -log $(B1_DIR)/route/b1_check.log $(CURDIR)/eco/b1_check.tcl
+
+$(B1_DIR)/final/$(TOP).odb: $(B1_DIR)/final/inputs.sha
+	BUILD_DIR=$(B1_DIR) $(OPENROAD) -log $(@D)/finish.log $(FLOW)/finish.tcl
+
+views-b1: $(B1_DIR)/final/$(TOP).odb $(B1_SRAM_LIBS)
+	@mkdir -p $(B1_DIR)/views/logs
+	for session in $(VIEW_SESSIONS); do \
+	    BUILD_DIR=$(B1_DIR) VIEWS_SESSION=$$session $(OPENROAD) -log $(B1_DIR)/views/logs/$$session.log $(FLOW)/views.tcl || exit 1; \
+	done
+
+# B1's sign-off: its layout against A0's final database, its synthesized
+# RTL, and its bench with B1's vectors
+signoff-b1: b1-finish b1-synth b1-vectors
+	rm -rf $(BUILD_DIR)/signoff/b1
+	@mkdir -p $(BUILD_DIR)/signoff
+	signoff run signoff/$(TOP)_b1.toml --out $(BUILD_DIR)/signoff/b1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff/b1.log
