@@ -8,7 +8,13 @@ the sources, as patches against A0, and the rehearsal of the metal patch on an
 A0 database. The rehearsal script maps both changes onto named spare cells of
 a routed A0 database and checks that the mapping is correct. It reads the database and never writes it, so you can run
 it on any A0 database from the clock-tree stage on. The nets are the same at
-every later stage, and only the wires differ.
+every later stage, and only the wires differ. The metal-only ECO (below)
+applies the same mapping to A0's routed database and writes B1's layout.
+
+The mapping and its checks are in ``b1_mapping.tcl``, and the netlist
+procedures that they use are in ``b1_netlist.tcl``. The rehearsal
+(``b1_rehearsal.tcl``) and the ECO (``b1_eco.tcl``) both source them, so the
+ECO connects exactly the cells and nets that the rehearsal reports.
 
 
 Running
@@ -298,6 +304,239 @@ flag. On a copy of the global placement whose tie nets were split into one
 tie per load, the script failed with four failures. Timing, routing
 resources, antenna rules and the XOR were not checked.
 
+
+Metal-only ECO
+==============
+
+B1's layout is A0's routed database with the mapped spare cells connected
+and the two tie nets moved. ``make b1-route`` runs ``eco/b1_eco.tcl`` and then
+``eco/b1_check.tcl``, and writes ``$BUILD_DIR/b1/route/ferrol_mme.odb``.
+``make b1-finish`` runs the flow's own ``flow/finish.tcl`` with ``BUILD_DIR``
+set to ``$BUILD_DIR/b1``, so B1 gets fill, the netlist, the DEF, the SPEF of
+each corner and the GDS with the SRAMs merged in ``$BUILD_DIR/b1/final``.
+``make views-b1`` writes the hand-off views from there into
+``$BUILD_DIR/b1/views`` with ``flow/views.tcl`` in the same way. A0's scripts
+are not changed, so A0's stages rebuild nothing.
+
+Starting database
+-----------------
+
+The ECO reads A0's routed database (``$BUILD_DIR/route/ferrol_mme.odb``),
+not the finished one. The finish stage adds only fill and its supply
+connections, and fill goes into the sites that the cells leave empty. Since
+the ECO moves no cell, B1's finish places the same fill cells in the same
+sites as A0's, and the detailed router works on the same layout that routed
+A0, without fill in its way. The frozen check of B1's sign-off compares B1's
+final database, fill included, with A0's final database.
+
+What the script does
+--------------------
+
+#. It reads A0's routed database and runs the rehearsal's checks and
+   mapping. A missing net, register or spare cell, a gate that does not map,
+   a failed logic check or a patch flop off an ungated ``clk_core`` leaf
+   stops the script before any edit. Cells beyond the spare reach are
+   printed and listed in the report, as in the rehearsal.
+#. It resolves every connection before the first edit. Each input of a
+   mapped cell goes to the group's tie, to the cell before it, to the output
+   net of another patch gate, or to the copy of an existing net that the
+   rehearsal measured as nearest. Each patch gate drives a new net named
+   ``b1_GATE`` (``b1_GATE_N`` between the two cells of a gate). A spare flop
+   keeps its scan net as its output, so the scan chains stay as they are.
+#. It opens an incremental global route, and then connects the pins. The
+   ``frac`` flops take their D pins from the clamp gates, the flag's buffer
+   drives ``u_config.status_overflow`` in place of the low output of
+   ``u_overflow_tie``, and ``u_config.id_stepping`` moves from the low to the
+   high output of ``u_stepping_tie``. The spare and tie cells are
+   ``dont_touch``, so the script lifts that for the edits and sets it again.
+   No cell is added, removed, resized or moved.
+#. It destroys the wires of every net that gained or lost a pin and closes
+   the incremental global route, which routes those nets again.
+#. It routes in detail with A0's settings (``drt_threads``,
+   ``drt_end_iteration``). Antennas on the touched nets are repaired only by
+   routing those nets again, up to ``drt_antenna_rounds`` times, because a
+   diode would be a new cell.
+#. It writes the database and its netlist when the router leaves no marker,
+   no net is unrouted and no touched net breaks an antenna rule. Otherwise it
+   writes ``ferrol_mme.failed.odb`` for inspection and exits with status 1.
+
+The outputs in ``$BUILD_DIR/b1/route`` are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``ferrol_mme.odb``, ``ferrol_mme.v``
+     - B1's routed database and its netlist
+   * - ``b1_eco.rpt``
+     - The mapped cells as the rehearsal reports them, every pin that
+       changed with its old and new net, the new nets, and the nets routed
+       again
+   * - ``drc.rpt``, ``antenna.rpt``
+     - The router's markers and the antenna check of the whole block
+   * - ``ferrol_mme.check.rpt``
+     - The report of ``eco/b1_check.tcl``
+
+The script takes these variables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``ECO_DB``
+     - A0 database to patch
+     - ``$BUILD_DIR/route/ferrol_mme.odb``
+   * - ``ECO_SKIP_DETAILED_ROUTE``
+     - With 1, stop after the incremental global route and write
+       ``ferrol_mme.global.odb`` and ``ferrol_mme.global.v``. The make targets
+       never set it.
+     - unset
+
+Checking the patched database
+-----------------------------
+
+``eco/b1_check.tcl`` reads A0's database into a database of its own and the
+patched one as the design. It does not trust the mapping. It evaluates the
+patched registers through the cells of the patched database, from the
+liberty functions, down to the named nets of A0 (with their buffered copies),
+registers and tie cells. A cone that reaches anything else fails.
+
+* Each ``frac`` D pin must give the clamp, with the flop's old D net from A0
+  standing for A0's function, as in the rehearsal's logic check.
+* The register behind ``u_config.status_overflow`` is the flag. Its next
+  state must depend on twelve capture flops, ``status_write`` and
+  ``host_wdata[4]`` only, each capture flop must take the sources of exactly
+  one lane clamp, and the flag must follow its B1 function over all 32,768
+  input combinations.
+* The flag must be on the core reset, the capture flops on a tie that never
+  resets them, and all of them on an ungated ``clk_core`` leaf.
+* ``u_config.status_overflow`` and ``u_config.id_stepping`` must still reach
+  their read flops, and ID's stepping bits must read 1 from the tie's high
+  output.
+* Every instance of A0 must be in the patched database with the same
+  master, location, orientation and placement status, with no other
+  instance, and every port must keep its shape.
+
+``B1_CHECK_A0`` and ``B1_CHECK_DB`` override the two databases
+(``$BUILD_DIR/route`` and ``$BUILD_DIR/b1/route``), and ``B1_CHECK_REPORT``
+the report. ``make b1-check`` runs it on its own.
+
+B1 netlist and sign-off
+-----------------------
+
+``make b1-synth`` runs ``flow/synth.tcl`` on the RTL of ``build/b1/src`` with
+``BUILD_DIR`` set to ``$BUILD_DIR/b1`` and ``RTL_FILES`` from B1's
+``design.json``, and writes ``$BUILD_DIR/b1/synth/ferrol_mme.v`` for the
+equivalence check. ``signoff/ferrol_mme_b1.toml`` is B1's sign-off
+configuration. It includes A0's limits, repeats A0's modes, crossings,
+allowances and inserted scan, and reads B1's tree, netlist and final layout.
+Its frozen table starts from A0's final database and keeps the cells and
+fill (``base_layers``, ``placement``), the ports, pins, pin order and
+outline. It also holds li1, via4 and met5, since B1 may change only mcon,
+met1 to met4 and the vias between them. ``make signoff-b1`` runs it, and
+``make signoff`` runs it after A0's run and the own checks.
+
+Trial on the clock-tree database of run r18
+-------------------------------------------
+
+No routed A0 database of the current RTL exists, because global routing
+still overflows (run r18). The ECO was therefore tried on a copy of r18's
+clock-tree database, taken as ``route/ferrol_mme.odb`` of a scratch build,
+with ``ECO_SKIP_DETAILED_ROUTE=1``. The database has no wires, so the
+incremental global route saw empty tracks and the trial says nothing about
+congestion. All runs used at most 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Run
+     - Time
+     - Result
+   * - ``eco/b1_eco.tcl`` up to the incremental global route
+     - 7 to 10 s
+     - 229 connections resolved, 198 pins changed, 55 nets created, 145
+       nets touched, 143 nets routed globally (16,139 um), no overflow
+   * - ``eco/b1_check.tcl`` on that database against the copy
+     - 23 s
+     - 35 logic checks match, 130,610 instances in both, 0 added, removed,
+       resized or moved
+   * - ``flow/finish.tcl`` on the copy (A0) and on the patched database
+       (B1), each up to extraction
+     - 8 s each
+     - 134,304 fill cells in both. ``eco/b1_check.tcl`` on the two finished
+       databases found 264,914 instances in both and no difference.
+   * - ``make b1-synth``
+     - 1 min 36 s
+     - 98,709 cells and 8,408 flops (13 more than A0), a second run
+       rebuilt nothing
+   * - ``signoff run`` with B1's configuration, its files pointed at the
+       trial, ``--only equiv``
+     - 37 s
+     - PASS, 8,408 of 8,408 registers and 116 of 116 outputs proved equal to
+       ``b1-synth``'s netlist (functional mode)
+   * - The same, ``--only structure,crossings,frozen``, with A0's and B1's
+       finished trial databases as start and layout
+     - 45 s
+     - PASS, structure 7 of 7 items, crossings 10 of 10, frozen 9 of 9 with
+       0 changes
+
+The mapping on this database was the rehearsal's:
+
+::
+
+   Saturation clamp   24 of 24 gates mapped to 34 cells in 5 groups, 2 cells beyond reach: does not fit
+   Overflow flag      35 of 35 gates mapped to 35 cells in 22 groups, 1 cells beyond reach: does not fit
+
+The cells beyond reach are the clamp multiplexer of ``frac[7]`` (80 um from
+its flop), the clamp gate of ``frac[19]`` (87 um from the old D net) and
+``spare_72_flop``, lane 0's adder capture flop (86 um from
+``u_lane[0].sat_add``). The ECO connects them all the same and leaves the
+judgement to routing and timing.
+
+Each check was seen to fail on a bad input:
+
+* ``eco/b1_check.tcl`` on the unpatched copy failed with 22 failures (every
+  ``frac`` bit, no register behind STATUS bit 4, ID still on the low output).
+* On a patched copy with one spare moved by a site, one clamp OR fed from
+  the wrong buffer and the clear taken from ``host_wdata[3]``, it failed with
+  5 failures that name all three.
+* ``eco/b1_eco.tcl`` on an already patched database stopped before any
+  edit, because the two tie nets are no longer driven by their ties.
+* ``make b1-finish`` on the trial stopped at extraction (``Nothing is
+  extracted out of 105505 nets``), since the trial has no signal wires, and
+  make removed the database. ``make views-b1`` on the finished trial
+  database wrote the abstract and the netlist into ``b1/views`` and stopped
+  at the missing GDS.
+
+The routing commands after the edits, in the script's order, were tried on
+ORFS's ``gcd`` design for sky130hd, routed in a scratch folder: an
+incremental global route around one moved gate input, ``dbWire_destroy``,
+detailed routing, ``drt::detailed_route_num_drvs``, ``check_antennas -net``
+and a second rip-up and route. It gave 0 markers and 0 antenna nets in 54 s.
+That trial showed that ``check_antennas -net`` needs the net's name as the
+database stores it, with its backslashes.
+
+The frozen check's figure ``cells_removed`` read 1, although its
+``placement`` and ``base_layers`` items found no change. The one cell that
+the ECO leaves without any connection is ``u_config.u_overflow_tie``, whose
+low output the flag's buffer takes over, and it is written to the netlist
+with no pins. That is the likely cause, and it was not looked into further.
+
+Not run
+-------
+
+* Detailed routing of the ECO on the full design, and with it the router's
+  markers, antennas, unrouted nets and the timing of the patch wires. A
+  routed A0 database of the current RTL does not exist yet.
+* B1's finish past extraction, its GDS, SPEF and timing views.
+* ``make signoff-b1``, and every sign-off check of B1 other than the four
+  above, which ran on the trial only. The bench of B1 passed in run rB1.
 
 B1 sources and bench
 ====================

@@ -94,6 +94,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r18's clock tree, with clock pins moved off upper tree nets: 0.542 ns on clk_core (13 pairs over, miss), 0.319 ns on clk_rtr, spread 0.629 ns | r12, r18, `scripts/check_skew.tcl` |
 | B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups) | r11, rB1, `eco/b1_rehearsal.tcl` |
 | B1 bench | every run passes on B1's RTL | 16 of 16 items (`make b1-bench`); the same bench fails on A0's RTL in 4 runs | rB1 |
+| B1 layout | metal-only, with no cell added or moved and the layers through li1 as in A0 | a trial ECO on r18's clock-tree database, up to the incremental global route, rewired 198 pins and added, removed or moved no cell. Its 35 logic checks match, and sign-off's `equiv` proved it equal to B1's synthesized RTL. It is not routed in detail, since no routed A0 database exists | r18 trial, [eco/README.rst](eco/README.rst) |
 | discrete time constants | within 1% of the continuous ones | worst 0.16% (field mode, 11.50 s) | model tests |
 | coverage | 90% of lines and branches | 99.9% of lines, 98.8% of branches | r12 sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%), 16 of 20 (80%); survivors listed in the r11 record | r12 sign-off `mutants` |
@@ -129,7 +130,9 @@ The full sign-off is:
 
 It builds the block from the RTL to GDS, writes the route report, runs
 `signoff run signoff/ferrol_mme.toml` in full on the final database and GDS, and then the own
-checks (`make checks`). It fails if either fails; the tool's verdict line is repeated at the end.
+checks (`make checks`). It then builds B1's layout and netlist and runs
+`signoff run signoff/ferrol_mme_b1.toml` (`make signoff-b1`). It fails if any of the three fails,
+and A0's and B1's verdict lines are repeated at the end. B1's run has not been made yet.
 In run r12 it took about 2 h 25 min after synthesis, 72 minutes of it in detailed routing and 37 in the tool's run, with other jobs on the machine. `SIGNOFF_JOBS` (default
 8) sets the tool's cores and `SIGNOFF_FLAGS=--record` adds its figures to `runs/signoff.csv`.
 
@@ -148,6 +151,11 @@ Other targets:
 | `make eco-rehearsal` | maps both B1 changes onto spare cells of the routed database, `build/eco/b1_rehearsal.rpt` (see [eco/README.rst](eco/README.rst)) |
 | `make b1-rtl`, `b1-vectors`, `b1-model-test`, `b1-bench` | the B1 tree in `build/b1/src` (A0 with the patches of `eco/` applied), its vectors from B1's model, the model's tests there, and the sign-off tool's bench check of B1 in `build/b1/bench` |
 | `make b1-nets` | checks that the synthesized A0 netlist holds the nets that the B1 patch taps, `build/eco/b1_nets.rpt` |
+| `make b1-route` | the B1 metal-only ECO on A0's routed database, then its check against A0, `build/b1/route/` (see [eco/README.rst](eco/README.rst)) |
+| `make b1-check` | the check alone: the patched registers evaluated through the cells of B1's database against the B1 functions, and every cell and port compared with A0 |
+| `make b1-finish`, `views-b1` | B1's fill, netlist, SPEF and GDS in `build/b1/final/`, and its hand-off views in `build/b1/views/`, from the same scripts as A0's |
+| `make b1-synth` | B1's RTL synthesized with the flow's script, `build/b1/synth/ferrol_mme.v`, for the equivalence check |
+| `make signoff-b1` | `signoff run signoff/ferrol_mme_b1.toml` on B1's layout, with A0's final database as the frozen start |
 
 The routing-layer target (met1 to met4 for signals) is measured by the sign-off tool's `routing`
 check (`top_layer = "met4"` in the specification's limits), so no own script repeats it;
