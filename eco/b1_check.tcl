@@ -36,8 +36,8 @@ read_liberty $kit_cell_lib
 set block [ord::get_db_block]
 source $root/eco/b1_netlist.tcl
 
-# Cells: every A0 instance is in B1 with its master, place and
-# orientation, and B1 has no other
+# Compare the cells. Every A0 instance must be in B1 with its master,
+# place and orientation, and B1 must have no other.
 puts "b1-check: comparing cells and ports with A0"
 note "Cells and ports"
 note "==============="
@@ -101,8 +101,8 @@ if {$ports_changed} {
 }
 note ""
 
-# Saturation clamp on the D pins of the frac register. The old D net of
-# each flop is read from A0 and stands for A0's function there.
+# Check the saturation clamp on the D pins of the frac register. The old
+# D net of each flop is read from A0 and stands for A0's function there.
 puts "b1-check: checking the saturation clamp"
 set checks {}
 set clamp_leaves [list u_saturation.at\[34\] u_saturation.at\[34\] u_saturation.sat_beyond u_saturation.sat_beyond]
@@ -137,7 +137,7 @@ for {set bit 0} {$bit < 20 && [dict size $leaves]} {incr bit} {
     lappend checks "clamp frac\[$bit\]" $rows
 }
 
-# Overflow flag: the flop behind STATUS bit 4, found through buffers
+# Find the flag, the register behind STATUS bit 4 through buffers
 puts "b1-check: checking the overflow flag"
 proc register_behind {net} {
     for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
@@ -167,8 +167,8 @@ if {$status_net eq "NULL"} {
     }
 }
 
-# Capture flops: the registers in the flag's next state, each with the
-# sources of exactly one lane clamp
+# Find the capture flops, the registers in the flag's next state, and
+# match each to the sources of exactly one lane clamp
 set flag_names [list u_config.status_write u_config.status_write {host_wdata[4]} {host_wdata[4]}]
 set roles {}
 for {set lane 0} {$lane < 6} {incr lane} {
@@ -226,7 +226,7 @@ if {$flag_flop ne "NULL" && [dict size $seen_roles] != 12} {
     fail "[dict size $seen_roles] of the 12 lane clamps are captured"
 }
 
-# Next state of the flag and STATUS bit 4
+# Check the flag's next state and STATUS bit 4
 if {$flag_flop ne "NULL" && [dict size $seen_roles] == 12} {
     set state [value state:$flag_name]
     set clear "[value u_config.status_write] && [value host_wdata\[4\]]"
@@ -238,7 +238,7 @@ if {$flag_flop ne "NULL" && [dict size $seen_roles] == 12} {
         [list net $status_net {}] $state]
 }
 
-# Clocks and resets of the patch flops
+# Check the clocks and resets of the patch flops
 if {$flag_flop ne "NULL"} {
     set core_reset [same_value_nets [[[find_inst u_config.steps\[0\]_reg] findITerm RESET_B] getNet]]
     if {[[$flag_flop findITerm RESET_B] getNet] ni $core_reset} {
@@ -258,7 +258,7 @@ if {$flag_flop ne "NULL"} {
     }
 }
 
-# Read paths and ID stepping
+# Check the read paths and ID stepping
 puts "b1-check: checking STATUS bit 4 and ID"
 foreach {name flops} {
     u_config.status_overflow {u_config.read2_reg_data[4]_reg u_config.resp_data[4]_reg u_monitor.wr_data[4]_reg}
@@ -288,7 +288,7 @@ if {$stepping ne "NULL"} {
     }
 }
 
-# Report
+# Write the report
 set channel_lines [list "B1 patch check of $b1_path against $a0_path" "" "Logic check" "==========="]
 foreach {label rows} $checks {
     lappend channel_lines [format "  %-28s %s" $label [expr {$rows ? "matches on $rows input combinations" : "FAILS"}]]

@@ -83,8 +83,8 @@ if {$beyond_total} {
     puts "b1-eco: $beyond_total cells lie beyond the reach of $reach um (see $eco_dir/b1_eco.rpt)"
 }
 
-# Output net of each mapped cell. A spare flop keeps its scan net, and a
-# gate that takes over an output pin drives that pin's net.
+# Name the output net of each mapped cell. A spare flop keeps its scan
+# net, and a gate that takes over an output pin drives that pin's net.
 set outputs {}
 dict for {name entry} $realized {
     lassign $entry change function inputs takes group cells
@@ -152,7 +152,7 @@ dict for {name entry} $realized {
     }
 }
 
-# ID stepping: the tie's high output takes over the stepping net
+# Move the ID stepping net to the tie's high output
 set stepping_tie [find_inst u_config.u_stepping_tie]
 set stepping_net [find_net u_config.id_stepping]
 set stepping_high [[$stepping_tie findITerm [lindex $kit_tie 1]] getNet]
@@ -300,8 +300,8 @@ detailed_route -droute_end_iter $drt_end_iteration -output_drc $eco_dir/drc.rpt 
 set markers [drt::detailed_route_num_drvs]
 progress "detailed route done, $markers router markers"
 
-# Antennas on the touched nets are repaired only by routing them again,
-# since a diode would be a new cell
+# Repair antennas on the touched nets only by routing them again, since a
+# diode would be a new cell
 proc antenna_nets {} {
     global touched
     set nets {}
@@ -328,7 +328,7 @@ for {set round 0} {$round < $drt_antenna_rounds && [llength $broken]} {incr roun
 }
 set antenna_total [check_antennas -report_file $eco_dir/antenna.rpt]
 
-# Nets left without wires
+# Count the nets left without wires
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
