@@ -34,7 +34,7 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
 .PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
-    check-scan check-x check-layout check-adder-map check-skew checks views signoff eco-rehearsal
+    check-scan check-x check-layout check-adder-map check-skew check-base-layers-test checks views signoff eco-rehearsal
 flow: place
 
 synth: $(BUILD_DIR)/synth/$(TOP).v
@@ -197,7 +197,7 @@ signoff-early: $(BUILD_DIR)/place_global/$(TOP).odb
 # and the floorplan check then judge the global placement. Repair,
 # legalization and everything after them are left to make signoff.
 ci:
-	$(MAKE) -j 8 $(addprefix signoff-function-,mutants coverage bench) model-test check-adder-map signoff-early check-floorplan-global
+	$(MAKE) -j 8 $(addprefix signoff-function-,mutants coverage bench) model-test check-adder-map check-base-layers-test signoff-early check-floorplan-global
 
 # Floorplan and scan targets on the legalized database
 check-floorplan: $(BUILD_DIR)/place/$(TOP).odb $(BUILD_DIR)/place_global/$(TOP).odb
@@ -214,7 +214,8 @@ FORCE:
 
 # Own sign-off checks: scan shift on the final netlist, unknown values at
 # the RTL's outputs after reset, the layout rules of the final database,
-# and the local clock skew of the clock-tree database
+# the local clock skew of the clock-tree database, and the base-layer check
+# on its test layouts
 CHECKS_DIR := $(BUILD_DIR)/checks
 
 check-scan: $(BUILD_DIR)/final/$(TOP).odb
@@ -234,10 +235,30 @@ check-layout: $(BUILD_DIR)/final/$(TOP).odb
 check-skew: $(BUILD_DIR)/cts/$(TOP).odb
 	$(OPENROAD) $(CURDIR)/scripts/check_skew.tcl
 
+# Base-layer check on two test layouts: the met1 pair must pass, and the
+# li1 pair must fail on li1 alone. BASE_LAYERS_CHECK selects another copy of
+# the script, to see the test fail.
+BASE_LAYERS_CHECK ?= scripts/check_base_layers.py
+BASE_LAYERS_TEST := $(CHECKS_DIR)/base_layers
+
+check-base-layers-test:
+	rm -rf $(BASE_LAYERS_TEST)
+	$(PYTHON_EXE) tests/base_layers/make_pairs.py $(BASE_LAYERS_TEST)
+	$(PYTHON_EXE) $(BASE_LAYERS_CHECK) $(BASE_LAYERS_TEST)/a0.gds $(BASE_LAYERS_TEST)/met1.gds \
+	    --top base_layers_test --report $(BASE_LAYERS_TEST)/met1.rpt
+	@status=0; \
+	$(PYTHON_EXE) $(BASE_LAYERS_CHECK) $(BASE_LAYERS_TEST)/a0.gds $(BASE_LAYERS_TEST)/li1.gds \
+	    --top base_layers_test --report $(BASE_LAYERS_TEST)/li1.rpt || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check-base-layers-test: FAIL, the li1 pair gave status $$status, not 1"; exit 1; fi; \
+	if ! grep -Eq '^67/20 .* DIFFER$$' $(BASE_LAYERS_TEST)/li1.rpt || \
+	   ! grep -q '^base layers: 6 layers compared, 1 differ$$' $(BASE_LAYERS_TEST)/li1.rpt; then \
+	    echo "check-base-layers-test: FAIL, the li1 pair did not fail on li1 alone"; exit 1; fi; \
+	echo "check-base-layers-test: pass, the met1 pair passed and the li1 pair failed on li1"
+
 # Run every own check, even after one fails
 checks: $(BUILD_DIR)/final/$(TOP).odb
 	@failed=""; \
-	for check in check-floorplan check-x check-scan check-layout check-adder-map check-skew; do \
+	for check in check-floorplan check-x check-scan check-layout check-adder-map check-skew check-base-layers-test; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
