@@ -294,7 +294,7 @@ B1_DIR := $(BUILD_DIR)/b1
 B1_SRC := $(B1_DIR)/src
 B1_PATCHES := $(CURDIR)/eco/b1_rtl.patch $(CURDIR)/eco/b1_model.patch $(CURDIR)/eco/b1_tb.patch
 
-.PHONY: b1-rtl b1-vectors b1-model-test b1-bench b1-nets
+.PHONY: b1-rtl b1-vectors b1-model-test b1-bench b1-nets check-b1-xor
 
 b1-rtl:
 	rm -rf $(B1_SRC)
@@ -318,3 +318,8 @@ b1-bench: b1-vectors
 # Nets that the B1 patch taps, in the synthesized A0 netlist
 b1-nets:
 	python3 eco/b1_nets.py $(BUILD_DIR)/synth/$(TOP).v --report $(BUILD_DIR)/eco/b1_nets.rpt
+
+# Layers through li1 of B1's final GDS against A0's. Neither GDS is built
+# here, so a missing one stops the target.
+check-b1-xor: $(BUILD_DIR)/final/$(TOP).gds $(B1_DIR)/final/$(TOP).gds
+	$(PYTHON_EXE) scripts/check_base_layers.py $^ --top $(TOP) --report $(B1_DIR)/xor.rpt
