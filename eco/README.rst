@@ -369,3 +369,174 @@ set wins.
 
 To change B1, apply the patches in a copy of the tree (``make b1-rtl``),
 change the copy, and write each patch again with ``git diff`` against A0.
+
+
+Base-layer comparison
+=====================
+
+B1 may differ from A0 in mcon, met1 to met4 and their vias only.
+``scripts/check_base_layers.py`` compares every layer below mcon of two GDS
+files, flattened under the top cell, and fails when any of them differs. Run
+it on the two final GDS with:
+
+::
+
+   make check-b1-xor
+
+The target compares ``build/final/ferrol_mme.gds`` (A0) with
+``build/b1/final/ferrol_mme.gds`` (B1) and writes ``build/b1/xor.rpt``. It
+does not build either file, so make stops with ``No rule to make target``
+when one is missing. You can also call the script on any two files:
+
+::
+
+   python3 scripts/check_base_layers.py A0.gds B1.gds --top ferrol_mme --report xor.rpt
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Option
+     - Meaning
+     - Default
+   * - ``--top``
+     - Top cell, in both files
+     - ``ferrol_mme``
+   * - ``--report``
+     - Report to write
+     - none
+   * - ``--threads``
+     - Threads of the XOR
+     - 4
+
+The script prints one line per layer as it runs and ends with
+``base layers: N layers compared, M differ``. It exits with status 0 when
+no base layer differs. It exits with status 1 when a base layer differs, when
+a file, the top cell or a kit file is missing, when neither file holds a base
+layer, and on any other error. The report is deleted at the start, so a run
+that fails leaves no earlier report behind.
+
+Base layers
+-----------
+
+The layers are taken from the kit's KLayout files in
+``$PDK_ROOT/sky130A/libs.tech/klayout/tech``. The interconnect layers are
+those that the LEF/DEF layer map (``sky130A.map``) gives a NET or VIA
+purpose. Sorted by GDS layer and datatype they run li1, mcon, met1, via,
+met2 and so on up to met5. mcon and every interconnect layer after it are
+the upper layers. Every layer/datatype pair that the layer properties
+(``sky130A.lyp``) or the map name is an upper pair when its layer name is an
+upper layer (``met1.pin``, ``via.net`` and ``met2.psa1``, for example), and a
+base layer otherwise. That gives 287 base pairs out of the 432 that the kit
+names, among them every datatype of nwell, diff, tap, poly, licon1, li1 and
+the implants.
+
+A pair in either file that the kit does not name is compared as a base layer,
+unless its GDS layer number carries upper layers only in the kit (68 to 72).
+The report lists such pairs.
+
+The rule also takes in layers that are not base masks: the marker layers
+(``areaid``, ``prBoundary``, ``text``), the layers above met5 (``pad``,
+``rdl``, ``capm``) and the kit's mask-data layers (``cfom``, ``cp1m``,
+``cmm1`` and the like). B1 must leave these alone as well, so a difference
+in them fails the check. Note that this includes the mask-data layers of the
+metals, such as ``cmm1`` for met1. The flow writes none of them, but a B1
+GDS with metal fill on them would fail and would need the rule to be
+widened.
+
+How layers are compared
+-----------------------
+
+Both files are read whole and compared layer by layer, flat, so the
+hierarchy can differ. Boxes, polygons and paths are merged and XORed in
+200 um tiles. A layer differs when its XOR is not empty. The report also gives
+the flat shape count of each file, but a different count with an empty XOR,
+such as a shape cut in two, is not a difference. Texts are compared by
+string and position, so a label that moves, is renamed, is added or is
+removed is a difference. Their orientation, size and font are not compared.
+A layer with shapes in one file only is a difference.
+
+The texts of a layer are first matched by their count and a 64-bit sum of
+hashes, because the SRAMs hold up to 3.5 million texts on one layer. They are
+listed one by one only when the sums differ.
+
+Self-test
+---------
+
+``make check-base-layers-test`` writes three small layouts into
+``build/checks/base_layers`` with ``tests/base_layers/make_pairs.py``. Each
+has four placements of an inverter cell, an li1 strap and a met1 route.
+The met1 copy adds a second met1 route and flattens one placement into the
+top cell, and the check must pass on it. The li1 copy moves the strap down
+by 0.05 um, and the check must fail with status 1 with li1.drawing as the
+only layer that differs. The test takes under a second and runs in
+``make checks`` and ``make ci``. With a copy of the script in which the upper
+layers begin at li1 (``BASE_LAYERS_CHECK=...``), the li1 copy passed and the
+test failed with ``the li1 pair gave status 0, not 1``.
+
+Trial on a full-size GDS
+------------------------
+
+No B1 GDS exists yet. The check was run with the script of commit 05e0033
+on test copies of an older A0 final GDS (156,846,370 bytes, sha256
+``cb8222944b01...``, with r12's outline of 2728.72 x 1806.08 um), in the
+build folder. The copies are not B1. ``tests/base_layers/edit_copy.py``
+wrote them with KLayout. The three edited copies have the first placement
+of ``sky130_fd_sc_hd__inv_2`` (at 1362.330, 1718.800) flattened into the top
+cell, and one change on top of that:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Copy
+     - Change
+     - Result
+     - Time
+   * - unchanged
+     - none (a byte copy, nothing flattened)
+     - pass, 31 layers, 0 differ
+     - 198 s
+   * - met1
+     - the first met1 shape of the top cell moved up by 0.46 um
+     - pass, 31 layers, 0 differ
+     - 196 s
+   * - li1
+     - one li1 shape of the flattened inverter moved right by 0.05 um
+     - FAIL (status 1), XOR of 0.2280 um2 in 4 polygons on li1.drawing
+     - 209 s
+   * - label
+     - the li1 label ``A`` of the flattened inverter moved right by 0.10 um
+     - FAIL (status 1), li1.label has 2 unmatched texts
+     - 231 s
+
+The times are wall-clock times on 4 threads, with other jobs on the machine,
+and each run held about 960 MB. The 31 compared layers of A0 are the wells,
+diff and tap, poly, licon1, li1 and the implants with their pin and label
+datatypes, the SRAMs' cfom and cp1m mask-data layers, and the areaid,
+boundary and text layers. The slowest were li1.drawing (6,261,525 shapes,
+about 20 s), licon1.drawing (7,931,125 shapes) and cp1m.maskAdd (7,536,360
+shapes, about 17 s each), and text.drawing (3,486,095 texts, about 15 s).
+The li1 and label reports end as follows:
+
+::
+
+   67/20    li1.drawing                 6261525    6261525         0         0       0.2280         4         0  DIFFER
+   67/20 li1.drawing: XOR within (1362.645, 1720.535) to (1363.805, 1721.675)
+   base layers: 31 layers compared, 1 differ
+
+   67/5     li1.label                         0          0    804791    804791       0.0000         0         2  DIFFER
+   67/5 li1.label: A0 only 'A' at (1362.750, 1720.230)
+   67/5 li1.label: B1 only 'A' at (1362.850, 1720.230)
+   base layers: 31 layers compared, 1 differ
+
+``make check-b1-xor`` was run in a trial build folder in which the A0 GDS
+was the A0 copy and the B1 GDS the met1 copy. It passed in 3 min 33 s.
+Without the B1 GDS it stopped with ``No rule to make target``, and the script
+gave status 1 on a missing file, a missing top cell, a file that is not GDS,
+a file without a base layer and a missing kit folder.
+
+Not checked: B1 itself, since its GDS does not exist. The layers from mcon
+up, which B1 may change, are left to B1's own sign-off. Text orientation,
+size and font, GDS properties and cell names are not compared, and two
+different sets of texts with the same count and sum of hashes would pass.
