@@ -346,3 +346,18 @@ placement it passed (272 ports on their edges). With the arrangement set
 to rows in a copy of the settings it failed (``clk_core is not in the
 middle of the south edge``), and with the router span set to 100 um it
 failed on 34 router pins.
+
+Base layers
+-----------
+
+``make checks`` and ``make ci`` run ``make check-base-layers-test``, the
+self-test of ``scripts/check_base_layers.py``, which compares the layers
+below mcon of B1's final GDS with A0's. On its three small layouts the met1
+copy passed and the li1 copy failed with status 1 on li1.drawing alone, in
+under a second. With a copy of the script whose upper layers begin at li1,
+the li1 copy passed and the test failed. On test copies of an older A0 GDS
+the check failed on a moved li1 shape and on a moved li1 label and passed on
+a met1 change, in 196 to 231 s each. The B1 patch rehearsal guide
+(``eco/README.rst``, section Base-layer comparison) gives the rule for the
+base layers and the figures. The check has not run on a B1 GDS, which does
+not exist yet.

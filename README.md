@@ -112,16 +112,17 @@ The test command, which CI runs, is:
     make ci
 
 It runs the function checks, the model's tests (which also check that the committed vectors are what
-the model writes) and the flow through global placement side by side. The function checks are
-`signoff run signoff/ferrol_mme.toml` with `--only lock,design,bench`, `--only coverage` and `--only
-mutants`, three runs so that their Verilator builds overlap, and coverage and mutants run on every
-change. On the global-placement database it then runs `signoff run --early` and
-`scripts/check_floorplan.tcl`, which holds the design to the floorplan and scan targets. Cells in
-the macro halos are judged only after legalization, so repair, legalization and that part of the
-check are left to `make signoff`. The bench, coverage and early runs take one core each, and the
-mutants run takes `SIGNOFF_JOBS` less two (CI sets 8). In a clean clone with `SIGNOFF_JOBS=4`,
-beside other jobs, `.ci/run` took 11 min 20 s, the time of the mutants run. The bench run took 6.7
-min, coverage 8.0, the flow to global placement 4.4 and the early run 3.0.
+the model writes), the self-tests of the adder map and the base-layer check, and the flow through
+global placement side by side. The function checks are `signoff run signoff/ferrol_mme.toml` with
+`--only lock,design,bench`, `--only coverage` and `--only mutants`, three runs so that their
+Verilator builds overlap, and coverage and mutants run on every change. On the global-placement
+database it then runs `signoff run --early` and `scripts/check_floorplan.tcl`, which holds the
+design to the floorplan and scan targets. Cells in the macro halos are judged only after
+legalization, so repair, legalization and that part of the check are left to `make signoff`. The
+bench, coverage and early runs take one core each, and the mutants run takes `SIGNOFF_JOBS` less two
+(CI sets 8). In a clean clone with `SIGNOFF_JOBS=4`, beside other jobs, `.ci/run` took 11 min 20 s,
+the time of the mutants run. The bench run took 6.7 min, coverage 8.0, the flow to global placement
+4.4 and the early run 3.0.
 
 The full sign-off is:
 
@@ -143,11 +144,13 @@ Other targets:
 | `make route-report` | antennas, router markers, unrouted nets, and timing on extracted parasitics of the routed database, in `build/route_report/` |
 | `make check-floorplan` | the floorplan and scan check on the legalized database, with utilization from the global placement |
 | `make check-floorplan-global`, `signoff-early` | the floorplan and scan check, and `signoff run --early`, on the global placement, as CI runs them |
-| `make checks` | every own check: `check-floorplan`, `check-x` (four-state simulation, no control output unknown after reset), `check-scan` (a shift through every chain of the final netlist), `check-layout` (utilization of the L at global placement with the final figure beside it, spare area and reach, pin edges, spare flops on chains), `check-adder-map` and `check-skew` (local clock skew of register pairs on the clock-tree database against the specification's budget) |
+| `make checks` | every own check: `check-floorplan`, `check-x` (four-state simulation, no control output unknown after reset), `check-scan` (a shift through every chain of the final netlist), `check-layout` (utilization of the L at global placement with the final figure beside it, spare area and reach, pin edges, spare flops on chains), `check-adder-map`, `check-skew` (local clock skew of register pairs on the clock-tree database against the specification's budget) and `check-base-layers-test` |
 | `make views` | hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF for each corner, SDC for each mode, and Liberty for each corner, each corner in an OpenROAD session of its own |
 | `make eco-rehearsal` | maps both B1 changes onto spare cells of the routed database, `build/eco/b1_rehearsal.rpt` (see [eco/README.rst](eco/README.rst)) |
 | `make b1-rtl`, `b1-vectors`, `b1-model-test`, `b1-bench` | the B1 tree in `build/b1/src` (A0 with the patches of `eco/` applied), its vectors from B1's model, the model's tests there, and the sign-off tool's bench check of B1 in `build/b1/bench` |
 | `make b1-nets` | checks that the synthesized A0 netlist holds the nets that the B1 patch taps, `build/eco/b1_nets.rpt` |
+| `make check-b1-xor` | XORs every layer below mcon of B1's final GDS against A0's with `scripts/check_base_layers.py` into `build/b1/xor.rpt`, and stops when either GDS is missing (see [eco/README.rst](eco/README.rst)) |
+| `make check-base-layers-test` | runs the base-layer check on three small layouts in `build/checks/base_layers/`, which must pass on a met1 change and fail on a moved li1 shape |
 
 The routing-layer target (met1 to met4 for signals) is measured by the sign-off tool's `routing`
 check (`top_layer = "met4"` in the specification's limits), so no own script repeats it;
