@@ -49,41 +49,42 @@ foreach {layer adjustment} $route_layer_adjustments {
 # Route globally. Overflow that the router cannot remove is left for the
 # detailed router and recorded, with a picture of where it is.
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-    -congestion_report_file $out/congestion.rpt -verbose
+    -congestion_report_file $out/congestion_first.rpt -verbose
 
 # Report timing on the global routes before repair
 estimate_parasitics -global_routing
 set before [worst_slack -max -scene $kit_corner]
 puts [format "grt: worst setup slack at %s before repair %.3f ns" $kit_corner $before]
 
-# Repair slew, capacitance and fanout, then setup, on the global routes.
-# Each repair is legalized and its nets routed again incrementally. With
-# repair_design inside the incremental mode instead, the stage had not
-# ended after 40 minutes (run r13).
+# Repair slew, capacitance and fanout, then setup, on the
+# global routes. Each repair is legalized and the block routed again in
+# full. The incremental route after the setup repair did not end in 20
+# minutes on a congested block (run r18b), while a full route takes about
+# four.
+proc route_again {report} {
+    global route_congestion_iterations
+    global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+        -congestion_report_file $report -verbose
+    estimate_parasitics -global_routing
+}
 repair_design
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
+route_again $out/congestion_design.rpt
+
 # Bound the setup repair. Unbounded, its log showed no progress after pass
 # 188 in run r16 and pass 450 in run r18, and bounded it ended in r18b.
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $route_repair_passes \
     -skip_last_gasp -verbose
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+route_again $out/congestion_final.rpt
 
-# Repair antennas on the global routes with diodes, ahead of detailed
-# routing, where each round would cost another full route
-repair_antennas $route_diode -iterations $route_global_antenna_iterations -ratio_margin $route_antenna_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
+# Antennas are left to the rounds after detailed routing. On the congested
+# block the antenna repair's own reroute of 7,594 nets had not ended after
+# 18 minutes (run r19).
 
-# Draw the repaired layout with the overflow of the first route, since the
-# incremental routes write no congestion report
+# Draw the repaired layout with the overflow of its last route
 write_def $out/$synth_top.def
-exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py --overflow $out/congestion.rpt \
+exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py --overflow $out/congestion_final.rpt \
     $out/$synth_top.def $out/congestion.png $kit_tech_lef $kit_cell_lef {*}$kit_sram_lefs >@ stdout 2>@ stderr
 file delete $out/$synth_top.def
 

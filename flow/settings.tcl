@@ -185,7 +185,6 @@ foreach master $kit_sram_masters {
 }
 set route_diode sky130_fd_sc_hd__diode_2
 set route_antenna_iterations 1
-set route_global_antenna_iterations 5
 set route_antenna_margin 30
 set route_rcx_rules $kit_root/libs.tech/openlane/rules.openrcx.sky130A
 
