@@ -5,32 +5,139 @@ Ferrol-MME integration notes
 Ferrol-MME is delivered as one flat hard block on sky130hd with an L-shaped
 outline. The chip's packet router sits in the notch at the northeast corner,
 which takes 40% of the block's width and 35% of its height, and it abuts the
-block on the notch's two inner edges. The outline dimensions are fixed by the
-floorplan script at RTL freeze. Every solver and router port is registered at
-the block edge, so no path runs through the block from an input pin to an
-output pin.
+block on the notch's two inner edges. Every solver and router port is
+registered at the block edge, so no path runs through the block from an input
+pin to an output pin. The block holds its own clock trees and power grid.
+
+No routed database of the current flow exists yet. The layout figures in these
+notes were measured on the databases of run r18, which built the flow as it
+stands up to the clock tree, and run r19, which ran r18's global-route stage
+again. They will change with the final layout, because the floorplan script
+sizes the outline from the netlist and routing changes the clock nets. Once
+the final layout exists, its LEF and Liberty views (see Hand-off views) take
+the place of the figures given here. Coordinates are in um from the block's
+origin at its southwest corner, with the block placed in R0.
+
+
+Outline
+=======
+
+The outline was read from r18's power-grid database and was the same in r19's
+global-route database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 2731.48 x 1765.28 um, 4,821,827 um2
+   * - Notch
+     - 1092.50 x 617.44 um, from (1638.98, 1147.84) to (2731.48, 1765.28)
+   * - Outline vertices
+     - (0, 0), (2731.48, 0), (2731.48, 1147.84), (1638.98, 1147.84),
+       (1638.98, 1765.28), (0, 1765.28)
+   * - Area of the L
+     - 4,147,274 um2
+   * - Core margin
+     - 10.12 um at the west and east edges, 10.88 um at the south and north
+       edges
+
+The notch holds nothing of the block. It is a placement blockage and an
+obstruction on every layer from the wells to met5, so the router can take all
+of it.
+
+The abstract view does not describe the L yet (case FR-8 of the design review,
+open). An abstract written from r19's global-route database with the command of
+the layout view (``write_abstract_lef``) gives the block as its bounding box
+(``SIZE 2731.48 BY 1765.28``) and fills the notch with obstructions on nwell,
+pwell, li1 and met1 to met5. Your placement and routing tools will therefore
+see the router overlap the block, and you must allow that overlap in the
+notch.
 
 
 Pins
 ====
 
+Signal pins are 1 um deep from the edge and lie on the routing tracks of their
+layer. Pins on met3 are 0.30 um wide and pins on met2 0.28 um wide. Within each
+group the pins run valid, ready and then data from bit 0 up, northward on the
+west edge and the notch's vertical edge and eastward on its horizontal edge.
+The centres below were measured on r18's power-grid database and were the same
+in r19's global-route database.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 26 24 8 8 18 16
 
-   * - Edge
-     - Ports
-   * - West
-     - Solver links (``sol_in_*``, ``sol_out_*``)
-   * - Notch, vertical inner edge
-     - Router input (``rtr_in_*``), facing the router's west side
-   * - Notch, horizontal inner edge
-     - Router output (``rtr_out_*``), facing the router's south side
-   * - South
-     - ``clk_core`` (middle), ``clk_rtr`` (east end), ``rst_core_n``,
-       ``rst_rtr_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Centres (um)
+     - Spacing (um)
+   * - ``sol_in_valid``, ``sol_in_ready``, ``sol_in_data``
+     - West, x = 0
+     - met3
+     - 82
+     - y 17.34 to 567.46
+     - 6.12 to 6.80
+   * - ``sol_out_valid``, ``sol_out_ready``, ``sol_out_data``
+     - West, x = 0
+     - met3
+     - 82
+     - y 580.38 to 1130.50
+     - 6.12 to 6.80
+   * - ``rtr_in_valid``, ``rtr_in_ready``, ``rtr_in_data``
+     - Notch, vertical inner edge (router's west side), x = 1638.98
+     - met3
+     - 34
+     - y 1153.62 to 1341.98
+     - 5.44 to 6.12
+   * - ``rtr_out_valid``, ``rtr_out_ready``, ``rtr_out_data``
+     - Notch, horizontal inner edge (router's south side), y = 1147.84
+     - met2
+     - 34
+     - x 1644.73 to 1833.33
+     - 5.52 to 5.98
 
-The exact pin positions are in the LEF view.
+Both router groups end within 195 um of the notch corner, inside the 200 um
+that the specification allows. The router's pins must face them on the same
+layers, and the pin map is agreed between the two blocks at chip level.
+
+The clock, reset and test pins are on the south edge, on met2, with their
+centres 0.50 um above the edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Centre x (um)
+   * - ``scan_in`` and ``scan_out`` of chains 0 to 7, in and out alternating
+     - 762.91 to 903.67
+   * - ``rst_core_n``
+     - 943.23
+   * - ``test_mode``
+     - 953.35
+   * - ``scan_en``
+     - 963.01
+   * - ``clk_core``, at the middle of the hub
+     - 973.13
+   * - ``scan_in`` and ``scan_out`` of chains 8 to 14
+     - 1006.25 to 1179.67
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 2670.53, 2681.11
+   * - ``rst_rtr_n``
+     - 2711.01
+   * - ``clk_rtr``
+     - 2721.13
+
+The first row of coefficient macros covers the south edge outside the hub,
+which is why the core pins sit between x = 743 and 1203 um. ``clk_rtr`` and
+the router-domain pins sit at the east end, under the channel that leads to
+the router-side logic in the notch corner.
 
 
 Clocks
