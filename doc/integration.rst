@@ -140,6 +140,86 @@ the router-domain pins sit at the east end, under the channel that leads to
 the router-side logic in the notch corner.
 
 
+Power
+=====
+
+The block has one supply pair, ``VDD`` (power) and ``VSS`` (ground), to which
+the cells and the SRAMs' ``vccd1`` and ``vssd1`` pins are connected. Its supply
+pins are the met5 straps. The grid below them uses met4 straps over the
+standard-cell areas and met1 rails along the rows. The macros' met4 supply pins
+are joined to the met5 straps that cross them. The figures below were measured
+on r18's power-grid database and were the same in r19's global-route database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 12 22 34
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a net (um)
+     - First centre (um)
+     - Extent
+   * - met5
+     - horizontal
+     - 1.60
+     - 27.20
+     - ``VSS`` y = 24.48, ``VDD`` y = 38.08
+     - 64 straps of each net. The 83 below the notch run from x = 10.12 to
+       2721.36, and the 45 beside it from x = 10.12 to 1637.38.
+   * - met4
+     - vertical
+     - 1.60
+     - 27.14
+     - ``VSS`` x = 23.69, ``VDD`` x = 37.26
+     - Over the standard-cell areas, not over the macros
+   * - met1
+     - horizontal
+     - 0.48
+     - 5.44
+     - ``VSS`` y = 10.88, ``VDD`` y = 13.60
+     - Every row, at the row height of 2.72 um
+
+A ``VDD`` strap lies 13.60 um above each ``VSS`` strap on met5. The last
+``VSS`` strap is centred at y = 1738.08 and the last ``VDD`` strap at
+y = 1751.68. All 128 met5 straps are pin shapes of the abstract.
+
+Joining the chip grid
+---------------------
+
+met5 is the top routing layer of the kit, so no chip layer lies above the
+block's straps and the chip grid cannot reach them from above. It joins them at
+their ends, on met5:
+
+#. Place the block so that the chip's horizontal met5 straps lie on the
+   block's straps, at y = 24.48 + 27.20 n (``VSS``) and y = 38.08 + 27.20 n
+   (``VDD``) from the block's origin, 1.60 um wide.
+#. Run each chip strap from the west edge 10.12 um into the outline, where it
+   meets the end of the block's strap at x = 10.12.
+#. Feed the straps below the notch (y below 1147.84) from the east edge as
+   well. Their east ends lie at x = 2721.36, 10.12 um inside the edge.
+
+The straps beside the notch end at x = 1637.38, 1.60 um short of the router's
+west side, so the chip can feed them from the west edge only. Route nothing
+else over the block. It uses met1 to met4 for its signals and met5 for its
+straps, and the abstract written from r19's database obstructs met5 from one
+end of the straps to the other.
+
+IR drop
+-------
+
+The block holds its static drop to 3% of the supply on each rail, counted from
+its met5 pins with 6 mW taken for every SRAM (the sign-off limit). The drop of
+the chip grid from the supply to the ends of the block's straps is the chip's
+share, and it is the chip's total budget less the block's 3%. The
+specification sets no chip total.
+
+The sign-off of runs r11 and r12 measured 0.049% at 133.5 and 133.1 mW, with
+the supplies fed at the met5 pins. Both runs had the earlier floorplan, before
+the hub arrangement. The drop has not been measured on the current floorplan,
+and not with the supplies fed only at the strap ends as the chip feeds them.
+
+
 Clocks
 ======
 
@@ -160,18 +240,6 @@ domain that it resets, so you can drive them from the chip's reset logic
 without aligning them to a clock. Either reset may be applied alone, and the
 interface specification says what each one does. In ``test_mode`` the
 synchronizers are bypassed and the pins reach the flip-flops directly.
-
-
-Power
-=====
-
-The block's supply pins are its met5 straps, laid at the pitch of the chip
-grid, and the chip grid connects to them from above. The block routes its
-signals on met1 to met4 and its grid on met1, met4 and met5, so the chip must
-not route over the block below met5. The static drop inside the block is held
-to 3% of the supply on each rail, measured from the met5 pins with 6 mW taken
-for every SRAM. The drop of the chip grid up to those pins comes on top and must
-be budgeted at chip level.
 
 
 Scan and test
