@@ -223,12 +223,140 @@ and not with the supplies fed only at the strap ends as the chip feeds them.
 Clocks
 ======
 
-``clk_core`` runs at 75 MHz and enters at the middle of the south edge.
-``clk_rtr`` runs at 50 MHz and enters at the east end of the south edge, close
-to the router-domain logic in the notch corner. The two clocks are
-asynchronous, and the block's own constraints declare them so. The block holds
-its own clock trees, and you deliver each clock to its pin. In scan shift both
-pins carry the 25 MHz shift clock.
+``clk_core`` runs at 75 MHz (13.333 ns) and ``clk_rtr`` at 50 MHz (20.0 ns).
+The two clocks are asynchronous, and every crossing between them lies inside
+the block. In scan shift both pins carry the 25 MHz shift clock. You deliver
+each clock to its pin, and the block's trees take it to the flip-flops and
+SRAMs.
+
+Latency
+-------
+
+The table gives the insertion delay from each clock pin to the clock pins of
+the flip-flops and of the SRAMs, from r18's clock-tree report. The latency at a
+pin is the midpoint of its early and late arrival, so that the 5% derates
+cancel, and the spread is the largest less the smallest. The tree was timed
+with parasitics estimated from placement, so these figures will move with
+routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 9 12 12 12 13
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Pins
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Spread (ns)
+   * - ss_100C_1v60
+     - ``clk_core``
+     - flip-flops
+     - 8,376
+     - 2.530
+     - 3.001
+     - 3.159
+     - 0.629
+   * - ss_100C_1v60
+     - ``clk_core``
+     - SRAMs
+     - 18
+     - 2.860
+     - 2.971
+     - 3.069
+     - 0.209
+   * - ss_100C_1v60
+     - ``clk_rtr``
+     - flip-flops
+     - 379
+     - 1.559
+     - 1.896
+     - 1.910
+     - 0.351
+   * - ff_n40C_1v95
+     - ``clk_core``
+     - flip-flops
+     - 8,376
+     - 0.993
+     - 1.175
+     - 1.237
+     - 0.243
+   * - ff_n40C_1v95
+     - ``clk_core``
+     - SRAMs
+     - 18
+     - 1.124
+     - 1.173
+     - 1.212
+     - 0.088
+   * - ff_n40C_1v95
+     - ``clk_rtr``
+     - flip-flops
+     - 379
+     - 0.610
+     - 0.742
+     - 0.748
+     - 0.138
+
+The SRAM rows rest on the SRAMs' typical-only view (TT, 1.8 V, 25 C), which
+the flow reads at both corners, and are estimates. The 18 SRAM clock pins hang
+on leaves of the flip-flop tree, so the SRAMs see the clock within the
+flip-flops' spread.
+
+Skew
+----
+
+The specification limits local skew, between flip-flops that exchange data, to
+0.40 ns on ``clk_core`` and 0.60 ns on ``clk_rtr`` at ss_100C_1v60. On r18's
+clock-tree database ``scripts/check_skew.tcl`` measured 0.542 ns on
+``clk_core``, with 13 register pairs over the budget, and 0.319 ns on
+``clk_rtr``. Local skew stays inside the block. At the ports the latency of an
+edge register can lie anywhere within the spread of the table, and the
+sign-off's port-skew figure was 0.404 ns at worst in run r12, when it passed.
+
+
+Port budgets
+============
+
+The block closes its port paths against these external budgets, and the chip
+must stay within them. The budgets count from the mean arrival of the clock at
+the block's flip-flops, not from the clock pin. A chip tree that balances the
+clock pin against its own sinks should therefore take the mean latency of the
+table above as the pin's insertion delay at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - Solver links
+     - 6.0 ns
+     - 5.3 ns
+     - ``clk_core``, 13.333 ns
+   * - Router port
+     - 8.0 ns
+     - 8.0 ns
+     - ``clk_rtr``, 20.0 ns
+   * - ``scan_in`` and ``scan_out`` of chains 0 to 14
+     - 5.0 ns
+     - 5.0 ns
+     - ``clk_core``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 5.0 ns
+     - 5.0 ns
+     - ``clk_rtr``
+
+The minimum external delay is 0 ns on every port, with 50 ps of hold
+uncertainty. The constraints drive each input from a buf_4 and load each output
+with 10 fF. The scan budgets come from the block's constraints and hold in both
+modes. The router port budget assumes that the router abuts the notch edges.
+The solver links need the larger share because the solver's flip-flops sit
+behind its own macros.
 
 
 Resets
@@ -281,31 +409,3 @@ B1 comes with an XOR of the layers through li1 against A0, which shows no
 difference. The kit models the SRAM macros at the typical corner only (TT,
 1.8 V, 25 C), so any timing figure of a path through a macro at the slow or
 fast corner is an estimate.
-
-
-What the chip must keep
-=======================
-
-The block closes its port paths against these external budgets, and the chip
-must stay within them:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 20 30
-
-   * - Ports
-     - Input delay
-     - Output delay
-     - Clock
-   * - Solver links
-     - 6.0 ns
-     - 5.3 ns
-     - ``clk_core``, 13.333 ns
-   * - Router port
-     - 8.0 ns
-     - 8.0 ns
-     - ``clk_rtr``, 20.0 ns
-
-The router port budget assumes that the router abuts the notch edges. The
-solver links need the larger share because the solver's flip-flops sit behind
-its own macros.
