@@ -359,26 +359,64 @@ The solver links need the larger share because the solver's flip-flops sit
 behind its own macros.
 
 
-Resets
-======
+Resets and test mode
+====================
 
 ``rst_core_n`` and ``rst_rtr_n`` are active low. Each is asserted
-asynchronously and released through a synchronizer inside the block, in the
-domain that it resets, so you can drive them from the chip's reset logic
-without aligning them to a clock. Either reset may be applied alone, and the
-interface specification says what each one does. In ``test_mode`` the
-synchronizers are bypassed and the pins reach the flip-flops directly.
+asynchronously and released through a two-flop synchronizer in the domain that
+it resets, so you can drive them from the chip's reset logic without aligning
+them to a clock. ``test_mode`` bypasses both synchronizers and hands the pins
+straight to the flip-flops.
 
+Power-up
+--------
 
-Scan and test
-=============
+#. Hold ``test_mode`` and ``scan_en`` at 0 and both resets low while the supply
+   comes up.
+#. Start both clocks, and keep each reset low for at least two cycles of its
+   clock. The capture flip-flops of B1's overflow flag have no reset and are
+   cleared by clocking in their sources' reset values, so the core reset must
+   see ``clk_core`` edges.
+#. Release the resets in either order. Each domain leaves reset at the second
+   rising edge of its clock after its pin rises.
+#. Wait for ``rtr_in_ready``. The core side first runs its flush handshake with
+   the router side, and a word offered before then waits. STATUS reads 0x3.
+#. Read ID to tell A0 from B1 (see A0 and B1 for firmware), and write 0x3 to
+   STATUS to clear both reset flags.
+#. With run at 0, load the coefficients, the sine table, the saturation curves
+   and the machine states, and set KIND, SATSEL0 and SATSEL1. After a core
+   reset the active page is 0. If page 1 holds the coefficients you want, write
+   1 to PAGE and wait for page_pending to read 0.
+#. Set CTRL.run, and CTRL.monitor if you want the automatic monitor packets.
+   ``sol_in_ready`` rises once the core can accept a flit.
 
-The block has 16 scan chains, 15 on ``clk_core`` and one on ``clk_rtr``. No
-chain mixes the two domains, and the SRAMs are not scanned. Every clock gate
-takes ``scan_en`` as its test enable. In scan shift you hold ``scan_en`` and
-``test_mode`` at 1 and clock both pins at 25 MHz. In function you must hold
-both at 0. The chain lengths and the index of the ``clk_rtr`` chain are set at
-scan insertion and given in its report.
+Either reset can be applied alone later. A core reset clears CTRL, KIND,
+SATSEL0, SATSEL1 and STEPS and drops queued injection flits, but keeps the SRAM
+contents. A router reset empties both FIFOs while the engine and the
+solver links carry on. The interface specification (Resets) gives the details.
+
+Scan shift
+----------
+
+The block has 16 scan chains. Chains 0 to 14 shift on ``clk_core`` and chain 15
+on ``clk_rtr``, so no chain mixes the two domains, and the SRAMs are not
+scanned. In r18's scan report at global placement, chains 0 to 14 hold 558 or
+559 flip-flops and chain 15 holds 379, 8,755 in all. The lengths of the final
+netlist are in ``build/place_global/scan_chains.rpt`` of the final build.
+
+#. Set ``test_mode`` to 1 while both resets are low. ``test_mode`` switches the
+   reset of every flip-flop between the pin and the synchronizer, and with both
+   low the switch cannot pulse a reset.
+#. Raise both resets and hold them high while you shift.
+#. Set ``scan_en`` to 1 and clock both pins at 25 MHz. Every clock gate passes
+   the clock while ``scan_en`` is 1.
+#. To return to function, lower both resets, set ``scan_en`` and
+   ``test_mode`` to 0, and go on from step 2 of the power-up.
+
+The block's constraints time function and scan shift only. Capture, with
+``scan_en`` at 0 and ``test_mode`` at 1, is not constrained. The interface
+specification does not say what a test leaves in the SRAMs, so reload them
+before you set run.
 
 
 Hand-off views
