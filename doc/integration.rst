@@ -422,28 +422,133 @@ before you set run.
 Hand-off views
 ==============
 
-The Makefile builds these views for A0 and for B1 from the routed database:
+``make views`` writes A0's views into ``build/views`` from A0's final
+database, and ``make views-b1`` writes B1's into ``build/b1/views`` from B1's
+final database with the same script (``flow/views.tcl``). Each target builds
+its final database first when it is missing or out of date. Each timing corner
+and each mode is written in an OpenROAD session of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 26 24 34
 
    * - View
+     - File
+     - Corners or modes
      - Use
-   * - GDS
-     - Layout for the chip assembly
-   * - LEF
-     - Abstract with the outline, pins and obstructions
-   * - Liberty
-     - Timing model of the block's ports
+   * - Layout
+     - ``ferrol_mme.gds``
+     -
+     - Chip assembly, with the SRAM layouts merged
+   * - Abstract
+     - ``ferrol_mme.lef``
+     -
+     - Outline, pins and obstructions for chip placement and routing
    * - Netlist
-     - Verilog netlist for chip simulation and equivalence
-   * - SPEF
-     - Parasitics of the block
-   * - SDC
-     - The block's constraints by mode (``func``, ``shift``)
+     - ``ferrol_mme.v``
+     -
+     - Chip simulation and equivalence, without fill cells
+   * - Parasitics
+     - ``ferrol_mme.CORNER.spef``
+     - ss_100C_1v60, ff_n40C_1v95, tt_025C_1v80
+     - Timing of the block in a flat chip analysis
+   * - Constraints
+     - ``ferrol_mme.MODE.sdc``
+     - ``func``, ``shift``
+     - The block's constraints as timed on its built trees
+   * - Timing model
+     - ``ferrol_mme.CORNER.lib``
+     - ss_100C_1v60, ff_n40C_1v95
+     - Liberty model of the ports for chip timing
 
-B1 comes with an XOR of the layers through li1 against A0, which shows no
-difference. The kit models the SRAM macros at the typical corner only (TT,
-1.8 V, 25 C), so any timing figure of a path through a macro at the slow or
-fast corner is an estimate.
+There is no Liberty model at the typical corner. The models time each port from
+its clock pin, so the latency of the block's trees lies inside their arcs (a
+trial model of run r06 gave ``sol_out_valid`` a clock-to-output of 4.380 ns at
+ss_100C_1v60). Time the block either with the models or with the port budgets
+and the mean latency above, and not with both. The port arcs pass through no
+macro, because every port is registered at the block edge. Paths through a
+macro inside the block rest on the SRAMs' typical-only view at the slow and
+fast corners, and their timing is an estimate.
+
+How the views are checked
+-------------------------
+
+``flow/views.tcl`` stops with status 1 when the GDS or the SPEF of a corner is
+missing beside the final database, or when a corner has no cell library. It
+does not check the views further. A0's final database and GDS, from which the
+views are written, are judged by ``make signoff``.
+
+B1's layout is judged against A0 by three targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Check
+   * - ``make b1-check``
+     - The patched registers are evaluated through the cells of B1's database
+       against the B1 functions, and every cell and port is compared with A0.
+       ``make b1-route`` runs it after the ECO.
+   * - ``make signoff-b1``
+     - B1's sign-off, whose frozen check keeps A0's cells, fill, ports, pins,
+       pin order and outline and holds li1, via4 and met5
+   * - ``make check-b1-xor``
+     - Every layer below mcon of B1's final GDS is XORed with A0's
+       (``scripts/check_base_layers.py``, report ``build/b1/xor.rpt``), and
+       any difference fails. The target builds both final databases first.
+
+Because B1's pins, outline and met5 are held to A0's, the chip floorplan does
+not change from A0 to B1. The two abstracts have not been compared.
+
+No view of the current flow has been built yet, for A0 or for B1, because no
+routed database exists. The five view sessions ran on the final database of
+run r11 and each exited 0, but those views were not read further. On the trial
+ECO of r18's clock-tree database, ``make views-b1`` wrote the abstract and the
+netlist and stopped at the missing GDS. The base-layer check has run on test
+copies of an older A0 GDS only.
+
+
+A0 and B1 for firmware
+======================
+
+B1 is a metal-only revision of A0. Its ports, packets, registers and budgets
+are those of A0 except for the items below. The interface specification (B1
+stepping) and the specification (Saturation unit) give them in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Item
+     - A0
+     - B1
+   * - ID (register 7)
+     - 32'h4D4D_0A00
+     - 32'h4D4D_0B01
+   * - STATUS bit 4
+     - Reads 0 and ignores writes
+     - Overflow flag. Set when a lane saturates in its adder or in the rounding
+       to its op_result, cleared by writing 1 to the bit and by a core reset,
+       kept by a router reset.
+   * - STATUS word of MONITOR packets
+     - Bit 4 is 0
+     - Bit 4 is the flag, in requested and automatic packets
+   * - Saturation factor beyond the last curve segment
+     - The fraction keeps its carry bits, and segment 31 is extrapolated along
+       its slope
+     - The fraction is clamped to 1023, and the factor holds at
+       SAT(V + RND(S * 1023, 10), 18) of segment 31
+
+Read ID before you rely on STATUS bit 4. Bits 15:8 and 7:0 give the stepping.
+STATUS reads 0x1 after a core reset and 0x3 after both resets in both
+steppings. The flag follows a saturation by up to two cycles, so a write that
+clears it while a machine is in flight can be followed by a new set from that
+machine. A saturation and a clearing write in the same cycle leave the flag
+set.
+
+The two steppings give the same saturation factor below 4 pu^2. From there on,
+B1 holds the value of segment 31 at its last fraction step, which equals A0's
+end value when the slope S of segment 31 lies in -511 to 512 and otherwise
+differs from it by at most 8 LSB. Beyond 4 pu^2 A0 goes on along the slope, so
+if your curves are used that far, check the factors of both steppings.
