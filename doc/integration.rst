@@ -7,7 +7,7 @@ outline. The chip's packet router sits in the notch at the northeast corner,
 which takes 40% of the block's width and 35% of its height, and it abuts the
 block on the notch's two inner edges. Every solver and router port is
 registered at the block edge, so no path runs through the block from an input
-pin to an output pin. The block holds its own clock trees and power grid.
+pin to an output pin. The block contains its clock trees and power grid.
 
 No routed database of the current flow exists yet. The layout figures in these
 notes were measured on the databases of run r18, which built the flow as it
@@ -45,8 +45,8 @@ global-route database.
        edges
 
 The notch holds nothing of the block. It is a placement blockage and an
-obstruction on every layer from the wells to met5, so the router can take all
-of it.
+obstruction on each layer of the kit's technology LEF, from the wells to met5,
+so the router can take all of it.
 
 The abstract view does not describe the L yet (case FR-8 of the design review,
 open). An abstract written from r19's global-route database with the command of
@@ -178,7 +178,7 @@ on r18's power-grid database and were the same in r19's global-route database.
      - 0.48
      - 5.44
      - ``VSS`` y = 10.88, ``VDD`` y = 13.60
-     - Every row, at the row height of 2.72 um
+     - Along the rows, at the row height of 2.72 um
 
 A ``VDD`` strap lies 13.60 um above each ``VSS`` strap on met5. The last
 ``VSS`` strap is centred at y = 1738.08 and the last ``VDD`` strap at
@@ -209,7 +209,7 @@ IR drop
 -------
 
 The block holds its static drop to 3% of the supply on each rail, counted from
-its met5 pins with 6 mW taken for every SRAM (the sign-off limit). The drop of
+its met5 pins with 6 mW taken for each SRAM (the sign-off limit). The drop of
 the chip grid from the supply to the ends of the block's straps is the chip's
 share, and it is the chip's total budget less the block's 3%. The
 specification sets no chip total.
@@ -224,7 +224,7 @@ Clocks
 ======
 
 ``clk_core`` runs at 75 MHz (13.333 ns) and ``clk_rtr`` at 50 MHz (20.0 ns).
-The two clocks are asynchronous, and every crossing between them lies inside
+The two clocks are asynchronous, and the crossings between them lie inside
 the block. In scan shift both pins carry the 25 MHz shift clock. You deliver
 each clock to its pin, and the block's trees take it to the flip-flops and
 SRAMs.
@@ -405,7 +405,7 @@ scanned. In r18's scan report at global placement, chains 0 to 14 hold 558 or
 netlist are in ``build/place_global/scan_chains.rpt`` of the final build.
 
 #. Set ``test_mode`` to 1 while both resets are low. ``test_mode`` switches the
-   reset of every flip-flop between the pin and the synchronizer, and with both
+   reset of the flip-flops between the pin and the synchronizer, and with both
    low the switch cannot pulse a reset.
 #. Raise both resets and hold them high while you shift.
 #. Set ``scan_en`` to 1 and clock both pins at 25 MHz. Every clock gate passes
@@ -426,7 +426,7 @@ Hand-off views
 database, and ``make views-b1`` writes B1's into ``build/b1/views`` from B1's
 final database with the same script (``flow/views.tcl``). Each target builds
 its final database first when it is missing or out of date. Each timing corner
-and each mode is written in an OpenROAD session of its own.
+and each mode is written in a separate OpenROAD session.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +466,7 @@ its clock pin, so the latency of the block's trees lies inside their arcs (a
 trial model of run r06 gave ``sol_out_valid`` a clock-to-output of 4.380 ns at
 ss_100C_1v60). Time the block either with the models or with the port budgets
 and the mean latency above, and not with both. The port arcs pass through no
-macro, because every port is registered at the block edge. Paths through a
+macro, because the ports are registered at the block edge. Paths through a
 macro inside the block rest on the SRAMs' typical-only view at the slow and
 fast corners, and their timing is an estimate.
 
@@ -488,13 +488,13 @@ B1's layout is judged against A0 by three targets:
      - Check
    * - ``make b1-check``
      - The patched registers are evaluated through the cells of B1's database
-       against the B1 functions, and every cell and port is compared with A0.
+       against the B1 functions, and each cell and port is compared with A0.
        ``make b1-route`` runs it after the ECO.
    * - ``make signoff-b1``
      - B1's sign-off, whose frozen check keeps A0's cells, fill, ports, pins,
        pin order and outline and holds li1, via4 and met5
    * - ``make check-b1-xor``
-     - Every layer below mcon of B1's final GDS is XORed with A0's
+     - The layers below mcon of B1's final GDS are XORed with A0's
        (``scripts/check_base_layers.py``, report ``build/b1/xor.rpt``), and
        any difference fails. The target builds both final databases first.
 
