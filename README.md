@@ -64,8 +64,8 @@ keeps the nets that B1's metal patch needs. The floorplan script derives the out
 netlist at 45% utilization at global placement. r12's outline was a 2728.72 x 1806.08 um bounding
 box less a 1091.12 x 631.04 um notch (die area 4,239,746 um2; the sign-off tool reports the
 bounding box, 4,928,287 um2, which the specification now keeps as the limit). With the adder map
-the outline is 2731.48 x 1765.28 um less a 1092.50 x 617.44 um notch, **die area 4,147,313 um2**,
-bounding box 4,821,867 um2 (runs r16 and r17). Coverage runs in CI (`make ci`) from the freeze on.
+the outline is 2731.48 x 1765.28 um less a 1092.50 x 617.44 um notch, **die area 4,147,274 um2**,
+bounding box 4,821,827 um2 (runs r16 to r18). Coverage runs in CI (`make ci`) from the freeze on.
 
 ## Targets and measured results
 
