@@ -624,8 +624,9 @@ it on the two final GDS with:
 
 The target compares ``build/final/ferrol_mme.gds`` (A0) with
 ``build/b1/final/ferrol_mme.gds`` (B1) and writes ``build/b1/xor.rpt``. It
-does not build either file, so make stops with ``No rule to make target``
-when one is missing. You can also call the script on any two files:
+depends on the two final databases, so make first builds whichever is missing
+or out of date, A0 from synthesis and B1 through the ECO and its finish. You
+can also call the script on any two files:
 
 ::
 
@@ -771,7 +772,8 @@ The li1 and label reports end as follows:
 
 ``make check-b1-xor`` was run in a trial build folder in which the A0 GDS
 was the A0 copy and the B1 GDS the met1 copy. It passed in 3 min 33 s.
-Without the B1 GDS it stopped with ``No rule to make target``, and the script
+Without the B1 GDS it stopped with ``No rule to make target``, since the
+target then depended on the two GDS files (commit 5eb36ec), and the script
 gave status 1 on a missing file, a missing top cell, a file that is not GDS,
 a file without a base layer and a missing kit folder.
 
