@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - South, middle
+     - South, middle of the hub
      - 75 MHz
    * - ``clk_rtr``
      - in
