@@ -136,7 +136,7 @@ centres 0.50 um above the edge:
 
 The first row of coefficient macros covers the south edge outside the hub,
 which is why the core pins sit between x = 743 and 1203 um. ``clk_rtr`` and
-the router-domain pins sit at the east end, under the channel that leads to
+the router-domain pins sit at the east end, under the channel that runs to
 the router-side logic in the notch corner.
 
 
@@ -426,7 +426,7 @@ Hand-off views
 database, and ``make views-b1`` writes B1's into ``build/b1/views`` from B1's
 final database with the same script (``flow/views.tcl``). Each target builds
 its final database first when it is missing or out of date. Each timing corner
-and each mode is written in a separate OpenROAD session.
+and each mode is written by a separate OpenROAD run.
 
 .. list-table::
    :header-rows: 1
@@ -502,11 +502,11 @@ Because B1's pins, outline and met5 are held to A0's, the chip floorplan does
 not change from A0 to B1. The two abstracts have not been compared.
 
 No view of the current flow has been built yet, for A0 or for B1, because no
-routed database exists. The five view sessions ran on the final database of
-run r11 and each exited 0, but those views were not read further. On the trial
-ECO of r18's clock-tree database, ``make views-b1`` wrote the abstract and the
-netlist and stopped at the missing GDS. The base-layer check has run on test
-copies of an older A0 GDS only.
+routed database exists. On the final database of run r11 the views script ran
+once for the layout, each mode and each corner, and each run exited 0, but those
+views were not read further. On the trial ECO of r18's clock-tree database,
+``make views-b1`` wrote the abstract and the netlist and stopped at the missing
+GDS. The base-layer check has run on test copies of an older A0 GDS only.
 
 
 A0 and B1 for firmware
