@@ -51,10 +51,13 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 
-# Name every register clock pin
+# Name every register clock pin as the database spells it. The timer's
+# names drop the escapes before the brackets of bus bits, so they match
+# only registers without brackets.
 set register_names {}
 foreach pin [all_registers -clock_pins] {
-    dict set register_names [get_full_name $pin] 1
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set register_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
 }
 
 # Move the register clock pins that the tree builder left on the upper
