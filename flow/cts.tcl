@@ -61,17 +61,29 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Move the register clock pins that the tree builder left on the upper
-# nets of a free tree to the nearest leaf of that tree, a net that drives
+# nets of a tree to the nearest leaf of that tree, a net that drives
 # registers and no tree buffer. Run r14's tree had
 # 250 register pairs over the skew budget, all with one register on an
-# upper net, which sees the clock 0.3 to 0.4 ns before the leaves.
+# upper net, which sees the clock 0.3 to 0.4 ns before the leaves. Each
+# clock gate's output is the root of a tree of its own, so that a pin
+# stays below its gate.
 set tree_masters [concat $cts_buffers $cts_root_buffer]
-set moved 0
-set leaf_nets_all {}
+set roots {}
 foreach clock_port {clk_core clk_rtr} {
+    lappend roots [[$block findBTerm $clock_port] getNet]
+}
+foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        lappend roots [[$inst findITerm GCLK] getNet]
+    }
+}
+set moved 0
+set stranded 0
+set leaf_nets_all {}
+foreach root $roots {
     set upper {}
     set leaf_nets {}
-    set queue [list [[$block findBTerm $clock_port] getNet]]
+    set queue [list $root]
     while {[llength $queue]} {
         set queue [lassign $queue net]
         set drives_buffer 0
@@ -121,15 +133,17 @@ foreach clock_port {clk_core clk_rtr} {
                     }
                 }
             }
-            if {$best ne "NULL"} {
-                $load disconnect
-                $load connect $best
-                incr moved
+            if {$best eq "NULL"} {
+                incr stranded
+                continue
             }
+            $load disconnect
+            $load connect $best
+            incr moved
         }
     }
 }
-puts "cts: $moved register clock pins moved from upper tree nets to leaves"
+puts "cts: $moved register clock pins moved from upper nets of [llength $roots] trees to leaves, $stranded left for want of a leaf"
 
 # Find the leaf nets of each free tree, the ones that reach registers
 # without a clock gate on the way
