@@ -305,8 +305,11 @@ the 95 have one, among them the worst pair, whose launch
 gated tree at 2.544 ns and whose capture is on a leaf of the free tree at
 3.193 ns. The other 29 join a leaf of a gated tree to a leaf of the free tree.
 No pair exceeds the 0.70 ns hold side of the budget in r12, and in r14 the
-worst pair (+0.744 ns) does. The flow was not changed here, so the miss stays
-open (``clock-skew`` in ``signoff/pending``).
+worst pair (+0.744 ns) does. The flow was not changed here, so the miss stayed
+open (``clock-skew`` in ``signoff/pending``). Run r20 later found that the move
+skipped registers with brackets in their names and every tree below a clock
+gate. With both gaps closed, the check passes on r18's placement at 0.314 ns,
+and the row was removed (see the r20 record).
 
 The check was seen to fail on four bad inputs:
 
