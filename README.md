@@ -49,13 +49,18 @@ targets table below still gives r12's figures:
   in a clean clone (run r18, [runs/r16-r18-hub-global-route.rst](runs/r16-r18-hub-global-route.rst)),
   most of it where the spine leaves the hub for the four lanes east of it. It does not route clean
   yet, so no detailed routing has run on it, as the specification requires.
-- Global routing now repairs slew, capacitance, setup and antennas, each followed by an incremental
-  route. On r18 the setup repair took the worst slack from -1.689 to -0.172 ns, but the incremental
-  route after it did not end on this congested layout, so the stage wrote no database (listed in
-  the r16 to r18 record). The clock-tree stage moves register clock pins off the upper nets of
-  every tree, below the clock gates too, which brought clk_core's local skew from 0.649 ns (r12)
-  to 0.314 ns on r18's placement, within its budget (run r20,
-  [runs/r20-clock-skew.rst](runs/r20-clock-skew.rst)).
+- Global routing repairs slew, capacitance and setup, and routes the block again in full after each
+  repair; antennas are left to the rounds after detailed routing. The incremental routes that the
+  stage used before did not end on this congested layout. On r18's clock-tree database the stage
+  now ends in 11 minutes, with 27,072 overflow after its last route and a worst setup slack of
+  -1.049 ns (the repair reached -0.098 ns, and the new detours of the full route took most of it
+  back). Trials of placement density, routability-driven placement, the hub's place and width and
+  the router pins' span did not remove the overflow; at 30% utilization, beyond the die-area limit,
+  9,322 overflow remained at the notch corner (run r19,
+  [runs/r19-routability.rst](runs/r19-routability.rst)).
+- The clock-tree stage moves register clock pins off the upper nets of every tree, below the clock
+  gates too, which brought clk_core's local skew from 0.649 ns (r12) to 0.314 ns on r18's
+  placement, within its budget (run r20, [runs/r20-clock-skew.rst](runs/r20-clock-skew.rst)).
 - Placement no longer changes from run to run. The cause was the net numbering of synthesis, not the
   checkout's path ([runs/repeatability.rst](runs/repeatability.rst)).
 - CI runs the flow through global placement only, in about 11 minutes.
