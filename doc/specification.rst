@@ -1148,6 +1148,22 @@ The layer adjustments of global routing (0.3, 0.25, 0.1 and 0.1 on met1 to
 met4) are set once, in ``flow/settings.tcl``. The global placer runs without
 its routability mode, so placement does not read them.
 
+Routability
+-----------
+
+The floorplan does not yet route clean at global route. With the hub
+arrangement, global routing leaves about 25,000 overflow (runs r18 and
+r19). Two causes add up. At 45% utilization the netlist needs 56% of the
+met1 to met4 tracks of the free area before any detour, with the horizontal
+layers at 67%, so the detours of the rip-up rounds spread overflow over the
+whole lane field. The configuration unit, the outbound FIFO and the router
+port meet at the notch corner, and the lower band reaches it only through
+the 40 um strip between the second macro row and the notch edge. At 30%
+utilization, beyond the die-area limit, 9,322 overflow remained at that
+corner (run r19). Placement density, the routability mode of the placer,
+the hub's place and width and the span of the router pins were tried and
+did not remove it.
+
 Pins
 ----
 
