@@ -197,6 +197,16 @@ set drt_end_iteration 64
 set drt_threads 12
 set drt_antenna_rounds 2
 
+# Timing and electrical ECO after detailed routing. Each round extracts
+# these corners, repairs and routes again, and the stage stops once
+# nothing is left to repair. The margins leave room for the difference
+# between this extraction and sign-off's own.
+set route_eco_rounds 3
+set route_eco_corners [list $kit_corner $cts_hold_corner]
+set route_eco_setup_margin 0.05
+set route_eco_hold_margin 0.05
+set route_eco_repair_passes 150
+
 # Finishing
 set finish_fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set finish_rcx_corners {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom}
