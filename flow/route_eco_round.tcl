@@ -128,10 +128,13 @@ if {!$repair || ![llength $found]} {
     exit 0
 }
 
-# Find what repair must leave alone: the clock nets, the spare cells and
-# B1's tie cells. The spare flops are free in the database, because the
-# tree builder stops on a flop that it may not touch. They are held during
-# repair only, since antenna repair must still put diodes on clock nets.
+# Find what repair must leave alone: the clock nets and B1's tie cells,
+# which are held during repair only, since antenna repair must still put
+# diodes on clock nets. The spare gates are dont_touch in the database.
+# The spare flops are free there, because the tree builder stops on a flop
+# that it may not touch, and they stay free here too: held, they stopped
+# repair_design on a scan net whose load was a held flop (RSZ-3006). A
+# spare flop that repair resizes gets its own master back instead.
 set held {}
 foreach net [sta::find_all_clk_nets] {
     if {![$net isDoNotTouch]} {
@@ -139,11 +142,6 @@ foreach net [sta::find_all_clk_nets] {
     }
 }
 set clock_nets [llength $held]
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
-        lappend held $inst
-    }
-}
 foreach name {u_config.u_overflow_tie u_config.u_stepping_tie} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -152,7 +150,7 @@ foreach name {u_config.u_overflow_tie u_config.u_stepping_tie} {
         lappend held $inst
     }
 }
-progress "$clock_nets clock nets and [expr {[llength $held] - $clock_nets}] spare or tie cells held from repair"
+progress "$clock_nets clock nets and [expr {[llength $held] - $clock_nets}] tie cells held from repair"
 
 # Name every pin of a net, to find the nets that repair changed
 proc net_pins {net} {
@@ -201,6 +199,20 @@ foreach object $held {
     $object setDoNotTouch 0
 }
 progress "hold repair done"
+
+# Give resized spare cells their own masters back
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] && [dict exists $cells $name]} {
+        set master [lindex [dict get $cells $name] 0]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$db findMaster $master]
+            incr restored
+        }
+    }
+}
+progress "$restored spare cells given their own masters back"
 
 # Legalize the new and resized cells with the others locked in place
 set added {}
