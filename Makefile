@@ -33,7 +33,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
-.PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
+.PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route route-eco route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
     check-scan check-x check-layout check-adder-map check-skew checks views signoff eco-rehearsal
 flow: place
 
@@ -45,6 +45,7 @@ place: $(BUILD_DIR)/place/$(TOP).odb
 cts: $(BUILD_DIR)/cts/$(TOP).odb
 grt: $(BUILD_DIR)/grt/$(TOP).odb
 route: $(BUILD_DIR)/route/$(TOP).odb
+route-eco: $(BUILD_DIR)/route_eco/$(TOP).odb
 route-report: $(BUILD_DIR)/route_report/timing.rpt
 finish: $(BUILD_DIR)/final/$(TOP).odb
 
@@ -58,16 +59,20 @@ PLACE_INPUTS := $(BUILD_DIR)/place_global/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/pla
 CTS_INPUTS := $(BUILD_DIR)/place/$(TOP).odb $(FLOW)/cts.tcl $(SDC_FUNC) $(SRAM_LIBS)
 GRT_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/global_route.tcl $(FLOW)/sram_antenna.tcl $(FLOW)/layout_image.py $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+ROUTE_ECO_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(addprefix $(FLOW)/,route_eco.tcl route_eco_round.tcl route_eco_extract.tcl) \
+    $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_REPORT_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(FLOW)/route_report.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
-FINISH_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(FLOW)/finish.tcl $(FLOW)/layout_image.py
+FINISH_INPUTS := $(BUILD_DIR)/route_eco/$(TOP).odb $(FLOW)/finish.tcl $(FLOW)/layout_image.py
 
 # Stamp a stage's inputs by content, and touch the stamp only when the
 # content changes, so that a new date alone rebuilds nothing. Of the
-# settings, a stage hashes the kit's and those with its own prefixes.
+# settings, a stage hashes the kit's and those with its own prefixes. The
+# route_eco settings count for their own prefix only, so that the ECO's
+# settings do not rebuild the routing stages.
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) | cut -c1-64; \
-	   echo 'source $(FLOW)/settings.tcl; foreach prefix {kit $(2)} { foreach name [lsort [info vars $${prefix}_*]] { puts "$$name [set $$name]" } }' | tclsh | sed -e "s|$(BUILD_DIR)|BUILD|g"; \
+	   echo 'source $(FLOW)/settings.tcl; foreach prefix {kit $(2)} { foreach name [lsort [info vars $${prefix}_*]] { if {$$prefix ne "route_eco" && [string match route_eco_* $$name]} continue; puts "$$name [set $$name]" } }' | tclsh | sed -e "s|$(BUILD_DIR)|BUILD|g"; \
 	   $(3); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
@@ -95,6 +100,10 @@ $(BUILD_DIR)/grt/inputs.sha: $(GRT_INPUTS) FORCE
 
 $(BUILD_DIR)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),route drt,openroad -version)
+
+# The ECO also hashes the extraction corners of the finish stage
+$(BUILD_DIR)/route_eco/inputs.sha: $(ROUTE_ECO_INPUTS) FORCE
+	$(call stamp,$(ROUTE_ECO_INPUTS),route_eco route drt,echo 'source $(FLOW)/settings.tcl; puts "finish_rcx_corners $$finish_rcx_corners"' | tclsh; openroad -version)
 
 $(BUILD_DIR)/route_report/inputs.sha: $(ROUTE_REPORT_INPUTS) FORCE
 	$(call stamp,$(ROUTE_REPORT_INPUTS),route drt,openroad -version)
@@ -144,6 +153,9 @@ $(BUILD_DIR)/grt/$(TOP).odb: $(BUILD_DIR)/grt/inputs.sha
 
 $(BUILD_DIR)/route/$(TOP).odb: $(BUILD_DIR)/route/inputs.sha
 	$(OPENROAD) -log $(@D)/route.log $(FLOW)/route.tcl
+
+$(BUILD_DIR)/route_eco/$(TOP).odb: $(BUILD_DIR)/route_eco/inputs.sha
+	$(OPENROAD) -log $(@D)/route_eco.log $(FLOW)/route_eco.tcl
 
 $(BUILD_DIR)/route_report/timing.rpt: $(BUILD_DIR)/route_report/inputs.sha
 	$(OPENROAD) -log $(@D)/route_report.log $(FLOW)/route_report.tcl
@@ -315,7 +327,7 @@ B1_SRAM_LIBS := $(foreach sram,$(SRAMS),$(B1_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 ECO_SCRIPTS := $(addprefix $(CURDIR)/eco/,b1_eco.tcl b1_check.tcl b1_mapping.tcl b1_netlist.tcl)
 
 B1_SYNTH_INPUTS := $(FLOW)/synth.tcl $(FLOW)/adder_map.v $(B1_SRAM_LIBS)
-B1_ROUTE_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(ECO_SCRIPTS) $(FLOW)/sram_antenna.tcl $(SRAM_LEFS)
+B1_ROUTE_INPUTS := $(BUILD_DIR)/route_eco/$(TOP).odb $(ECO_SCRIPTS) $(FLOW)/sram_antenna.tcl $(SRAM_LEFS)
 B1_FINISH_INPUTS := $(B1_DIR)/route/$(TOP).odb $(FLOW)/finish.tcl $(FLOW)/layout_image.py
 
 .PHONY: b1-synth b1-route b1-check b1-finish views-b1 signoff-b1
@@ -351,7 +363,7 @@ b1-check: $(B1_DIR)/route/$(TOP).odb
 	$(OPENROAD) -log $(B1_DIR)/route/b1_check.log $(CURDIR)/eco/b1_check.tcl
 
 $(B1_DIR)/final/$(TOP).odb: $(B1_DIR)/final/inputs.sha
-	BUILD_DIR=$(B1_DIR) $(OPENROAD) -log $(@D)/finish.log $(FLOW)/finish.tcl
+	BUILD_DIR=$(B1_DIR) FINISH_DB=$(B1_DIR)/route/$(TOP).odb $(OPENROAD) -log $(@D)/finish.log $(FLOW)/finish.tcl
 
 views-b1: $(B1_DIR)/final/$(TOP).odb $(B1_SRAM_LIBS)
 	@mkdir -p $(B1_DIR)/views/logs

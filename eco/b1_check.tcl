@@ -6,7 +6,7 @@ if {![info exists ::env(BUILD_DIR)]} {
 }
 set build_dir $::env(BUILD_DIR)
 source $root/flow/settings.tcl
-set a0_path $build_dir/route/$synth_top.odb
+set a0_path $build_dir/route_eco/$synth_top.odb
 if {[info exists ::env(B1_CHECK_A0)]} {
     set a0_path $::env(B1_CHECK_A0)
 }

@@ -12,11 +12,12 @@ proc progress {text} {
     puts [format "b1-eco: %s (%d s)" $text [expr {[clock seconds] - $started}]]
 }
 
-# Start from A0's routed database, ahead of the finish stage. Fill only
+# Start from A0's routed database after its timing ECO, ahead of the
+# finish stage. Fill only
 # goes into the sites that cells leave empty, and no cell moves here, so
 # the B1 finish places the same fill, and the router meets the layout
 # that routed A0.
-set db_path $build_dir/route/$synth_top.odb
+set db_path $build_dir/route_eco/$synth_top.odb
 if {[info exists ::env(ECO_DB)]} {
     set db_path $::env(ECO_DB)
 }

@@ -3,7 +3,11 @@
 source [file dirname [info script]]/settings.tcl
 set out $::env(BUILD_DIR)/final
 file mkdir $out
-read_db $::env(BUILD_DIR)/route/$synth_top.odb
+set database $::env(BUILD_DIR)/route_eco/$synth_top.odb
+if {[info exists ::env(FINISH_DB)]} {
+    set database $::env(FINISH_DB)
+}
+read_db $database
 set block [ord::get_db_block]
 
 # Fill the rows and connect the fill to the supplies
