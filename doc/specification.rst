@@ -906,7 +906,7 @@ flip-flops and SRAM clock pins alike. The latency at a pin is the midpoint of
 its early and late arrival, so that the 5% derates cancel. The spread of
 latency over all registers of a clock is not limited, because registers that
 exchange no data may differ by more. Hold at ff_n40C_1v95 is left to the hold
-repair of the clock-tree stage.
+repair of the clock-tree stage and of the ECO after detailed routing.
 
 
 Floorplan
@@ -1224,6 +1224,20 @@ the 1.56 mm2 of standard-cell rows needs about 240, so the distance rule sets
 the count. Extra groups sit beside each lane's rounding stage, beside the saturation unit
 and along the path from the spine to the configuration unit. The number and
 positions of the groups are set by the floorplan script.
+
+
+Flow
+====
+
+The block is built by a scripted OpenROAD flow in stages: synthesis,
+floorplan, power grid, placement, clock trees, global routing, detailed
+routing, a timing and electrical ECO, and finishing. Each round of the ECO
+extracts the routed layout at ss_100C_1v60 with the maximum and at
+ff_n40C_1v95 with the minimum RC rules, repairs slew, capacitance, fanout,
+setup and hold, and routes the changed nets again, and the build stops if a
+miss or a router marker is left after three rounds. The ECO neither resizes
+nor moves the spare cells and B1's tie cells, it buffers no clock net, and
+the cells that it adds are held to the spare reach like any other cell.
 
 
 B1 design-in

@@ -312,7 +312,8 @@ B1's layout is A0's routed database with the mapped spare cells connected
 and the two tie nets moved. ``make b1-route`` runs ``eco/b1_eco.tcl`` and then
 ``eco/b1_check.tcl``, and writes ``$BUILD_DIR/b1/route/ferrol_mme.odb``.
 ``make b1-finish`` runs the flow's own ``flow/finish.tcl`` with ``BUILD_DIR``
-set to ``$BUILD_DIR/b1``, so B1 gets fill, the netlist, the DEF, the SPEF of
+set to ``$BUILD_DIR/b1`` and ``FINISH_DB`` set to B1's routed database, so B1
+gets fill, the netlist, the DEF, the SPEF of
 each corner and the GDS with the SRAMs merged in ``$BUILD_DIR/b1/final``.
 ``make views-b1`` writes the hand-off views from there into
 ``$BUILD_DIR/b1/views`` with ``flow/views.tcl`` in the same way. A0's scripts
@@ -321,8 +322,8 @@ are not changed, so A0's stages rebuild nothing.
 Starting database
 -----------------
 
-The ECO reads A0's routed database (``$BUILD_DIR/route/ferrol_mme.odb``),
-not the finished one. The finish stage adds only fill and its supply
+The ECO reads A0's routed database after the timing ECO of the flow
+(``$BUILD_DIR/route_eco/ferrol_mme.odb``), not the finished one. The finish stage adds only fill and its supply
 connections, and fill goes into the sites that the cells leave empty. Since
 the ECO moves no cell, B1's finish places the same fill cells in the same
 sites as A0's, and the detailed router works on the same layout that routed
@@ -390,7 +391,7 @@ The script takes these variables.
      - Default
    * - ``ECO_DB``
      - A0 database to patch
-     - ``$BUILD_DIR/route/ferrol_mme.odb``
+     - ``$BUILD_DIR/route_eco/ferrol_mme.odb``
    * - ``ECO_SKIP_DETAILED_ROUTE``
      - With 1, stop after the incremental global route and write
        ``ferrol_mme.global.odb`` and ``ferrol_mme.global.v``. The make targets
@@ -423,7 +424,7 @@ registers and tie cells. A cone that reaches anything else fails.
   instance, and every port must keep its shape.
 
 ``B1_CHECK_A0`` and ``B1_CHECK_DB`` override the two databases
-(``$BUILD_DIR/route`` and ``$BUILD_DIR/b1/route``), and ``B1_CHECK_REPORT``
+(``$BUILD_DIR/route_eco`` and ``$BUILD_DIR/b1/route``), and ``B1_CHECK_REPORT``
 the report. ``make b1-check`` runs it on its own.
 
 B1 netlist and sign-off

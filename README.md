@@ -54,6 +54,10 @@ targets table below still gives r12's figures:
   route after it did not end on this congested layout, so the stage wrote no database (listed in
   the r16 to r18 record). The clock-tree stage moves clock pins off the upper nets of the tree,
   which brought clk_core's local skew from 0.649 to 0.542 ns.
+- A timing and electrical ECO stage follows detailed routing (`make route-eco`). It repairs on
+  extracted parasitics and routes the changed nets again, up to three rounds, and the finish stage
+  reads its database. It has run in full on a small test design only, and its extraction and repair
+  on r11's routed database ([runs/rECO-route-eco-stage.rst](runs/rECO-route-eco-stage.rst)).
 - Placement no longer changes from run to run. The cause was the net numbering of synthesis, not the
   checkout's path ([runs/repeatability.rst](runs/repeatability.rst)).
 - CI runs the flow through global placement only, in about 11 minutes.
@@ -132,7 +136,9 @@ It builds the block from the RTL to GDS, writes the route report, runs
 `signoff run signoff/ferrol_mme.toml` in full on the final database and GDS, and then the own
 checks (`make checks`). It then builds B1's layout and netlist and runs
 `signoff run signoff/ferrol_mme_b1.toml` (`make signoff-b1`). It fails if any of the three fails,
-and A0's and B1's verdict lines are repeated at the end. B1's run has not been made yet.
+and A0's and B1's verdict lines are repeated at the end. Because the finish stage reads the route
+ECO's database, `make signoff` stops at `make route-eco` while the block still misses timing or the
+router leaves markers. B1's run has not been made yet.
 In run r12 it took about 2 h 25 min after synthesis, 72 minutes of it in detailed routing and 37 in the tool's run, with other jobs on the machine. `SIGNOFF_JOBS` (default
 8) sets the tool's cores and `SIGNOFF_FLAGS=--record` adds its figures to `runs/signoff.csv`.
 
@@ -143,6 +149,7 @@ Other targets:
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make model-test` | the model's own tests |
 | `make synth`, `floorplan`, `pdn`, `place-global`, `place`, `cts`, `grt`, `route`, `finish` | one stage of the flow and those before it, each in `build/STAGE/` with its database |
+| `make route-eco` | the timing and electrical ECO on the routed database, in `build/route_eco/`: each round extracts ss_100C_1v60 and ff_n40C_1v95, repairs slew, capacitance, fanout, setup and hold, and routes the changed nets again, for up to three rounds, with each round's figures in `rounds.rpt`. It fails while a miss or a router marker is left, and `finish` reads its database |
 | `make route-report` | antennas, router markers, unrouted nets, and timing on extracted parasitics of the routed database, in `build/route_report/` |
 | `make check-floorplan` | the floorplan and scan check on the legalized database, with utilization from the global placement |
 | `make check-floorplan-global`, `signoff-early` | the floorplan and scan check, and `signoff run --early`, on the global placement, as CI runs them |
@@ -163,5 +170,5 @@ check (`top_layer = "met4"` in the specification's limits), so no own script rep
 Each own check was seen to fail once on a bad input ([runs/own_checks.rst](runs/own_checks.rst)).
 
 `build/` is not part of the repository. A stage is rebuilt only when the content of its inputs
-changes. Detailed routing runs on 12 threads whatever `THREADS` says, since its result depends on
+changes. Detailed routing, in the route stage and in the route ECO, runs on 12 threads whatever `THREADS` says, since its result depends on
 the count; the other stages take `THREADS` (default 8).
