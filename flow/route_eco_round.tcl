@@ -176,6 +176,23 @@ foreach net [$block getNets] {
     }
 }
 
+# Give the spare cells that a repair resized their own masters back
+proc restore_spares {step} {
+    global block cells db
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match spare_* $name] && [dict exists $cells $name]} {
+            set master [lindex [dict get $cells $name] 0]
+            if {[[$inst getMaster] getName] ne $master} {
+                $inst swapMaster [$db findMaster $master]
+                incr restored
+            }
+        }
+    }
+    progress "$step done, $restored spare cells given their own masters back"
+}
+
 # Repair slew, capacitance and fanout, then setup and hold. The test
 # controls are freed meanwhile, as in the clock-tree stage, so that the
 # paths of scan shift are repaired too. Setup repair neither removes nor
@@ -188,31 +205,18 @@ foreach object $held {
     $object setDoNotTouch 1
 }
 repair_design -verbose
-progress "repair_design done"
+restore_spares repair_design
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $route_eco_setup_margin -repair_tns 100 \
     -max_passes $route_eco_repair_passes -skip_last_gasp -skip_buffer_removal -skip_buffering -verbose
-progress "setup repair done"
+restore_spares "setup repair"
 repair_timing -hold -setup_margin $route_eco_setup_margin -hold_margin $route_eco_hold_margin -verbose
+restore_spares "hold repair"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach object $held {
     $object setDoNotTouch 0
 }
-progress "hold repair done"
 
-# Give resized spare cells their own masters back
-set restored 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match spare_* $name] && [dict exists $cells $name]} {
-        set master [lindex [dict get $cells $name] 0]
-        if {[[$inst getMaster] getName] ne $master} {
-            $inst swapMaster [$db findMaster $master]
-            incr restored
-        }
-    }
-}
-progress "$restored spare cells given their own masters back"
 
 # Legalize the new and resized cells with the others locked in place
 set added {}
@@ -239,7 +243,7 @@ foreach inst $added {
     dict incr masters [[$inst getMaster] getName]
 }
 set counts [lmap {name count} [lsort -stride 2 $masters] {format "%d %s" $count [regsub {^sky130_fd_sc_hd__} $name {}]}]
-progress "[llength $added] cells added ([join $counts {, }]) and [llength $resized] resized, legalized"
+progress "[llength $added] cells added[expr {[llength $counts] ? " ([join $counts {, }])" : ""}] and [llength $resized] resized, legalized"
 
 # Take the wires off each net whose pins changed or moved
 set touched {}
