@@ -10,14 +10,13 @@ proc progress {text} {
     puts [format "route-eco: %s (%d s)" $text [expr {[clock seconds] - $started}]]
 }
 
-# Let trials read another database, stop before routing, or route on
-# fewer threads (ROUTE_ECO_DRT_THREADS, read by each round). The make
-# target sets none of these.
+# Let trials read another database (ROUTE_ECO_DB), and let each round stop
+# before routing (ROUTE_ECO_STOP_BEFORE_ROUTE) or route on fewer threads
+# (ROUTE_ECO_DRT_THREADS). The make target sets none of these.
 set input $::env(BUILD_DIR)/route/$synth_top.odb
 if {[info exists ::env(ROUTE_ECO_DB)]} {
     set input $::env(ROUTE_ECO_DB)
 }
-set stop_before_route [expr {[info exists ::env(ROUTE_ECO_STOP_BEFORE_ROUTE)] && $::env(ROUTE_ECO_STOP_BEFORE_ROUTE)}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
 
 # Clear the results of an earlier run
