@@ -148,14 +148,18 @@ set place_spare_reach 80.0
 set place_spare_margin 12.0
 
 # Extra spare groups beside these cells (patterns of instance names), for
-# the two B1 changes: the lanes' rounding stage, the saturation fraction and
-# the STATUS read paths
+# the two B1 changes: the lanes' rounding stage and saturation capture
+# points, the saturation fraction and the STATUS read paths
 set place_spare_extra {
     rounding   {u_lane*.res_op*}
     saturation {u_saturation.frac* u_saturation.sat_*}
     status     {u_config.read2_reg_data* u_config.resp_data* u_monitor.wr_data* u_monitor.state*}
+    capture    {net:u_lane*.sat_add net:u_lane*.sat_round u_lane*.sum_last_reg}
 }
-set place_spare_extra_reach 40.0
+
+# Extra groups within this distance of each such cell. At 40 um two clamp
+# cells and a flag flop lay beyond the 80 um reach of the B1 patch (run r22)
+set place_spare_extra_reach 25.0
 set place_spare_path_from {u_lane*.acc*}
 set place_spare_path_to {u_config.*}
 

@@ -75,14 +75,32 @@ puts [format "spares: %d grid groups at a %.1f um pitch (at least %d for the are
 
 # Add groups beside the named stages, so that each of their cells has a
 # group of its own label within the nearer reach. A B1 patch needs several
-# gates at every bit of such a stage.
+# gates at every bit of such a stage. A pattern that begins with net: names
+# nets and stands for their drivers, whose names synthesis makes up.
 foreach {label patterns} $place_spare_extra {
     set label_groups {}
     set matched 0
+    set net_patterns {}
+    foreach pattern $patterns {
+        if {[string match net:* $pattern]} {
+            lappend net_patterns [string range $pattern 4 end]
+        }
+    }
+    set drivers {}
+    if {[llength $net_patterns] > 0} {
+        foreach net [$block getNets] {
+            foreach pattern $net_patterns {
+                if {[string match $pattern [$net getName]] && [set driver [$net getFirstOutput]] ne "NULL"} {
+                    dict set drivers [[$driver getInst] getName] 1
+                }
+            }
+        }
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
+        set driver [dict exists $drivers $name]
         foreach pattern $patterns {
-            if {![string match $pattern $name]} {
+            if {!$driver && ![string match $pattern $name]} {
                 continue
             }
             incr matched
