@@ -937,7 +937,7 @@ lie within the planned size, which was corrected to the first full-size
 synthesis at six lanes. ``LANES`` is 6, and the floorplan is laid out for
 six lanes only. The floorplan script sizes the outline from the netlist
 with spares taken at 5% of the cell area, since the reach grid and the
-extra groups came to 4.4% to 5.1%, and the tolerance on utilization is one
+extra groups came to 4.4% to 5.3%, and the tolerance on utilization is one
 point. The nine macros take 2.279 mm2 (2kbyte macro 683.10 x 416.54 um,
 1kbyte macro 479.78 x 397.50 um).
 
@@ -1237,9 +1237,11 @@ no standard cell is more than 80 um from a group.
 With drive-1 cells a group is 15 cells and about 108 um2. At the estimated cell
 area the 3% rule asks for about 200 groups, while a grid of 80 um pitch over
 the 1.56 mm2 of standard-cell rows needs about 240, so the distance rule sets
-the count. Extra groups sit beside each lane's rounding stage, beside the saturation unit
-and along the path from the spine to the configuration unit. The number and
-positions of the groups are set by the floorplan script.
+the count. Extra groups sit within 25 um of every cell of each lane's rounding
+stage, of the saturation unit's fraction and of the STATUS read paths, beside
+each lane's saturation capture points and along the path from the spine to the
+configuration unit, so that both B1 changes fit within reach (run r22). The
+number and positions of the groups are set by the placement script.
 
 
 Flow
