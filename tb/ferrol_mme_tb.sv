@@ -826,12 +826,18 @@ module ferrol_mme_tb;
     else fail("sol_in_ready high while CTRL.run is clear");
 
   // Resets
-  // Apply both resets, release the core first and ask for a monitor packet in the first router cycle
+  // Apply both resets, release the core first and ask for a monitor packet in the first router cycle.
+  // test_mode is 1 while the resets are asserted, so that every reset net falls with its pin. From random
+  // register starts a synchronizer's output can start at 0, and a register behind a closed clock gate then
+  // keeps its start value through the reset, because the simulator clears it only on a falling reset edge.
+  // Both synchronizers are cleared before test_mode drops, so no reset net moves then.
   task automatic power_up();
+    test_mode = 1'b1;
     #1;
     rst_core_n = 1'b0;
     rst_rtr_n = 1'b0;
     #1;
+    test_mode = 1'b0;
     checks_on = 1'b1;
     repeat (6) @(posedge clk_core);
     #1;
