@@ -34,7 +34,7 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
 .PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
-    check-scan check-x check-layout check-adder-map check-skew check-base-layers-test checks views signoff eco-rehearsal
+    check-scan check-x check-random-start check-layout check-adder-map check-skew check-base-layers-test checks views signoff eco-rehearsal
 flow: place
 
 synth: $(BUILD_DIR)/synth/$(TOP).v
@@ -197,7 +197,7 @@ signoff-early: $(BUILD_DIR)/place_global/$(TOP).odb
 # and the floorplan check then judge the global placement. Repair,
 # legalization and everything after them are left to make signoff.
 ci:
-	$(MAKE) -j 8 $(addprefix signoff-function-,mutants coverage bench) model-test check-adder-map check-base-layers-test signoff-early check-floorplan-global
+	$(MAKE) -j 8 $(addprefix signoff-function-,mutants coverage bench) model-test check-random-start check-adder-map check-base-layers-test signoff-early check-floorplan-global
 
 # Floorplan and scan targets on the legalized database
 check-floorplan: $(BUILD_DIR)/place/$(TOP).odb $(BUILD_DIR)/place_global/$(TOP).odb
@@ -213,9 +213,9 @@ clean-flow:
 FORCE:
 
 # Own sign-off checks: scan shift on the final netlist, unknown values at
-# the RTL's outputs after reset, the layout rules of the final database,
-# the local clock skew of the clock-tree database, and the base-layer check
-# on its test layouts
+# the RTL's outputs after reset, the bench from random register starts, the
+# layout rules of the final database, the local clock skew of the clock-tree
+# database, and the base-layer check on its test layouts
 CHECKS_DIR := $(BUILD_DIR)/checks
 
 check-scan: $(BUILD_DIR)/final/$(TOP).odb
@@ -227,6 +227,12 @@ check-adder-map:
 
 check-x:
 	python3 scripts/xcheck.py --design $(DESIGN) --work $(CHECKS_DIR)/xcheck
+
+# Every bench run from random register starts, on two seeds
+RANDOM_START_SEEDS ?= 3 4
+
+check-random-start:
+	python3 scripts/random_start.py --design $(DESIGN) --work $(CHECKS_DIR)/random_start --seeds $(RANDOM_START_SEEDS) --jobs 2
 
 check-layout: $(BUILD_DIR)/final/$(TOP).odb
 	$(OPENROAD) $(CURDIR)/scripts/check_layout.tcl
@@ -258,7 +264,7 @@ check-base-layers-test:
 # Run every own check, even after one fails
 checks: $(BUILD_DIR)/final/$(TOP).odb
 	@failed=""; \
-	for check in check-floorplan check-x check-scan check-layout check-adder-map check-skew check-base-layers-test; do \
+	for check in check-floorplan check-x check-random-start check-scan check-layout check-adder-map check-skew check-base-layers-test; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \

@@ -113,8 +113,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the function checks, the model's tests (which also check that the committed vectors are what
-the model writes), the self-tests of the adder map and the base-layer check, and the flow through
-global placement side by side. The function checks are `signoff run signoff/ferrol_mme.toml` with
+the model writes), the bench from random register starts, the self-tests of the adder map and the
+base-layer check, and the flow through global placement side by side. The function checks are `signoff run signoff/ferrol_mme.toml` with
 `--only lock,design,bench`, `--only coverage` and `--only mutants`, three runs so that their
 Verilator builds overlap, and coverage and mutants run on every change. On the global-placement
 database it then runs `signoff run --early` and `scripts/check_floorplan.tcl`, which holds the
@@ -147,7 +147,7 @@ Other targets:
 | `make route-report` | antennas, router markers, unrouted nets, and timing on extracted parasitics of the routed database, in `build/route_report/` |
 | `make check-floorplan` | the floorplan and scan check on the legalized database, with utilization from the global placement |
 | `make check-floorplan-global`, `signoff-early` | the floorplan and scan check, and `signoff run --early`, on the global placement, as CI runs them |
-| `make checks` | every own check: `check-floorplan`, `check-x` (four-state simulation, no control output unknown after reset), `check-scan` (a shift through every chain of the final netlist), `check-layout` (utilization of the L at global placement with the final figure beside it, spare area and reach, pin edges, spare flops on chains), `check-adder-map`, `check-skew` (local clock skew of register pairs on the clock-tree database against the specification's budget) and `check-base-layers-test` |
+| `make checks` | every own check: `check-floorplan`, `check-x` (four-state simulation, no control output unknown after reset), `check-random-start`, `check-scan` (a shift through every chain of the final netlist), `check-layout` (utilization of the L at global placement with the final figure beside it, spare area and reach, pin edges, spare flops on chains), `check-adder-map`, `check-skew` (local clock skew of register pairs on the clock-tree database against the specification's budget) and `check-base-layers-test` |
 | `make views` | hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF for each corner, SDC for each mode, and Liberty for each corner, each corner in an OpenROAD session of its own |
 | `make eco-rehearsal` | maps both B1 changes onto spare cells of the routed database, `build/eco/b1_rehearsal.rpt` (see [eco/README.rst](eco/README.rst)) |
 | `make b1-rtl`, `b1-vectors`, `b1-model-test`, `b1-bench` | the B1 tree in `build/b1/src` (A0 with the patches of `eco/` applied), its vectors from B1's model, the model's tests there, and the sign-off tool's bench check of B1 in `build/b1/bench` |
@@ -158,6 +158,7 @@ Other targets:
 | `make b1-synth` | B1's RTL synthesized with the flow's script, `build/b1/synth/ferrol_mme.v`, for the equivalence check |
 | `make signoff-b1` | `signoff run signoff/ferrol_mme_b1.toml` on B1's layout, with A0's final database as the frozen start |
 | `make check-b1-xor` | XORs every layer below mcon of B1's final GDS against A0's with `scripts/check_base_layers.py` into `build/b1/xor.rpt`, after building both final databases (see [eco/README.rst](eco/README.rst)) |
+| `make check-random-start` | every run of the bench in Verilator with all registers and memories started from random values, on seeds 3 and 4 (`RANDOM_START_SEEDS`), in `build/checks/random_start/`; about 1 min to build and 20 s to run |
 | `make check-base-layers-test` | runs the base-layer check on three small layouts in `build/checks/base_layers/`, which must pass on a met1 change and fail on a moved li1 shape |
 
 The routing-layer target (met1 to met4 for signals) is measured by the sign-off tool's `routing`
