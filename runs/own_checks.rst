@@ -361,3 +361,29 @@ a met1 change, in 196 to 231 s each. The B1 patch rehearsal guide
 (``eco/README.rst``, section Base-layer comparison) gives the rule for the
 base layers and the figures. The check has not run on a B1 GDS, which does
 not exist yet.
+
+Random starts
+-------------
+
+``scripts/random_start.py`` (``make check-random-start``, in ``make checks``
+and ``make ci``) builds the bench with Verilator in two states, with every
+register and memory started from a random value, and runs all 12 runs of
+``design.json`` on seeds 3 and 4 (``RANDOM_START_SEEDS``). A run passes when it
+ends with ``BENCH PASS`` and prints no error. The check fails when a run
+fails, when the bench does not build, or when Verilator, a source or the kit's
+cell models are missing. It builds in about 45 s, with the C++ compiled
+without optimization, and runs in about 15 s. The cause of the failures that it
+guards against is in the record of run rR (`rR <rR-random-start.rst>`_).
+
+It passed all 24 runs on the bench of 6345c86. On a copy of the tree with the
+bench as it was before that commit it failed all 24 runs, and make stopped with
+status 2:
+
+::
+
+   random_start: seed 3 test=workload: FAIL ERROR at 13.700 ns (core edge 1): rtr_in_ready or rtr_out_valid high during router reset, 0.4 s
+   random_start: seed 4 test=workload: FAIL ERROR at 6.666 ns (core edge 1): sol_in_ready high while CTRL.run is clear, 0.4 s
+   random_start: FAIL 24 of 24 runs from random starts (seeds 3, 4), logs in ...
+
+With ``PDK_ROOT`` pointing at a folder without the kit it failed with
+``random_start: FAIL missing:`` and the two cell model files, status 1.
