@@ -142,8 +142,12 @@ simulated time (see ``mutants/runs/NUMBER.log`` under the run's folder).
 Figures
 -------
 
-Both runs were ``signoff run signoff/ferrol_mme.toml --only
+The first three runs were ``signoff run signoff/ferrol_mme.toml --only
 bench,coverage,mutants -j 4`` from the work tree's root, with the same draw.
+After the bench's power-up change (6345c86, see the record of run rR,
+`rR <rR-random-start.rst>`_) the bench and the mutants ran in two runs,
+``--only bench`` and ``--only mutants``, each with ``-j 4`` and its own
+``--out`` folder.
 
 .. list-table::
    :header-rows: 1
@@ -165,34 +169,75 @@ bench,coverage,mutants -j 4`` from the work tree's root, with the same draw.
      - af1a72b (the bench as committed, with reworded comments)
      - 29 of 30, 96.7% (2 proved equivalent); survivor 26
      - 20 of 20, 100% (1 proved equivalent)
+   * - ``signoff-mutants``, after the power-up change
+     - 94d5696
+     - 29 of 30, 96.7% (2 proved equivalent); survivor 26
+     - 20 of 20, 100% (1 proved equivalent)
 
-In all three runs bench passed 16 of 16 items and coverage 3 of 3 (lines 99.871%,
-1,552 of 1,554; branches 98.931%, 648 of 655), with step 283 cycles and
-injection latency 43; the verdict was SIGNOFF PARTIAL, as ``--only`` leaves
-checks out. The README's mutants row still gives r12's figures (80% in control
+In the first three runs bench passed 16 of 16 items and coverage 3 of 3
+(lines 99.871%, 1,552 of 1,554; branches 98.931%, 648 of 655), with step 283
+cycles and injection latency 43; the verdict was SIGNOFF PARTIAL, as ``--only``
+leaves checks out. On 94d5696 bench passed 16 of 16 items in 414 s, again with
+step 283 cycles and latency 43, and mutants took 583 s. Coverage was not run
+there. The README's mutants row still gives r12's figures (80% in control
 logic, from an older commit) until the next recorded sign-off.
 
 Still surviving: 26, ``fetch_valid``
 ------------------------------------
 
-The ``resetpage`` section above applies exactly this mutant's case: a core
-reset in test mode 1 ns after the edge that ends a machine's cycle 0, when
-``fetch_valid`` is 1, and no clock edge inside the reset. The mutant keeps it
-at 1, so in the first cycle after the release ``st_valid`` is 1 with
-``st_word`` 0 (``fetch_word`` is reset). Nothing at the ports follows:
+No test in the bench can kill this mutant, because no sequence of inputs
+makes any output of the mutant differ from the design's.
 
-* in the sequencer no operand or product is taken from word 0;
-* the forward transform's angle capture sits behind its clock gate, whose
-  enable (``start``, its cycle marks and ``dq_valid``) is 0 after the reset;
-* the mechanical unit copies the word into ``theta_read``, which is read only
-  at word 14 of a start, and every start reloads it from its own word 0 first;
-* no start can come before CTRL.run is written again, many cycles later.
+``fetch_valid`` loads ``rd_en`` (``start`` or ``read_active``) at every core
+edge, and only ``st_valid`` reads it, at the next edge. Both ``start``, which
+needs the edge register's ``flit_valid``, and ``read_active`` are 0 while the
+core is in reset, so at any edge inside a reset the mutant loads 0, as the
+reset would. It differs from the design only after a reset with no clock edge
+inside it, which needs ``test_mode`` because a function-mode reset is held by
+its synchronizer over at least two edges, and only when a start or a state read
+was under way at the reset. ``st_valid`` is then 1 for one cycle after the
+release, with ``st_word`` at 0 because ``fetch_word`` keeps its reset. With
+``scan_en`` at 0, as in function, these are all the readers of that cycle:
 
-In function mode the reset synchronizer holds the core in reset over at least
-two edges, at which ``fetch_valid`` loads 0 from ``rd_en``. As far as this
-reasoning goes, the mutant is equivalent at the ports under every input the
-bench can apply; the tool's proof did not finish in its time. It stays as a
-known survivor in the draw over all modules, where the bar is met.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reader
+     - Effect of the extra cycle
+   * - Sequencer: ``take_*``, ``prep_valid``, ``vd_sum_load``, ``vq_sum_load``
+     - None, since none of them takes word 0.
+   * - ``u_transform_fwd``: ``theta_take``
+     - None, since its clock gate stays closed. Its enable (``start``, ``at``
+       and ``dq_valid``) is 0 after the reset.
+   * - ``u_mechanical``: clock enable
+     - The gate opens for one edge. ``theta_read`` takes the word in the
+       capture register, and ``sum``, ``carry``, ``result`` and ``t_sum_raw``
+       take new values. Every other register keeps its value, because its
+       condition is 0. ``theta_read`` reaches ``theta`` only at word 14 of a
+       start, and that start reloads it at word 0 first. ``sum`` to
+       ``t_sum_raw`` are written at every edge of a machine's computation
+       before they are read.
+
+No start can fall in that cycle, since ``sol_in_ready`` and CTRL.run are 0
+after the reset, and run can be set only by a WRITE through the flush
+handshake, many cycles later. The mutant therefore changes only internal state
+that every later start overwrites before it reads it. The interface
+specification gives no output that shows the state word stream, and the tool
+lets the bench reach only the ports.
+
+A local build outside the repository, never committed, ran the design and a
+copy with mutant 26 side by side under the bench of 6345c86 and compared all
+132 output bits of the two 0.5 ns after every edge of both clocks. In all 12 runs, from
+all zeros and from all ones, the outputs never differed. In ``resetpage`` the
+mutant was active: ``st_valid`` differed at one core edge and ``theta_read``
+at 19. The same comparison with a copy carrying mutant 97 (``since_start``
+without its reset) found ``sol_in_ready`` different at 45 sampling points of
+``resetpage``, so the comparison sees a difference where one exists.
+
+The tool's two proofs for it on 94d5696 ended at their processor-time limits
+(20 s and 18 s) without a result, so the mutant stays a survivor in the draw
+over all modules, where the bar is met.
 
 Left open
 ---------
@@ -205,7 +250,3 @@ Left open
 * Gate-level simulation (``gatesim``) was not run on the new checks: ``make
   synth`` does not start on this branch's base (d467b80), because the Makefile
   already lists ``flow/adder_map.v``, which arrives on main only with 0a21814.
-* The bench, unchanged by this work, fails at the first clock edge when the
-  RTL simulation starts its registers from random values (seeds 3 and 4).
-  The tool's bench and mutants checks start from fixed values and do not
-  show it. The cause was not traced.
