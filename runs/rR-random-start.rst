@@ -129,6 +129,10 @@ and runs in about 15 s.
      - all zeros, all ones
      - 24
      - 0
+   * - 6345c86, the sign-off tool's ``bench`` check on 94d5696
+     - fixed
+     - 12
+     - 0 (16 of 16 items, step 283 cycles, latency 43)
 
 ::
 
