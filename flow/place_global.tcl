@@ -51,7 +51,7 @@ set_dont_touch [get_cells {u_config.u_overflow_tie u_config.u_stepping_tie}]
 foreach output [lrange $kit_tie 1 2] {
     repair_tie_fanout [lindex $kit_tie 0]/$output
 }
-global_placement -density $place_density
+global_placement -density $place_density -max_phi_coef $place_max_phi_coef
 
 # Add spare groups and stitch the chains
 source [file dirname [info script]]/spares.tcl

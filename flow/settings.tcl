@@ -127,6 +127,12 @@ set pdn_macro_halo 2.0
 
 # Placement
 set place_density 0.70
+
+# The global placer's largest density-penalty step. At the default of 1.05
+# it diverged near an overflow of 0.17 and went back to an earlier snapshot
+# in every run at 45% utilization; at 1.0 it reached 0.10, and the bare
+# global route fell from 44,272 to 35,383 overflow (run r23).
+set place_max_phi_coef 1.0
 set place_signal_layers met1-met4
 set place_clock_layers met3-met4
 
