@@ -37,8 +37,17 @@ met4, the only signal layers, so global routing left about 83,000 overflow and d
 ended with about 415,000 markers, most of them shorts over the SRAMs and in the notch. After
 extraction the worst setup slack was -14.221 ns.
 
+**Where it stands.** The current flow has not reached detailed routing. Global routing of the
+hub floorplan still overflows: run r23, `make grt` in a clean clone of commit 9c3b4fd, left 17,536
+overflow at its first route and 18,932 after repair, with setup met at global route (+0.026 ns
+at ss_100C_1v60, hold +0.010 ns at ff_n40C_1v95)
+([runs/r21-r23-converged-placement.rst](runs/r21-r23-converged-placement.rst)). The specification
+requires no overflow before detailed routing, so routing, DRC, LVS, antennas, timing on extracted
+parasitics, the B1 metal ECO on a routed database, the hand-off views and release 1.0 have not run
+on it. The overflow is open in `signoff/pending` with its attempts and causes.
+
 **Since r12** the flow has changed in ways that no complete sign-off run has yet judged, so the
-targets table below still gives r12's figures:
+targets table below still gives r12's figures where no later run measured them:
 
 - Synthesis maps the carry-save adders to xor2, maj3 and half-adder cells: 98,225 cells instead of
   124,452 and 10% less routed wire (run r13, [runs/r13-adder-map.rst](runs/r13-adder-map.rst)).
@@ -51,13 +60,13 @@ targets table below still gives r12's figures:
   yet, so no detailed routing has run on it, as the specification requires.
 - Global routing repairs slew, capacitance and setup, and routes the block again in full after each
   repair; antennas are left to the rounds after detailed routing. The incremental routes that the
-  stage used before did not end on this congested layout. On r18's clock-tree database the stage
-  now ends in 11 minutes, with 27,072 overflow after its last route and a worst setup slack of
-  -1.049 ns (the repair reached -0.098 ns, and the new detours of the full route took most of it
-  back). Trials of placement density, routability-driven placement, the hub's place and width and
-  the router pins' span did not remove the overflow; at 30% utilization, beyond the die-area limit,
-  9,322 overflow remained at the notch corner (run r19,
-  [runs/r19-routability.rst](runs/r19-routability.rst)).
+  stage used before did not end on this congested layout. Trials of placement density,
+  routability-driven placement, the hub's place and width and the router pins' span did not remove
+  the overflow; at 30% utilization, beyond the die-area limit, 9,322 overflow remained at the notch
+  corner (run r19, [runs/r19-routability.rst](runs/r19-routability.rst)).
+- The global placer diverged in every run at 45% and went back to a placement with 17% density
+  overflow. With its largest density step at 1.0 it converges, and the first global route fell from
+  25,162 to 17,536 overflow (runs r21 and r23).
 - The clock-tree stage moves register clock pins off the upper nets of every tree, below the clock
   gates too, which brought clk_core's local skew from 0.649 ns (r12) to 0.314 ns on r18's
   placement, within its budget (run r20, [runs/r20-clock-skew.rst](runs/r20-clock-skew.rst)).
