@@ -61,8 +61,8 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Move the register clock pins that the tree builder left on the upper
-# nets of a tree to the nearest leaf of that tree, a net that drives
-# registers and no tree buffer. Run r14's tree had
+# nets of a tree to the nearest leaf of that tree, a net at the tree's leaf
+# level that drives registers and no tree buffer. Run r14's tree had
 # 250 register pairs over the skew budget, all with one register on an
 # upper net, which sees the clock 0.3 to 0.4 ns before the leaves. Each
 # clock gate's output is the root of a tree of its own, so that a pin
@@ -78,16 +78,19 @@ foreach inst [$block getInsts] {
     }
 }
 set moved 0
+set moved_short 0
 set stranded 0
 set leaf_nets_all {}
 foreach root $roots {
     set upper {}
     set leaf_nets {}
-    set queue [list $root]
+    set branches {}
+    set level_pins {}
+    set queue [list $root 0]
     while {[llength $queue]} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue net level]
         set drives_buffer 0
-        set drives_register 0
+        set registers 0
         foreach load [$net getITerms] {
             set inst [$load getInst]
             if {![$load isInputSignal]} {
@@ -96,17 +99,33 @@ foreach root $roots {
             if {[[$inst getMaster] getName] in $tree_masters} {
                 set next [[$inst findITerm X] getNet]
                 if {$next ne "NULL"} {
-                    lappend queue $next
+                    lappend queue $next [expr {$level + 1}]
                     set drives_buffer 1
                 }
             } elseif {![string match *dlclkp* [[$inst getMaster] getName]]
                     && [dict exists $register_names [$inst getName]/[[$load getMTerm] getName]]} {
-                set drives_register 1
+                incr registers
             }
         }
         if {$drives_buffer} {
             lappend upper $net
-        } elseif {$drives_register} {
+        } elseif {$registers} {
+            lappend branches $net $level
+            dict incr level_pins $level $registers
+        }
+    }
+
+    # Take the level that holds most register clock pins as the tree's
+    # leaf level. The tree builder hangs a sink that joins no cluster on the
+    # branch above, one buffer early, and a branch with only such sinks
+    # drives no tree buffer, so it is told from a leaf by its level.
+    set leaf_level [lindex [lsort -integer -stride 2 -index 1 -decreasing $level_pins] 0]
+    set short {}
+    foreach {net level} $branches {
+        if {$level < $leaf_level} {
+            lappend upper $net
+            dict set short [$net getName] 1
+        } else {
             lappend leaf_nets $net
             lappend leaf_nets_all $net
         }
@@ -139,11 +158,15 @@ foreach root $roots {
             }
             $load disconnect
             $load connect $best
-            incr moved
+            if {[dict exists $short [$net getName]]} {
+                incr moved_short
+            } else {
+                incr moved
+            }
         }
     }
 }
-puts "cts: $moved register clock pins moved from upper nets of [llength $roots] trees to leaves, $stranded left for want of a leaf"
+puts "cts: $moved register clock pins moved from upper nets and $moved_short from short branches of [llength $roots] trees to leaves, $stranded left for want of a leaf"
 
 # Find the leaf nets of each free tree, the ones that reach registers
 # without a clock gate on the way
