@@ -60,7 +60,10 @@ targets table below still gives r12's figures:
   [runs/r19-routability.rst](runs/r19-routability.rst)).
 - The clock-tree stage moves register clock pins off the upper nets of every tree, below the clock
   gates too, which brought clk_core's local skew from 0.649 ns (r12) to 0.314 ns on r18's
-  placement, within its budget (run r20, [runs/r20-clock-skew.rst](runs/r20-clock-skew.rst)).
+  placement, within its budget (run r20, [runs/r20-clock-skew.rst](runs/r20-clock-skew.rst)). It
+  also moves pins off a branch above the leaf level that drives only registers, where the tree
+  builder hangs sinks that join no cluster. On r23's converged placement this brought clk_core
+  from 0.493 ns to 0.342 ns (run r24, [runs/r24-clock-skew.rst](runs/r24-clock-skew.rst)).
 - A timing and electrical ECO stage follows detailed routing (`make route-eco`). It repairs on
   extracted parasitics and routes the changed nets again, up to three rounds, and the finish stage
   reads its database. It has run in full on a small test design only, and its extraction and repair
@@ -102,7 +105,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each | r12 |
-| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns | r12, r20, `scripts/check_skew.tcl` |
+| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns | r12, r20, r24, `scripts/check_skew.tcl` |
 | B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups), not yet measured on a routed database | r11, rB1, r22, `eco/b1_rehearsal.tcl` |
 | B1 bench | every run passes on B1's RTL | 16 of 16 items (`make b1-bench`); the same bench fails on A0's RTL in 4 runs | rB1 |
 | B1 layout | metal-only, with no cell added or moved and the layers through li1 as in A0 | a trial ECO on r18's clock-tree database, up to the incremental global route, rewired 198 pins and added, removed or moved no cell. Its 35 logic checks match, and sign-off's `equiv` proved it equal to B1's synthesized RTL. It is not routed in detail, since no routed A0 database exists | r18 trial, [eco/README.rst](eco/README.rst) |
