@@ -309,10 +309,11 @@ Skew
 ----
 
 The specification limits local skew, between flip-flops that exchange data, to
-0.40 ns on ``clk_core`` and 0.60 ns on ``clk_rtr`` at ss_100C_1v60. On r18's
-clock-tree database ``scripts/check_skew.tcl`` measured 0.542 ns on
-``clk_core``, with 13 register pairs over the budget, and 0.319 ns on
-``clk_rtr``. Local skew stays inside the block. At the ports the latency of an
+0.40 ns on ``clk_core`` and 0.60 ns on ``clk_rtr`` at ss_100C_1v60. With the
+clock-tree stage as it stands, ``scripts/check_skew.tcl`` measured 0.342 ns on
+``clk_core`` and 0.057 ns on ``clk_rtr`` on r23's placement (run r24), and
+0.314 ns and 0.041 ns on r18's (run r20). The latencies in the table above are
+r18's and will change with the final tree. Local skew stays inside the block. At the ports the latency of an
 edge register can lie anywhere within the spread of the table, and the
 sign-off's port-skew figure was 0.404 ns at worst in run r12, when it passed.
 

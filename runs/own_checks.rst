@@ -309,7 +309,9 @@ worst pair (+0.744 ns) does. The flow was not changed here, so the miss stayed
 open (``clock-skew`` in ``signoff/pending``). Run r20 later found that the move
 skipped registers with brackets in their names and every tree below a clock
 gate. With both gaps closed, the check passes on r18's placement at 0.314 ns,
-and the row was removed (see the r20 record).
+and the row was removed (see the r20 record). On r23's placement it failed
+again (0.493 ns, two pairs from spare flops on a lone branch of the tree), and
+run r24 closed it at 0.342 ns.
 
 The check was seen to fail on four bad inputs:
 

@@ -107,8 +107,9 @@ What failed or went unchecked
 -----------------------------
 
 * Global routing still overflows, so detailed routing was not started.
-* clk_core's local skew fails on r23's placement; the fix of r20 was
-  judged on r18's placement.
+* clk_core's local skew failed on r23's placement; the fix of r20 had
+  been judged on r18's placement. Run r24 found the cause (three spare flops
+  alone on a branch above the leaf level) and closed it at 0.342 ns.
 * Legalization moved one cell by 1,022.7 um in r23 (``max displacement``
   in the placement log); the cell was not traced.
 * The spare groups take 5.79% of the standard-cell area in r23, above the
