@@ -1,7 +1,7 @@
-r21 and r23: clean clones to global route, and a global placement that converges
-==================================================================================
+r21, r23 and r25: clean clones to global route, and a global placement that converges
+=======================================================================================
 
-Runs r21 and r23 were ``make grt`` in fresh clones with an empty
+Runs r21, r23 and r25 were ``make grt`` in fresh clones with an empty
 environment, at eight threads. r21 ran commit f4f67c7 (the stage of r19,
 the clock tree of r20 and the spare groups of r22). r23 ran commit 9c3b4fd,
 which differs from it in one setting of the global placer.
@@ -85,6 +85,30 @@ The flow from clean clones
    * - Setup and hold at global route after repair
      - -0.402 ns, -0.080 ns
      - +0.026 ns, +0.010 ns
+
+Run r25 repeated r23 in a clean clone with one change, the global placer's
+routability mode, which had lowered the bare route of the converged placer
+from 35,383 to 32,225 overflow (6.70 m against 6.47 m). Through the whole
+flow it changed little and cost timing, so the flow keeps it off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r23
+     - r25 (routability mode)
+   * - Setup after placement, after the tree
+     - -0.281 ns, +0.144 ns
+     - +0.082 ns, +0.148 ns
+   * - First global route: overflow, wirelength
+     - 17,536, 6.86 m
+     - 17,410, 7.08 m
+   * - Last global route: overflow, wirelength
+     - 18,932, 6.96 m
+     - 18,733, 7.21 m
+   * - Setup and hold at global route after repair
+     - +0.026 ns, +0.010 ns
+     - -0.244 ns, -0.027 ns
 
 In r23 the setup repair at global route met timing (18 endpoints, all
 repaired with 10 resized cells and 4 buffers removed), and the full route
