@@ -1,7 +1,7 @@
-r21, r23 and r25: clean clones to global route, and a global placement that converges
-=======================================================================================
+r21 to r26: clean clones to global route, and a global placement that converges
+================================================================================
 
-Runs r21, r23 and r25 were ``make grt`` in fresh clones with an empty
+Runs r21, r23, r25 and r26 were ``make grt`` in fresh clones with an empty
 environment, at eight threads. r21 ran commit f4f67c7 (the stage of r19,
 the clock tree of r20 and the spare groups of r22). r23 ran commit 9c3b4fd,
 which differs from it in one setting of the global placer.
@@ -126,6 +126,20 @@ r23's two skew pairs start at spare flip-flops, whose clocks arrive
 earliest (spare_162_flop at 2.534 ns against a mean of 2.902 ns), and end
 on scan inputs: the worst is spare_169_flop to u_saturation.md[15]_reg
 (+0.493 ns, capture late).
+
+The flow as landed
+------------------
+
+Run r26 was ``make grt`` and ``make check-skew`` in a clean clone of commit
+6f6dd55, which adds the clock-tree fix of r24 to r23's flow. Placement is
+r23's. After the tree, setup is +0.144 ns and hold +0.050 ns, and clk_core's
+local skew is 0.342 ns (clk_rtr 0.057 ns), within budget. The first global
+route left 17,593 overflow, the last 18,653, and setup and hold at global
+route after repair are +0.012 ns and +0.034 ns.
+
+.. figure:: images/r26-congestion.png
+
+   r26's last global route, the flow as landed.
 
 What failed or went unchecked
 -----------------------------

@@ -38,9 +38,10 @@ ended with about 415,000 markers, most of them shorts over the SRAMs and in the 
 extraction the worst setup slack was -14.221 ns.
 
 **Where it stands.** The current flow has not reached detailed routing. Global routing of the
-hub floorplan still overflows: run r23, `make grt` in a clean clone of commit 9c3b4fd, left 17,536
-overflow at its first route and 18,932 after repair, with setup met at global route (+0.026 ns
-at ss_100C_1v60, hold +0.010 ns at ff_n40C_1v95)
+hub floorplan still overflows: run r26, `make grt` in a clean clone of commit 6f6dd55, left 17,593
+overflow at its first route and 18,653 after repair, with setup met at global route (+0.012 ns
+at ss_100C_1v60, hold +0.034 ns at ff_n40C_1v95) and clk_core's local skew within budget
+(0.342 ns)
 ([runs/r21-r23-converged-placement.rst](runs/r21-r23-converged-placement.rst)). The specification
 requires no overflow before detailed routing, so routing, DRC, LVS, antennas, timing on extracted
 parasitics, the B1 metal ECO on a routed database, the hand-off views and release 1.0 have not run
