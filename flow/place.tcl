@@ -31,6 +31,10 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Keep a site free on each side of the tie cells, as in the later stages,
+# since conb_1 next to some cells breaks npc.2
+set_placement_padding -masters [lindex $kit_tie 0] -left 1 -right 1
+
 # Let legalization move cells far. The notch is blocked for placement, but
 # cells can still land between the L-shaped rows and a macro halo.
 detailed_placement -max_displacement {1000 200}

@@ -76,8 +76,32 @@ proc may_end_chain {inst domain} {
     return [expr {![samples_foreign $inst $domain]}]
 }
 
-# Order each domain's flops along a serpentine of horizontal bands
-set band [expr {10 * $floorplan_row_height}]
+# Find a location's place along a Hilbert curve over a grid of 2^order
+proc hilbert_index {x y order} {
+    set size [expr {1 << $order}]
+    set index 0
+    for {set step [expr {$size >> 1}]} {$step > 0} {set step [expr {$step >> 1}]} {
+        set rx [expr {($x & $step) > 0}]
+        set ry [expr {($y & $step) > 0}]
+        incr index [expr {$step * $step * ((3 * $rx) ^ $ry)}]
+        if {!$ry} {
+            if {$rx} {
+                set x [expr {$size - 1 - $x}]
+                set y [expr {$size - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+# Order each domain's flops along a Hilbert curve over the die. Bands that
+# ran across the whole width joined flops on both sides of a macro (91 scan
+# wires over a macro in run r26); the curve stays local and starts and ends
+# on the south edge, where the scan ports are.
+set die [$block getDieArea]
+set grid_order 12
+set grid_scale [expr {double((1 << $grid_order) - 1) / max([$die dx], [$die dy])}]
 set chains {}
 set chain_domains {}
 set first_stages {}
@@ -85,10 +109,9 @@ foreach domain $place_scan_domains {
     set keyed {}
     foreach inst [dict get $domain_flops $domain] {
         lassign [$inst getLocation] x y
-        set row [expr {int($y / [dbu $band])}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        lappend keyed [list [hilbert_index [expr {int($x * $grid_scale)}] [expr {int($y * $grid_scale)}] $grid_order] $inst]
     }
-    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    set ordered [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
 
     # Keep each synchronizer's second stage right behind its first stage, so
     # that the first stage drives nothing else. A scan wire to another flop
