@@ -251,14 +251,17 @@ marks.
    * - FR-2
      - Fault. The south channel was sized to fill every track (143 nets at
        2.94 tracks a um in 49 um).
-     - Fixed. Both port-0 channels are sized at 70% of their tracks, the use
-       held at the cut lines (``floorplan_channel_use``), which gives
-       81.6 um with the halo.
+     - Fixed, then taken back. Sized at 70% of their tracks, the use held
+       at the cut lines (``floorplan_channel_use``), both port-0 channels
+       were 81.6 um wide with the halo, and global routing overflowed 49,596
+       against 29,160 with every track (runs r17 and r16), since the spine
+       and the channel under the upper macros lost that height. The flow
+       sizes them with every track (59.84 um).
    * - FR-3
      - Fault. The north channel of 40 um had no net count behind it and is
        softly blocked.
      - Fixed. Sized like the south channel for the upper macros' 142
-       port-0 nets (81.6 um). It stays softly blocked for placement, since
+       port-0 nets (59.84 um, as FR-2). It stays softly blocked for placement, since
        it is a dead end and carries only wires.
    * - FR-4
      - Fault. The hub breaks the 65% rule and spills into the channel under

@@ -1057,8 +1057,8 @@ and the saturation curves. Global routing left 22,435 overflow there against
      - Configuration unit, both asynchronous FIFOs, the monitor packer and
        the router port registers, against the two inner edges
 
-The floorplan script writes the sizes into its log. From the netlist of
-commit 815bc1c they are:
+The floorplan script writes the sizes into its log. In run r26 (a clean
+clone of commit 6f6dd55) they are:
 
 .. list-table::
    :header-rows: 1
@@ -1073,17 +1073,17 @@ commit 815bc1c they are:
    * - Core margin, macro halo
      - 10.12, 10.0
    * - West strip, hub, lane gap, notch corner (lower band)
-     - 50.14, 460.00, 63.02, 88.78
+     - 50.14, 459.54, 63.02, 89.24
    * - South channel, spine, north strip of the lower band
-     - 81.60, 171.40, 40.00
-   * - Channel under the upper macros, north channel
-     - 136.00, 81.60
+     - 59.84, 193.16, 40.00
+   * - Channel under the upper macros (above the north strip), north channel
+     - 157.76, 62.18
    * - ``u_coef[0]``, ``u_coef[1]``, ``u_coef[2]`` (lower left corner)
-     - (60.26, 92.48), (1203.36, 92.48), (1949.48, 92.48)
+     - (60.26, 70.72), (1202.90, 70.72), (1949.02, 70.72)
    * - ``u_coef[3]``, ``u_coef[4]``, ``u_coef[5]``
-     - (60.26, 680.42), (1203.36, 680.42), (1949.48, 680.42)
+     - (60.26, 680.42), (1202.90, 680.42), (1949.02, 680.42)
    * - ``u_sine``, ``u_state``, ``u_satcurve``
-     - (50.12, 1272.96), (569.92, 1272.96), (1089.72, 1272.96)
+     - (50.12, 1294.72), (570.38, 1294.72), (1090.64, 1294.72)
 
 The floorplan script derives every width from the cell area of each region
 at no more than 65% local density, as in the rows arrangement:
@@ -1130,10 +1130,13 @@ that face is turned toward the logic that uses it.
 
 The south channel carries the port-0 buses of the first row: each macro's
 read data to the configuration unit and the write data, address and mask
-that the three share, 143 nets. At 70% of 2.94 tracks a um, the use held at
-the cut lines, they need 70 um and the 10 um halo. The north channel is
-sized in the same way for the upper macros' 142 port-0 nets. The second
-row's port 0 faces the channel under the upper macros.
+that the three share, 143 nets. At 2.94 tracks a um they need 49 um and the
+10 um halo, 59.84 um on the row grid. The north channel is sized in the same
+way for the upper macros' 142 port-0 nets. With 70% of the tracks, the use
+held at the cut lines, both channels were 81.60 um wide, the spine and the
+channel under the upper macros lost that height, and global routing
+overflowed 49,596 against 29,160 (runs r17 and r16). The second row's port 0
+faces the channel under the upper macros.
 
 Channels and blockages
 ----------------------
