@@ -51,7 +51,53 @@ set_dont_touch [get_cells {u_config.u_overflow_tie u_config.u_stepping_tie}]
 foreach output [lrange $kit_tie 1 2] {
     repair_tie_fanout [lindex $kit_tie 0]/$output
 }
+
+# Place each SRAM read-data capture register beside its data pin, just
+# outside the halo, and hold it there while the rest is placed. A read gets
+# only the half cycle after the falling edge, and left free the placer drew
+# these registers up to a millimetre away, across other macros, onto other
+# clock branches than their macro's (run r28).
+set halo [[odb::dbDoubleProperty_find $block "macro halo"] getValue]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set captured {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ni $kit_sram_masters} {
+        continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^dout[01]\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set offset [expr {$halo + ($bit % 2) * $row_height}]
+        foreach load [$net getITerms] {
+            set register [$load getInst]
+            if {[[$load getMTerm] getName] ne "D" || ![string match *__sdf* [[$register getMaster] getName]]} {
+                continue
+            }
+            set width [[$register getMaster] getWidth]
+            if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+                set y [expr {[$box yMin] - [dbu [expr {$offset + $row_height}]]}]
+            } else {
+                set y [expr {[$box yMax] + [dbu $offset]}]
+            }
+            $register setLocation [expr {$x - $width / 2}] $y
+            $register setPlacementStatus FIRM
+            lappend captured $register
+        }
+    }
+}
+puts "place: [llength $captured] read-data capture registers placed beside their SRAM pins"
 global_placement -density $place_density -max_phi_coef $place_max_phi_coef
+foreach register $captured {
+    $register setPlacementStatus PLACED
+}
 
 # Add spare groups and stitch the chains
 source [file dirname [info script]]/spares.tcl
