@@ -99,6 +99,72 @@ foreach register $captured {
     $register setPlacementStatus PLACED
 }
 
+# Move the cells that global placement left in the notch to the middle of
+# the pins that they connect to outside it. The placer stops with a tenth
+# of the cell area still overlapping, and legalization dragged the cells
+# in the notch up to a millimetre to the nearest row (run r28).
+set notch {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc in_notch {inst} {
+    global notch
+    lassign $notch x0 y0 x1 y1
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
+}
+set stranded {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![$inst isFixed] && [in_notch $inst]} {
+        lappend stranded $inst
+    }
+}
+for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    foreach inst $stranded {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getITermCount] > 50} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || [in_notch $cell]} {
+                    continue
+                }
+                set box [$other getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        set middle [expr {[llength $xs] / 2}]
+        set x [lindex [lsort -integer $xs] $middle]
+        set y [lindex [lsort -integer $ys] $middle]
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        incr moved
+    }
+    set left 0
+    foreach inst $stranded {
+        incr left [in_notch $inst]
+    }
+    puts "place: $moved cells moved out of the notch in round $round, $left still in it"
+}
+
 # Add spare groups and stitch the chains
 source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/scan_chains.tcl
