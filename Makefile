@@ -284,9 +284,9 @@ checks: $(BUILD_DIR)/final/$(TOP).odb
 
 # Hand-off views from the final database, each timing corner and each
 # mode's constraints in an OpenROAD session of its own
-VIEW_SESSIONS := layout func shift ss_100C_1v60 ff_n40C_1v95
+VIEW_SESSIONS := layout func shift ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-views: $(BUILD_DIR)/final/$(TOP).odb
+views: $(BUILD_DIR)/final/$(TOP).odb $(BUILD_DIR)/synth/$(TOP).v $(SRAM_LIBS)
 	@mkdir -p $(BUILD_DIR)/views/logs
 	for session in $(VIEW_SESSIONS); do \
 	    VIEWS_SESSION=$$session $(OPENROAD) -log $(BUILD_DIR)/views/logs/$$session.log $(FLOW)/views.tcl || exit 1; \
@@ -392,7 +392,7 @@ b1-check: $(B1_DIR)/route/$(TOP).odb
 $(B1_DIR)/final/$(TOP).odb: $(B1_DIR)/final/inputs.sha
 	BUILD_DIR=$(B1_DIR) FINISH_DB=$(B1_DIR)/route/$(TOP).odb $(OPENROAD) -log $(@D)/finish.log $(FLOW)/finish.tcl
 
-views-b1: $(B1_DIR)/final/$(TOP).odb $(B1_SRAM_LIBS)
+views-b1: $(B1_DIR)/final/$(TOP).odb $(B1_DIR)/synth/$(TOP).v $(B1_SRAM_LIBS)
 	@mkdir -p $(B1_DIR)/views/logs
 	for session in $(VIEW_SESSIONS); do \
 	    BUILD_DIR=$(B1_DIR) VIEWS_SESSION=$$session $(OPENROAD) -log $(B1_DIR)/views/logs/$$session.log $(FLOW)/views.tcl || exit 1; \

@@ -11,14 +11,46 @@ set source [file dirname $database]
 set session $::env(VIEWS_SESSION)
 set estimate [expr {[info exists ::env(VIEWS_ESTIMATE)] && $::env(VIEWS_ESTIMATE)}]
 
-# Layout views: abstract, netlist, and the finished GDS and parasitics
+# Layout views: abstract, netlists, and the finished GDS and parasitics
 if {$session eq "layout"} {
     read_db $database
+    set block [ord::get_db_block]
+
+    # Find the notch at the L's inner corner
+    set die [$block getDieArea]
+    set points [[$block getDieAreaPolygon] getPoints]
+    set notch {}
+    for {set index 0} {$index < [$points size]} {incr index} {
+        set point [$points get $index]
+        if {[$point x] > [$die xMin] && [$point x] < [$die xMax] && [$point y] > [$die yMin] && [$point y] < [$die yMax]} {
+            set notch [list [$point x] [$point y] [$die xMax] [$die yMax]]
+        }
+    }
+    if {![llength $notch]} {
+        puts "views: the die of $database is not an L"
+        exit 1
+    }
+
+    # Clear the notch before writing the abstract, since the abstract is the
+    # bounding box and its obstructions would give the router's place to the
+    # block. Resetting the die to its bounding box removes the obstructions
+    # that an L-shaped die keeps over the notch, and the floorplan's own are
+    # deleted here. The database is not written back.
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] >= $notch_x0 && [$box yMin] >= $notch_y0 && [$box xMax] <= $notch_x1 && [$box yMax] <= $notch_y1} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
     write_abstract_lef $out/$synth_top.lef
     puts "views: $out/$synth_top.lef"
     write_verilog -remove_cells $finish_fill_cells $out/$synth_top.v
     puts "views: $out/$synth_top.v"
-    set copies [list $source/$synth_top.gds $out/$synth_top.gds]
+
+    # Copy the synthesized netlist and the finished layout
+    set copies [list $::env(BUILD_DIR)/synth/$synth_top.v $out/$synth_top.synth.v $source/$synth_top.gds $out/$synth_top.gds]
     foreach {corner rules} $finish_rcx_corners {
         lappend copies $source/$synth_top.$corner.spef $out/$synth_top.$corner.spef
     }
@@ -95,5 +127,17 @@ read_sdc $sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-write_timing_model -library_name ${synth_top}_$corner -cell_name $synth_top $out/$synth_top.$corner.lib
-puts "views: $out/$synth_top.$corner.lib"
+set model $out/$synth_top.$corner.lib
+write_timing_model -library_name ${synth_top}_$corner -cell_name $synth_top $model
+
+# State the SRAMs' typical-only view at the head of the model
+set channel [open $model]
+set text [read $channel]
+close $channel
+set channel [open $model w]
+puts $channel "/* Timing model of $synth_top at $corner, written by flow/views.tcl with write_timing_model."
+puts $channel "   The SRAMs have only a typical view (TT, 1.8 V, 25 C), which this corner reads as well,"
+puts $channel "   so any figure that rests on SRAM timing is an estimate. */"
+puts -nonewline $channel $text
+close $channel
+puts "views: $model"
