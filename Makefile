@@ -34,7 +34,8 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
 .PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route route-eco route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
-    check-scan check-x check-random-start check-layout check-adder-map check-skew check-base-layers-test checks views signoff eco-rehearsal
+    check-scan check-x check-random-start check-layout check-adder-map check-skew check-base-layers-test checks views signoff eco-rehearsal \
+    check-views check-views-b1 check-views-lef check-views-gds check-views-netlists check-views-corners
 flow: place
 
 synth: $(BUILD_DIR)/synth/$(TOP).v
@@ -291,6 +292,57 @@ views: $(BUILD_DIR)/final/$(TOP).odb $(BUILD_DIR)/synth/$(TOP).v $(SRAM_LIBS)
 	for session in $(VIEW_SESSIONS); do \
 	    VIEWS_SESSION=$$session $(OPENROAD) -log $(BUILD_DIR)/views/logs/$$session.log $(FLOW)/views.tcl || exit 1; \
 	done
+
+# Check the hand-off views of VIEWS_BUILD as their readers use them: the
+# abstract in OpenROAD beside a stand-in for the router, the GDS in
+# KLayout, both netlists in Yosys, each timing model in OpenSTA and Yosys
+# and the three side by side, and the parasitics and constraints in
+# OpenSTA on the final netlist. Every check runs, even after one fails.
+VIEWS_BUILD ?= $(BUILD_DIR)
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+VIEW_CHECKS := check-views-lef check-views-gds check-views-netlists $(addprefix check-views-lib-,$(VIEW_CORNERS)) check-views-corners \
+    $(addprefix check-views-spef-,$(VIEW_CORNERS)) $(addprefix check-views-sdc-,$(VIEW_MODES))
+STA := sta -no_init -no_splash -exit
+
+check-views:
+	@failed=""; \
+	for check in $(VIEW_CHECKS); do \
+	    echo "check-views: $$check on $(VIEWS_BUILD)/views"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-views: FAIL$$failed"; exit 1; fi; \
+	echo "check-views: all $(words $(VIEW_CHECKS)) view checks passed"
+
+check-views-b1:
+	$(MAKE) --no-print-directory check-views VIEWS_BUILD=$(B1_DIR)
+
+check-views-lef:
+	BUILD_DIR=$(VIEWS_BUILD) $(OPENROAD) $(CURDIR)/scripts/check_views_lef.tcl
+
+check-views-gds:
+	$(PYTHON_EXE) scripts/check_views_gds.py --views $(VIEWS_BUILD)/views --top $(TOP) --macros $(SRAMS)
+
+# Each timing model in OpenSTA and then in Yosys, even after OpenSTA fails
+check-views-lib-%:
+	@mkdir -p $(VIEWS_BUILD)/checks/views
+	@status=0; \
+	BUILD_DIR=$(VIEWS_BUILD) VIEWS_READ=liberty VIEWS_CORNER=$* $(STA) scripts/check_views_sta.tcl || status=1; \
+	BUILD_DIR=$(VIEWS_BUILD) VIEWS_READ=liberty VIEWS_CORNER=$* $(YOSYS) $(VIEWS_BUILD)/checks/views/yosys.$*.log -c scripts/check_views_yosys.tcl || status=1; \
+	exit $$status
+
+check-views-netlists:
+	@mkdir -p $(VIEWS_BUILD)/checks/views
+	BUILD_DIR=$(VIEWS_BUILD) VIEWS_READ=netlists $(YOSYS) $(VIEWS_BUILD)/checks/views/yosys.netlists.log -c scripts/check_views_yosys.tcl
+
+check-views-corners:
+	BUILD_DIR=$(VIEWS_BUILD) VIEWS_READ=corners $(STA) scripts/check_views_sta.tcl
+
+check-views-spef-%:
+	BUILD_DIR=$(VIEWS_BUILD) VIEWS_READ=spef VIEWS_CORNER=$* $(STA) scripts/check_views_sta.tcl
+
+check-views-sdc-%:
+	BUILD_DIR=$(VIEWS_BUILD) VIEWS_READ=sdc VIEWS_MODE=$* $(STA) scripts/check_views_sta.tcl
 
 # Full sign-off: the tool's run on the finished layout, the own checks, and
 # then B1's run. Both verdict lines are repeated at the end, and any
