@@ -344,10 +344,10 @@ check-views-spef-%:
 check-views-sdc-%:
 	BUILD_DIR=$(VIEWS_BUILD) VIEWS_READ=sdc VIEWS_MODE=$* $(STA) scripts/check_views_sta.tcl
 
-# Full sign-off: the tool's run on the finished layout, the own checks, and
-# then B1's run. Both verdict lines are repeated at the end, and any
-# failure fails. B1 runs from a make of its own, so that a B1 build that
-# fails still leaves A0's verdict.
+# Full sign-off: the tool's run on the finished layout, the own checks, A0's
+# hand-off views and their checks, and then B1's run. Both verdict lines
+# are repeated at the end, and any failure fails. B1 runs from a make of
+# its own, so that a B1 build that fails still leaves A0's verdict.
 # SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
 signoff: finish route-report
 	rm -rf $(BUILD_DIR)/signoff/full $(BUILD_DIR)/signoff/b1.log
@@ -356,13 +356,16 @@ signoff: finish route-report
 	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=$$?; \
 	checks=0; \
 	$(MAKE) --no-print-directory checks || checks=1; \
+	views=0; \
+	$(MAKE) --no-print-directory views check-views || views=1; \
 	b1=0; \
 	$(MAKE) --no-print-directory signoff-b1 || b1=1; \
 	echo "signoff: $$(tail -n 1 $(BUILD_DIR)/signoff/full.log) (exit $$status)"; \
 	if [ $$checks -ne 0 ]; then echo "signoff: own checks FAIL"; else echo "signoff: own checks pass"; fi; \
+	if [ $$views -ne 0 ]; then echo "signoff: hand-off views FAIL"; else echo "signoff: hand-off views pass"; fi; \
 	if [ -f $(BUILD_DIR)/signoff/b1.log ]; then echo "signoff: B1 $$(tail -n 1 $(BUILD_DIR)/signoff/b1.log) (exit $$b1)"; \
 	else echo "signoff: B1 not judged, since its layout or netlist was not built (exit $$b1)"; fi; \
-	[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$b1 -eq 0 ]
+	[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$views -eq 0 ] && [ $$b1 -eq 0 ]
 
 # B1: a copy of the tree with the patches of eco/ applied, its vectors and
 # its bench. The A0 sources are left as they are.
