@@ -103,7 +103,6 @@ set block_inst [$block findInst u_block]
 set router_inst [$block findInst u_router]
 lassign [$block_inst getLocation] block_x block_y
 set router_box [$router_inst getBBox]
-set block_box [$block_inst getBBox]
 puts [format "check_views_lef: placed %s at (%.2f, %.2f) and the stand-in at (%.2f, %.2f) on a %.2f x %.2f um die" \
     $synth_top [um $block_x] [um $block_y] [um [$router_box xMin]] [um [$router_box yMin]] \
     [um [[$block getDieArea] dx]] [um [[$block getDieArea] dy]]]
