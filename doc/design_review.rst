@@ -281,9 +281,11 @@ marks.
    * - FR-8
      - Risk. A met5 obstruction in the notch may block the chip's grid in
        the abstract.
-     - Open. The notch is the router's and holds nothing of the block on
-       any layer. The abstract view should describe the L by an outline;
-       this is not done yet.
+     - Partly. The notch is the router's and holds nothing of the block on
+       any layer. The abstract is the bounding box, since LEF gives a macro
+       no other outline, and it leaves the notch without obstruction or pin.
+       ``make check-views`` places a stand-in for the router there and
+       fails on any shape of the block under it (run rV).
    * - FR-9
      - Gap. Pin layers and positions; ``rtr_in`` had no span limit.
      - Fixed. Layers are in the pin table, and both router groups keep

@@ -48,13 +48,11 @@ The notch holds nothing of the block. It is a placement blockage and an
 obstruction on each layer of the kit's technology LEF, from the wells to met5,
 so the router can take all of it.
 
-The abstract view does not describe the L yet (case FR-8 of the design review,
-open). An abstract written from r19's global-route database with the command of
-the layout view (``write_abstract_lef``) gives the block as its bounding box
-(``SIZE 2731.48 BY 1765.28``) and fills the notch with obstructions on nwell,
-pwell, li1 and met1 to met5. Your placement and routing tools will therefore
-see the router overlap the block, and you must allow that overlap in the
-notch.
+The abstract view gives the block as its bounding box (``SIZE 2731.48 BY
+1765.28`` for r18's outline), because LEF has no other outline for a macro.
+The L shows in its obstructions and pins, none of which lies in the notch (see
+Hand-off views). Your placement tools will see the router overlap the block's
+bounding box, and you must allow that overlap in the notch.
 
 
 Pins
@@ -425,13 +423,16 @@ Hand-off views
 
 ``make views`` writes A0's views into ``build/views`` from A0's final
 database, and ``make views-b1`` writes B1's into ``build/b1/views`` from B1's
-final database with the same script (``flow/views.tcl``). Each target builds
-its final database first when it is missing or out of date. Each timing corner
-and each mode is written by a separate OpenROAD run.
+final database with the same script (``flow/views.tcl``). Each target first
+builds its final database and its synthesized netlist when they are missing
+or out of date. The layout views, each mode and each timing corner are
+written by separate OpenROAD runs. With several corners loaded,
+``write_timing_model`` gives the fast model the slow clock-to-output, which
+would hide hold misses at the chip level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 24 34
+   :widths: 18 26 22 34
 
    * - View
      - File
@@ -445,13 +446,17 @@ and each mode is written by a separate OpenROAD run.
      - ``ferrol_mme.lef``
      -
      - Outline, pins and obstructions for chip placement and routing
-   * - Netlist
+   * - Final netlist
      - ``ferrol_mme.v``
      -
-     - Chip simulation and equivalence, without fill cells
+     - Chip simulation and timing, without fill cells
+   * - Synthesized netlist
+     - ``ferrol_mme.synth.v``
+     -
+     - Equivalence with the RTL, before scan, spares and repair
    * - Parasitics
      - ``ferrol_mme.CORNER.spef``
-     - ss_100C_1v60, ff_n40C_1v95, tt_025C_1v80
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
      - Timing of the block in a flat chip analysis
    * - Constraints
      - ``ferrol_mme.MODE.sdc``
@@ -459,25 +464,127 @@ and each mode is written by a separate OpenROAD run.
      - The block's constraints as timed on its built trees
    * - Timing model
      - ``ferrol_mme.CORNER.lib``
-     - ss_100C_1v60, ff_n40C_1v95
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
      - Liberty model of the ports for chip timing
 
-There is no Liberty model at the typical corner. The models time each port from
-its clock pin, so the latency of the block's trees lies inside their arcs (a
-trial model of run r06 gave ``sol_out_valid`` a clock-to-output of 4.380 ns at
-ss_100C_1v60). Time the block either with the models or with the port budgets
-and the mean latency above, and not with both. The port arcs pass through no
-macro, because the ports are registered at the block edge. Paths through a
-macro inside the block rest on the SRAMs' typical-only view at the slow and
-fast corners, and their timing is an estimate.
+Abstract
+--------
+
+The abstract is written from the final database with its notch cleared. The
+database keeps an obstruction over the notch on every layer, from the
+L-shaped die and from the floorplan, and an abstract written from it as it is
+fills the notch with obstructions from nwell to met5, so the router could not
+be placed there. ``flow/views.tcl`` therefore resets the die to its bounding
+box and deletes the floorplan's notch obstructions before it writes the
+abstract. The database itself is not written back. What remains in the notch
+is what the router of the block left there, which must be nothing.
+
+Timing models
+-------------
+
+The models time each port from its clock pin, so the latency of the block's
+trees lies inside their arcs (in run rV, on r12's layout, ``sol_out_valid``
+had a clock-to-output of 5.639 ns at ss_100C_1v60 and 1.989 ns at
+ff_n40C_1v95 at the smallest load). Time the models with propagated clocks.
+With ideal clocks OpenSTA takes the models' clock-tree arcs out of every
+clock-to-output, and the same arc then read 0.03 ns at ff_n40C_1v95. Time the
+block either with the models or with the port budgets and the mean latency
+above, and not with both.
+
+Every data port has an arc except the reserved bits 79:76 of ``sol_in_data``
+and ``sol_out_data``. ``scan_en`` and ``test_mode`` have none, because both
+modes' constraints hold them at a constant, so the chip must time them from
+its own test constraints. The models also list ``VDD`` and ``VSS`` as inputs
+without arcs, which you can leave open in the chip netlist.
+
+Estimates
+---------
+
+The SRAMs have only a typical view (TT, 1.8 V, 25 C), and the flow reads it
+at every corner. The models at ss_100C_1v60 and ff_n40C_1v95 therefore carry
+the SRAMs' typical arcs and pin loads, and each model says so in a comment
+at its head. The port arcs pass through no macro, because the ports are
+registered at the block edge, but the trees drive the SRAMs' clock pins.
+Paths through a macro inside the block, in the models and in a flat analysis
+with the SPEF, are estimates at the slow and fast corners.
 
 How the views are checked
 -------------------------
 
-``flow/views.tcl`` stops with status 1 when the GDS or the SPEF of a corner is
-missing beside the final database, or when a corner has no cell library. It
-does not check the views further. A0's final database and GDS, from which the
-views are written, are judged by ``make signoff``.
+``make check-views`` reads every view of ``build/views`` as its reader uses
+it, and ``make check-views-b1`` does the same for ``build/b1/views``. They
+need the views folder, the kit and the SRAMs' run-time views in
+``build/kit``, and no database. Each check prints its progress and a pass or
+FAIL line, and ``make check-views`` runs all twelve and then names those that
+failed. A missing view, a view that does not read, and any mismatch fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Target
+     - Reader
+     - Check
+   * - ``check-views-lef``
+     - OpenROAD
+     - Reads the kit's technology LEF and the abstract, writes a stand-in for
+       the router into ``build/checks/views`` (a macro the size of the notch
+       with an obstruction on every layer) and places both on a die with the
+       stand-in in the notch. No obstruction or pin of the block may share
+       area with the stand-in. Every signal pin must be on the edge and layer
+       of the Pins section, the router groups within 200 um of the notch
+       corner and each group in the order valid, ready and data from bit 0.
+       The signal pins must be the final netlist's ports, and ``VDD`` and
+       ``VSS`` must be on met5. The notch is sized from the bounding box as
+       the floorplan sizes it (40% by 35%, on the site and row grid).
+   * - ``check-views-gds``
+     - KLayout
+     - One top cell ``ferrol_mme``, whose bounding box equals the abstract's
+       size. Both SRAM layouts hold diffusion and poly shapes and are placed
+       as often as the netlist holds them, and no cell under the top is
+       empty.
+   * - ``check-views-netlists``
+     - Yosys
+     - The synthesized and the final netlist each link
+       (``hierarchy -check``) on the kit's cell black boxes and the SRAMs'
+       views, and their ports are the same.
+   * - ``check-views-lib-CORNER``
+     - OpenSTA, Yosys
+     - OpenSTA reads the model and compares its pins with the netlist's
+       ports. It links a top with one instance of the block, defines both
+       clocks, sets a zero external delay at each port in its clock's domain,
+       and requires a timing arc at every port but those named under Timing
+       models. Yosys reads the model with ``read_liberty -lib`` and links the
+       same top with ``hierarchy -check``.
+   * - ``check-views-corners``
+     - OpenSTA
+     - Reads the three models as corners of one run. Every output must
+       arrive soonest at ff_n40C_1v95 and latest at ss_100C_1v60.
+   * - ``check-views-spef-CORNER``
+     - OpenSTA
+     - Reads the final netlist on the kit's cells at the corner and the
+       SRAMs' views, then the SPEF. ``read_spef`` must give no warning, no
+       driver may be partly annotated, and no driver whose net reaches a load
+       may be left without parasitics. Drivers whose net reaches no load are
+       not extracted and are only counted: 5,257 in run rV (spare cells, the
+       trees' dummy loads, unused tie outputs and the reserved input bits).
+   * - ``check-views-sdc-MODE``
+     - OpenSTA
+     - Reads the final netlist at ss_100C_1v60 and the mode's constraints.
+       ``read_sdc`` must give no warning, both clocks must be defined, and
+       ``check_setup -verbose`` may report only the missing input delay of
+       ``rst_core_n`` and ``rst_rtr_n``, which the constraints bound with
+       ``set_max_delay`` from the port.
+
+``make signoff`` runs ``make views`` and ``make check-views`` after the own
+checks, and its result includes theirs. B1's views are not part of it. After
+``make signoff-b1``, run ``make views-b1 check-views-b1``.
+
+The checks do not compare the pin centres with the table under Pins, since
+those change with the final layout, and they do not check that the
+obstructions cover every part of the L, that the arcs of the models agree
+with a flat timing of the block, or that the GDS matches the netlist, which is
+LVS and part of ``make signoff``.
 
 B1's layout is judged against A0 by three targets:
 
@@ -502,12 +609,22 @@ B1's layout is judged against A0 by three targets:
 Because B1's pins, outline and met5 are held to A0's, the chip floorplan does
 not change from A0 to B1. The two abstracts have not been compared.
 
-No view of the current flow has been built yet, for A0 or for B1, because no
-routed database exists. On the final database of run r11 the views script ran
-once for the layout, each mode and each corner, and each run exited 0, but those
-views were not read further. On the trial ECO of r18's clock-tree database,
-``make views-b1`` wrote the abstract and the netlist and stopped at the missing
-GDS. The base-layer check has run on test copies of an older A0 GDS only.
+Rehearsal on r12's layout
+-------------------------
+
+No final database of the current flow exists, because no routed database
+does. Run rV wrote and checked the views of run r12's final database, an
+earlier floorplan that routed with shorts. ``make views`` wrote all twelve
+files in 4 min 47 s, and ``make check-views`` took 2 min 29 s. Eleven of the twelve
+checks passed. The abstract check failed on two items, both of which come
+from r12's layout and not from the views. r12's router left met1 and met2
+wires in the notch, up to 505 um into it, which the abstract shows as 1,160
+obstruction shapes under the stand-in. r12's router pins also spread over
+600 um of the notch edges, from before the 200 um limit. The current flow's
+floorplan keeps the pins within the limit (``scripts/check_floorplan.tcl``).
+On the trial ECO of r18's clock-tree database, ``make views-b1`` wrote the
+abstract and the netlist and stopped at the missing GDS. ``make views-b1``
+and ``make check-views-b1`` have not run on a finished B1 layout.
 
 
 A0 and B1 for firmware

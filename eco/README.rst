@@ -316,8 +316,10 @@ set to ``$BUILD_DIR/b1`` and ``FINISH_DB`` set to B1's routed database, so B1
 gets fill, the netlist, the DEF, the SPEF of
 each corner and the GDS with the SRAMs merged in ``$BUILD_DIR/b1/final``.
 ``make views-b1`` writes the hand-off views from there into
-``$BUILD_DIR/b1/views`` with ``flow/views.tcl`` in the same way. A0's scripts
-are not changed, so A0's stages rebuild nothing.
+``$BUILD_DIR/b1/views`` with ``flow/views.tcl`` in the same way, with B1's
+synthesized netlist from ``make b1-synth``, and ``make check-views-b1`` reads
+them back as ``make check-views`` does A0's. A0's scripts are not changed, so
+A0's stages rebuild nothing.
 
 Starting database
 -----------------

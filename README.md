@@ -80,6 +80,11 @@ targets table below still gives r12's figures where no later run measured them:
   on r11's routed database ([runs/rECO-route-eco-stage.rst](runs/rECO-route-eco-stage.rst)).
 - Placement no longer changes from run to run. The cause was the net numbering of synthesis, not the
   checkout's path ([runs/repeatability.rst](runs/repeatability.rst)).
+- The hand-off views add the Liberty model at tt_025C_1v80 and the synthesized netlist, and the
+  abstract leaves the notch free of obstructions. `make check-views` reads every view back. On
+  r12's final database 11 of its 12 checks passed, and the abstract check failed on r12's own
+  wires in the notch and router pins beyond 200 um of its corner (run rV,
+  [runs/rV-views.rst](runs/rV-views.rst)).
 - CI runs the flow through global placement only, in about 11 minutes.
 
 **RTL freeze.** The RTL was frozen at commit ac510d4. A later change to the RTL needs a reason from
@@ -155,8 +160,8 @@ The full sign-off is:
 
 It builds the block from the RTL to GDS, writes the route report, runs
 `signoff run signoff/ferrol_mme.toml` in full on the final database and GDS, and then the own
-checks (`make checks`). It then builds B1's layout and netlist and runs
-`signoff run signoff/ferrol_mme_b1.toml` (`make signoff-b1`). It fails if any of the three fails,
+checks (`make checks`) and the hand-off views with their checks (`make views check-views`). It then builds B1's layout and netlist and runs
+`signoff run signoff/ferrol_mme_b1.toml` (`make signoff-b1`). It fails if any of the four fails,
 and A0's and B1's verdict lines are repeated at the end. Because the finish stage reads the route
 ECO's database, `make signoff` stops at `make route-eco` while the block still misses timing or the
 router leaves markers. B1's run has not been made yet.
@@ -175,7 +180,8 @@ Other targets:
 | `make check-floorplan` | the floorplan and scan check on the legalized database, with utilization from the global placement |
 | `make check-floorplan-global`, `signoff-early` | the floorplan and scan check, and `signoff run --early`, on the global placement, as CI runs them |
 | `make checks` | every own check: `check-floorplan`, `check-x` (four-state simulation, no control output unknown after reset), `check-random-start`, `check-scan` (a shift through every chain of the final netlist), `check-layout` (utilization of the L at global placement with the final figure beside it, spare area and reach, pin edges, spare flops on chains), `check-adder-map`, `check-skew` (local clock skew of register pairs on the clock-tree database against the specification's budget) and `check-base-layers-test` |
-| `make views` | hand-off views in `build/views/`: GDS, abstract LEF, netlist, SPEF for each corner, SDC for each mode, and Liberty for each corner, each corner in an OpenROAD session of its own |
+| `make views` | hand-off views in `build/views/`: GDS, abstract LEF with the notch free, final and synthesized netlists, SPEF and Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and SDC for each mode, each corner in an OpenROAD session of its own |
+| `make check-views`, `check-views-b1` | reads every view of `build/views` (or `build/b1/views`) as its reader does: the abstract in OpenROAD beside a stand-in for the router, the GDS in KLayout, the netlists in Yosys, the Liberty models in OpenSTA and Yosys, and the SPEF and SDC in OpenSTA on the final netlist (see the integration notes, Hand-off views); about 2.5 min |
 | `make eco-rehearsal` | maps both B1 changes onto spare cells of the routed database, `build/eco/b1_rehearsal.rpt` (see [eco/README.rst](eco/README.rst)) |
 | `make b1-rtl`, `b1-vectors`, `b1-model-test`, `b1-bench` | the B1 tree in `build/b1/src` (A0 with the patches of `eco/` applied), its vectors from B1's model, the model's tests there, and the sign-off tool's bench check of B1 in `build/b1/bench` |
 | `make b1-nets` | checks that the synthesized A0 netlist holds the nets that the B1 patch taps, `build/eco/b1_nets.rpt` |
