@@ -198,8 +198,46 @@ netlist were written. The layout session then stopped because the database
 has no GDS or SPEF beside it. The clock-to-output of ``sol_out_valid`` at the
 smallest load is 4.380 ns at ss_100C_1v60 and 1.654 ns at ff_n40C_1v95.
 
-Not run: ``make signoff`` and ``make views`` on a finished layout, which does
-not exist yet.
+``make views`` later ran on r12's final database, and ``make check-views``
+read its views back (run rV, under View checks).
+
+View checks
+-----------
+
+``make check-views`` reads the twelve files of ``build/views`` with the tool
+that uses each: OpenROAD for the abstract beside a stand-in for the router,
+KLayout for the GDS, Yosys for both netlists and the timing models, and
+OpenSTA for the timing models, the SPEF and the constraints. The integration
+notes (Hand-off views) list what each check judges. It runs every check, and
+it exits with status 1 when a view is missing or does not read or a check
+finds a mismatch. It needs the views of a final database, so it is not part
+of ``make checks`` or CI. ``make signoff`` runs it after ``make views``.
+
+On the views of r12's final database (run rV) it took 2 min 29 s. Eleven
+checks passed, and the abstract check failed on r12's layout, with 1,160
+shapes of the router's met1 and met2 wiring in the notch and 51 router pins
+beyond 200 um of the notch corner.
+
+Copies of rV's views with one broken file each made the matching check fail
+with status 1. The rV record lists all nine cases:
+
+::
+
+   check_views_lef: FAIL pin_list: 1 port bits have no pin, first sol_in_valid
+   check_views_sta liberty ss_100C_1v60: FAIL .../ferrol_mme.ss_100C_1v60.lib does not read: Error: 164 ... line 3205, syntax error
+   check_views_sta corners: FAIL 128 of 128 outputs do not arrive soonest at the fast corner and latest at the slow,
+       first rtr_in_ready (3.887, 2.077, 3.887 ns)
+   check_views_sta spef tt_025C_1v80: FAIL read_spef gave 0 warnings, 0 drivers partly annotated,
+       100 drivers with a load unannotated, first clk_core, 23 s
+   check_views_sta sdc shift: FAIL read_sdc stopped: Error 130: ferrol_mme.shift.sdc line 543, pin  not found.
+   check_views_gds: FAIL srams: sky130_sram_2kbyte_1rw1r_32x512_8 has no diff or poly shapes;
+       sky130_sram_1kbyte_1rw1r_32x256_8 has no diff or poly shapes
+
+The truncated model is the ss_100C_1v60 one cut after 100,000 bytes, the
+corner case the ff_n40C_1v95 model replaced by the ss_100C_1v60 one, and the
+SPEF case the tt_025C_1v80 SPEF without its first 100 nets. Not tried on a
+bad input: a LEF pin on the wrong edge alone (r12's router pins fail that
+item already) and the constraints' clock item.
 
 Adder map
 ---------
