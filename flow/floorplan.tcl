@@ -377,6 +377,9 @@ for {set column 0} {$column < 2} {incr column} {
     set x [expr {$margin_x + $channel + $column * ($upper_width + $upper_gap) + $upper_width}]
     lappend channels [list $x $upper_y [expr {$x + $upper_gap}] [expr {$upper_y + $upper_height}]]
 }
+
+# The strip between the second macro row and the notch is a channel too
+lappend channels [list $core_notch_x [expr {[lindex $row_y 1] + $coef_height}] [expr {$die_width - $margin_x}] $core_notch_y]
 set blocked {}
 foreach rect $channels {
     lassign $rect x0 y0 x1 y1
