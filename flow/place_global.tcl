@@ -165,6 +165,73 @@ for {set round 0} {$round < 3} {incr round} {
     puts "place: $moved cells moved out of the notch in round $round, $left still in it"
 }
 
+# Move the cells that global placement left over a macro or its halo to
+# the side of the macro where their nets lie. Legalization would take the
+# nearest side, often the far one from their nets.
+set keepouts {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+        set box [$macro getBBox]
+        set margin [dbu [expr {$halo + 1.0}]]
+        lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
+proc net_span {inst x y} {
+    set length 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getITermCount] > 50} {
+            continue
+        }
+        set xs [list $x]
+        set ys [list $y]
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} {
+                continue
+            }
+            set box [$other getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set length [expr {$length + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+    return $length
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set best {}
+        foreach candidate [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+            set span [net_span $inst {*}$candidate]
+            if {$best eq "" || $span < [lindex $best 0]} {
+                set best [list $span {*}$candidate]
+            }
+        }
+        lassign $best span bx by
+        $inst setLocation [expr {$bx - [$box getDX] / 2}] [expr {$by - [$box getDY] / 2}]
+        incr moved
+        break
+    }
+}
+puts "place: $moved cells moved off the macros to the side of their nets"
+
 # Add spare groups and stitch the chains
 source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/scan_chains.tcl
