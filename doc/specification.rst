@@ -1144,8 +1144,9 @@ Channels and blockages
 The strips between a macro and the core edge are dead ends and every
 channel narrower than 45 um carries only wires, so the floorplan script
 blocks them softly for placement. Cells that the placer leaves there would
-take the tracks at their mouths. Lane gaps, the spine, the hub and the
-channel under the upper macros stay open.
+take the tracks at their mouths. The 40 um strip between the second macro
+row and the notch's lower edge is such a channel. Lane gaps, the spine, the
+hub and the channel under the upper macros stay open.
 
 The layer adjustments of global routing (0.3, 0.25, 0.1 and 0.1 on met1 to
 met4) are set once, in ``flow/settings.tcl``. The global placer runs without
@@ -1154,18 +1155,30 @@ its routability mode, so placement does not read them.
 Routability
 -----------
 
-The floorplan does not yet route clean at global route. With the hub
-arrangement, global routing leaves about 25,000 overflow (runs r18 and
-r19). Two causes add up. At 45% utilization the netlist needs 56% of the
-met1 to met4 tracks of the free area before any detour, with the horizontal
-layers at 67%, so the detours of the rip-up rounds spread overflow over the
-whole lane field. The configuration unit, the outbound FIFO and the router
-port meet at the notch corner, and the lower band reaches it only through
-the 40 um strip between the second macro row and the notch edge. At 30%
-utilization, beyond the die-area limit, 9,322 overflow remained at that
-corner (run r19). Placement density, the routability mode of the placer,
-the hub's place and width and the span of the router pins were tried and
+The floorplan does not yet route clean at global route. In run r34 global
+routing left 8,996 overflow at its first route and 10,424 after repair.
+At 45% utilization the netlist needs about half of the met1 to met4 tracks
+of the free area before any detour. The hub, the lane gap and the 50 um
+west strip carry the wires between the spine, the upper band and the
+notch corner, and where they are full the router moves wires onto the
+macros, where no track exists. Two thirds of the overflow lies there (runs
+r27 and r34). Placement density, the routability mode of the placer, the
+hub's place and width, the span of the router pins, the place of the
+configuration unit and the orientation of the upper macros were tried and
 did not remove it.
+
+Four placement rules lowered the overflow from 17,593 to 8,996 (runs r28
+to r34):
+
+- The scan chains follow a Hilbert curve over the die, so that no chain
+  runs along a band across the whole width and over the macros in it.
+- Each SRAM read-data capture register is placed beside its data pin,
+  outside the halo, before global placement, and held there while the rest
+  is placed.
+- Cells that global placement leaves in the notch are moved to the middle
+  of the pins they connect to before legalization.
+- The strip between the second macro row and the notch is a channel under
+  45 um and is blocked softly (see Channels and blockages).
 
 Pins
 ----

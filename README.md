@@ -38,14 +38,17 @@ ended with about 415,000 markers, most of them shorts over the SRAMs and in the 
 extraction the worst setup slack was -14.221 ns.
 
 **Where it stands.** The current flow has not reached detailed routing. Global routing of the
-hub floorplan still overflows: run r26, `make grt` in a clean clone of commit 6f6dd55, left 17,593
-overflow at its first route and 18,653 after repair, with setup met at global route (+0.012 ns
-at ss_100C_1v60, hold +0.034 ns at ff_n40C_1v95) and clk_core's local skew within budget
-(0.342 ns)
-([runs/r21-r23-converged-placement.rst](runs/r21-r23-converged-placement.rst)). The specification
-requires no overflow before detailed routing, so routing, DRC, LVS, antennas, timing on extracted
-parasitics, the B1 metal ECO on a routed database, the hand-off views and release 1.0 have not run
-on it. The overflow is open in `signoff/pending` with its attempts and causes.
+hub floorplan still overflows: run r34, `make grt` in a fresh clone of commit 22965ca, left 8,996
+overflow at its first route and 10,424 after repair, against 17,593 in r26. Setup at global route
+after the bounded repair is -0.971 ns at ss_100C_1v60 (lane 1's multiply stage), hold +0.009 ns at
+ff_n40C_1v95, and clk_core's local skew is within budget (0.345 ns)
+([runs/r28-r35-placement-fixes.rst](runs/r28-r35-placement-fixes.rst)). Two thirds of the overflow
+lies over the macros, on wires that the router moves there when the hub, the lane gap and the
+west strip are full ([runs/r27-macro-crossings.rst](runs/r27-macro-crossings.rst)). The
+specification requires no overflow before detailed routing, so routing, DRC, LVS, antennas, timing
+on extracted parasitics, the B1 metal ECO on a routed database, the hand-off views of the current
+flow and release 1.0 have not run on it. The overflow is open in `signoff/pending` with its attempts
+and causes.
 
 **Since r12** the flow has changed in ways that no complete sign-off run has yet judged, so the
 targets table below still gives r12's figures where no later run measured them:
@@ -85,7 +88,16 @@ targets table below still gives r12's figures where no later run measured them:
   r12's final database 11 of its 12 checks passed, and the abstract check failed on r12's own
   wires in the notch and router pins beyond 200 um of its corner (run rV,
   [runs/rV-views.rst](runs/rV-views.rst)).
-- CI runs the flow through global placement only, in about 11 minutes.
+- Four fixes at placement cut the first global route's overflow from 17,593 to 8,996 (runs r28 to
+  r34). The scan chains follow a Hilbert curve instead of bands across the whole width, which had
+  stepped over macros. The SRAM read-data capture registers are placed beside their data pins, as
+  the architecture places them, instead of up to a millimetre away. Cells that global placement
+  leaves in the notch are moved to the middle of their nets before legalization, which had dragged
+  them up to 1,023 um. The 40 um strip between the second macro row and the notch is blocked
+  softly like every channel under 45 um. Moving the solver-link pins and moving cells off the
+  macros to the side of their nets made things worse and were taken back
+  ([runs/r28-r35-placement-fixes.rst](runs/r28-r35-placement-fixes.rst)).
+- CI runs the flow through global placement only, in about 9 to 11 minutes.
 
 **RTL freeze.** The RTL was frozen at commit ac510d4. A later change to the RTL needs a reason from
 a report, a review or a failing test, stated in its commit message; the one change since (8bca3b0)
@@ -103,25 +115,25 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r23 (current flow, not routed): after placement -0.281 ns, after the tree +0.144 ns, at global route -0.923 ns before repair and +0.026 ns after | r12, r23 |
-| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r23: +0.050 ns after the tree and +0.010 ns at global route, at ff_n40C_1v95 | r12, r23 |
+| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r34 (current flow, not routed): after placement +0.053 ns, after the tree +0.039 ns, at global route -2.232 ns before repair and -0.971 ns after (miss at global route) | r12, r34 |
+| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r34: +0.042 ns after the tree and +0.009 ns at global route, at ff_n40C_1v95 | r12, r34 |
 | router clock | 50 MHz, 0.60 ns setup uncertainty | met at sign-off in r11: worst clk_rtr endpoint setup +7.290 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95 (the tool's `sta.tsv`); port skew 0.404 ns in r12 | r11, r12 |
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
 | sixteen machines per step | at most 300 cycles | 283 cycles (`FIGURE step_cycles`) | r12 sign-off `bench` |
 | injection latency | at most 44 cycles | 43 cycles | r12 sign-off `bench` |
 | size | planned size 120,000 cells at LANES = 6 (the first full-size synthesis count), at most 1.5 times that | 124,452 cells after synthesis, 119,896 without buffers and ties; sign-off counted 1.1989e+05 (r12, against the earlier bar of 111,000) | r12 |
-| utilization | 45% at global placement, with spares | 45.45% at global placement; 49.51% on the final database (r12). 45.55% at global placement (r23) | r12, r23, `scripts/check_layout.tcl` |
+| utilization | 45% at global placement, with spares | 45.45% at global placement; 49.51% on the final database (r12). 45.43% at global placement (r34) | r12, r34, `scripts/check_layout.tcl` |
 | outline | L, router in the northeast 40% x 35% | 2728.72 x 1806.08 um bounding box, notch 1091.12 x 631.04 um, die 4,239,746 um2 | r12 |
 | pin edges | solver links west, router port on the notch's inner edges, clocks, resets and scan south | all 272 ports on their edges | r12, `scripts/check_floorplan.tcl` |
-| spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r23: 435 groups, 5.79% at global placement; reach not yet measured on a final database | r12, r23, `scripts/check_layout.tcl` |
-| scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,741 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist | r12, `scripts/scan_shift.py` |
+| spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r34: 414 groups, 5.53% at global placement; reach not yet measured on a final database | r12, r34, `scripts/check_layout.tcl` |
+| scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,741 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist (r12). Along a Hilbert curve: 8,809 flops, all 16 chains shift on r34's global-route netlist | r12, r34, `scripts/scan_shift.py` |
 | layers | met1 to met4 for signals, met5 for the supply | 0 nets above met4 and 0 above met5 for the supplies (sign-off `routing`, items top_layer and top_supply_layer); 0 open nets | r12 |
 | routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss) | r12 |
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each | r12 |
-| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns | r12, r20, r24, `scripts/check_skew.tcl` |
-| B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups), not yet measured on a routed database | r11, rB1, r22, `eco/b1_rehearsal.tcl` |
+| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss) | r12, r20, r24, r34, `scripts/check_skew.tcl` |
+| B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups). r34 global-route database (after repair): both fit (clamp 34 cells in 7 groups, flag 35 cells in 27 groups); not yet measured on a routed database | r11, rB1, r22, r34, `eco/b1_rehearsal.tcl` |
 | B1 bench | every run passes on B1's RTL | 16 of 16 items (`make b1-bench`); the same bench fails on A0's RTL in 4 runs | rB1 |
 | B1 layout | metal-only, with no cell added or moved and the layers through li1 as in A0 | a trial ECO on r18's clock-tree database, up to the incremental global route, rewired 198 pins and added, removed or moved no cell. Its 35 logic checks match, and sign-off's `equiv` proved it equal to B1's synthesized RTL. It is not routed in detail, since no routed A0 database exists | r18 trial, [eco/README.rst](eco/README.rst) |
 | discrete time constants | within 1% of the continuous ones | worst 0.16% (field mode, 11.50 s) | model tests |
