@@ -440,20 +440,12 @@ proc port_names {pattern} {
     return [lsort -dictionary $names]
 }
 
-# Solver links on the west edge. In the hub arrangement the outputs face
-# the channel under the upper macros, where the inverse transforms lie:
-# beside the first macro column the link logic filled the 50 um strip, and
-# its wires to the transforms crossed u_coef[3] (runs r31 and r34).
+# Solver links on the west edge of the lower band
 set solver_in [concat sol_in_valid sol_in_ready [port_names sol_in_data*]]
 set solver_out [concat sol_out_valid sol_out_ready [port_names sol_out_data*]]
 set middle_y [expr {($margin_y + $core_notch_y) / 2.0}]
 place_edge $solver_in $floorplan_pin_layer_horizontal {west 0} $margin_y $middle_y
-if {$floorplan_arrangement eq "hub"} {
-    place_edge $solver_out $floorplan_pin_layer_horizontal {west 0} \
-        [expr {[lindex $row_y 1] + $coef_height + $halo}] [expr {$upper_y - $halo}]
-} else {
-    place_edge $solver_out $floorplan_pin_layer_horizontal {west 0} $middle_y $core_notch_y
-}
+place_edge $solver_out $floorplan_pin_layer_horizontal {west 0} $middle_y $core_notch_y
 
 # Router port on the notch's inner edges, within floorplan_router_span of
 # the corner, where the router-side channel meets both edges. Below the
