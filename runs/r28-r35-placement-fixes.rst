@@ -77,10 +77,13 @@ r34, commit 22965ca
    r30's flow with the strip under the notch blocked (r32's change without
    r31's pins).
 
-r35, commit 6eccbbb
+r35, commit 6eccbbb (taken back in e917f10)
    r34 with only the ``sol_out`` half of r31's pin move, the half that had
    lowered the overflow west of the hub: the link output pins face the
-   channel under the upper macros, where the inverse transforms lie.
+   channel under the upper macros, where the inverse transforms lie. The
+   first route overflowed 12,079 against r34's 8,996, with the largest
+   rise where the spine meets ``u_coef[3]`` at the west edge (930 in the
+   square x = 0 to 200 um, y = 600 to 800 um, against 17).
 
 Results
 -------
@@ -144,6 +147,13 @@ Results
      - 10,083, 10,424
      - -0.971 / +0.009
      - 0.345, pass
+   * - r35
+     - r34, link output pins moved
+     - 12,079, 6.67 m
+     - 8,283 / 163 / 3,510
+     - 13,188, 13,228
+     - -0.201 / -0.022
+     - 0.434, fail
 
 .. list-table:: Placement (largest move of the placement stage's legalization; setup at ss_100C_1v60 after placement and after the tree)
    :header-rows: 1
@@ -188,6 +198,11 @@ Results
      - 5.53%
      - 223.0
      - +0.053 / +0.039
+   * - r35
+     - 45.27%
+     - 5.20%
+     - 219.2
+     - +0.093 / +0.019
 
 The spare groups fell from 435 (5.79%) in r28 to 397 (5.32%) in r30,
 since no cell is left far from the rest to need a group of its own; the
@@ -207,7 +222,10 @@ lies::
 
 Single runs of this flow move by a few thousand overflow with small
 changes of the placement, as r31 and r33 show, so each figure above is
-one sample. r34's flow is the one landed: on the scan check all 16 chains
+one sample. The clock skew check moves as well: clk_core's local skew
+ranged from 0.345 to 0.478 ns over these runs, and r28 and r35 missed the
+0.40 ns budget (r35 on 14 pairs captured early and one late, worst
+``u_sequencer.dbus[26]_reg`` to ``u_lane[1].dbus_lane[26]_reg``, 0.434 ns). r34's flow is the one landed: on the scan check all 16 chains
 shift on its global-route netlist (8,809 flops, 45 s), and the B1
 rehearsal fits both changes within reach on its global-route database.
 
@@ -219,5 +237,10 @@ rehearsal fits both changes within reach on its global-route database.
 
    r34's last global route: nothing left over the notch, the rest over
    ``u_coef[3]`` and the west end of ``u_coef[4]`` beside the hub.
+
+.. figure:: images/r34-place.png
+
+   r34's placement: the capture registers in rows along the macro faces,
+   spare cells red.
 
 Not done: none of these runs was routed in detail, since overflow remains.
