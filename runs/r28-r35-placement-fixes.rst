@@ -240,7 +240,6 @@ rehearsal fits both changes within reach on its global-route database.
 
 .. figure:: images/r34-place.png
 
-   r34's placement: the capture registers in rows along the macro faces,
-   spare cells red.
+   r34's placement after legalization, spare cells red.
 
 Not done: none of these runs was routed in detail, since overflow remains.
