@@ -94,43 +94,6 @@ foreach macro [$block getInsts] {
     }
 }
 puts "place: [llength $captured] read-data capture registers placed beside their SRAM pins"
-
-# Place the registers that drive the SRAMs' port-0 inputs in the hub's
-# upper east corner, from where their wires reach the first row's port-0
-# faces down the hub. Left to the placer, they lay in the channel above
-# u_coef[4], and their wires to the first row crossed two macros (run r34).
-set hub [odb::dbStringProperty_find $block "region hub"]
-if {$hub ne "NULL"} {
-    lassign [lindex [$hub getValue] 0] hub_left hub_bottom hub_right hub_top
-    set drivers {}
-    foreach macro [$block getInsts] {
-        if {[[$macro getMaster] getName] ni $kit_sram_masters} {
-            continue
-        }
-        foreach iterm [$macro getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![regexp {^(din0|addr0|wmask0|csb0|web0)} [[$iterm getMTerm] getName]]} {
-                continue
-            }
-            foreach source [$net getITerms] {
-                set register [$source getInst]
-                if {[$source isOutputSignal] && [string match *__sdf* [[$register getMaster] getName]] && $register ni $drivers} {
-                    lappend drivers $register
-                }
-            }
-        }
-    }
-    set index 0
-    foreach register [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $drivers] {
-        set x [expr {$hub_right - $halo - 24.0 * (1 + $index % 5)}]
-        set y [expr {$hub_top - 2 * $row_height * (1 + $index / 5)}]
-        $register setLocation [dbu $x] [dbu $y]
-        $register setPlacementStatus FIRM
-        lappend captured $register
-        incr index
-    }
-    puts "place: $index port-0 write registers placed in the hub's upper east corner"
-}
 global_placement -density $place_density -max_phi_coef $place_max_phi_coef
 foreach register $captured {
     $register setPlacementStatus PLACED
