@@ -1057,8 +1057,8 @@ and the saturation curves. Global routing left 22,435 overflow there against
      - Configuration unit, both asynchronous FIFOs, the monitor packer and
        the router port registers, against the two inner edges
 
-The floorplan script writes the sizes into its log. In run r26 (a clean
-clone of commit 6f6dd55) they are:
+The floorplan script writes the sizes into its log. In run r40 (a clean
+clone of the flow that widened the west strip) they are:
 
 .. list-table::
    :header-rows: 1
@@ -1073,15 +1073,15 @@ clone of commit 6f6dd55) they are:
    * - Core margin, macro halo
      - 10.12, 10.0
    * - West strip, hub, lane gap, notch corner (lower band)
-     - 50.14, 459.54, 63.02, 89.24
+     - 89.24, 459.54, 63.02, 50.14
    * - South channel, spine, north strip of the lower band
      - 59.84, 193.16, 40.00
    * - Channel under the upper macros (above the north strip), north channel
      - 157.76, 62.18
    * - ``u_coef[0]``, ``u_coef[1]``, ``u_coef[2]`` (lower left corner)
-     - (60.26, 70.72), (1202.90, 70.72), (1949.02, 70.72)
+     - (99.36, 70.72), (1242.00, 70.72), (1988.12, 70.72)
    * - ``u_coef[3]``, ``u_coef[4]``, ``u_coef[5]``
-     - (60.26, 680.42), (1202.90, 680.42), (1949.02, 680.42)
+     - (99.36, 680.42), (1242.00, 680.42), (1988.12, 680.42)
    * - ``u_sine``, ``u_state``, ``u_satcurve``
      - (50.12, 1294.72), (570.38, 1294.72), (1090.64, 1294.72)
 
@@ -1093,7 +1093,15 @@ at no more than 65% local density, as in the rows arrangement:
    channel width = region cell area / (0.65 * channel length)
 
 The hub takes what the lower band has left after the west strip, one lane
-gap and the notch corner. Its own cells need 78% of it, so the loop's
+gap and the notch corner. The notch corner's logic sits in the upper band
+beside the notch, so the lower band's east strip keeps only a channel (40 um
+and the halo), and the rest of the width that the notch corner's area gives
+goes to the west strip. The links fill the west strip, and on the west side
+the wires between the upper band and the spine run through it: in run r34
+the 50 um west strip held 27,814 um2 of cells and the 89 um east strip
+9,094 um2, and the detailed router of r37 shorted link and sine wires to
+the edge of ``u_coef[3]``. With the wider west strip the first global route
+fell from 8,996 to 7,583 overflow (run r40). Its own cells need 78% of it, so the loop's
 region is the hub together with the channel under the upper macros, which
 it joins, and which holds only the upper macros' wrappers besides. The two
 hold the loop at about 60%. The script can still build the rows
@@ -1155,11 +1163,12 @@ its routability mode, so placement does not read them.
 Routability
 -----------
 
-The floorplan does not yet route clean at global route. In run r34 global
-routing left 8,996 overflow at its first route and 10,424 after repair.
+The floorplan does not yet route clean at global route. In run r40 global
+routing left 7,583 overflow at its first route and 8,550 after repair
+(8,996 and 10,424 in r34, before the west strip was widened).
 At 45% utilization the netlist needs about half of the met1 to met4 tracks
-of the free area before any detour. The hub, the lane gap and the 50 um
-west strip carry the wires between the spine, the upper band and the
+of the free area before any detour. The hub, the lane gap and the west
+strip carry the wires between the spine, the upper band and the
 notch corner, and where they are full the router moves wires onto the
 macros, where no track exists. Two thirds of the overflow lies there (runs
 r27 and r34). Placement density, the routability mode of the placer, the

@@ -242,6 +242,18 @@ if {$floorplan_arrangement eq "hub"} {
     set link_need [expr {[dict get $table_areas west] * $growth / $floorplan_local_density}]
     set west [snap [expr {max($channel, $link_need / $lower_height) + $halo}] $floorplan_site_width]
     set hub [snap [expr {$spare_width - $west - $gap - $east}] $floorplan_site_width]
+
+    # The notch corner's logic sits in the upper band beside the notch, so
+    # the east strip of the lower band keeps only a channel and the rest of
+    # its width goes to the west strip. The links fill the west strip, and
+    # the vertical wires between the upper band and the spine on the west
+    # side run there (run r34 held 9,094 um2 of cells in the 89 um east
+    # strip and 27,814 um2 in the 50 um west strip, and r37's detailed
+    # routes shorted link and sine wires to the edge of u_coef[3]).
+    set east_least [snap [expr {$channel + $halo}] $floorplan_site_width]
+    if {$east > $east_least} {
+        set west [snap [expr {$west + $east - $east_least}] $floorplan_site_width]
+    }
     set east [expr {$spare_width - $west - $hub - $gap}]
     set column_x {}
     set x [expr {$margin_x + $west}]
