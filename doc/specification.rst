@@ -1057,8 +1057,8 @@ and the saturation curves. Global routing left 22,435 overflow there against
      - Configuration unit, both asynchronous FIFOs, the monitor packer and
        the router port registers, against the two inner edges
 
-The floorplan script writes the sizes into its log. In run r40 (a clean
-clone of the flow that widened the west strip) they are:
+The floorplan script writes the sizes into its log. In runs r40 and r42
+(clean clones of the flow that widened the west strip) they are:
 
 .. list-table::
    :header-rows: 1
@@ -1153,8 +1153,15 @@ The strips between a macro and the core edge are dead ends and every
 channel narrower than 45 um carries only wires, so the floorplan script
 blocks them softly for placement. Cells that the placer leaves there would
 take the tracks at their mouths. The 40 um strip between the second macro
-row and the notch's lower edge is such a channel. Lane gaps, the spine, the
-hub and the channel under the upper macros stay open.
+row and the notch's lower edge is such a channel. The lane gap east of the
+hub (63.02 um) is blocked softly too, as a corridor for the host port-0
+network: from the configuration unit at the notch corner it runs along that
+strip and down the gap to the first row's port-0 faces in the south channel.
+Open, the gap filled with lane logic, and the network crossed
+``u_coef[4]`` and ``u_coef[1]`` in straight lines (2,661 of the overflow of
+run r40 lay over ``u_coef[4]``); blocked, the first global route fell from
+7,583 to 6,447 (run r42). The spine, the hub and the channel under the upper
+macros stay open.
 
 The layer adjustments of global routing (0.3, 0.25, 0.1 and 0.1 on met1 to
 met4) are set once, in ``flow/settings.tcl``. The global placer runs without
@@ -1163,9 +1170,10 @@ its routability mode, so placement does not read them.
 Routability
 -----------
 
-The floorplan does not yet route clean at global route. In run r40 global
-routing left 7,583 overflow at its first route and 8,550 after repair
-(8,996 and 10,424 in r34, before the west strip was widened).
+The floorplan does not yet route clean at global route. In run r42 global
+routing left 6,447 overflow at its first route and 7,654 after repair
+(8,996 and 10,424 in r34, before the west strip was widened and the lane gap
+blocked).
 At 45% utilization the netlist needs about half of the met1 to met4 tracks
 of the free area before any detour. The hub, the lane gap and the west
 strip carry the wires between the spine, the upper band and the
@@ -1188,6 +1196,11 @@ to r34):
   of the pins they connect to before legalization.
 - The strip between the second macro row and the notch is a channel under
   45 um and is blocked softly (see Channels and blockages).
+
+Two floorplan changes then lowered it to 6,447 (runs r40 and r42): the
+west strip took the width that the lower band's east strip did not use, and
+the lane gap east of the hub became a corridor for the host port-0 network
+(see Arrangement, and Channels and blockages).
 
 Pins
 ----

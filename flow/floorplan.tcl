@@ -399,6 +399,15 @@ foreach rect $channels {
         lappend blocked $rect
     }
 }
+
+# In the hub arrangement the lane gap east of the hub is a corridor for the
+# host port-0 network between the notch corner and the first row's port-0
+# faces: it joins the strip under the notch to the south channel. In run
+# r40 most overflow over u_coef[4] was that network; with the gap blocked
+# the first global route fell from 7,583 to 6,447 (run r42).
+if {$floorplan_arrangement eq "hub"} {
+    lappend blocked [lindex $channels 1]
+}
 foreach rect [concat $dead_ends $blocked] {
     lassign $rect x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
