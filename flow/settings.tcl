@@ -155,11 +155,13 @@ set place_spare_margin 12.0
 
 # Extra spare groups beside these cells (patterns of instance names), for
 # the two B1 changes: the lanes' rounding stage and saturation capture
-# points, the saturation fraction and the STATUS read paths
+# points, the saturation fraction and the STATUS read paths, with the tie
+# cell whose output net the flag takes over (87 um from the nearest group
+# in run r40)
 set place_spare_extra {
     rounding   {u_lane*.res_op*}
     saturation {u_saturation.frac* u_saturation.sat_*}
-    status     {u_config.read2_reg_data* u_config.resp_data* u_monitor.wr_data* u_monitor.state*}
+    status     {u_config.read2_reg_data* u_config.resp_data* u_monitor.wr_data* u_monitor.state* u_config.u_overflow_tie}
     capture    {net:u_lane*.sat_add net:u_lane*.sat_round u_lane*.sum_last_reg}
 }
 

@@ -1,10 +1,12 @@
-r38 to r42: placement density and the lower band's strips
+r38 to r44: placement density and the lower band's strips
 ==========================================================
 
 Runs r38 to r42 were ``make grt`` in fresh clones of commit 509556e (the
-flow of r34) with one change each, reusing r34's synthesis (same inputs, so
-make started at the floorplan or at global placement). r38, r40 and r42 ran
-at eight threads, as r34 did; r39 and r41 ran at seven, beside them. Each
+flow of r34) with one change each, and r43 and r44 in clones of 5a7f9d1
+(r42's flow), reusing r34's synthesis (same inputs, so
+make started at the floorplan or at global placement). r38, r40, r42 and
+r43 ran at eight threads, as r34 did; r39, r41 and r44 ran at seven, beside
+them. Each
 change took a cause that the detailed route of r37
 (``runs/r37-detailed-route.rst``) had shown.
 
@@ -87,6 +89,18 @@ Results
      - 4,124 / 235 / 1,938
      - 7,715, 7,654
      - -0.612; -0.047 / -0.018
+   * - r43
+     - r42, spare groups also beside the flag's tie cell
+     - 6,447, 6.48 m
+     - 4,124 / 235 / 1,938
+     - 7,715, 7,654
+     - -0.612; -0.047 / -0.018
+   * - r44
+     - r42, lower half of the upper channel west of the hub blocked
+     - 7,596, 6.63 m
+     - 4,120 / 324 / 2,991
+     - 8,788, 8,786
+     - -0.474; +0.010 / -0.053
 
 The split by place counts the cells that the router's congestion report
 lists (``congestion_first.rpt``), whose sum is a little below the router's
@@ -190,3 +204,24 @@ Of the overflow that r42's report lists over macros, 1,498 lies over
 
 r42's flow is the one that landed. The overflow still keeps detailed routing
 from starting.
+
+r43 and r44
+-----------
+
+r43 added ``u_config.u_overflow_tie`` to the cells that get spare groups
+beside them for the B1 status change, since on r40 the flag's buffer lay
+87 um from that tie. On r42's placement a status group already lay within
+25 um of it, so the groups, the placement and every figure of the global
+route were those of r42. The setting stays, so that the tie is covered
+wherever the placer puts it.
+
+r44 blocked softly the lower half of the channel under the upper macros
+west of the hub (x = 50.12 to 782.46 um, y = 1,106.96 to 1,195.84 um), to
+keep the hub's spill from the channel over ``u_coef[3]``, where r42's
+overflow lay on the hub units' wires. The first global route rose from
+6,447 to 7,596 (2,991 listed away from the macros against 1,938), so it was
+not kept.
+
+.. figure:: images/r44-congestion.png
+
+   r44 global route after repair.
