@@ -202,6 +202,16 @@ Of the overflow that r42's report lists over macros, 1,498 lies over
 ``host_addr``, ``satcurve_rw_rdata``), 125 over ``u_coef[1]``, 101 over
 ``u_state`` and 619 over the other macros.
 
+Read net by net on r42's clock-tree database, the buffer nets over
+``u_coef[4]`` are still the host port-0 network to the first row: a
+``load_slew`` buffer above the top face of ``u_coef[4]`` drives that macro's
+``din0`` pin and a ``wire`` buffer that placement's repair put in the spine
+straight below it (for example ``load_slew2899`` and ``wire2898``), and the
+configuration unit's read path comes back through ``wire`` buffers in the
+spine (``wire2488`` to ``u_config.c3023``). The corridor is free, but the
+buffers that repair places on a Steiner tree pin the wire to a straight line
+over the macro. Placing those buffers by the macros has not been tried.
+
 r42's flow is the one that landed. The overflow still keeps detailed routing
 from starting.
 
