@@ -1,11 +1,11 @@
-r38 to r44: placement density and the lower band's strips
+r38 to r45: placement density and the lower band's strips
 ==========================================================
 
 Runs r38 to r42 were ``make grt`` in fresh clones of commit 509556e (the
-flow of r34) with one change each, and r43 and r44 in clones of 5a7f9d1
-(r42's flow), reusing r34's synthesis (same inputs, so
-make started at the floorplan or at global placement). r38, r40, r42 and
-r43 ran at eight threads, as r34 did; r39, r41 and r44 ran at seven, beside
+flow of r34) with one change each, and r43 to r45 in clones of 5a7f9d1 and
+302895d (r42's flow), reusing r34's synthesis (same inputs, so
+make started at the floorplan or at global placement). r38, r40, r42,
+r43 and r45 ran at eight threads, as r34 did; r39, r41 and r44 ran at seven, beside
 them. Each
 change took a cause that the detailed route of r37
 (``runs/r37-detailed-route.rst``) had shown.
@@ -101,6 +101,12 @@ Results
      - 4,120 / 324 / 2,991
      - 8,788, 8,786
      - -0.474; +0.010 / -0.053
+   * - r45
+     - r43, repair buffers that cross both macro rows moved to an opening
+     - 6,245
+     - 4,017 / 185 / 1,930
+     - 7,362, 7,385
+     - -0.643; -0.127 / -0.005
 
 The split by place counts the cells that the router's congestion report
 lists (``congestion_first.rpt``), whose sum is a little below the router's
@@ -235,3 +241,17 @@ not kept.
 .. figure:: images/r44-congestion.png
 
    r44 global route after repair.
+
+r45: repair buffers moved off the straight line
+-----------------------------------------------
+
+r45 took the cause found on r42's database: after placement's repair, each
+buffer in the spine whose nets reach both above the second macro row's
+middle and below the first row's was moved to the nearest opening between
+the lower band's macros at its own height (47 buffers), before
+legalization. The first global route gave 6,245 overflow against 6,447 and
+7,385 after repair against 7,654, with setup at global route after repair
+-0.127 ns against -0.047 ns. Single runs have moved by more than that with
+small changes (runs r28 to r35), so the gain is not told apart from the
+spread of one sample, setup is worse, and the change was not kept. The
+script stayed in the run's clone only.

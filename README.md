@@ -109,8 +109,9 @@ targets table below still gives r12's figures where no later run measured them:
   hub is blocked softly as a corridor for the host port-0 network from the notch corner to the first
   row's port-0 faces, which had crossed two macros in straight lines: the first route fell to 6,447
   (run r42). Placement densities of 0.63 and 0.75 and a blockage over the lower half of the channel
-  west of the hub under the upper macros all raised the overflow (runs r38, r39, r41, r44), and
-  detailed routing of r34 did not converge (run r37)
+  west of the hub under the upper macros all raised the overflow (runs r38, r39, r41, r44). Moving
+  the repair buffers that cross both macro rows to an opening gave 6,245, within the spread of
+  single runs, and was not kept (run r45). Detailed routing of r34 did not converge (run r37)
   ([runs/r38-r42-density-and-strips.rst](runs/r38-r42-density-and-strips.rst)).
 - CI runs the flow through global placement only, in about 9 to 11 minutes.
 
