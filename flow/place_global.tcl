@@ -94,8 +94,106 @@ foreach macro [$block getInsts] {
     }
 }
 puts "place: [llength $captured] read-data capture registers placed beside their SRAM pins"
+# Build the host port-0 write network along the openings. Each bit of the
+# host write data and address drives the port-0 pins of six or seven macros
+# on three faces: the first row's in the south channel, the second row's
+# under the upper band and the upper row's in the north channel. Left to
+# placement, its Steiner trees ran straight across the macro rows, and the
+# repair buffers on them were legalized on either side. On run r43's
+# clock-tree database global routing left 6,524 overflow, and 1,288 with
+# this network taken out (its 288 read-data nets taken out instead: 6,564).
+# So each bit gets three buffers, held during global placement like the
+# capture registers:
+# - one for the second row where the strip under the notch meets the
+#   channel under the upper macros; it drives the second row's pins and the
+#   buffer for the first row, so its tree runs along the second row's port-0
+#   faces and down the lane gap east of the hub (run r46 put this buffer at
+#   the gap's top, under the notch, and the configuration unit's wires to
+#   it cut through the notch corner: 4,168 against 3,205 overflow in r49);
+# - one for the first row in the south channel at the gap's south end;
+# - one for the upper units in the north channel beside the notch.
+proc host_cluster {cx cy count index pitch} {
+    set columns [expr {min($count, 8)}]
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    return [list [expr {$cx + ($column - ($columns - 1) / 2.0) * $pitch}] [expr {$cy + $row * 2.72}]]
+}
+set held {}
+if {$floorplan_arrangement eq "hub"} {
+    set macro_box {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set macro_box [string map {\\ ""} [lindex [split [$inst getName] .] 0]] [$inst getBBox]
+        }
+    }
+    set gap_x [expr {([[dict get $macro_box u_coef\[1\]] xMax] + [[dict get $macro_box u_coef\[2\]] xMin]) / 2000.0}]
+    set row1_top [expr {[[dict get $macro_box u_coef\[4\]] yMax] / 1000.0}]
+    set east_unit [lindex $floorplan_upper_row end]
+    set upper_top [expr {[[dict get $macro_box $east_unit] yMax] / 1000.0}]
+    set core [$block getCoreArea]
+    set core_bottom [expr {[$core yMin] / 1000.0}]
+    set notch_left 0.0
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set notch_left [expr {[[$blockage getBBox] xMin] / 1000.0}]
+        }
+    }
+    set buses {}
+    foreach net [$block getNets] {
+        set faces {}
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [regexp {^(din0|addr0)} [[$iterm getMTerm] getName]]} {
+                dict set faces [[$iterm getInst] getName] 1
+            }
+        }
+        if {[dict size $faces] > 1} {
+            lappend buses $net
+        }
+    }
+    set count [llength $buses]
+    set index 0
+    set pitch [expr {[um [[$db findMaster sky130_fd_sc_hd__buf_8] getWidth]] + 2 * $floorplan_site_width}]
+    foreach net $buses {
+        set row0 {}
+        set row1 {}
+        set upper {}
+        foreach iterm [$net getITerms] {
+            set unit [string map {\\ ""} [lindex [split [[$iterm getInst] getName] .] 0]]
+            if {[regexp {^u_coef\[(\d+)\]$} $unit -> lane]} {
+                if {$lane < 3} { lappend row0 $iterm } else { lappend row1 $iterm }
+            } elseif {$unit in $floorplan_upper_row} {
+                lappend upper $iterm
+            }
+        }
+        set name [regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+        set spots [list \
+            row1 [host_cluster [expr {$notch_left - 4.5 * $pitch}] [expr {$row1_top + $halo + 2.72}] $count $index $pitch] \
+            row0 [host_cluster $gap_x [expr {$core_bottom + 2.72}] $count $index $pitch] \
+            upper [host_cluster [expr {$notch_left - 4.5 * $pitch}] [expr {$upper_top + $halo + 2.72}] $count $index $pitch]]
+        foreach {group loads} [list row1 [concat $row1 $row0] upper $upper row0 $row0] {
+            if {[llength $loads] == 0} {
+                continue
+            }
+            set from [[lindex $loads 0] getNet]
+            set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [sta::find_net [$from getName]] -load_pins $pins \
+                -location [dict get $spots $group] -buffer_name host_${group}_$name -net_name host_${group}_$name
+            foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend held [$iterm getInst]
+                }
+            }
+        }
+        incr index
+    }
+    foreach buffer $held {
+        $buffer setPlacementStatus FIRM
+    }
+    puts "place: [llength $held] host write buffers for $count port-0 buses held in the openings"
+}
+
 global_placement -density $place_density -max_phi_coef $place_max_phi_coef
-foreach register $captured {
+foreach register [concat $captured $held] {
     $register setPlacementStatus PLACED
 }
 
