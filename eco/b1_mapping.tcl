@@ -325,6 +325,20 @@ proc map_change {change gates} {
         set ranked {}
         set weight [expr {[llength $anchors] ? 0.1 : 1.0}]
         dict for {group point} $group_points {
+            # Measure from the cell that the gate would take in this group,
+            # not from the group's tie cell: a group spreads over up to
+            # 30 um, and on run r49's global route the flag's last buffer
+            # stood 89 um from the pin it takes over while its group's tie
+            # was within reach
+            if {[dict exists $free $group]} {
+                foreach form [dict get $forms $function] {
+                    set index [lsearch -index 0 [dict get $free $group] [lindex $form 0 0]]
+                    if {$index >= 0} {
+                        set point [cell_point [lindex [dict get $free $group] $index 1]]
+                        break
+                    }
+                }
+            }
             set cost 0.0
             set worst 0.0
             foreach points $anchors {
