@@ -1163,6 +1163,38 @@ run r40 lay over ``u_coef[4]``); blocked, the first global route fell from
 7,583 to 6,447 (run r42). The spine, the hub and the channel under the upper
 macros stay open.
 
+Host port-0 network
+-------------------
+
+Each bit of the host write data and address (41 buses) drives the port-0
+pins of the six coefficient macros and ``u_satcurve`` and the write
+multiplexers of ``u_state`` and ``u_sine``: pins on three faces, the first
+row's in the south channel, the second row's under the upper band and the
+upper row's in the north channel. The global placer sees only the length of
+each net, so these trees ran straight across the macro rows, and the repair
+buffers on them were legalized on either side of a macro. With this network
+taken out, global routing of run r43's clock-tree database fell from 6,524
+to 1,288 overflow; with its 288 read-data nets taken out instead it stayed at
+6,564. So ``flow/place_global.tcl`` builds the write side along the
+openings, with three buffers for each bus held at fixed points during global
+placement, as the capture registers are:
+
+- the second row's buffer where the 40 um strip under the notch meets the
+  channel under the upper macros, west of the notch; it drives the second
+  row's pins and the first row's buffer, so that its tree runs along the
+  second row's port-0 faces and down the lane gap east of the hub;
+- the first row's buffer in the south channel at the lane gap's south end;
+- the upper units' buffer in the north channel beside the notch.
+
+The first global route fell from 6,447 (run r42) to 3,205 (runs r49 and
+r51). With the second row's buffer at the top of the lane gap, under the
+notch, the configuration unit's wires to it cut through the notch corner
+(4,168, run r46). A trunk down the hub instead of the lane gap, and buffers
+on every port-0 net of the upper macros, raised the overflow (6,292 and
+6,603, runs r47 and r48). The placer puts most of the configuration unit
+in the channel under the upper macros above the hub's east side, not at the
+notch corner (runs r43 and r46).
+
 The layer adjustments of global routing (0.3, 0.25, 0.1 and 0.1 on met1 to
 met4) are set once, in ``flow/settings.tcl``. The global placer runs without
 its routability mode, so placement does not read them.
@@ -1170,10 +1202,11 @@ its routability mode, so placement does not read them.
 Routability
 -----------
 
-The floorplan does not yet route clean at global route. In run r42 global
-routing left 6,447 overflow at its first route and 7,654 after repair
-(8,996 and 10,424 in r34, before the west strip was widened and the lane gap
-blocked).
+The floorplan does not yet route clean at global route. In run r51 global
+routing left 3,205 overflow at its first route and 3,858 after repair (6,447 and
+7,654 in r42, before the host port-0 write network was built along the
+openings; 8,996 and 10,424 in r34, before the west strip was widened and the
+lane gap blocked).
 At 45% utilization the netlist needs about half of the met1 to met4 tracks
 of the free area before any detour. The hub, the lane gap and the west
 strip carry the wires between the spine, the upper band and the
@@ -1201,6 +1234,13 @@ Two floorplan changes then lowered it to 6,447 (runs r40 and r42): the
 west strip took the width that the lower band's east strip did not use, and
 the lane gap east of the hub became a corridor for the host port-0 network
 (see Arrangement, and Channels and blockages).
+Building the host port-0 write network along the openings then lowered it
+to 3,205 (runs r46 to r51, see Host port-0 network). What is left in r51
+lies over ``u_coef[3]`` (the loop's wires between the hub and the loop
+cells that placement puts in the channel under the upper macros west of the
+hub), over ``u_satcurve`` (its own port-0 read data, from the north channel
+to the configuration unit below it) and in open gcells of the hub, the
+spine and the channel under the upper macros.
 
 Pins
 ----
