@@ -1,11 +1,11 @@
-r46 to r52: the host port-0 write network
+r46 to r54: the host port-0 write network
 =========================================
 
-Runs r46 to r52 were ``make grt`` in fresh clones of commit 35e28dd (r46 to
-r50) and 556acb5 (r51, r52), reusing r43's synthesis, floorplan and power
+Runs r46 to r54 were ``make grt`` in fresh clones of commit 35e28dd (r46 to
+r50), 556acb5 (r51, r52) and 9f23b33 (r53, r54), reusing r43's synthesis, floorplan and power
 grid (same inputs, so make started at global placement), with one change
 each to ``flow/place_global.tcl``. r46 to r48 ran at eight threads, r49 to
-r52 at seven, two side by side. Before them, the overflow of r43's first
+r54 at seven, two side by side. Before them, the overflow of r43's first
 global route was taken apart by global routing alone on r43's clock-tree
 database, in separate OpenROAD sessions at four threads (not part of the
 flow).
@@ -128,6 +128,18 @@ capture registers are held, and releases them for legalization.
      - r51 with r50's read-data buffers
      - 3,171
      - stopped
+   * - r53
+     - r51 with a buffer on each of the first row's port-0 read-data nets
+       (after the capture registers) in the south channel at the hub's
+       south-east corner, so that they rise through the hub (96 buffers)
+     - 3,021
+     - 3,447, -0.029 / -0.006 ns
+   * - r54
+     - r51 with ``u_satcurve`` upright (R0), so that its port 0 faces the
+       channel beneath it and the configuration unit, and its pins joined to
+       the second row's write buffer
+     - 3,166
+     - stopped
 
 Where the overflow lay, as listed by the first route's congestion report
 (which lists a little less than the total; over a macro means gcells
@@ -211,6 +223,21 @@ On the landed flow (r52) they gave 3,171 against 3,205, with 543 over
 ``u_satcurve`` against 706 and more over ``u_coef[4]`` (475 against 345),
 so their gain was not told apart from the spread of single runs and they
 were not kept.
+
+The first row's read data (r53) took the overflow over ``u_coef[4]`` from
+345 to 143 and in the notch corner from 192 to 80, which shows where it had
+crossed, but the hub column and ``u_coef[3]`` took on more (472 to 578 and
+648 to 788). The first route fell from 3,205 to 3,021 and the route after
+repair from 3,858 to 3,447, with setup at global route after repair -0.029
+ns against +0.020 ns. The first-route gain lies within the spread of single
+runs, setup got worse, and the hub, already the fullest region, carried the
+difference, so it was not kept.
+
+With ``u_satcurve`` upright (r54) its host read and write data no longer
+crossed it, but its port-1 read data to the saturation unit did: the
+overflow over it stayed at 699 (225 of it ``sat_rd_data``), and the first
+route gave 3,166 against 3,205. The orientation stays mirrored, as the
+specification has it, since port 1's read is the timed half-cycle path.
 
 What is left in r49 and r51: the loop's wires over ``u_coef[3]`` (648, the
 inverse transform's results and the sequencer's operand multiplexers

@@ -43,7 +43,7 @@ at its first route and 3,858 after repair (6,447 and 7,654 in r42, 8,996 and 10,
 in r26). Setup at global route after the bounded repair is +0.020 ns at ss_100C_1v60 and hold
 -0.014 ns at ff_n40C_1v95; clk_core's local skew after the tree is 0.352 ns, within its 0.40 ns
 budget, and both B1 changes fit the spare groups on r51's global route
-([runs/r46-r52-host-network.rst](runs/r46-r52-host-network.rst)). What is left lies over
+([runs/r46-r54-host-network.rst](runs/r46-r54-host-network.rst)). What is left lies over
 `u_coef[3]` on the loop's wires between the hub and the loop cells west of it under the upper
 macros, over `u_satcurve` on its own port-0 read data, and in open gcells of the hub, the spine and
 the channel under the upper macros. Run r37 started detailed routing on r34's global route despite
@@ -121,8 +121,9 @@ targets table below still gives r12's figures where no later run measured them:
   it took four fifths of the overflow with it (6,524 to 1,288). The first global route fell from
   6,447 to 3,205, and setup at global route after repair is met (runs r46 to r51). The other
   global router, more rip-up rounds and macro edges aligned to the routing grid did not help, nor
-  did buffers on the upper macros' port-0 nets or a trunk down the hub (runs r47, r48, r50, r52)
-  ([runs/r46-r52-host-network.rst](runs/r46-r52-host-network.rst)).
+  did buffers on the upper macros' port-0 nets or on read data, a trunk down the hub or `u_satcurve`
+  upright (runs r47, r48, r50, r52 to r54)
+  ([runs/r46-r54-host-network.rst](runs/r46-r54-host-network.rst)).
 - The B1 mapping ranks a spare group by the cell that a gate would take there: ranked by the
   group's tie cell, it put the flag's last buffer 89 um from its pin on r49's global route.
 - CI runs the flow through global placement only, in about 9 to 11 minutes.
