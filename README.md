@@ -117,8 +117,8 @@ targets table below still gives r12's figures where no later run measured them:
   address gets three buffers held at fixed points during global placement, one for the second macro
   row where the strip under the notch meets the channel under the upper macros, one for the first
   row in the south channel at the lane gap's south end and one for the upper units in the north
-  channel. Its Steiner trees had run straight across the macro rows; taken out of r43's database
-  it took four fifths of the overflow with it (6,524 to 1,288). The first global route fell from
+  channel. Its Steiner trees had run straight across the macro rows; with it taken out, global routing
+  of r43's database fell from 6,524 to 1,288 overflow. The first global route fell from
   6,447 to 3,205, and setup at global route after repair is met (runs r46 to r51). The other
   global router, more rip-up rounds and macro edges aligned to the routing grid did not help, nor
   did buffers on the upper macros' port-0 nets or on read data, a trunk down the hub or `u_satcurve`
