@@ -239,6 +239,13 @@ overflow over it stayed at 699 (225 of it ``sat_rd_data``), and the first
 route gave 3,166 against 3,205. The orientation stays mirrored, as the
 specification has it, since port 1's read is the timed half-cycle path.
 
+To get a second sample of r51 and r53, both were run again at six threads
+(r55, r56, not in the table): each gave exactly the same first route (3,205
+and 3,021) and r56 the same route after repair's first step, so placement
+and global routing do not depend on the thread count, and the spread of
+single runs that the records cite comes from changes to the flow, not from
+repeats of one flow.
+
 What is left in r49 and r51: the loop's wires over ``u_coef[3]`` (648, the
 inverse transform's results and the sequencer's operand multiplexers
 between the hub and the loop cells that placement puts in the channel under
