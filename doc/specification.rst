@@ -1212,10 +1212,24 @@ of the free area before any detour. The hub, the lane gap and the west
 strip carry the wires between the spine, the upper band and the
 notch corner, and where they are full the router moves wires onto the
 macros, where no track exists. Two thirds of the overflow lies there (runs
-r27 and r34). Placement density, the routability mode of the placer, the
+r27, r34 and r57). Placement density, the routability mode of the placer, the
 hub's place and width, the span of the router pins, the place of the
 configuration unit and the orientation of the upper macros were tried and
 did not remove it.
+
+Most wires over the macros had a route round them and were spilled there
+from full channels: moving repair buffers off the macros and adding
+buffers round them did not lower the overflow (runs r58 and r59). After
+repair at global route the cells fill 62% to 81% of each 69 um square of
+the hub, the spine and the channel under the upper macros (run r57), at or
+above the final density of about 68% that routes clean on four layers, and
+the global placer already has them at 63% of the area open to it against
+its target of 70%. Placement keep-outs of 2 to 5 um instead of the 10 um
+halo gave the placer three to four points more room and raised the
+overflow, since the rows given back lie along the macro faces where the
+wires to the pins run (runs r60 and r61), and holding the fullest regions
+lower made the placer diverge (run r62). The halo stays 10 um on every
+face.
 
 Four placement rules lowered the overflow from 17,593 to 8,996 (runs r28
 to r34):

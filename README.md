@@ -46,7 +46,13 @@ budget, and both B1 changes fit the spare groups on r51's global route
 ([runs/r46-r54-host-network.rst](runs/r46-r54-host-network.rst)). What is left lies over
 `u_coef[3]` on the loop's wires between the hub and the loop cells west of it under the upper
 macros, over `u_satcurve` on its own port-0 read data, and in open gcells of the hub, the spine and
-the channel under the upper macros. Run r37 started detailed routing on r34's global route despite
+the channel under the upper macros. Run r57, the same flow in a fresh clone on a new machine with an
+empty build, reproduced r51's figures. On it, most of the wires over the macros turned out to be
+spilled from full channels rather than nets without a way round, and the cells fill 62% to 81% of the
+hub, the spine and the channel under the upper macros after repair, at or above the density that
+routes clean on four layers; moving repair buffers off the macros, buffers round them, smaller
+placement keep-outs and a lower density where it is worst did not lower the overflow (runs r58 to
+r62, [runs/r57-r62-density.rst](runs/r57-r62-density.rst)). Run r37 started detailed routing on r34's global route despite
 its overflow and stopped after five passes at 68,011 router violations, not converging
 ([runs/r37-detailed-route.rst](runs/r37-detailed-route.rst)). So routing, DRC, LVS, antennas,
 timing on extracted parasitics, the B1 metal ECO on a routed database, the hand-off views of the
