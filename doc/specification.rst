@@ -1229,7 +1229,10 @@ halo gave the placer three to four points more room and raised the
 overflow, since the rows given back lie along the macro faces where the
 wires to the pins run (runs r60 and r61), and holding the fullest regions
 lower made the placer diverge (run r62). The halo stays 10 um on every
-face.
+face. Area mapping of the units with setup slack took 4.7% of the cells
+away, but the outline shrank with the cell area at 45% utilization and the
+overflow rose (runs r64 and r65), since the area mapper's cells need more
+wire for their area.
 
 Four placement rules lowered the overflow from 17,593 to 8,996 (runs r28
 to r34):

@@ -1,12 +1,13 @@
-r57 to r62: where the overflow comes from, and three placement changes
-=====================================================================
+r57 to r65: where the overflow comes from, and what placement and synthesis changed
+===================================================================================
 
 Run r57 was ``make grt`` at eight threads in a fresh clone of 5cb1cd7 (the
-flow of r51) on a new machine, with an empty build folder. Runs r58 to r62
+flow of r51) on a new machine, with an empty build folder. Runs r58 to r65
 were ``make grt`` in fresh clones of that commit with one change each, on a
 copy of r57's build, so that make started at the stage that the change
-touched. r58, r60 and r62 ran at eight threads, r59 at six and r61 at seven,
-two side by side. None of the changes is kept; the flow is that of r51.
+touched. r58, r60, r62, r63 and r64 ran at eight threads, r59 at six and
+r61 and r65 at seven, two side by side. None of the changes is kept; the
+flow is that of r51.
 
 r57: the landed flow on a new machine
 -------------------------------------
@@ -16,7 +17,9 @@ at the first global route and 3,858 after repair, +0.020 ns of setup at
 ss_100C_1v60 and -0.014 ns of hold at ff_n40C_1v95 after repair, 45.24%
 utilization at global placement, and the same wirelength (6,419,877 um at
 the first route). From synthesis to the global-route database it took 28
-minutes. The first route's report (``GRT-0096``)::
+minutes. The machine, the folder of the checkout and the build were all
+new, so this also repeats the result of repeatability.rst on another
+host. The first route's report (``GRT-0096``)::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
    met1            379839        228175           60.07%             6 /  1 / 756
@@ -37,7 +40,7 @@ Of the 3,073 overflow that the first route's congestion report lists,
 2,021 lie in gcells without tracks, over a macro, on 171 nets; the other
 1,052 lie in open gcells. A net over a macro counts one overflow for each
 gcell it crosses, so a few dozen nets make most of it: the forty largest
-carry 1,500. Their pins (read from r57's clock-tree database) fall into two
+carry 1,489. Their pins (read from r57's clock-tree database) fall into two
 kinds.
 
 Nets that cannot reach a load without a detour. At placement, 299 nets have
@@ -56,12 +59,13 @@ macros just above ``u_coef[3]``, to the repair buffer ``wire2327`` at
 the hub's west edge is as short as the one across the macro, and the router
 took the macro. ``u_transform_inv.id_result[10]`` runs from its register in
 the hub at (868, 865) to logic of the same unit at (562, 1130). These are
-wires spilled from full channels, not nets without a path: the router
-prices a gcell without tracks like any other overflowing gcell.
+wires that the router left on a macro where the channels beside it were
+full, not nets without a path.
 
 Where the channels are full. ``scripts/route_demand.tcl`` routed r57's
-clock-tree database again, as the flow's first route does (3,205 overflow),
-and wrote its guides; ``scripts/route_demand.py`` counted, for each gcell,
+clock-tree database again with the flow's layers, adjustments and rip-up
+rounds but without the timing views (its congestion report lists 3,156
+overflow against the flow's 3,073), and wrote its guides; ``scripts/route_demand.py`` counted, for each gcell,
 the guides that run through it and divided by the gcell's nominal tracks
 after the layer adjustments (23.3 horizontal, 18.0 vertical, with nothing
 taken off for cell pins or the power grid, so a ratio near 1 is already
@@ -85,7 +89,8 @@ over what the router has):
 
 .. figure:: images/r57-demand.png
 
-   Demand of r57's first route over nominal tracks, the larger of the
+   Demand of the route of r57's clock-tree database by
+   ``scripts/route_demand.tcl`` over nominal tracks, the larger of the
    horizontal and vertical ratio of each gcell: blue under 0.5, green to
    0.8, yellow to 1.0, red to 1.3, magenta above. Macros and the notch are
    blue.
@@ -120,10 +125,10 @@ r59, r58 and a buffer round the macro on every net with a trapped load
    point.
 r60, placement keep-outs by face, 3 um on the west and east faces and 5 um on the south and north faces
    With the open regions 62% to 81% full after repair, more room for the
-   cells should lower the local density. The macros' west and east faces carry at most ten pins, the south
-   and north faces the data buses; the rows were cut back to these
-   keep-outs instead of 10 um on every face, with the macros where they
-   stood.
+   cells should lower the local density. The macros' west and east faces
+   carry at most ten pins, the south and north faces the data buses; the
+   rows were cut back to these keep-outs instead of 10 um on every face,
+   with the macros where they stood.
 r61, keep-outs of 2 um on every face
    The same, further.
 r62, the hot regions filled to 85% of their sites at most during global placement
@@ -132,7 +137,28 @@ r62, the hot regions filled to 85% of their sites at most during global placemen
    hub, the regions that the demand table puts first. The global placer
    fills such a blockage with fixed dummies over the rest of its sites;
    the blockages were removed after global placement.
-
+r63, each upper macro's north channel sized for the buses that run over it
+   The north channel carries the port-0 buses of each upper macro and of
+   those west of it on their way to the notch corner, and r57's demand map
+   put it at 0.32, 0.55 and 0.65 of its horizontal tracks over ``u_sine``,
+   ``u_state`` and ``u_satcurve``. Sized by macro (78, 110 and 142 nets),
+   the channel over ``u_sine`` became 40.80 um and over ``u_state`` 48.96 um
+   instead of 59.84, and those macros moved up by 19.04 and 10.88 um, which
+   made the channel beneath them taller by as much.
+r64, the units with slack mapped for area
+   After the tree in r57 the lanes' registers ended 0.08 ns from their
+   bound, the mechanical unit's 0.13 ns and the saturation unit's 0.73 ns,
+   while the sequencer's had 2.46 ns, the transforms' 2.33 and 2.50 ns, the
+   link units' 2.94 and 3.63 ns and the configuration unit, FIFOs, monitor
+   and router port 5.57 ns or more (an OpenSTA session on r57's clock-tree
+   database, worst ``slack_max`` of the registers' data pins by unit). ABC
+   mapped the sequencer and those control units with ``amap`` in place of
+   ``map -B 0.9``, and the rest as before: 93,592 cells instead of 98,231.
+   The outline follows the cell area at 45% utilization, so the die shrank
+   from 2,731.48 x 1,765.28 um to 2,727.80 x 1,757.12 um.
+r65, r64 and the two transforms
+   The same with ``u_transform_fwd`` and ``u_transform_inv`` mapped for area
+   too: 91,854 cells, die 2,727.80 x 1,748.96 um.
 .. list-table:: Global route (first route, after repair of slew and capacitance, after setup repair; setup at ss_100C_1v60 before and after repair, hold at ff_n40C_1v95 after)
    :header-rows: 1
 
@@ -171,6 +197,21 @@ r62, the hot regions filled to 85% of their sites at most during global placemen
      - stopped in global placement
      - 
      - 
+   * - r63
+     - 62.4%
+     - 3,298, 3,856, 3,943
+     - 6.347 m
+     - -0.555 / -0.139, -0.045
+   * - r64
+     - 63.2%
+     - 4,370, 5,220, 5,034
+     - 6.452 m
+     - -0.615 / -0.322, -0.031
+   * - r65
+     - 63.7%
+     - 5,743, 6,444, 6,317
+     - 6.444 m
+     - -0.769 / -0.129, -0.037
 
 r58's and r59's global-route stage stopped after its last route, before
 the timing report, on a fault of the experiment's own script (a variable of
@@ -238,6 +279,23 @@ and along the channels already run; cells there add their own wiring to
 the gcells that were full, and the overflow over ``u_coef[4]`` doubled. The
 halo of 10 um stays.
 
+A taller channel under the west and middle upper macros (r63) gave the
+placer a point more room where the loop's cells spill west of the hub;
+the first route drew 1.1% less wire and overflowed 2.9% more, with more
+over ``u_coef[3]`` (746 against 636) and less over ``u_satcurve`` (584
+against 696). That is within the spread that one change to the flow
+brings, and setup after repair got worse, so it is not kept.
+
+Area mapping (r64, r65) took 4.7% and 6.5% of the cells away, but the
+floorplan keeps utilization at 45% by shrinking the outline with the cell
+area, so the density that the placer works at did not fall (63.2% and
+63.7% of the open area), and the wire did not shrink with the die: the
+first route drew 6.45 m in the smaller die against 6.42 m, and overflowed
+4,370 and 5,743, most of the rise over ``u_coef[3]`` (982 and 1,552
+against 636). The area mapper's cells carry more pins and wire per unit of
+area than the delay mapper's, so under the utilization rule it only makes
+the block harder to route.
+
 Holding the hot regions below the placer's target (r62) made the global
 placer diverge, as a density of 0.63 had in r38: at iteration 2,220 its
 density overflow rose from 0.117 to 0.180 within twenty iterations, and it
@@ -252,11 +310,16 @@ away from where the placer left it says nothing about the change. With the
 cells at 63% of the open area and a target of 70%, the placer has no room
 to spare for a region held lower.
 
-Together with r38 to r41 and r19, these runs bound what placement can do
-on this floorplan: the cells fill the open area to within a few points of
-the density that routes on four layers, the overflow moves between the
-fullest places with each change rather than going, and neither more rows
-beside the macros nor less density where it is worst lowers it.
+Together with r38 to r41 and r19, these runs bound what placement and
+mapping can do on this floorplan: the cells fill the open area to within
+a few points of the density that routes on four layers, the overflow moves
+between the fullest places with each change rather than going, and
+neither more rows beside the macros, less density where it is worst, a
+taller channel under the upper macros nor a smaller netlist lowers it. The
+utilization rule ties the die to the cell area, so the density is fixed
+by the specification, and only the share of the die that the macros'
+halos and the softly blocked strips take from the cells (about 30% of the
+free area) and the wire that the netlist needs decide the overflow.
 
 The overflow item in ``signoff/pending`` keeps r51's figures, the best of a
 landed flow, and lists these runs among its attempts.

@@ -51,8 +51,9 @@ empty build, reproduced r51's figures. On it, most of the wires over the macros 
 spilled from full channels rather than nets without a way round, and the cells fill 62% to 81% of the
 hub, the spine and the channel under the upper macros after repair, at or above the density that
 routes clean on four layers; moving repair buffers off the macros, buffers round them, smaller
-placement keep-outs and a lower density where it is worst did not lower the overflow (runs r58 to
-r62, [runs/r57-r62-density.rst](runs/r57-r62-density.rst)). Run r37 started detailed routing on r34's global route despite
+placement keep-outs, a lower density where it is worst, a taller channel under the upper macros and
+area mapping of the units with slack did not lower the overflow (runs r58 to
+r65, [runs/r57-r65-density.rst](runs/r57-r65-density.rst)). Run r37 started detailed routing on r34's global route despite
 its overflow and stopped after five passes at 68,011 router violations, not converging
 ([runs/r37-detailed-route.rst](runs/r37-detailed-route.rst)). So routing, DRC, LVS, antennas,
 timing on extracted parasitics, the B1 metal ECO on a routed database, the hand-off views of the
