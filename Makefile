@@ -56,7 +56,7 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/$(TOP).v $(FLOW)/kit.tcl $(FLOW)/floorpla
 PDN_INPUTS := $(BUILD_DIR)/floorplan/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/pdn.tcl
 PLACE_GLOBAL_INPUTS := $(BUILD_DIR)/pdn/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place_global.tcl $(FLOW)/spares.tcl \
     $(FLOW)/scan_chains.tcl $(SDC_FUNC)
-PLACE_INPUTS := $(BUILD_DIR)/place_global/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/layout_image.py $(SDC_FUNC)
+PLACE_INPUTS := $(BUILD_DIR)/place_global/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/detour.tcl $(FLOW)/layout_image.py $(SDC_FUNC)
 CTS_INPUTS := $(BUILD_DIR)/place/$(TOP).odb $(FLOW)/cts.tcl $(SDC_FUNC) $(SRAM_LIBS)
 GRT_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/global_route.tcl $(FLOW)/sram_antenna.tcl $(FLOW)/layout_image.py $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)

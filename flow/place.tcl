@@ -2,6 +2,7 @@
 # fanout, and legalization of the global placement
 
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/detour.tcl
 set out $::env(BUILD_DIR)/place
 file mkdir $out
 read_db $::env(BUILD_DIR)/place_global/$synth_top.odb
@@ -30,6 +31,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Lead u_satcurve's port-0 read data round the macro
+set halo [[odb::dbDoubleProperty_find $block "macro halo"] getValue]
+puts "place: [detour_nets $block $halo sky130_fd_sc_hd__buf_4 satcurve_rw_rdata*] buffers on u_satcurve's read data"
 
 # Keep a site free on each side of the tie cells, as in the later stages,
 # since conb_1 next to some cells breaks npc.2

@@ -121,7 +121,13 @@ set floorplan_pin_layer_vertical met2
 # Power grid
 set pdn_rail_width 0.48
 set pdn_strap_width 1.6
-set pdn_met4_pitch 27.14
+# The met4 straps and the via stacks that join them to the rails take
+# vertical tracks from the signals. At 27.14 um the static drop was 0.31%
+# (OpenROAD's estimate at 514 mW, run r57) against the 3% limit; at four
+# times the pitch it is 1.06% (run r67), and the first global route fell
+# from 3,205 to 1,618 overflow with the same placement. At eight times
+# it rose to 3.30% (run r68).
+set pdn_met4_pitch 108.56
 set pdn_met5_pitch 27.2
 set pdn_macro_halo 2.0
 
