@@ -145,8 +145,12 @@ The block has one supply pair, ``VDD`` (power) and ``VSS`` (ground), to which
 the cells and the SRAMs' ``vccd1`` and ``vssd1`` pins are connected. Its supply
 pins are the met5 straps. The grid below them uses met4 straps over the
 standard-cell areas and met1 rails along the rows. The macros' met4 supply pins
-are joined to the met5 straps that cross them. The figures below were measured
-on r18's power-grid database and were the same in r19's global-route database.
+are joined to the met5 straps that cross them. The met5 and met1 figures below
+were measured on r18's power-grid database and were the same in r19's
+global-route database; the met4 figures were measured on r70's power-grid
+database. The met4 straps stand four times as far apart as the met5 straps,
+because at the met5 pitch they and their via stacks took the vertical tracks
+that the signals lacked (runs r66 to r70).
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +172,8 @@ on r18's power-grid database and were the same in r19's global-route database.
    * - met4
      - vertical
      - 1.60
-     - 27.14
-     - ``VSS`` x = 23.69, ``VDD`` x = 37.26
+     - 108.56
+     - ``VSS`` x = 64.40, ``VDD`` x = 118.68
      - Over the standard-cell areas, not over the macros
    * - met1
      - horizontal
@@ -214,8 +218,13 @@ specification sets no chip total.
 
 The sign-off of runs r11 and r12 measured 0.049% at 133.5 and 133.1 mW, with
 the supplies fed at the met5 pins. Both runs had the earlier floorplan, before
-the hub arrangement. The drop has not been measured on the current floorplan,
-and not with the supplies fed only at the strap ends as the chip feeds them.
+the hub arrangement, and met4 straps at 27.14 um. Sign-off has not measured
+the drop on the current floorplan and grid, and not with the supplies fed only
+at the strap ends as the chip feeds them. OpenROAD's own analysis
+(``scripts/ir_estimate.tcl``, the timer's default activity, 511 mW, supplies
+at the met5 pins) estimates 0.86% on ``VDD`` and 1.06% on ``VSS`` on run r67's
+clock-tree database, which has the current grid, against 0.31% and 0.23% with
+the old one (run r57).
 
 
 Clocks

@@ -1195,6 +1195,13 @@ on every port-0 net of the upper macros, raised the overflow (6,292 and
 in the channel under the upper macros above the hub's east side, not at the
 notch corner (runs r43 and r46).
 
+``u_satcurve``'s port 0 faces the north channel, and its read data runs from
+the capture registers there to the configuration unit beneath the macro.
+Neither L-shaped route of such a net avoids the macro, and global routing
+left them across it. Placement gives each of these 31 nets a buffer at the
+corner of the macro's keep-out that leads it round (``flow/detour.tcl``),
+which took the overflow over the macro from 461 to 279 (runs r67 and r69).
+
 The layer adjustments of global routing (0.3, 0.25, 0.1 and 0.1 on met1 to
 met4) are set once, in ``flow/settings.tcl``. The global placer runs without
 its routability mode, so placement does not read them.
@@ -1202,11 +1209,13 @@ its routability mode, so placement does not read them.
 Routability
 -----------
 
-The floorplan does not yet route clean at global route. In run r51 global
-routing left 3,205 overflow at its first route and 3,858 after repair (6,447 and
-7,654 in r42, before the host port-0 write network was built along the
-openings; 8,996 and 10,424 in r34, before the west strip was widened and the
-lane gap blocked).
+The floorplan does not yet route clean at global route. In run r70 global
+routing left 1,489 overflow at its first route and 1,703 after repair (3,205
+and 3,858 in r51, before the met4 straps were set four times as far apart
+and ``u_satcurve``'s read data was led round the macro; 6,447 and 7,654 in
+r42, before the host port-0 write network was built along the openings;
+8,996 and 10,424 in r34, before the west strip was widened and the lane gap
+blocked).
 At 45% utilization the netlist needs about half of the met1 to met4 tracks
 of the free area before any detour. The hub, the lane gap and the west
 strip carry the wires between the spine, the upper band and the
@@ -1303,8 +1312,17 @@ straps over the cell areas, and met5 straps over the whole block at the pitch
 of the chip grid. The met5 straps are the block's supply pins and cross the
 met4 supply pins of the macros. The static drop must stay within 3% of the
 supply on each rail, with 6 mW taken for every SRAM (54 mW for nine macros).
-Strap widths and pitches are set by the power grid script, and the drop is
+Strap widths and pitches are set in ``flow/settings.tcl``, and the drop is
 measured by sign-off.
+
+The met4 straps are 1.6 um wide at a pitch of 108.56 um, four times that of
+met5. Each strap and the via stack that joins it to every rail take met4,
+met2 and met3 tracks from the signals. At 27.14 um they took the vertical
+tracks that the hub lacked. At 108.56 um the first global route overflowed
+1,618 instead of 3,205 on the same placement, while OpenROAD's estimate of
+the drop rose from 0.31% to 1.06% at 511 mW, about four times the power of
+the sustained workload (runs r57 and r67). At 217.12 um the estimate was
+3.30%, over the limit (run r68).
 
 Spare cells
 -----------

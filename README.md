@@ -38,22 +38,23 @@ ended with about 415,000 markers, most of them shorts over the SRAMs and in the 
 extraction the worst setup slack was -14.221 ns.
 
 **Where it stands.** The current flow has not routed clean. Global routing of the hub floorplan
-still overflows: run r51, `make grt` in a fresh clone of the flow as it stands, left 3,205 overflow
-at its first route and 3,858 after repair (6,447 and 7,654 in r42, 8,996 and 10,424 in r34, 17,593
-in r26). Setup at global route after the bounded repair is +0.020 ns at ss_100C_1v60 and hold
--0.014 ns at ff_n40C_1v95; clk_core's local skew after the tree is 0.352 ns, within its 0.40 ns
-budget, and both B1 changes fit the spare groups on r51's global route
-([runs/r46-r54-host-network.rst](runs/r46-r54-host-network.rst)). What is left lies over
-`u_coef[3]` on the loop's wires between the hub and the loop cells west of it under the upper
-macros, over `u_satcurve` on its own port-0 read data, and in open gcells of the hub, the spine and
-the channel under the upper macros. Run r57, the same flow in a fresh clone on a new machine with an
-empty build, reproduced r51's figures. On it, most of the wires over the macros turned out to be
-spilled from full channels rather than nets without a way round, and the cells fill 62% to 81% of the
-hub, the spine and the channel under the upper macros after repair, at or above the density that
-routes clean on four layers; moving repair buffers off the macros, buffers round them, smaller
-placement keep-outs, a lower density where it is worst, a taller channel under the upper macros and
-area mapping of the units with slack did not lower the overflow (runs r58 to
-r65, [runs/r57-r65-density.rst](runs/r57-r65-density.rst)). Run r37 started detailed routing on r34's global route despite
+still overflows: run r70, `make grt` in a fresh clone of the flow as it stands, left 1,489 overflow
+at its first route and 1,703 after repair (3,205 and 3,858 in r51, 6,447 and 7,654 in r42, 8,996
+and 10,424 in r34, 17,593 in r26). Setup at global route after the bounded repair is -0.099 ns at
+ss_100C_1v60, on two registers of the lanes' multiply stage, and hold -0.087 ns at ff_n40C_1v95 on
+scan inputs; clk_core's local skew after the tree is 0.346 ns, within its 0.40 ns budget, the
+floorplan check passes and both B1 changes fit the spare groups on r70's global route. The overflow
+halved when the power grid's met4 straps were set four times as far apart (108.56 um): with the
+same placement the straps and their via stacks had taken the vertical tracks that the hub lacked,
+and OpenROAD's estimate of the static drop rose from 0.31% to 1.06%, within the 3% limit
+([runs/r66-r70-power-grid.rst](runs/r66-r70-power-grid.rst)). What is left is spread over about a
+hundred nets over `u_coef[3]` and `u_satcurve` and small clusters in the hub, the notch corner and
+the channel under the upper macros. Before that, run r57 reproduced r51's figures on a new machine
+and found most of the wires over the macros spilled from full channels, with the cells filling 62%
+to 81% of the open regions after repair; moving repair buffers off the macros, buffers round them,
+smaller placement keep-outs, a lower density where it is worst, a taller channel under the upper
+macros and area mapping of the units with slack did not lower the overflow (runs r58 to r65,
+[runs/r57-r65-density.rst](runs/r57-r65-density.rst)). Run r37 started detailed routing on r34's global route despite
 its overflow and stopped after five passes at 68,011 router violations, not converging
 ([runs/r37-detailed-route.rst](runs/r37-detailed-route.rst)). So routing, DRC, LVS, antennas,
 timing on extracted parasitics, the B1 metal ECO on a routed database, the hand-off views of the
@@ -133,6 +134,9 @@ targets table below still gives r12's figures where no later run measured them:
   ([runs/r46-r54-host-network.rst](runs/r46-r54-host-network.rst)).
 - The B1 mapping ranks a spare group by the cell that a gate would take there: ranked by the
   group's tie cell, it put the flag's last buffer 89 um from its pin on r49's global route.
+- The power grid's met4 straps stand at 108.56 um instead of 27.14 um, and `u_satcurve`'s port-0
+  read data gets buffers that lead it round the macro: the first global route fell from 3,205 to
+  1,489 overflow (runs r66 to r70, [runs/r66-r70-power-grid.rst](runs/r66-r70-power-grid.rst)).
 - CI runs the flow through global placement only, in about 9 to 11 minutes.
 
 **RTL freeze.** The RTL was frozen at commit ac510d4. A later change to the RTL needs a reason from
@@ -151,25 +155,25 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r51 (current flow, not routed): after placement +0.195 ns, after the tree +0.082 ns, at global route -0.406 ns before repair and +0.020 ns after | r12, r51 |
-| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r51: +0.048 ns after the tree and -0.014 ns at global route, at ff_n40C_1v95 | r12, r51 |
+| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r70 (current flow, not routed): after placement +0.195 ns, after the tree +0.082 ns, at global route -0.429 ns before repair and -0.099 ns after (r51, with the old power grid: +0.020 ns) | r12, r51, r70 |
+| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r70: +0.045 ns after the tree and -0.087 ns at global route, at ff_n40C_1v95 | r12, r70 |
 | router clock | 50 MHz, 0.60 ns setup uncertainty | met at sign-off in r11: worst clk_rtr endpoint setup +7.290 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95 (the tool's `sta.tsv`); port skew 0.404 ns in r12 | r11, r12 |
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
 | sixteen machines per step | at most 300 cycles | 283 cycles (`FIGURE step_cycles`) | r12 sign-off `bench` |
 | injection latency | at most 44 cycles | 43 cycles | r12 sign-off `bench` |
 | size | planned size 120,000 cells at LANES = 6 (the first full-size synthesis count), at most 1.5 times that | 124,452 cells after synthesis, 119,896 without buffers and ties; sign-off counted 1.1989e+05 (r12, against the earlier bar of 111,000) | r12 |
-| utilization | 45% at global placement, with spares | 45.45% at global placement; 49.51% on the final database (r12). 45.24% at global placement (r51) | r12, r51, `scripts/check_layout.tcl` |
+| utilization | 45% at global placement, with spares | 45.45% at global placement; 49.51% on the final database (r12). 45.24% at global placement (r51, r70) | r12, r51, r70, `scripts/check_layout.tcl` |
 | outline | L, router in the northeast 40% x 35% | 2728.72 x 1806.08 um bounding box, notch 1091.12 x 631.04 um, die 4,239,746 um2 | r12 |
 | pin edges | solver links west, router port on the notch's inner edges, clocks, resets and scan south | all 272 ports on their edges | r12, `scripts/check_floorplan.tcl` |
-| spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r51: 366 groups, 4.91% at global placement; reach not yet measured on a final database | r12, r51, `scripts/check_layout.tcl` |
+| spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r51 and r70: 366 groups, 4.91% at global placement; reach not yet measured on a final database | r12, r51, `scripts/check_layout.tcl` |
 | scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,741 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist (r12). Along a Hilbert curve: 8,809 flops, all 16 chains shift on r34's global-route netlist | r12, r34, `scripts/scan_shift.py` |
 | layers | met1 to met4 for signals, met5 for the supply | 0 nets above met4 and 0 above met5 for the supplies (sign-off `routing`, items top_layer and top_supply_layer); 0 open nets | r12 |
 | routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss) | r12 |
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
-| static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each | r12 |
-| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss). r40, with the west strip widened: 0.542 ns on clk_core (358 pairs over, miss) and 0.068 ns on clk_rtr. r42: 0.377 ns on clk_core and 0.014 ns on clk_rtr. r51, the flow as it stands: 0.352 ns on clk_core and 0.052 ns on clk_rtr | r12, r20, r24, r34, r40, r42, r51, `scripts/check_skew.tcl` |
-| B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups). r34 global-route database (after repair): both fit (clamp 34 cells in 7 groups, flag 35 cells in 27 groups). r40: the flag did not fit (one buffer 87 um from the tie whose output it takes over). r42: both fit (clamp 34 cells in 6 groups, flag 35 cells in 25 groups). r46 and r49: the flag did not fit (its last buffer 109 and 89 um from the tie), until the mapping ranked groups by the cell taken; with it, r51: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); not yet measured on a routed database | r11, rB1, r22, r34, r40, r42, r51, `eco/b1_rehearsal.tcl` |
+| static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each (r12, met4 straps at 27.14 um). Current grid (met4 at 108.56 um): not yet measured by sign-off; OpenROAD's estimate 0.86% on VDD and 1.06% on VSS at 511 mW (r67) | r12, r67 |
+| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss). r40, with the west strip widened: 0.542 ns on clk_core (358 pairs over, miss) and 0.068 ns on clk_rtr. r42: 0.377 ns on clk_core and 0.014 ns on clk_rtr. r51: 0.352 ns on clk_core and 0.052 ns on clk_rtr. r70, the flow as it stands: 0.346 ns on clk_core and 0.052 ns on clk_rtr | r12, r20, r24, r34, r40, r42, r51, r70, `scripts/check_skew.tcl` |
+| B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups). r34 global-route database (after repair): both fit (clamp 34 cells in 7 groups, flag 35 cells in 27 groups). r40: the flag did not fit (one buffer 87 um from the tie whose output it takes over). r42: both fit (clamp 34 cells in 6 groups, flag 35 cells in 25 groups). r46 and r49: the flag did not fit (its last buffer 109 and 89 um from the tie), until the mapping ranked groups by the cell taken; with it, r51: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r70: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); not yet measured on a routed database | r11, rB1, r22, r34, r40, r42, r51, r70, `eco/b1_rehearsal.tcl` |
 | B1 bench | every run passes on B1's RTL | 16 of 16 items (`make b1-bench`); the same bench fails on A0's RTL in 4 runs | rB1 |
 | B1 layout | metal-only, with no cell added or moved and the layers through li1 as in A0 | a trial ECO on r18's clock-tree database, up to the incremental global route, rewired 198 pins and added, removed or moved no cell. Its 35 logic checks match, and sign-off's `equiv` proved it equal to B1's synthesized RTL. It is not routed in detail, since no routed A0 database exists | r18 trial, [eco/README.rst](eco/README.rst) |
 | discrete time constants | within 1% of the continuous ones | worst 0.16% (field mode, 11.50 s) | model tests |
