@@ -1,11 +1,13 @@
-r66 to r70: the power grid's met4 straps and the global-route overflow
+r66 to r72: the power grid's met4 straps and the global-route overflow
 =====================================================================
 
 Runs r66 to r69 were ``make grt`` in fresh clones of 5cb1cd7 with one change
 each, on a copy of r57's build (r69 on r67's), so that make started at the
 power grid (r66 to r68) or at placement (r69). r70 was ``make grt`` in a
 fresh clone of 66441a6, the commit that lands r69's flow, with an empty
-build. r66, r68 and r70 ran at eight threads, r67 and r69 at seven.
+build. r66, r68 and r70 ran at eight threads, r67 and r69 at seven. r71 and
+r72 were ``make grt`` in fresh clones of 66441a6 with one change each, on a
+copy of r70's build, at eight and seven threads.
 
 Cause
 -----
@@ -188,6 +190,21 @@ moved over ``u_coef[3]`` (296 to 356). After repair the overflow was 1,703
 against 1,895, and setup -0.099 ns against +0.052 ns, on two of the lanes'
 multiply-stage registers (``u_lane[5].pp_low[35]``, ``u_lane[1].pp_high[31]``),
 away from the buffered nets. The buffers are kept.
+
+Two changes on the landed flow were not kept:
+
+- r71 gave the buffers round the macro to every net with a load that only a
+  route across a macro reaches (120 buffers instead of 31). The first route
+  again overflowed 1,489, with the places shifted (363 over ``u_coef[3]``,
+  271 over ``u_satcurve``), and 1,733 after repair against 1,703; setup
+  after repair was -0.048 ns and hold -0.095 ns.
+- r72 set the met4 straps at 162.84 um, six times the old pitch. The first
+  route fell to 1,286 and the route after repair to 1,620, with setup after
+  repair -0.141 ns and hold -0.077 ns. The drop estimate rose to 1.75% on
+  ``VDD`` and 1.13% on ``VSS`` at 511 mW. After repair the gain was 5%, setup
+  got worse and the margin to the 3% limit on ``VDD`` fell from 2.14 to
+  1.25 points, so the pitch stays at 108.56 um until sign-off has measured
+  the drop of a routed block.
 
 The overflow is not gone, so detailed routing still waits. What is left is
 spread over about a hundred nets over ``u_coef[3]`` and ``u_satcurve`` and

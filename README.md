@@ -47,7 +47,7 @@ floorplan check passes and both B1 changes fit the spare groups on r70's global 
 halved when the power grid's met4 straps were set four times as far apart (108.56 um): with the
 same placement the straps and their via stacks had taken the vertical tracks that the hub lacked,
 and OpenROAD's estimate of the static drop rose from 0.31% to 1.06%, within the 3% limit
-([runs/r66-r70-power-grid.rst](runs/r66-r70-power-grid.rst)). What is left is spread over about a
+([runs/r66-r72-power-grid.rst](runs/r66-r72-power-grid.rst)). What is left is spread over about a
 hundred nets over `u_coef[3]` and `u_satcurve` and small clusters in the hub, the notch corner and
 the channel under the upper macros. Before that, run r57 reproduced r51's figures on a new machine
 and found most of the wires over the macros spilled from full channels, with the cells filling 62%
@@ -136,7 +136,7 @@ targets table below still gives r12's figures where no later run measured them:
   group's tie cell, it put the flag's last buffer 89 um from its pin on r49's global route.
 - The power grid's met4 straps stand at 108.56 um instead of 27.14 um, and `u_satcurve`'s port-0
   read data gets buffers that lead it round the macro: the first global route fell from 3,205 to
-  1,489 overflow (runs r66 to r70, [runs/r66-r70-power-grid.rst](runs/r66-r70-power-grid.rst)).
+  1,489 overflow (runs r66 to r70, [runs/r66-r72-power-grid.rst](runs/r66-r72-power-grid.rst)).
 - CI runs the flow through global placement only, in about 9 to 11 minutes.
 
 **RTL freeze.** The RTL was frozen at commit ac510d4. A later change to the RTL needs a reason from
