@@ -1268,6 +1268,29 @@ hub), over ``u_satcurve`` (its own port-0 read data, from the north channel
 to the configuration unit below it) and in open gcells of the hub, the
 spine and the channel under the upper macros.
 
+Global routing counts its overflow against each layer's tracks less the
+share that it leaves to the detailed router (0.3, 0.25, 0.1 and 0.1 of
+met1 to met4). With the whole track count, r70's placement left 15
+overflow at the first route and 14 after repair, in three gcells at SRAM
+data pins (run r76): the demand fits the tracks that exist, and the
+overflow at the flow's reserve is that reserve used up at the hub's mouths
+and the notch corner. With no reserve the guides packed met1 and met2 to
+their last track, and the detailed router made 77% more markers in its
+first iteration than on the flow's guides; with the larger reserve of
+0.6, 0.45, 0.2 and 0.15 global routing overflowed 45,554 and the router's
+markers moved to met2 to met4 (runs r79 and r80). The reserve stays as it
+is.
+
+The flow's rule is that detailed routing starts only on a global route
+without overflow and with setup nearly met. Since the floorplan and grid
+have not reached that after the attempts above, detailed routing was
+started on r70's global route to measure whether it converges (run r78,
+``runs/r73-r82-detailed-route.rst``). Its markers fell from 106,016 after
+the first iteration to 10,828 after the tenth, most of them met1 shorts,
+and they gather where the global route overflowed: where the hub meets the
+spine, at the hub's mouth into the channel under the upper macros, and on
+guides that global routing had put over ``u_satcurve`` and ``u_coef[3]``.
+
 Pins
 ----
 

@@ -38,28 +38,33 @@ ended with about 415,000 markers, most of them shorts over the SRAMs and in the 
 extraction the worst setup slack was -14.221 ns.
 
 **Where it stands.** The current flow has not routed clean. Global routing of the hub floorplan
-still overflows: run r70, `make grt` in a fresh clone of the flow as it stands, left 1,489 overflow
-at its first route and 1,703 after repair (3,205 and 3,858 in r51, 6,447 and 7,654 in r42, 8,996
-and 10,424 in r34, 17,593 in r26). Setup at global route after the bounded repair is -0.099 ns at
-ss_100C_1v60, on two registers of the lanes' multiply stage, and hold -0.087 ns at ff_n40C_1v95 on
-scan inputs; clk_core's local skew after the tree is 0.346 ns, within its 0.40 ns budget, the
-floorplan check passes and both B1 changes fit the spare groups on r70's global route. The overflow
-halved when the power grid's met4 straps were set four times as far apart (108.56 um): with the
-same placement the straps and their via stacks had taken the vertical tracks that the hub lacked,
-and OpenROAD's estimate of the static drop rose from 0.31% to 1.06%, within the 3% limit
-([runs/r66-r72-power-grid.rst](runs/r66-r72-power-grid.rst)). What is left is spread over about a
-hundred nets over `u_coef[3]` and `u_satcurve` and small clusters in the hub, the notch corner and
-the channel under the upper macros. Before that, run r57 reproduced r51's figures on a new machine
-and found most of the wires over the macros spilled from full channels, with the cells filling 62%
-to 81% of the open regions after repair; moving repair buffers off the macros, buffers round them,
-smaller placement keep-outs, a lower density where it is worst, a taller channel under the upper
-macros and area mapping of the units with slack did not lower the overflow (runs r58 to r65,
-[runs/r57-r65-density.rst](runs/r57-r65-density.rst)). Run r37 started detailed routing on r34's global route despite
-its overflow and stopped after five passes at 68,011 router violations, not converging
-([runs/r37-detailed-route.rst](runs/r37-detailed-route.rst)). So routing, DRC, LVS, antennas,
-timing on extracted parasitics, the B1 metal ECO on a routed database, the hand-off views of the
-current flow and release 1.0 have not run on it. The overflow is open in `signoff/pending` with its
-attempts and causes. The clock skew moves from run to run: the same tree stage gave 0.345 ns (r34),
+still overflows at the share of tracks that it leaves to the detailed router: run r70, `make grt`
+in a fresh clone of the flow as it stands, left 1,489 overflow at its first route and 1,703 after
+repair (3,205 and 3,858 in r51, 6,447 and 7,654 in r42, 8,996 and 10,424 in r34, 17,593 in r26).
+Setup at global route after the bounded repair is -0.099 ns at ss_100C_1v60, on two registers of
+the lanes' multiply stage, and hold -0.087 ns at ff_n40C_1v95 on scan inputs; clk_core's local
+skew after the tree is 0.346 ns, within its 0.40 ns budget, the floorplan check passes and both B1
+changes fit the spare groups on r70's global route. The overflow halved when the power grid's met4
+straps were set four times as far apart (108.56 um), and OpenROAD's estimate of the static drop
+rose from 0.31% to 1.06%, within the 3% limit
+([runs/r66-r72-power-grid.rst](runs/r66-r72-power-grid.rst)). With the whole track count, the same
+placement leaves 15 overflow, in three gcells at SRAM data pins (r76), so the demand fits the
+tracks that exist and the overflow is the reserve used up at the hub's mouths and the notch corner.
+Against the flow's rule, which waits for a global route without overflow, detailed routing was
+started on r70's global route to see whether it converges (r78,
+[runs/r73-r82-detailed-route.rst](runs/r73-r82-detailed-route.rst)): its markers fell from 106,016
+after the first iteration to 10,828 after the tenth, most of them met1 shorts where the hub meets the spine and at
+the hub's mouth into the channel under the upper macros, and on guides that global routing left over
+`u_satcurve` and `u_coef[3]`. At about 17 minutes an iteration on seven threads it had not finished
+when this was written, so no routed database of the current flow exists, and routing, DRC, LVS,
+antennas, timing on extracted parasitics, the B1 metal ECO on a routed database, the hand-off views
+of the current flow and release 1.0 have not run on it. Less reserve for the detailed router (r76,
+r79), more (r80) or more on met1 alone (r81), the other global router (r74), more rip-up rounds (r75)
+and antenna repair on the global routes (r73) were tried and are not kept. Earlier, r57 to r65
+([runs/r57-r65-density.rst](runs/r57-r65-density.rst)) found the cells filling 62% to 81% of the
+open regions after repair, and run r37 stopped detailed routing on r34's global route after five
+iterations at 68,011 markers ([runs/r37-detailed-route.rst](runs/r37-detailed-route.rst)). The
+overflow is open in `signoff/pending` with its attempts and causes. The clock skew moves from run to run: the same tree stage gave 0.345 ns (r34),
 0.478 ns (r28) and 0.542 ns (r40, with only the west strip changed), so a pass in one run does not
 yet hold it within budget.
 
@@ -168,7 +173,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r51 and r70: 366 groups, 4.91% at global placement; reach not yet measured on a final database | r12, r51, `scripts/check_layout.tcl` |
 | scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,741 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist (r12). Along a Hilbert curve: 8,809 flops, all 16 chains shift on r34's global-route netlist | r12, r34, `scripts/scan_shift.py` |
 | layers | met1 to met4 for signals, met5 for the supply | 0 nets above met4 and 0 above met5 for the supplies (sign-off `routing`, items top_layer and top_supply_layer); 0 open nets | r12 |
-| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss) | r12 |
+| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 10,828 router markers after ten iterations, still routing when recorded | r12, r78 |
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each (r12, met4 straps at 27.14 um). Current grid (met4 at 108.56 um): not yet measured by sign-off; OpenROAD's estimate 0.86% on VDD and 1.06% on VSS at 511 mW (r67) | r12, r67 |
