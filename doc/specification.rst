@@ -1286,7 +1286,7 @@ without overflow and with setup nearly met. Since the floorplan and grid
 have not reached that after the attempts above, detailed routing was
 started on r70's global route to measure whether it converges (run r78,
 ``runs/r73-r82-detailed-route.rst``). Its markers fell from 106,016 after
-the first iteration to 10,828 after the tenth, most of them met1 shorts,
+the first iteration to 7,949 after the eleventh, most of them met1 shorts,
 and they gather where the global route overflowed: where the hub meets the
 spine, at the hub's mouth into the channel under the upper macros, and on
 guides that global routing had put over ``u_satcurve`` and ``u_coef[3]``.

@@ -184,6 +184,12 @@ threads:
      -
      -
      -
+   * - 10
+     - 7,949 (74 min; one or two threads busy for its last 20 minutes)
+     -
+     -
+     -
+     -
 
 In r78's first iteration, 58,550 of the 106,016 markers were met1 shorts and
 13,580 met1 spacing; met2 had 11,289 shorts, met3 7,272 and met4 1,130. By
@@ -220,8 +226,9 @@ hub's mouth into the channel under the upper macros at the north-east
 corner of ``u_coef[3]``, the hub's junction with the spine, and the guides
 that global routing left over ``u_satcurve`` and ``u_coef[3]``, where
 met1 to met4 are obstructed. The router's iterations also slowed there:
-from the eighth on an iteration took 27 to 29 minutes with three of the
-seven threads busy on average, waiting on the clips at those places.
+from the ninth on an iteration took 27 to 29 minutes with three of the
+seven threads busy on average, and the eleventh 74 minutes, the last 20 of
+them on one or two threads, waiting on the clips at those places.
 
 r76's global route with no reserve, for comparison (no overflow mark outside
 three gcells):
@@ -254,8 +261,10 @@ What was not done
 -----------------
 
 No run reached a routed database of the current flow: r78 was still routing
-when this record was written, and its later iterations are not recorded
-here. No antenna repair, extraction, timing on extracted parasitics, ECO,
+(its twelfth iteration) when this record was written, and its later
+iterations are not recorded here. At a fall of 13% to 27% an iteration and
+half an hour or more each, it was not on course to end within a working
+session. No antenna repair, extraction, timing on extracted parasitics, ECO,
 sign-off run or B1 step ran on any of these runs. The place and the size of
 the hot spots point at the density where the hub meets the spine and at
 its mouth into the channel under the upper macros; no placement or
