@@ -59,7 +59,7 @@ PLACE_GLOBAL_INPUTS := $(BUILD_DIR)/pdn/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place
 PLACE_INPUTS := $(BUILD_DIR)/place_global/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/detour.tcl $(FLOW)/layout_image.py $(SDC_FUNC)
 CTS_INPUTS := $(BUILD_DIR)/place/$(TOP).odb $(FLOW)/cts.tcl $(SDC_FUNC) $(SRAM_LIBS)
 GRT_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/global_route.tcl $(FLOW)/sram_antenna.tcl $(FLOW)/layout_image.py $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
-ROUTE_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+ROUTE_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route.tcl $(FLOW)/drt_schedule.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_ECO_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(addprefix $(FLOW)/,route_eco.tcl route_eco_round.tcl route_eco_extract.tcl) \
     $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_REPORT_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(FLOW)/route_report.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
@@ -152,7 +152,10 @@ $(BUILD_DIR)/cts/$(TOP).odb: $(BUILD_DIR)/cts/inputs.sha
 $(BUILD_DIR)/grt/$(TOP).odb: $(BUILD_DIR)/grt/inputs.sha
 	$(OPENROAD) -log $(@D)/global_route.log $(FLOW)/global_route.tcl
 
+# A stopped route goes on from its last part (route.tcl); the log of each
+# earlier session is kept in route_earlier.log.
 $(BUILD_DIR)/route/$(TOP).odb: $(BUILD_DIR)/route/inputs.sha
+	@if [ -f $(@D)/route.log ]; then cat $(@D)/route.log >> $(@D)/route_earlier.log; rm $(@D)/route.log; fi
 	$(OPENROAD) -log $(@D)/route.log $(FLOW)/route.tcl
 
 $(BUILD_DIR)/route_eco/$(TOP).odb: $(BUILD_DIR)/route_eco/inputs.sha

@@ -213,6 +213,11 @@ set route_rcx_rules $kit_root/libs.tech/openlane/rules.openrcx.sky130A
 set drt_end_iteration 64
 set drt_threads 12
 set drt_antenna_rounds 2
+# The route stage writes a database after the router's rows 0 to
+# drt_first_part_end and after every drt_part_rows rows that follow, and
+# goes on from the last of them when it is run again (route.tcl).
+set drt_first_part_end 6
+set drt_part_rows 3
 
 # Timing and electrical ECO after detailed routing. Each round extracts
 # these corners, repairs and routes again, and the stage stops once
