@@ -104,7 +104,13 @@ for {set index [expr {$done + 1}]} {$index < [llength $parts] && $markers != 0} 
     if {$index == 0} {
         detailed_route -droute_end_iter $last -output_drc $out/drc.rpt -drc_report_iter_step 4 -verbose 1
     } else {
+        # A loaded database holds the wires but not the router's markers:
+        # one incremental step over the whole block checks every window and
+        # routes what is open, as the router's own loop does on a routed
+        # database in its first rows, before the schedule goes on
         detailed_route -single_step_dr -output_drc $out/drc.rpt -verbose 1
+        drt::step_dr {*}[lreplace [drt_schedule_row 0] 7 7 3]
+        puts "route: check step, Number of violations = [detailed_route_num_drvs]"
         for {set row $first} {$row <= $last} {incr row} {
             drt::step_dr {*}[drt_schedule_row $row]
             puts "route: row $row, Number of violations = [detailed_route_num_drvs]"
