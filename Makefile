@@ -33,7 +33,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
-.PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route route-eco route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
+.PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route-parts route route-eco route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
     check-scan check-x check-random-start check-layout check-adder-map check-skew check-base-layers-test checks views signoff eco-rehearsal \
     check-views check-views-b1 check-views-lef check-views-gds check-views-netlists check-views-corners
 flow: place
@@ -45,6 +45,7 @@ place-global: $(BUILD_DIR)/place_global/$(TOP).odb
 place: $(BUILD_DIR)/place/$(TOP).odb
 cts: $(BUILD_DIR)/cts/$(TOP).odb
 grt: $(BUILD_DIR)/grt/$(TOP).odb
+route-parts: $(BUILD_DIR)/route_parts/done
 route: $(BUILD_DIR)/route/$(TOP).odb
 route-eco: $(BUILD_DIR)/route_eco/$(TOP).odb
 route-report: $(BUILD_DIR)/route_report/timing.rpt
@@ -59,7 +60,8 @@ PLACE_GLOBAL_INPUTS := $(BUILD_DIR)/pdn/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place
 PLACE_INPUTS := $(BUILD_DIR)/place_global/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/detour.tcl $(FLOW)/layout_image.py $(SDC_FUNC)
 CTS_INPUTS := $(BUILD_DIR)/place/$(TOP).odb $(FLOW)/cts.tcl $(SDC_FUNC) $(SRAM_LIBS)
 GRT_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/global_route.tcl $(FLOW)/sram_antenna.tcl $(FLOW)/layout_image.py $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
-ROUTE_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route.tcl $(FLOW)/drt_schedule.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+ROUTE_PARTS_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route_parts.tcl $(FLOW)/drt_schedule.tcl $(FLOW)/sram_antenna.tcl $(SRAM_LIBS) $(SRAM_LEFS)
+ROUTE_INPUTS := $(BUILD_DIR)/route_parts/done $(FLOW)/route.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_ECO_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(addprefix $(FLOW)/,route_eco.tcl route_eco_round.tcl route_eco_extract.tcl) \
     $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_REPORT_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(FLOW)/route_report.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
@@ -98,6 +100,9 @@ $(BUILD_DIR)/cts/inputs.sha: $(CTS_INPUTS) FORCE
 
 $(BUILD_DIR)/grt/inputs.sha: $(GRT_INPUTS) FORCE
 	$(call stamp,$(GRT_INPUTS),route cts,openroad -version)
+
+$(BUILD_DIR)/route_parts/inputs.sha: $(ROUTE_PARTS_INPUTS) FORCE
+	$(call stamp,$(ROUTE_PARTS_INPUTS),route drt,openroad -version)
 
 $(BUILD_DIR)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),route drt,openroad -version)
@@ -152,10 +157,20 @@ $(BUILD_DIR)/cts/$(TOP).odb: $(BUILD_DIR)/cts/inputs.sha
 $(BUILD_DIR)/grt/$(TOP).odb: $(BUILD_DIR)/grt/inputs.sha
 	$(OPENROAD) -log $(@D)/global_route.log $(FLOW)/global_route.tcl
 
-# A stopped route goes on from its last part (route.tcl); the log of each
-# earlier session is kept in route_earlier.log.
+# Detailed routing in parts, one OpenROAD process a part, until
+# route_parts.tcl writes done; a stopped route goes on from its last part.
+# Each process's log is added to route_parts.log.
+$(BUILD_DIR)/route_parts/done: $(BUILD_DIR)/route_parts/inputs.sha
+	rm -f $@
+	n=0; while [ ! -f $@ ] && [ $$n -le 30 ]; do \
+	    $(OPENROAD) -log $(@D)/part_session.log $(FLOW)/route_parts.tcl; status=$$?; \
+	    cat $(@D)/part_session.log >> $(@D)/route_parts.log; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	    n=$$((n + 1)); \
+	done; \
+	[ -f $@ ] || { echo "route-parts: FAIL no done after $$n processes, more than the schedule has parts"; exit 1; }
+
 $(BUILD_DIR)/route/$(TOP).odb: $(BUILD_DIR)/route/inputs.sha
-	@if [ -f $(@D)/route.log ]; then cat $(@D)/route.log >> $(@D)/route_earlier.log; rm $(@D)/route.log; fi
 	$(OPENROAD) -log $(@D)/route.log $(FLOW)/route.tcl
 
 $(BUILD_DIR)/route_eco/$(TOP).odb: $(BUILD_DIR)/route_eco/inputs.sha

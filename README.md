@@ -168,7 +168,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | injection latency | at most 44 cycles | 43 cycles | r12 sign-off `bench` |
 | size | planned size 120,000 cells at LANES = 6 (the first full-size synthesis count), at most 1.5 times that | 124,452 cells after synthesis, 119,896 without buffers and ties; sign-off counted 1.1989e+05 (r12, against the earlier bar of 111,000) | r12 |
 | utilization | 45% at global placement, with spares | 45.45% at global placement; 49.51% on the final database (r12). 45.24% at global placement (r51, r70) | r12, r51, r70, `scripts/check_layout.tcl` |
-| outline | L, router in the northeast 40% x 35% | 2728.72 x 1806.08 um bounding box, notch 1091.12 x 631.04 um, die 4,239,746 um2 | r12 |
+| outline | L, router in the northeast 40% x 35%; bounding box at most 4,928,300 um2 | r70 (current flow): 2731.48 x 1765.28 um bounding box (4,821,827 um2), notch 1092.50 x 617.44 um, die 4,147,274 um2 (floorplan log). r12: 2728.72 x 1806.08 um, notch 1091.12 x 631.04 um, die 4,239,746 um2 | r12, r70 |
 | pin edges | solver links west, router port on the notch's inner edges, clocks, resets and scan south | all 272 ports on their edges | r12, `scripts/check_floorplan.tcl` |
 | spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r51 and r70: 366 groups, 4.91% at global placement; reach not yet measured on a final database | r12, r51, `scripts/check_layout.tcl` |
 | scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,741 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist (r12). Along a Hilbert curve: 8,809 flops, all 16 chains shift on r34's global-route netlist | r12, r34, `scripts/scan_shift.py` |
