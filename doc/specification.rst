@@ -1388,16 +1388,20 @@ floorplan, power grid, placement, clock trees, global routing, detailed
 routing, a timing and electrical ECO, and finishing.
 
 Detailed routing runs in parts, since on this block it takes longer than
-one working session (run r78). The stage writes a database after the
+one working session (run r78). The route-parts stage writes a database after the
 router's rows 0 to 6 of its schedule and after every three rows that
 follow, each with a stamp of the stage's inputs and its marker count; run
 again after a stop, the stage goes on from its last part whose stamp
 matches. A later part loads that database, runs one incremental step over
 the whole block (a loaded database holds the wires but not the router's
 markers) and then the next rows of the router's default schedule one step
-each, so that the costs go on rising where they stopped. The parts end at
-no marker or at the schedule's last row (the router's own limit of 64), at
-12 threads, on which the result depends. Each round of the ECO
+each, so that the costs go on rising where they stopped. Each part runs in
+an OpenROAD process of its own: in the process that had routed part 0, the
+router kept that part's markers beside those that the check step found
+again (16,644 counted as 33,291, run r83). The parts end at no marker or
+at the schedule's last row (the router's own limit of 64), at 12 threads,
+on which the result depends; the route stage then takes the last part,
+repairs antennas and routes again. Each round of the ECO
 extracts the routed layout at ss_100C_1v60 with the maximum and at
 ff_n40C_1v95 with the minimum RC rules, repairs slew, capacitance, fanout,
 setup and hold, and routes the changed nets again, and the build stops if a
