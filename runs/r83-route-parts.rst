@@ -4,9 +4,9 @@ r83: detailed routing in parts
 ``make route`` of the flow at commit b09c818 on r70's global route (the
 build of r70, made by ``make grt`` in a fresh clone of 66441a6 from an
 empty build; no stage before detailed routing changed since). The router
-ran at its pinned 12 threads. The run was stopped during part 4, when the
-working session ended; parts 0 to 3 are complete and a new ``make route``
-goes on from part 3.
+ran at its pinned 12 threads. The run was stopped during part 5, when the
+working session ended; parts 0 to 4 are complete and a new ``make route``
+goes on from part 4.
 
 What changed
 ------------
@@ -68,16 +68,21 @@ grow.
    * - 4
      - 16 to 18
      - 5,535
-     - 5,289; 10,557 (row 17 rips up every net of each window); stopped in row 18
-     - 13:55, not complete
+     - 5,289; 10,557 (row 17 rips up every net of each window); 6,507
+     - 13:55, 45 min
+   * - 5
+     - 19 to 21
+     - \-
+     - stopped in row 19 by the end of the working session
+     - 14:40, not complete
 
 Reading
 -------
 
 The markers fall by 5% to 15% a row from row 7 on, with rows of 9 to 20
 minutes, against r78's 27 to 74 minutes for rows 8 to 10 in the router's own
-loop. Row 17, the first rip-up-all row after row 2, doubled them; the
-rows after it were not reached. Whether the route reaches zero is not yet
+loop. Row 17, the first rip-up-all row after row 2, doubled them, and row 18
+brought them back to 6,507. Whether the route reaches zero is not yet
 known: 5,530 markers remain after part 3, in the places that r78 showed
 (where the hub meets the spine, at the hub's mouth under the upper macros,
 on the guides over ``u_satcurve`` and ``u_coef[3]``). Not run: antenna

@@ -56,7 +56,7 @@ started on r70's global route to see whether it converges (r78,
 after the first iteration to 7,949 after the eleventh, most of them met1 shorts where the hub meets the spine and at
 the hub's mouth into the channel under the upper macros, and on guides that global routing left over
 `u_satcurve` and `u_coef[3]`. Its iterations took 16 minutes at first and up to 74 minutes later, waiting on
-those places, and it had not finished when this was written. Run r83 ([runs/r83-route-parts.rst](runs/r83-route-parts.rst)) routed in parts that a later `make route` goes on from (`make route-parts`): 16,644 markers after the router's row 6, 5,530 after row 15 (part 3), and it was stopped in part 4, where the first rip-up-all row had raised them to 10,557. So no routed database of the current flow exists, and routing, DRC, LVS,
+those places, and it had not finished when this was written. Run r83 ([runs/r83-route-parts.rst](runs/r83-route-parts.rst)) routed in parts that a later `make route` goes on from (`make route-parts`): 16,644 markers after the router's row 6, 5,530 after row 15 (part 3), the first rip-up-all row (17) raised them to 10,557 and row 18 brought them to 6,507 (part 4); it was stopped in part 5. So no routed database of the current flow exists, and routing, DRC, LVS,
 antennas, timing on extracted parasitics, the B1 metal ECO on a routed database, the hand-off views
 of the current flow and release 1.0 have not run on it. Less reserve for the detailed router (r76,
 r79), more (r80) or more on met1 alone (r81), the other global router (r74), more rip-up rounds (r75)
@@ -173,7 +173,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r51 and r70: 366 groups, 4.91% at global placement; reach not yet measured on a final database | r12, r51, `scripts/check_layout.tcl` |
 | scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,741 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist (r12). Along a Hilbert curve: 8,809 flops, all 16 chains shift on r34's global-route netlist | r12, r34, `scripts/scan_shift.py` |
 | layers | met1 to met4 for signals, met5 for the supply | 0 nets above met4 and 0 above met5 for the supplies (sign-off `routing`, items top_layer and top_supply_layer); 0 open nets | r12 |
-| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 (in parts): 5,530 after row 15, stopped in part 4 | r12, r78, r83 |
+| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 (in parts): 5,530 after row 15, 6,507 after row 18, stopped in part 5 | r12, r78, r83 |
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each (r12, met4 straps at 27.14 um). Current grid (met4 at 108.56 um): not yet measured by sign-off; OpenROAD's estimate 0.86% on VDD and 1.06% on VSS at 511 mW (r67) | r12, r67 |
