@@ -60,7 +60,7 @@ PLACE_GLOBAL_INPUTS := $(BUILD_DIR)/pdn/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place
 PLACE_INPUTS := $(BUILD_DIR)/place_global/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/detour.tcl $(FLOW)/layout_image.py $(SDC_FUNC)
 CTS_INPUTS := $(BUILD_DIR)/place/$(TOP).odb $(FLOW)/cts.tcl $(SDC_FUNC) $(SRAM_LIBS)
 GRT_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/global_route.tcl $(FLOW)/sram_antenna.tcl $(FLOW)/layout_image.py $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
-ROUTE_PARTS_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route_parts.tcl $(FLOW)/drt_schedule.tcl $(FLOW)/sram_antenna.tcl $(SRAM_LIBS) $(SRAM_LEFS)
+ROUTE_PARTS_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route_parts.tcl $(FLOW)/route_parts_retry.tcl $(FLOW)/drt_schedule.tcl $(FLOW)/sram_antenna.tcl $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_INPUTS := $(BUILD_DIR)/route_parts/done $(FLOW)/route.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_ECO_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(addprefix $(FLOW)/,route_eco.tcl route_eco_round.tcl route_eco_extract.tcl) \
     $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
@@ -159,13 +159,15 @@ $(BUILD_DIR)/grt/$(TOP).odb: $(BUILD_DIR)/grt/inputs.sha
 
 # Detailed routing in parts, one OpenROAD process a part, until
 # route_parts.tcl writes done; a stopped route goes on from its last part.
-# Each process's log is added to route_parts.log.
+# Each process's log is added to route_parts.log. A part that the router
+# stops with DRT-1231 runs again with the named pins' nets unrouted
+# (route_parts_retry.tcl).
 $(BUILD_DIR)/route_parts/done: $(BUILD_DIR)/route_parts/inputs.sha
 	rm -f $@
 	n=0; while [ ! -f $@ ] && [ $$n -le 30 ]; do \
 	    $(OPENROAD) -log $(@D)/part_session.log $(FLOW)/route_parts.tcl; status=$$?; \
 	    cat $(@D)/part_session.log >> $(@D)/route_parts.log; \
-	    [ $$status -eq 0 ] || exit $$status; \
+	    [ $$status -eq 0 ] || tclsh $(FLOW)/route_parts_retry.tcl $(@D) || exit $$status; \
 	    n=$$((n + 1)); \
 	done; \
 	[ -f $@ ] || { echo "route-parts: FAIL no done after $$n processes, more than the schedule has parts"; exit 1; }
@@ -228,7 +230,7 @@ signoff-early: $(BUILD_DIR)/place_global/$(TOP).odb
 # and the floorplan check then judge the global placement. Repair,
 # legalization and everything after them are left to make signoff.
 ci:
-	$(MAKE) -j 8 $(addprefix signoff-function-,mutants coverage bench) model-test check-random-start check-adder-map check-base-layers-test signoff-early check-floorplan-global
+	$(MAKE) -j 8 $(addprefix signoff-function-,mutants coverage bench) model-test check-random-start check-adder-map check-base-layers-test route-parts-test signoff-early check-floorplan-global
 
 # Floorplan and scan targets on the legalized database
 check-floorplan: $(BUILD_DIR)/place/$(TOP).odb $(BUILD_DIR)/place_global/$(TOP).odb
@@ -277,6 +279,10 @@ check-skew: $(BUILD_DIR)/cts/$(TOP).odb
 # the script, to see the test fail.
 BASE_LAYERS_CHECK ?= scripts/check_base_layers.py
 BASE_LAYERS_TEST := $(CHECKS_DIR)/base_layers
+
+# Self-test of the route-parts stage's decisions on made-up files
+route-parts-test:
+	tests/route_parts/run.sh $(CHECKS_DIR)/route_parts
 
 check-base-layers-test:
 	rm -rf $(BASE_LAYERS_TEST)

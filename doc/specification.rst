@@ -1400,7 +1400,12 @@ an OpenROAD process of its own: in the process that had routed part 0, the
 router kept that part's markers beside those that the check step found
 again (16,644 counted as 33,291, run r83). The parts end at no marker or
 at the schedule's last row (the router's own limit of 64), at 12 threads,
-on which the result depends; the route stage then takes the last part,
+on which the result depends. Where the router stops a part with DRT-1231,
+a pin without an access point in a window (a flop's reset pin that crossed
+a window's edge by 0.055 um, run r84), the part runs again from the same
+database with the wires of that pin's net taken off, so that its first step
+routes the net anew; a pin that stops the same part twice fails the stage.
+The route stage then takes the last part,
 repairs antennas and routes again. Each round of the ECO
 extracts the routed layout at ss_100C_1v60 with the maximum and at
 ff_n40C_1v95 with the minimum RC rules, repairs slew, capacitance, fanout,

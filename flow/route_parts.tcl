@@ -74,9 +74,14 @@ for {set index 0} {$index < [llength $parts]} {incr index} {
         break
     }
 }
-# Parts after the last valid one are stale
-foreach path [glob -nocomplain $out/part_*] {
+# Parts after the last valid one are stale, and so are the lists of pins
+# whose nets' wires come off (route_parts_retry.tcl) for the parts after
+# the next
+foreach path [glob -nocomplain $out/part_* $out/reroute_*.txt] {
     if {[regexp {^part_(\d+)\.} [file tail $path] -> index] && $index > $done} {
+        file delete $path
+    }
+    if {[regexp {^reroute_(\d+)\.txt$} [file tail $path] -> index] && $index > $done + 1} {
         file delete $path
     }
 }
@@ -93,6 +98,35 @@ if {$done >= 0 && ($markers == 0 || $done == [llength $parts] - 1)} {
 # Route the next part
 set index [expr {$done + 1}]
 lassign [lindex $parts $index] first last
+
+# Pins at which an earlier run of this part stopped with DRT-1231, listed
+# by route_parts_retry.tcl under the stamp of the database that the part
+# starts from; a list under another stamp is stale
+set reroute_pins {}
+set reroute_file $out/reroute_$index.txt
+if {[file exists $reroute_file]} {
+    set basis_file [expr {$index == 0 ? $stamp_file : "$out/part_$done.sha"}]
+    set channel [open $basis_file]
+    set basis [read $channel]
+    close $channel
+    set channel [open $reroute_file]
+    set text [read $channel]
+    close $channel
+    set marker [string first "\n--- pins\n" $text]
+    if {$marker >= 0 && [string range $text 0 $marker] eq $basis} {
+        foreach line [split [string range $text [expr {$marker + 10}] end] \n] {
+            if {[regexp {^pin (\S+)$} $line -> pin]} {
+                lappend reroute_pins $pin
+            } elseif {$line ne ""} {
+                puts "route-parts: FAIL unparsed line in $reroute_file: $line"
+                exit 1
+            }
+        }
+    } else {
+        puts "route-parts: $reroute_file belongs to another database; removed"
+        file delete $reroute_file
+    }
+}
 define_corners $kit_corner
 read_liberty -corner $kit_corner $kit_cell_lib
 foreach lib $kit_sram_libs {
@@ -105,6 +139,27 @@ if {$index == 0} {
     read_db $out/part_$done.odb
 }
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+
+# Take off the wires of each listed pin's net; the part's first step routes
+# them anew from their global routes
+foreach pin $reroute_pins {
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+        puts "route-parts: FAIL no instance for pin $pin of $reroute_file"
+        exit 1
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "route-parts: FAIL no net on pin $pin of $reroute_file"
+        exit 1
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "route-parts: wires of [$net getName] taken off (DRT-1231 at $pin in an earlier run of this part)"
+}
 source [file dirname [info script]]/sram_antenna.tcl
 set_thread_count $drt_threads
 puts "route-parts: part $index, rows $first to $last, started [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M:%S}] UTC"
@@ -130,5 +185,14 @@ if {[file exists $out/drc.rpt]} {
 set channel [open $out/part_$index.sha.tmp w]
 puts -nonewline $channel [part_stamp $index]
 puts $channel "markers $markers"
+if {[llength $reroute_pins]} {
+    puts $channel "rerouted $reroute_pins"
+}
 close $channel
 file rename -force $out/part_$index.sha.tmp $out/part_$index.sha
+# Lists for later parts came from databases before this one
+foreach path [glob -nocomplain $out/reroute_*.txt] {
+    if {[regexp {^reroute_(\d+)\.txt$} [file tail $path] -> later] && $later > $index} {
+        file delete $path
+    }
+}

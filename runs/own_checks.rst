@@ -430,3 +430,44 @@ status 2:
 
 With ``PDK_ROOT`` pointing at a folder without the kit it failed with
 ``random_start: FAIL missing:`` and the two cell model files, status 1.
+
+Route-parts decisions
+---------------------
+
+``tests/route_parts/run.sh`` (``make route-parts-test``, in ``make ci``)
+runs ``flow/route_parts.tcl`` in OpenROAD and ``flow/route_parts_retry.tcl``
+in tclsh on made-up stage folders under ``build/checks/route_parts/``, with
+no routing: a valid part 0 with no marker must give ``done``; a part 0 of
+another thread count must be removed and routed again (the test's folder
+holds no global route, so the stage then stops with an error); a part stamp
+without a marker count must fail with a ``FAIL`` line; a pin list under
+another database's stamp must be dropped, and the list of a part beyond the
+next removed; and a made-up log with DRT-1231 must give a pin list and
+status 0 once, status 1 for the same pin again and status 1 for a stop
+without DRT-1231; a valid part after a part with no marker must be removed.
+It passed on the flow of this commit in about 3 s.
+
+On a copy of ``flow/`` outside the repository with three faults (a stale
+pin list kept for parts up to five beyond the last, and the retry taken
+again for a pin already listed) it failed with status 1::
+
+   route-parts-test: FAIL case stale: the list of part 2 was kept
+   route-parts-test: FAIL case retry: the same pin again gave status 0, not 1
+
+and with the done test on markers changed from 0 to -7::
+
+   route-parts-test: FAIL case done0: status 1, not 0
+   route-parts-test: FAIL case done0: no done file naming part 0
+
+A third change in the first copy, to the loop that stops at the first part
+with no marker (stop at 1 instead of 0), went unseen by the first version of
+the test, whose cases held no part after one with no marker. The case of a
+later part after a part with no marker was added, and the same change then
+failed it::
+
+   route-parts-test: FAIL case after0: done does not name part 0
+   route-parts-test: FAIL case after0: the part after the one with no marker was kept
+
+Not tried on a bad input: the removal of the parts after a stale one beyond
+part 0, and the removal of the pin lists of later parts once a part is
+written.

@@ -199,8 +199,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the function checks, the model's tests (which also check that the committed vectors are what
-the model writes), the bench from random register starts, the self-tests of the adder map and the
-base-layer check, and the flow through global placement side by side. The function checks are `signoff run signoff/ferrol_mme.toml` with
+the model writes), the bench from random register starts, the self-tests of the adder map, the
+base-layer check and the route-parts stage's decisions, and the flow through global placement side
+by side. The function checks are `signoff run signoff/ferrol_mme.toml` with
 `--only lock,design,bench`, `--only coverage` and `--only mutants`, three runs so that their
 Verilator builds overlap, and coverage and mutants run on every change. On the global-placement
 database it then runs `signoff run --early` and `scripts/check_floorplan.tcl`, which holds the
@@ -232,7 +233,8 @@ Other targets:
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make model-test` | the model's own tests |
 | `make synth`, `floorplan`, `pdn`, `place-global`, `place`, `cts`, `grt`, `route`, `finish` | one stage of the flow and those before it, each in `build/STAGE/` with its database |
-| `make route-parts` | detailed routing in parts, in `build/route_parts/`: one OpenROAD process a part, each part's database `part_N.odb` with its stamp and marker count in `part_N.sha`, and `done` once no marker is left or the router's schedule has ended. Run again after a stop, it goes on from the last complete part (see the specification, Flow). `make route` takes the last part, repairs antennas and writes `build/route/` |
+| `make route-parts` | detailed routing in parts, in `build/route_parts/`: one OpenROAD process a part, each part's database `part_N.odb` with its stamp and marker count in `part_N.sha`, and `done` once no marker is left or the router's schedule has ended. Run again after a stop, it goes on from the last complete part (see the specification, Flow). A part that the router stops with DRT-1231 (a pin without access point in a window) runs again with the wires of that pin's net taken off, once a pin (`flow/route_parts_retry.tcl`, `reroute_N.txt`). `make route` takes the last part, repairs antennas and writes `build/route/` |
+| `make route-parts-test` | the route-parts stage's own decisions on made-up files in `build/checks/route_parts/`, with no routing: done at no marker, a part of another thread count routed again, a stamp without a marker count refused, a stale pin list dropped, and the retry after DRT-1231 taken once a pin; a few seconds |
 | `make route-eco` | the timing and electrical ECO on the routed database, in `build/route_eco/`: each round extracts ss_100C_1v60 and ff_n40C_1v95, repairs slew, capacitance, fanout, setup and hold, and routes the changed nets again, for up to three rounds, with each round's figures in `rounds.rpt`. It fails while a miss or a router marker is left, and `finish` reads its database |
 | `make route-report` | antennas, router markers, unrouted nets, and timing on extracted parasitics of the routed database, in `build/route_report/` |
 | `make check-floorplan` | the floorplan and scan check on the legalized database, with utilization from the global placement |
