@@ -1290,6 +1290,23 @@ the first iteration to 7,949 after the eleventh, most of them met1 shorts,
 and they gather where the global route overflowed: where the hub meets the
 spine, at the hub's mouth into the channel under the upper macros, and on
 guides that global routing had put over ``u_satcurve`` and ``u_coef[3]``.
+Routed on in parts to the router's row 21 (runs r83 and r84), everything
+fell but one box of 80 by 40 um at the north-east corner of
+``u_coef[3]``'s keep-out, where the hub turns west into the channel under
+the upper macros: 2,230 to 3,338 markers in every part, 56% of the 4,582
+after row 21, all of them between signal nets on met1 to met3.
+
+So the global placer holds that corner below its density target: the
+hub's north-west corner (792.58 to 880, 1,020 to 1,107 um) and the channel
+beside it (680 to 880, 1,107 to 1,180 um) may take cells on 40% of their
+sites (``place_partial_blockages``; partial placement blockages, taken off
+after global placement). The first global route then overflowed 723
+against 1,489, with 14 congested gcells over ``u_coef[3]`` against 273,
+and setup after repair at global route was -0.041 ns against -0.099 ns
+(run r86). Holding the hub's south-east corner and the notch corner as
+well moved the overflow to the spine's east end and raised it to 1,533
+(run r87), and holding the hub where it meets the spine moved it to the
+hub's south-east corner (run r85); see ``runs/r85-r87-corner-blockages.rst``.
 
 Pins
 ----

@@ -192,7 +192,22 @@ if {$floorplan_arrangement eq "hub"} {
     puts "place: [llength $held] host write buffers for $count port-0 buses held in the openings"
 }
 
+# Hold the regions of place_partial_blockages below the placer's density
+# (the placer fills the rest of their sites with fixed dummies), and take
+# the blockages off again after global placement: the code below reads the
+# notch as the one blockage that is not soft, and legalization does not
+# read partial blockages.
+set partial {}
+foreach {name x0 y0 x1 y1 share} $place_partial_blockages {
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setMaxDensity [expr {100.0 * $share}]
+    lappend partial $blockage
+    puts "place: $name held to [expr {round(100 * $share)}]% of its sites during global placement"
+}
 global_placement -density $place_density -max_phi_coef $place_max_phi_coef
+foreach blockage $partial {
+    odb::dbBlockage_destroy $blockage
+}
 foreach register [concat $captured $held] {
     $register setPlacementStatus PLACED
 }

@@ -139,6 +139,23 @@ set place_density 0.70
 # in every run at 45% utilization; at 1.0 it reached 0.10, and the bare
 # global route fell from 44,272 to 35,383 overflow (run r23).
 set place_max_phi_coef 1.0
+
+# Regions held below the placer's density during global placement, as
+# name x0 y0 x1 y1 (um) and the largest share of their sites that cells may
+# take. Where the hub turns west into the channel under the upper macros,
+# at the north-east corner of u_coef[3]'s keep-out, global routing
+# overflowed and cut across the macro, and the detailed router kept 2,230
+# to 3,338 markers in one 80 by 40 um box through 18 rows while the rest
+# fell (runs r70, r83, r84). Held to 40% there, the first global route
+# overflowed 723 against 1,489, with 14 congested gcells over u_coef[3]
+# against 273, and setup after repair at global route was -0.041 ns
+# against -0.099 ns (run r86). Holding the hub's south-east corner and the
+# notch corner as well moved the overflow to the spine's east end (1,533,
+# run r87).
+set place_partial_blockages {
+    hub_nw_corner   792.58 1020 880 1107 0.4
+    channel_corner  680 1107 880 1180 0.4
+}
 set place_signal_layers met1-met4
 set place_clock_layers met3-met4
 
