@@ -38,35 +38,45 @@ ended with about 415,000 markers, most of them shorts over the SRAMs and in the 
 extraction the worst setup slack was -14.221 ns.
 
 **Where it stands.** The current flow has not routed clean. Global routing of the hub floorplan
-still overflows at the share of tracks that it leaves to the detailed router: run r70, `make grt`
-in a fresh clone of the flow as it stands, left 1,489 overflow at its first route and 1,703 after
-repair (3,205 and 3,858 in r51, 6,447 and 7,654 in r42, 8,996 and 10,424 in r34, 17,593 in r26).
-Setup at global route after the bounded repair is -0.099 ns at ss_100C_1v60, on two registers of
-the lanes' multiply stage, and hold -0.087 ns at ff_n40C_1v95 on scan inputs; clk_core's local
-skew after the tree is 0.346 ns, within its 0.40 ns budget, the floorplan check passes and both B1
-changes fit the spare groups on r70's global route. The overflow halved when the power grid's met4
+still overflows at the share of tracks that it leaves to the detailed router: run r88, `make grt`
+of the flow as it stands (the build of the working checkout), left 723 overflow at its first route
+and 1,058 after repair (1,489 and 1,703 in r70, 3,205 and 3,858 in r51, 6,447 and 7,654 in r42,
+8,996 and 10,424 in r34, 17,593 in r26), most of it at the notch corner east of `u_satcurve` and
+where the hub meets the spine east of it. Setup at global route after the bounded repair is
+-0.041 ns at ss_100C_1v60 and hold -0.079 ns at ff_n40C_1v95 on scan inputs; clk_core's local
+skew after the tree is 0.376 ns, within its 0.40 ns budget, the floorplan check passes and both B1
+changes fit the spare groups on r88's global route. The overflow halved when the power grid's met4
 straps were set four times as far apart (108.56 um), and OpenROAD's estimate of the static drop
 rose from 0.31% to 1.06%, within the 3% limit
-([runs/r66-r72-power-grid.rst](runs/r66-r72-power-grid.rst)). With the whole track count, the same
-placement leaves 15 overflow, in three gcells at SRAM data pins (r76), so the demand fits the
+([runs/r66-r72-power-grid.rst](runs/r66-r72-power-grid.rst)). With the whole track count, r70's
+placement left 15 overflow, in three gcells at SRAM data pins (r76), so the demand fits the
 tracks that exist and the overflow is the reserve used up at the hub's mouths and the notch corner.
 Against the flow's rule, which waits for a global route without overflow, detailed routing was
 started on r70's global route to see whether it converges (r78,
-[runs/r73-r82-detailed-route.rst](runs/r73-r82-detailed-route.rst)): its markers fell from 106,016
-after the first iteration to 7,949 after the eleventh, most of them met1 shorts where the hub meets the spine and at
-the hub's mouth into the channel under the upper macros, and on guides that global routing left over
-`u_satcurve` and `u_coef[3]`. Its iterations took 16 minutes at first and up to 74 minutes later, waiting on
-those places, and it had not finished when this was written. Run r83 ([runs/r83-route-parts.rst](runs/r83-route-parts.rst)) routed in parts that a later `make route` goes on from (`make route-parts`): 16,644 markers after the router's row 6, 5,530 after row 15 (part 3), the first rip-up-all row (17) raised them to 10,557 and row 18 brought them to 6,507 (part 4); it was stopped in part 5. So no routed database of the current flow exists, and routing, DRC, LVS,
-antennas, timing on extracted parasitics, the B1 metal ECO on a routed database, the hand-off views
-of the current flow and release 1.0 have not run on it. Less reserve for the detailed router (r76,
-r79), more (r80) or more on met1 alone (r81), the other global router (r74), more rip-up rounds (r75)
-and antenna repair on the global routes (r73) were tried and are not kept. Earlier, r57 to r65
+[runs/r73-r82-detailed-route.rst](runs/r73-r82-detailed-route.rst)), and then routed in parts that
+a later `make route` goes on from (`make route-parts`; r83 and r84,
+[runs/r83-route-parts.rst](runs/r83-route-parts.rst),
+[runs/r84-route-parts.rst](runs/r84-route-parts.rst)): 16,644 markers after the router's row 6,
+5,530 after row 15, 3,803 after row 24 and 5,242 after row 27, the rip-up-all rows raising them
+for a while. All but one box fell row by row; that box of 80 by 40 um, where the hub turns west
+into the channel under the upper macros at the corner of `u_coef[3]`, kept 2,230 to 3,338 markers
+in every part, all between signal nets on met1 to met3, where r70's global route had cut across
+the macro. So the global placer now holds that corner to 40% of its sites (r86 and r88,
+[runs/r85-r87-corner-blockages.rst](runs/r85-r87-corner-blockages.rst)): 14 congested gcells over
+`u_coef[3]` against 273, and the overflow above. r88's detailed route was started on that global
+route, again against the flow's rule, and its figures are in
+[runs/r88-route-parts.rst](runs/r88-route-parts.rst). So no routed database of the current flow
+exists, and routing, DRC, LVS, antennas, timing on extracted parasitics, the B1 metal ECO on a
+routed database, the hand-off views of the current flow and release 1.0 have not run on it. Less
+reserve for the detailed router (r76, r79), more (r80) or more on met1 alone (r81), the other
+global router (r74), more rip-up rounds (r75) and antenna repair on the global routes (r73) were
+tried and are not kept. Earlier, r57 to r65
 ([runs/r57-r65-density.rst](runs/r57-r65-density.rst)) found the cells filling 62% to 81% of the
 open regions after repair, and run r37 stopped detailed routing on r34's global route after five
 iterations at 68,011 markers ([runs/r37-detailed-route.rst](runs/r37-detailed-route.rst)). The
-overflow is open in `signoff/pending` with its attempts and causes. The clock skew moves from run to run: the same tree stage gave 0.345 ns (r34),
-0.478 ns (r28) and 0.542 ns (r40, with only the west strip changed), so a pass in one run does not
-yet hold it within budget.
+overflow is open in `signoff/pending` with its attempts and causes. The clock skew moves from run
+to run: the same tree stage gave 0.345 ns (r34), 0.478 ns (r28) and 0.542 ns (r40, with only the
+west strip changed), so a pass in one run does not yet hold it within budget.
 
 **Since r12** the flow has changed in ways that no complete sign-off run has yet judged, so the
 targets table below still gives r12's figures where no later run measured them:
@@ -160,25 +170,25 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r70 (current flow, not routed): after placement +0.195 ns, after the tree +0.082 ns, at global route -0.429 ns before repair and -0.099 ns after (r51, with the old power grid: +0.020 ns) | r12, r51, r70 |
-| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r70: +0.045 ns after the tree and -0.087 ns at global route, at ff_n40C_1v95 | r12, r70 |
+| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns) | r12, r51, r70, r88 |
+| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns) | r12, r70, r88 |
 | router clock | 50 MHz, 0.60 ns setup uncertainty | met at sign-off in r11: worst clk_rtr endpoint setup +7.290 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95 (the tool's `sta.tsv`); port skew 0.404 ns in r12 | r11, r12 |
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
 | sixteen machines per step | at most 300 cycles | 283 cycles (`FIGURE step_cycles`) | r12 sign-off `bench` |
 | injection latency | at most 44 cycles | 43 cycles | r12 sign-off `bench` |
 | size | planned size 120,000 cells at LANES = 6 (the first full-size synthesis count), at most 1.5 times that | 124,452 cells after synthesis, 119,896 without buffers and ties; sign-off counted 1.1989e+05 (r12, against the earlier bar of 111,000) | r12 |
-| utilization | 45% at global placement, with spares | 45.45% at global placement; 49.51% on the final database (r12). 45.24% at global placement (r51, r70) | r12, r51, r70, `scripts/check_layout.tcl` |
+| utilization | 45% at global placement, with spares | 45.45% at global placement; 49.51% on the final database (r12). 45.24% at global placement (r51, r70), 45.30% (r88) | r12, r51, r70, r88, `scripts/check_layout.tcl` |
 | outline | L, router in the northeast 40% x 35%; bounding box at most 4,928,300 um2 | r70 (current flow): 2731.48 x 1765.28 um bounding box (4,821,827 um2), notch 1092.50 x 617.44 um, die 4,147,274 um2 (floorplan log). r12: 2728.72 x 1806.08 um, notch 1091.12 x 631.04 um, die 4,239,746 um2 | r12, r70 |
 | pin edges | solver links west, router port on the notch's inner edges, clocks, resets and scan south | all 272 ports on their edges | r12, `scripts/check_floorplan.tcl` |
 | spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r51 and r70: 366 groups, 4.91% at global placement; reach not yet measured on a final database | r12, r51, `scripts/check_layout.tcl` |
 | scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,741 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist (r12). Along a Hilbert curve: 8,809 flops, all 16 chains shift on r34's global-route netlist | r12, r34, `scripts/scan_shift.py` |
 | layers | met1 to met4 for signals, met5 for the supply | 0 nets above met4 and 0 above met5 for the supplies (sign-off `routing`, items top_layer and top_supply_layer); 0 open nets | r12 |
-| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 (in parts): 5,530 after row 15, 6,507 after row 18, stopped in part 5 | r12, r78, r83 |
+| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 and r84 (in parts): 5,530 after row 15, 3,803 after row 24, 5,242 after row 27, stopped; r88 on the placement that holds the hub's north-west corner lower: see its record | r12, r78, r83, r84, r88 |
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each (r12, met4 straps at 27.14 um). Current grid (met4 at 108.56 um): not yet measured by sign-off; OpenROAD's estimate 0.86% on VDD and 1.06% on VSS at 511 mW (r67) | r12, r67 |
-| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss). r40, with the west strip widened: 0.542 ns on clk_core (358 pairs over, miss) and 0.068 ns on clk_rtr. r42: 0.377 ns on clk_core and 0.014 ns on clk_rtr. r51: 0.352 ns on clk_core and 0.052 ns on clk_rtr. r70, the flow as it stands: 0.346 ns on clk_core and 0.052 ns on clk_rtr | r12, r20, r24, r34, r40, r42, r51, r70, `scripts/check_skew.tcl` |
-| B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups). r34 global-route database (after repair): both fit (clamp 34 cells in 7 groups, flag 35 cells in 27 groups). r40: the flag did not fit (one buffer 87 um from the tie whose output it takes over). r42: both fit (clamp 34 cells in 6 groups, flag 35 cells in 25 groups). r46 and r49: the flag did not fit (its last buffer 109 and 89 um from the tie), until the mapping ranked groups by the cell taken; with it, r51: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r70: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); not yet measured on a routed database | r11, rB1, r22, r34, r40, r42, r51, r70, `eco/b1_rehearsal.tcl` |
+| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss). r40, with the west strip widened: 0.542 ns on clk_core (358 pairs over, miss) and 0.068 ns on clk_rtr. r42: 0.377 ns on clk_core and 0.014 ns on clk_rtr. r51: 0.352 ns on clk_core and 0.052 ns on clk_rtr. r70: 0.346 ns on clk_core and 0.052 ns on clk_rtr. r88, the flow as it stands: 0.376 ns on clk_core and 0.037 ns on clk_rtr | r12, r20, r24, r34, r40, r42, r51, r70, r88, `scripts/check_skew.tcl` |
+| B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups). r34 global-route database (after repair): both fit (clamp 34 cells in 7 groups, flag 35 cells in 27 groups). r40: the flag did not fit (one buffer 87 um from the tie whose output it takes over). r42: both fit (clamp 34 cells in 6 groups, flag 35 cells in 25 groups). r46 and r49: the flag did not fit (its last buffer 109 and 89 um from the tie), until the mapping ranked groups by the cell taken; with it, r51: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r70: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r88: both fit (clamp 32 cells in 6 groups, flag 35 cells in 26 groups); not yet measured on a routed database | r11, rB1, r22, r34, r40, r42, r51, r70, r88, `eco/b1_rehearsal.tcl` |
 | B1 bench | every run passes on B1's RTL | 16 of 16 items (`make b1-bench`); the same bench fails on A0's RTL in 4 runs | rB1 |
 | B1 layout | metal-only, with no cell added or moved and the layers through li1 as in A0 | a trial ECO on r18's clock-tree database, up to the incremental global route, rewired 198 pins and added, removed or moved no cell. Its 35 logic checks match, and sign-off's `equiv` proved it equal to B1's synthesized RTL. It is not routed in detail, since no routed A0 database exists | r18 trial, [eco/README.rst](eco/README.rst) |
 | discrete time constants | within 1% of the continuous ones | worst 0.16% (field mode, 11.50 s) | model tests |
