@@ -74,6 +74,30 @@ placement beside it.
    * - 6 (end of part 0)
      - 15,306
      - 16,644
+   * - part 1's check step
+     - 15,321
+     - 16,647
+   * - 7
+     - 12,646
+     - 14,432
+   * - 8
+     - 11,223
+     - 12,847
+   * - 9 (end of part 1)
+     - 9,820
+     - 11,927
+   * - part 2's check step
+     - 9,831
+     - 11,941
+   * - 10
+     - 6,933
+     - 9,333
+   * - 11
+     - 5,412
+     - 7,871
+   * - 12 (end of part 2)
+     - 4,504
+     - 7,106
 
 Part 0 (rows 0 to 6 in the router's own loop) took 1 h 22 min from its
 start at 17:47:58 UTC, against 1 h 50 min in r83.
@@ -121,6 +145,71 @@ markers over the macros fell; the channel west of the corner, which took
 the cells that the corner no longer holds, has more.
 
 .. image:: images/r88-markers-part0.png
+
+After part 1 (row 9), by the same boxes (all figures from the reports,
+which here match the router's counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - r88, part 1
+     - r83, part 1
+   * - Corner of the hub and ``u_coef[3]``
+     - 28
+     - 2,517
+   * - Hub at the spine
+     - 4,206
+     - 3,786
+   * - Over ``u_coef[3]``, south-west of the corner
+     - 3
+     - 77
+   * - Over ``u_satcurve``
+     - 46
+     - 236
+   * - East of ``u_satcurve`` to the notch
+     - 62
+     - 106
+   * - The channel under the upper macros west of the corner
+     - 617
+     - 424
+   * - Elsewhere
+     - 5,475
+     - 5,205
+   * - All
+     - 9,820
+     - 11,927
+
+.. image:: images/r88-markers-part1.png
+
+Part 1 took 31 min from its second start (19:13:56 to 19:45:15 UTC),
+against r83's 45 min.
+
+After part 2 (row 12), 4,504 markers against r83's 7,106: the corner box
+12 (r83: 2,274), the hub at the spine 2,087 (r83: 2,328), over
+``u_satcurve`` 29 (217), east of ``u_satcurve`` 20 (25), the channel west
+of the corner 133 (83), elsewhere 2,353 (2,187). Part 2 took 25 min
+(19:45:15 to 20:10:14 UTC), against r83's 36.
+
+.. image:: images/r88-markers-part2.png
+
+Reading
+-------
+
+With the corner held lower, the box that kept 2,230 to 3,338 markers in
+every part of r83 and r84 holds 36, 28 and 12 after parts 0 to 2, and the
+total after row 12 is 37% below r83's (4,504 against 7,106). What is left
+lies where the hub meets the spine (2,087, 46%) and spread over the hub
+(the "elsewhere" column); the channel west of the corner, which took the
+corner's cells, holds a little more than in r83 (133 against 83 after
+row 12). Whether the route reaches zero is not yet known: the hub at the
+spine fell by half from part 1 to part 2, and in r83 the same box fell
+from 3,786 to 958 by row 24.
+
+Not run: rows 13 on (part 3 was running when this record was written),
+antenna repair, the route ECO, finishing and sign-off. The route goes on
+from the last part in the build of the working checkout with
+``make route``.
 
 A part stopped by the router
 ----------------------------
