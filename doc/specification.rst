@@ -1308,7 +1308,8 @@ well moved the overflow to the spine's east end and raised it to 1,533
 (run r87), and holding the hub where it meets the spine moved it to the
 hub's south-east corner (run r85); see ``runs/r85-r87-corner-blockages.rst``.
 On that placement the detailed router's markers after its row 12 were
-4,504 against 7,106, with 12 in the corner box (run r88).
+4,504 against 7,106, and after row 15 3,347 against 5,530, with 12 in
+the corner box (run r88).
 
 Pins
 ----

@@ -98,6 +98,18 @@ placement beside it.
    * - 12 (end of part 2)
      - 4,504
      - 7,106
+   * - part 3's check step
+     - 4,501
+     - 7,111
+   * - 13
+     - 4,056
+     - 6,682
+   * - 14
+     - 3,503
+     - 5,948
+   * - 15 (end of part 3)
+     - 3,347
+     - 5,530
 
 Part 0 (rows 0 to 6 in the router's own loop) took 1 h 22 min from its
 start at 17:47:58 UTC, against 1 h 50 min in r83.
@@ -193,6 +205,13 @@ of the corner 133 (83), elsewhere 2,353 (2,187). Part 2 took 25 min
 
 .. image:: images/r88-markers-part2.png
 
+After part 3 (row 15), 3,347 markers against r83's 5,530: the corner box
+12 (r83: 2,230), the hub at the spine 1,823 (1,528), over ``u_satcurve``
+24 (198), east of ``u_satcurve`` 12 (17), elsewhere 1,474 (1,478). Part 3
+took 21 min (20:10:14 to 20:31:06 UTC), against r83's 29.
+
+.. image:: images/r88-markers-part3.png
+
 Reading
 -------
 
@@ -206,7 +225,7 @@ row 12). Whether the route reaches zero is not yet known: the hub at the
 spine fell by half from part 1 to part 2, and in r83 the same box fell
 from 3,786 to 958 by row 24.
 
-Not run: rows 13 on (part 3 was running when this record was written),
+Not run: rows 16 on (part 4 was running when this record was written),
 antenna repair, the route ECO, finishing and sign-off. The route goes on
 from the last part in the build of the working checkout with
 ``make route``.
