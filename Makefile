@@ -34,7 +34,7 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
 .PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route-parts route route-eco route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
-    check-scan check-x check-random-start check-layout check-adder-map check-skew check-base-layers-test checks views signoff eco-rehearsal \
+    check-scan check-x check-random-start check-layout check-adder-map check-skew check-skew-final check-base-layers-test checks views signoff eco-rehearsal \
     check-views check-views-b1 check-views-lef check-views-gds check-views-netlists check-views-corners
 flow: place
 
@@ -274,6 +274,10 @@ check-layout: $(BUILD_DIR)/final/$(TOP).odb
 check-skew: $(BUILD_DIR)/cts/$(TOP).odb
 	$(OPENROAD) $(CURDIR)/scripts/check_skew.tcl
 
+# The same on the finished layout, with its slow corner's extraction
+check-skew-final: $(BUILD_DIR)/final/$(TOP).odb
+	CHECK_SKEW_DB=$< CHECK_SKEW_SPEF=$(BUILD_DIR)/final/$(TOP).ss_100C_1v60.spef $(OPENROAD) $(CURDIR)/scripts/check_skew.tcl
+
 # Base-layer check on two test layouts: the met1 pair must pass, and the
 # li1 pair must fail on li1 alone. BASE_LAYERS_CHECK selects another copy of
 # the script, to see the test fail.
@@ -301,7 +305,7 @@ check-base-layers-test:
 # Run every own check, even after one fails
 checks: $(BUILD_DIR)/final/$(TOP).odb
 	@failed=""; \
-	for check in check-floorplan check-x check-random-start check-scan check-layout check-adder-map check-skew check-base-layers-test; do \
+	for check in check-floorplan check-x check-random-start check-scan check-layout check-adder-map check-skew check-skew-final check-base-layers-test; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \

@@ -379,6 +379,17 @@ are held to the same budget although their hold check has half a cycle of
 margin. The check was not run through ``make checks``, since no final
 database of this flow exists in the build folder.
 
+With ``CHECK_SKEW_SPEF`` naming a SPEF, the check reads it in place of the
+placement estimate. ``make check-skew-final`` (in ``make checks``) runs it
+on the final database with the slow corner's extraction. Run r89 ran the
+same lines, in a copy of the script, on part 3 of r88's detailed route with
+its extracted SPEF: ``clk_core`` failed at 1.240 ns against 0.40 ns, where
+the clock-tree stage's estimate had given 0.376 ns
+(``runs/r89-r90-wire-estimates.rst``). A SPEF path that does not exist
+gives ``check_skew: FAIL ... is missing`` and status 1 before any timing.
+``make check-skew-final`` itself has not run, since no final database of
+this flow exists.
+
 Floorplan check for the hub arrangement
 ---------------------------------------
 

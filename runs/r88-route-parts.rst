@@ -45,7 +45,8 @@ Markers by row
 --------------
 
 The router's own count (``DRT-0199``) after each row, with r83's on r70's
-placement beside it.
+placement beside it (r84's from row 19, where r84 went on from r83's
+part 4).
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +111,42 @@ placement beside it.
    * - 15 (end of part 3)
      - 3,347
      - 5,530
+   * - 16
+     - 3,104
+     - 5,289
+   * - 17 (rips up every net of each window)
+     - 7,324
+     - 10,557
+   * - 18 (end of part 4)
+     - 4,188
+     - 6,507
+   * - 19
+     - 3,210
+     - 5,800 (r84)
+   * - 20
+     - 2,707
+     - 5,070 (r84)
+   * - 21 (end of part 5)
+     - 2,474
+     - 4,582 (r84)
+   * - 22
+     - 2,177
+     - 4,089 (r84)
+   * - 23
+     - 2,170
+     - 4,069 (r84)
+   * - 24 (end of part 6)
+     - 1,899
+     - 3,803 (r84)
+   * - 25 (rips up every net of each window)
+     - 5,208
+     - 8,898 (r84)
+   * - 26
+     - 3,449
+     - 6,411 (r84)
+   * - 27 (end of part 7)
+     - 2,797
+     - 5,242 (r84)
 
 Part 0 (rows 0 to 6 in the router's own loop) took 1 h 22 min from its
 start at 17:47:58 UTC, against 1 h 50 min in r83.
@@ -212,6 +249,62 @@ took 21 min (20:10:14 to 20:31:06 UTC), against r83's 29.
 
 .. image:: images/r88-markers-part3.png
 
+Parts 4 to 7 ran in a new working session from the kept part 3
+(``make route-parts THREADS=12``, no stamp changed). By the same boxes
+(from the reports, which match the router's counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Part 4 (row 18)
+     - Part 5 (row 21)
+     - Part 6 (row 24)
+     - Part 7 (row 27)
+   * - Corner of the hub and ``u_coef[3]``
+     - 2
+     - 0
+     - 0
+     - 0
+   * - Hub at the spine
+     - 2,676
+     - 1,659
+     - 1,283
+     - 2,274
+   * - Over ``u_satcurve``
+     - 33
+     - 26
+     - 25
+     - 33
+   * - East of ``u_satcurve`` to the notch
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Elsewhere
+     - 1,477
+     - 789
+     - 591
+     - 490
+   * - All
+     - 4,188
+     - 2,474
+     - 1,899
+     - 2,797
+   * - Start (UTC) and time
+     - 20:51, 28 min
+     - 21:19, 22 min
+     - 21:41, 29 min
+     - 22:10, 29 min
+
+.. image:: images/r88-markers-part7.png
+
+After row 27 the markers lie in one cluster in the hub where it meets
+the spine (81% of them), with a few over ``u_satcurve``'s north-east
+corner; the rest of the block fell from 1,477 to 490 over these four
+parts. The hub cluster falls between the rip-up-all rows and rises at
+each of them (rows 17 and 25), as the corner box did in r83 and r84.
+
 Reading
 -------
 
@@ -225,8 +318,10 @@ row 12). Whether the route reaches zero is not yet known: the hub at the
 spine fell by half from part 1 to part 2, and in r83 the same box fell
 from 3,786 to 958 by row 24.
 
-Not run: rows 16 on (part 4 was running when this record was written),
-antenna repair, the route ECO, finishing and sign-off. The route goes on
+Not run: rows 28 on (part 8 was running when this record was written),
+antenna repair, the route ECO, finishing and sign-off. Run r89 extracted
+part 3 and measured what the route ECO and sign-off would face
+(``runs/r89-r90-wire-estimates.rst``). The route goes on
 from the last part in the build of the working checkout with
 ``make route``.
 

@@ -45,12 +45,23 @@ if {[ord::get_db_block] eq "NULL"} {
     fail "$db_path holds no block"
 }
 
-# Time the trees as built, as the clock-tree stage does
+# Time the trees as built, with the clock-tree stage's estimates, or with
+# the extracted parasitics of a routed database (CHECK_SKEW_SPEF, the
+# slow corner's SPEF)
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 set ::clock_tree_built 1
 read_sdc $sdc_path
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SKEW_SPEF)]} {
+    if {![file exists $::env(CHECK_SKEW_SPEF)]} {
+        fail "$::env(CHECK_SKEW_SPEF) is missing"
+    }
+    read_spef $::env(CHECK_SKEW_SPEF)
+    puts "check_skew: parasitics from $::env(CHECK_SKEW_SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "check_skew: parasitics estimated from placement"
+}
 
 # Take the latency of an edge at a clock pin midway between its early and
 # late arrival, so that the derates cancel. A fall arrival counts from the

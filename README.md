@@ -65,10 +65,24 @@ the macro. So the global placer now holds that corner to 40% of its sites (r86 a
 [runs/r85-r87-corner-blockages.rst](runs/r85-r87-corner-blockages.rst)): 14 congested gcells over
 `u_coef[3]` against 273, and the overflow above. r88's detailed route was started on that global
 route, again against the flow's rule ([runs/r88-route-parts.rst](runs/r88-route-parts.rst)): 15,306
-markers after row 6, 9,820 after row 9, 4,504 after row 12 and 3,347 after row 15 (r83: 16,644, 11,927, 7,106 and
-5,530),
-with 12 left in the corner box that held r83's 2,274 at row 12; most of the rest lie where the hub
-meets the spine. It was still routing when this was written. So no routed database of the current flow
+markers after row 6, 9,820 after row 9, 4,504 after row 12, 3,347 after row 15, 1,899 after row 24
+and 2,797 after the rip-up-all row 27 (r83 and r84: 16,644, 11,927, 7,106, 5,530, 3,803 and 5,242),
+with none left in the corner box that held r83's 2,274 at row 12; 81% of the rest lie in one cluster
+where the hub meets the spine. It was still routing when this was written.
+
+**Estimates against extraction (r89).** Part 3 of r88's route (row 15, every net routed) was
+extracted and timed by the route ECO stage, stopped before routing: setup -4.628 ns at
+ss_100C_1v60, hold -0.670 ns, 38,594 pins over the slew limit, where r88's global route had shown
+-0.041 ns, -0.079 ns and 833. The own skew check on the same extraction gave clk_core 1.240 ns of
+local skew against the 0.40 ns budget (0.376 ns on the tree stage's estimate). The cause is the
+flow's estimates: the technology LEF's bare-wire rules give a third of the capacitance that
+extraction finds on this dense block (2.55 times at ss_100C_1v60 on the global-route estimate, 3.36
+times on the placement estimate, for nets above 20 fF), and the clock wires a third of their delay.
+`scripts/calibrate_wire_rc.tcl` and `scripts/calibrate_wire_rc.py` measure this, and the
+calibrated estimates of `scripts/wire_rc_trial.tcl` give the extracted figures within a few percent
+on the same database ([runs/r89-r90-wire-estimates.rst](runs/r89-r90-wire-estimates.rst)). The
+stages still estimate with the LEF's rules: the route ECO's first round, on the extraction,
+estimated +0.057 ns setup after 961 buffers and 5,054 resized cells, and the clock skew is open. So no routed database of the current flow
 exists, and routing, DRC, LVS, antennas, timing on extracted parasitics, the B1 metal ECO on a
 routed database, the hand-off views of the current flow and release 1.0 have not run on it. Less
 reserve for the detailed router (r76, r79), more (r80) or more on met1 alone (r81), the other
@@ -173,7 +187,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns) | r12, r51, r70, r88 |
+| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns); on the extraction of r88's route after row 15, before the route ECO: -4.628 ns (r89) | r12, r51, r70, r88, r89 |
 | hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns) | r12, r70, r88 |
 | router clock | 50 MHz, 0.60 ns setup uncertainty | met at sign-off in r11: worst clk_rtr endpoint setup +7.290 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95 (the tool's `sta.tsv`); port skew 0.404 ns in r12 | r11, r12 |
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
@@ -186,11 +200,11 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r51 and r70: 366 groups, 4.91% at global placement; reach not yet measured on a final database | r12, r51, `scripts/check_layout.tcl` |
 | scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,741 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist (r12). Along a Hilbert curve: 8,809 flops, all 16 chains shift on r34's global-route netlist | r12, r34, `scripts/scan_shift.py` |
 | layers | met1 to met4 for signals, met5 for the supply | 0 nets above met4 and 0 above met5 for the supplies (sign-off `routing`, items top_layer and top_supply_layer); 0 open nets | r12 |
-| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 and r84 (in parts): 5,530 after row 15, 3,803 after row 24, 5,242 after row 27, stopped; r88, on the placement that holds the hub's north-west corner lower: 15,306 after row 6, 9,820 after row 9, 4,504 after row 12, 3,347 after row 15 (r83: 16,644, 11,927, 7,106 and 5,530), still routing when recorded | r12, r78, r83, r84, r88 |
+| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 and r84 (in parts): 5,530 after row 15, 3,803 after row 24, 5,242 after row 27, stopped; r88, on the placement that holds the hub's north-west corner lower: 15,306 after row 6, 9,820 after row 9, 4,504 after row 12, 3,347 after row 15, 1,899 after row 24, 2,797 after row 27 (r83 and r84: 16,644, 11,927, 7,106, 5,530, 3,803 and 5,242), still routing when recorded | r12, r78, r83, r84, r88 |
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each (r12, met4 straps at 27.14 um). Current grid (met4 at 108.56 um): not yet measured by sign-off; OpenROAD's estimate 0.86% on VDD and 1.06% on VSS at 511 mW (r67) | r12, r67 |
-| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss). r40, with the west strip widened: 0.542 ns on clk_core (358 pairs over, miss) and 0.068 ns on clk_rtr. r42: 0.377 ns on clk_core and 0.014 ns on clk_rtr. r51: 0.352 ns on clk_core and 0.052 ns on clk_rtr. r70: 0.346 ns on clk_core and 0.052 ns on clk_rtr. r88, the flow as it stands: 0.376 ns on clk_core and 0.037 ns on clk_rtr | r12, r20, r24, r34, r40, r42, r51, r70, r88, `scripts/check_skew.tcl` |
+| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss). r40, with the west strip widened: 0.542 ns on clk_core (358 pairs over, miss) and 0.068 ns on clk_rtr. r42: 0.377 ns on clk_core and 0.014 ns on clk_rtr. r51: 0.352 ns on clk_core and 0.052 ns on clk_rtr. r70: 0.346 ns on clk_core and 0.052 ns on clk_rtr. r88, the flow as it stands: 0.376 ns on clk_core and 0.037 ns on clk_rtr on the tree stage's estimate; on the extraction of r88's route after row 15 (r89): 1.240 ns on clk_core (1,984 pairs over, miss) and 0.112 ns on clk_rtr | r12, r20, r24, r34, r40, r42, r51, r70, r88, r89, `scripts/check_skew.tcl` |
 | B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups). r34 global-route database (after repair): both fit (clamp 34 cells in 7 groups, flag 35 cells in 27 groups). r40: the flag did not fit (one buffer 87 um from the tie whose output it takes over). r42: both fit (clamp 34 cells in 6 groups, flag 35 cells in 25 groups). r46 and r49: the flag did not fit (its last buffer 109 and 89 um from the tie), until the mapping ranked groups by the cell taken; with it, r51: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r70: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r88: both fit (clamp 32 cells in 6 groups, flag 35 cells in 26 groups); not yet measured on a routed database | r11, rB1, r22, r34, r40, r42, r51, r70, r88, `eco/b1_rehearsal.tcl` |
 | B1 bench | every run passes on B1's RTL | 16 of 16 items (`make b1-bench`); the same bench fails on A0's RTL in 4 runs | rB1 |
 | B1 layout | metal-only, with no cell added or moved and the layers through li1 as in A0 | a trial ECO on r18's clock-tree database, up to the incremental global route, rewired 198 pins and added, removed or moved no cell. Its 35 logic checks match, and sign-off's `equiv` proved it equal to B1's synthesized RTL. It is not routed in detail, since no routed A0 database exists | r18 trial, [eco/README.rst](eco/README.rst) |
