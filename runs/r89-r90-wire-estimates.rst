@@ -178,12 +178,87 @@ figures within a few percent. The calibration is from one placement of one
 floorplan; another placement may need it measured again with the same two
 scripts.
 
-Not done in r89
----------------
+r90: the flow with the calibrated estimates
+-------------------------------------------
+
+r90 was ``make grt THREADS=3`` in a clone of b5de525 with its own build
+folder, started from copies of r88's synthesis, floorplan and power grid,
+with every stage's ``set_wire_rc -signal -layer met2`` and ``-clock -layer
+met3`` replaced by ``set_estimated_rc`` of the calibrated set (the same
+tables and procedure as ``scripts/wire_rc_trial.tcl``, there in
+``flow/wire_rc.tcl`` and ``flow/settings.tcl``; global placement, placement,
+the clock tree, global routing, the route stages and the skew check). It
+ran beside r88's detailed route at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r88 (LEF estimates)
+     - r90 (calibrated)
+   * - Repair at placement (``repair_design``)
+     - +0.9% area, 2,259 resized, 1,454 buffers in 2,240 nets
+     - +4.5% area, 8,370 resized, 6,824 buffers in 8,070 nets
+   * - Density of the hub / lanes after placement
+     - 64.2% / 49.0%
+     - 72.5% / 55.8%
+   * - Setup after placement (``place: worst slack``)
+     - -0.102 ns
+     - -3.530 ns
+   * - clk_core latency at ss_100C_1v60, min / mean / max, spread (tree stage)
+     - 2.722 / 2.920 / 3.136, 0.414 ns
+     - 3.919 / 4.348 / 4.764, 0.844 ns
+   * - Setup and hold after the tree
+     - +0.082 ns, +0.044 ns
+     - -1.888 ns, +0.037 ns
+   * - First global route: overflow
+     - 723
+     - 10,955 (met1 2,997, met2 4,159, met3 2,579, met4 1,220)
+   * - Setup on the first global route, before repair
+     - -0.535 ns
+     - -32.492 ns
+   * - Pins over the slew limit on the first global route
+     - not counted
+     - 208,113
+
+The stage's repair on the global routes was stopped after 25 minutes
+without finishing its first pass over the nets: like ``repair_design`` at
+placement, which took about half an hour at 3 threads, it spent the time
+rebuilding the Steiner trees of a few large nets (a stack of the process
+read with gdb showed ``RepairDesign::repairNet`` in
+``EstimateParasitics::updateParasitics`` and ``stt::SteinerTreeBuilder``).
+The first global route was then made again in a session of its own from
+r90's clock-tree database, with the same settings, to read its worst path
+and draw its congestion. The worst path is the core reset's tree from
+``u_reset_core.sync_stage2_reg`` through 20 buffers to
+``u_transform_inv.queue[2]_reg/RESET_B`` (recovery), with 16.8 ns of clock
+latency at its launch: on a route that overflows by 10,955, the clock and
+reset nets take long detours, and the calibrated estimates then price them
+at their extracted capacitance. The overflow lies where the hub meets the
+spine, across the macros beside it and at the notch corner:
+
+.. image:: images/r90-congestion.png
+
+Reading: with estimates that match extraction, repair at placement adds
+five times the buffers and a third more resizing, the hub's cells rise
+from 64% to 73% of its free area, above the 68% that the tool's notes give
+as routing clean on four layers, and global routing overflows fifteen
+times as much. The calibrated flow is not kept. The flow goes on
+estimating with the LEF's rules, and the repair that the wires need is
+left to the route ECO on the extracted layout, whose first round on r88's
+part 3 estimated +0.057 ns with 961 buffers and 5,054 resized cells
+(item 1). The clock tree is not repaired by the ECO: the skew that the
+extraction shows is open, and a tree built on calibrated clock estimates
+(r90's tree stage) had 0.844 ns of spread by its own estimate, so the
+calibration alone does not give a tree within budget either.
+
+Not done
+--------
 
 - The ECO was not routed; its estimate after one round (961 buffers, 5,054
   cells resized, 13,897 nets to route again) was not tried.
 - The tt_025C_1v80 corner was not calibrated; no stage repairs there.
-- The SPEFs are of an unfinished route (3,347 markers); the shorts among
-  its wires change little of its capacitance, and nothing here measures
-  how much.
+- The SPEFs are of an unfinished route (3,347 markers); how much the
+  shorts among its wires change its capacitance was not measured.
+- r90's repair on the global routes did not finish, and r90 was not
+  routed in detail; its setup after that repair is not known.

@@ -80,9 +80,12 @@ extraction finds on this dense block (2.55 times at ss_100C_1v60 on the global-r
 times on the placement estimate, for nets above 20 fF), and the clock wires a third of their delay.
 `scripts/calibrate_wire_rc.tcl` and `scripts/calibrate_wire_rc.py` measure this, and the
 calibrated estimates of `scripts/wire_rc_trial.tcl` give the extracted figures within a few percent
-on the same database ([runs/r89-r90-wire-estimates.rst](runs/r89-r90-wire-estimates.rst)). The
-stages still estimate with the LEF's rules: the route ECO's first round, on the extraction,
-estimated +0.057 ns setup after 961 buffers and 5,054 resized cells, and the clock skew is open. So no routed database of the current flow
+on the same database ([runs/r89-r90-wire-estimates.rst](runs/r89-r90-wire-estimates.rst)). With those
+estimates in every stage (r90), repair at placement added five times the buffers (6,824 against
+1,454), the hub's cells rose from 64% to 73% of its free area, and the first global route overflowed
+by 10,955 against 723, so the stages still estimate with the LEF's rules and the wires' repair is
+left to the route ECO on the extracted layout: its first round on r88's part 3 estimated +0.057 ns
+setup after 961 buffers and 5,054 resized cells. The clock skew is open. So no routed database of the current flow
 exists, and routing, DRC, LVS, antennas, timing on extracted parasitics, the B1 metal ECO on a
 routed database, the hand-off views of the current flow and release 1.0 have not run on it. Less
 reserve for the detailed router (r76, r79), more (r80) or more on met1 alone (r81), the other
