@@ -147,6 +147,24 @@ part 4).
    * - 27 (end of part 7)
      - 2,797
      - 5,242 (r84)
+   * - 28
+     - 2,370
+     - 
+   * - 29
+     - 2,151
+     - 
+   * - 30 (end of part 8)
+     - 2,141
+     - 
+   * - 31
+     - 1,773
+     - 
+   * - 32
+     - 1,639
+     - 
+   * - 33 (rips up every net of each window; end of part 9)
+     - 3,081
+     - 
 
 Part 0 (rows 0 to 6 in the router's own loop) took 1 h 22 min from its
 start at 17:47:58 UTC, against 1 h 50 min in r83.
@@ -299,11 +317,39 @@ Parts 4 to 7 ran in a new working session from the kept part 3
 
 .. image:: images/r88-markers-part7.png
 
+Parts 8 (rows 28 to 30, from 22:42 UTC) and 9 (rows 31 to 33, from
+23:10 UTC) followed. During part 9, from about 23:17 to 23:45 UTC, a
+mistaken ``make`` in a trial clone started a detailed route of its own at
+12 threads beside it, so part 9's time is not comparable; its result is
+not affected: at a fixed thread count, which the flow pins, the
+router's result does not depend on the machine's load. After row 30 the hub at the spine held 1,802 of 2,141 markers (84%)
+and elsewhere 312; after the rip-up-all row 33, 2,801 of 3,081 (91%) and
+252.
+
+.. image:: images/r88-markers-part9.png
+
 After row 27 the markers lie in one cluster in the hub where it meets
 the spine (81% of them), with a few over ``u_satcurve``'s north-east
 corner; the rest of the block fell from 1,477 to 490 over these four
 parts. The hub cluster falls between the rip-up-all rows and rises at
 each of them (rows 17 and 25), as the corner box did in r83 and r84.
+
+What the cluster is
+-------------------
+
+A script read part 8's database (not committed; it counted the placed
+cells whose origin lies in a box, their area and their signal pins). In
+the box of 180 by 110 um at 920 to 1,100 and 600 to 710 um, which holds the
+cluster: 2,024 cells, 1,759 of them ``u_sequencer``'s, 62.2% of the area,
+0.360 signal pins per um2. Two reference boxes of the same size gave 63.1%
+and 0.321 (the hub at 850 to 1,030, 750 to 860 um) and 74.9% and 0.283
+(the lanes at 1,300 to 1,480, 560 to 670 um). The cluster is not fuller
+than the rest, but it has the most pins per area, and 1,586 of its 2,274
+markers after row 27 are shorts, 1,602 on met1 and 610 on met2, between
+``u_sequencer``'s own nets and ``res_st[77]``. Global routing saw little
+there: 4 of the first route's 564 congested gcells and 12 of the repaired
+route's 805 lie in the box, so the router reserve that global routing left
+on met1 and met2 (30% and 25%) is what the pins of this logic use up.
 
 Reading
 -------
@@ -318,7 +364,7 @@ row 12). Whether the route reaches zero is not yet known: the hub at the
 spine fell by half from part 1 to part 2, and in r83 the same box fell
 from 3,786 to 958 by row 24.
 
-Not run: rows 28 on (part 8 was running when this record was written),
+Not run: rows 34 on (part 10 was running when this record was written),
 antenna repair, the route ECO, finishing and sign-off. Run r89 extracted
 part 3 and measured what the route ECO and sign-off would face
 (``runs/r89-r90-wire-estimates.rst``). The route goes on

@@ -252,6 +252,50 @@ extraction shows is open, and a tree built on calibrated clock estimates
 (r90's tree stage) had 0.844 ns of spread by its own estimate, so the
 calibration alone does not give a tree within budget either.
 
+r91: the clock tree on calibrated clock estimates
+------------------------------------------------
+
+r91 ran only the clock-tree stage (``make cts THREADS=3`` in a clone of
+c79b1da, on a copy of r88's placement, whose stamps matched), with the
+clock wires alone at the calibrated values of ``place_wire_rc``
+(``set_wire_rc -corner ... -clock``) and the signal wires at the LEF's
+rules. ``scripts/check_skew.tcl`` then measured the tree with the
+calibrated estimates of r90 (signal and clock), beside r88's tree measured
+the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - clk_core spread (ns)
+     - clk_core local skew (ns)
+     - Pairs over 0.40 ns
+     - clk_rtr local skew (ns)
+   * - r88 (built on the LEF's clock rules)
+     - 0.797
+     - 0.709
+     - 534 of 18,812
+     - 0.093
+   * - r91 (built on the calibrated clock rules)
+     - 0.758
+     - 0.710
+     - 732 of 18,818
+     - 0.093
+   * - r88's route after row 27, extracted (r92: the finish stage on a copy of part 7)
+     - 1.142
+     - 1.218
+     - 1,966 of 18,747
+     - 0.110
+
+The tree stage of r91 gave setup +0.026 ns and hold +0.032 ns, against
+r88's +0.082 and +0.044 ns, on their own estimates. Building the tree on
+the calibrated clock rules does not lower the skew: the latest sinks are
+the same (a spare flop at the end of a long leaf, and the SRAM clock pins
+hung on register leaves, whose read-data capture pairs set the local
+skew), so the budget needs a change to the tree's structure, not to its
+wire model. Routing then adds about half a nanosecond more, where the
+clock nets share the congested hub.
+
 Not done
 --------
 
