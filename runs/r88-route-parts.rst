@@ -165,6 +165,15 @@ part 4).
    * - 33 (rips up every net of each window; end of part 9)
      - 3,081
      - 
+   * - 34
+     - 2,034
+     - 
+   * - 35
+     - 2,020
+     - 
+   * - 36 (end of part 10; the route was stopped here)
+     - 1,953
+     - 
 
 Part 0 (rows 0 to 6 in the router's own loop) took 1 h 22 min from its
 start at 17:47:58 UTC, against 1 h 50 min in r83.
@@ -328,6 +337,15 @@ and elsewhere 312; after the rip-up-all row 33, 2,801 of 3,081 (91%) and
 
 .. image:: images/r88-markers-part9.png
 
+After part 10 (row 36, from 23:26 UTC), 1,953 markers: the hub at the
+spine 1,756 (90%), over ``u_satcurve`` 22, elsewhere 175. The cluster held
+1,283 after row 24, 1,802 after row 30 and 1,756 after row 36, while the
+rest of the block fell from 616 to 197. The route was stopped at 00:12 UTC
+after part 10, with parts 0 to 10 kept outside the build folder, to free
+the machine for a change aimed at the cluster (run r93).
+
+.. image:: images/r88-markers-part10.png
+
 After row 27 the markers lie in one cluster in the hub where it meets
 the spine (81% of them), with a few over ``u_satcurve``'s north-east
 corner; the rest of the block fell from 1,477 to 490 over these four
@@ -364,12 +382,12 @@ row 12). Whether the route reaches zero is not yet known: the hub at the
 spine fell by half from part 1 to part 2, and in r83 the same box fell
 from 3,786 to 958 by row 24.
 
-Not run: rows 34 on (part 10 was running when this record was written),
+Not run: rows 37 on (the route was stopped after part 10),
 antenna repair, the route ECO, finishing and sign-off. Run r89 extracted
 part 3 and measured what the route ECO and sign-off would face
-(``runs/r89-r90-wire-estimates.rst``). The route goes on
-from the last part in the build of the working checkout with
-``make route``.
+(``runs/r89-r90-wire-estimates.rst``). Parts 0 to 10 are
+kept on the working machine outside the build folder; they are not part
+of the repository, and a clean build remakes them from part 0.
 
 A part stopped by the router
 ----------------------------

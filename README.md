@@ -67,8 +67,21 @@ the macro. So the global placer now holds that corner to 40% of its sites (r86 a
 route, again against the flow's rule ([runs/r88-route-parts.rst](runs/r88-route-parts.rst)): 15,306
 markers after row 6, 9,820 after row 9, 4,504 after row 12, 3,347 after row 15, 1,899 after row 24
 and 2,797 after the rip-up-all row 27 (r83 and r84: 16,644, 11,927, 7,106, 5,530, 3,803 and 5,242),
-with none left in the corner box that held r83's 2,274 at row 12; 81% of the rest lie in one cluster
-where the hub meets the spine. It was still routing when this was written.
+with none left in the corner box that held r83's 2,274 at row 12. From row 27 on, 84% to 91% of the
+markers lay in one cluster of `u_sequencer`'s logic where the hub meets the spine, the block's
+densest in signal pins, while the rest fell to 175; it held 1,756 of 1,953 after row 36, where the
+route was stopped ([runs/r93-r94-spine-cluster.rst](runs/r93-r94-spine-cluster.rst)). Leaving the
+detailed router more of the tracks there raised the first global route's overflow from 723 to 3,321
+(r93), so the cluster's own pins need them and the next change is to its placement.
+
+**Sign-off on an unfinished route (r92).** The tool's sign-off, without the function checks, on a
+copy of r88's route after row 27 taken through the finish stage: size, structure, grid, placement,
+crossings, equiv, macros, parasitics, corners, power (129.42 mW), static drop (0.05% on each rail,
+the first sign-off figure of the present power grid), sdc, constrained and exceptions pass; slack
+(setup -4.616 ns, the figure of r89's own extraction), electrical (38,881 slew misses), antenna,
+routing, drc and lvs are open, as the unfinished route and the missing route ECO leave them; and the
+clocks check fails on clk_core's port skew, 0.611 ns against 0.5 ns
+([runs/r92-signoff-rehearsal.rst](runs/r92-signoff-rehearsal.rst)).
 
 **Estimates against extraction (r89).** Part 3 of r88's route (row 15, every net routed) was
 extracted and timed by the route ECO stage, stopped before routing: setup -4.628 ns at
