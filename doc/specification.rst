@@ -908,6 +908,12 @@ latency over all registers of a clock is not limited, because registers that
 exchange no data may differ by more. Hold at ff_n40C_1v95 is left to the hold
 repair of the clock-tree stage and of the ECO after detailed routing.
 
+The same budget is judged again on the finished layout with its extraction
+at ss_100C_1v60. The tree stage's estimate takes a third of the clock wires'
+delay that extraction finds on this block: on part of a detailed route whose
+tree had 0.376 ns of local skew at the tree stage, the extraction gave
+1.240 ns (run r89).
+
 
 Floorplan
 =========
@@ -1426,7 +1432,18 @@ a window's edge by 0.055 um, run r84), the part runs again from the same
 database with the wires of that pin's net taken off, so that its first step
 routes the net anew; a pin that stops the same part twice fails the stage.
 The route stage then takes the last part,
-repairs antennas and routes again. Each round of the ECO
+repairs antennas and routes again.
+
+Up to detailed routing the stages estimate wire parasitics with the
+technology LEF's rules for a bare wire (met2 for signals, met3 for clocks).
+On this block they give a third of the capacitance that extraction finds
+(2.55 times as much extracted as estimated on the global routes at
+ss_100C_1v60, over the nets with more than 20 fF of wire; run r89). With
+estimates calibrated to the extraction in every stage, the repair at
+placement added five times the buffers and the first global route
+overflowed by 10,955 instead of 723 (run r90), so the stages keep the LEF's
+rules and the repair that the routed wires need is the ECO's, on their
+extraction. Each round of the ECO
 extracts the routed layout at ss_100C_1v60 with the maximum and at
 ff_n40C_1v95 with the minimum RC rules, repairs slew, capacitance, fanout,
 setup and hold, and routes the changed nets again, and the build stops if a
