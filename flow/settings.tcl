@@ -151,10 +151,17 @@ set place_max_phi_coef 1.0
 # against 273, and setup after repair at global route was -0.041 ns
 # against -0.099 ns (run r86). Holding the hub's south-east corner and the
 # notch corner as well moved the overflow to the spine's east end (1,533,
-# run r87).
+# run r87). On that placement the detailed router kept 84% to 91% of its
+# markers from row 27 on in one box of u_sequencer's logic where the hub
+# meets the spine, the block's densest in signal pins (0.36 per um2),
+# while global routing saw 4 congested gcells there (run r88); held to 50%
+# of its sites, the first global route overflowed 1,019 with 1 congested
+# gcell in that box, and setup after repair at global route was -0.034 ns
+# (run r94).
 set place_partial_blockages {
     hub_nw_corner   792.58 1020 880 1107 0.4
     channel_corner  680 1107 880 1180 0.4
+    spine_cluster   920 600 1100 710 0.5
 }
 set place_signal_layers met1-met4
 set place_clock_layers met3-met4
