@@ -1315,7 +1315,16 @@ well moved the overflow to the spine's east end and raised it to 1,533
 hub's south-east corner (run r85); see ``runs/r85-r87-corner-blockages.rst``.
 On that placement the detailed router's markers after its row 12 were
 4,504 against 7,106, and after row 15 3,347 against 5,530, with 12 in
-the corner box (run r88).
+the corner box (run r88). From row 27 on, 84% to 91% of them lay in one
+box of ``u_sequencer``'s logic where the hub meets the spine (920 to 1,100
+by 600 to 710 um), the block's densest in signal pins (0.36 per um2
+against 0.32 in the rest of the hub and 0.28 in the lanes), while global
+routing saw 4 congested gcells there; 1,756 of 1,953 after row 36. Leaving
+the detailed router more of the tracks there overflowed global routing in
+the box (run r93), so the global placer holds that box to 50% of its sites
+as well: the first global route overflowed 1,019, with 1 congested gcell
+in the box, and setup after repair at global route was -0.034 ns (run
+r94); see ``runs/r93-r94-spine-cluster.rst``.
 
 Pins
 ----

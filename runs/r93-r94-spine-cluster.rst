@@ -50,3 +50,66 @@ everywhere), set in ``flow/global_route.tcl`` from a new table in
 The box's own pins need the tracks that r93 took from global routing: its
 demand did not move elsewhere, it overflowed in the box, and the nets that
 pass through spilled over ``u_satcurve``. Not kept.
+
+r94: the cluster held below the placer's density
+------------------------------------------------
+
+r94 was ``make grt THREADS=12`` in a clone of c6a847b with its own build
+folder, started from copies of r88's synthesis, floorplan and power grid,
+with a third region in ``place_partial_blockages``: the box (920 to 1,100
+um by 600 to 710 um) may take cells on 50% of its sites during global
+placement, as r86 held the hub's north-west corner at 40%. Half of the
+sites brings the box's 62% of cell area and 0.36 signal pins per um2 to
+about the hub's and the lanes' pin density (0.32 and 0.28).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r88
+     - r94
+   * - Density after placement: hub / lanes / upper / west
+     - 64.2% / 49.0% / 46.3% / 58.4%
+     - 63.2% / 49.3% / 46.4% / 59.0%
+   * - Setup after placement
+     - -0.102 ns
+     - +0.011 ns
+   * - clk_core spread at ss_100C_1v60 (tree stage); local skew (own check)
+     - 0.414 ns; 0.376 ns
+     - 0.456 ns; 0.378 ns
+   * - Setup and hold after the tree
+     - +0.082 ns, +0.044 ns
+     - +0.024 ns, +0.048 ns
+   * - First global route: overflow
+     - 723
+     - 1,019
+   * - After repair
+     - 1,058
+     - 1,330
+   * - Congested gcells of the first route: cluster box / over ``u_satcurve`` / east of it to the notch / elsewhere
+     - 4 / 79 / 96 / 366
+     - 1 / 245 / 120 / 411
+   * - Setup at ss_100C_1v60 on the global routes, before and after repair
+     - -0.535, -0.041 ns
+     - -0.856, -0.034 ns
+   * - Hold at ff_n40C_1v95 after repair
+     - -0.079 ns
+     - +0.003 ns
+
+On r94's databases the floorplan check passed (``make check-floorplan``:
+45.23% at global placement), the skew check passed (clk_core 0.378 ns,
+clk_rtr 0.050 ns, on the tree stage's estimate) and ``eco/b1_rehearsal.tcl``
+on the global route found both B1 changes fitting (clamp 24 gates on 30
+cells in 9 groups, flag 35 gates on 35 cells in 30 groups, none beyond
+reach).
+
+.. image:: images/r94-congestion.png
+
+The box is clear at global route, and timing after repair is no worse.
+The overflow rose by 296, most of it over ``u_satcurve`` and where the
+spine leaves the hub eastward, and the markers that r88 kept over
+``u_satcurve``'s north-east corner are the ones that break LVS in r92, so
+that corner is where r94's detailed route needs watching. The rule was
+landed so that the next detailed route, started in the working build from
+r94's global route (copied, with matching stamps), tests it; whether the
+cluster routes clean is not yet known.

@@ -72,7 +72,12 @@ markers lay in one cluster of `u_sequencer`'s logic where the hub meets the spin
 densest in signal pins, while the rest fell to 175; it held 1,756 of 1,953 after row 36, where the
 route was stopped ([runs/r93-r94-spine-cluster.rst](runs/r93-r94-spine-cluster.rst)). Leaving the
 detailed router more of the tracks there raised the first global route's overflow from 723 to 3,321
-(r93), so the cluster's own pins need them and the next change is to its placement.
+(r93), so the cluster's own pins need them. The global placer now holds the cluster to 50% of its
+sites (r94): the first global route overflowed 1,019 (723 in r88) with 1 congested gcell in the
+cluster's box, more of it over `u_satcurve`, setup after repair at global route is -0.034 ns and hold
++0.003 ns, clk_core's local skew after the tree 0.378 ns, the floorplan check passes and both B1
+changes fit. r94's detailed route was started in the working build; whether the cluster now routes
+clean is not yet known.
 
 **Sign-off on an unfinished route (r92).** The tool's sign-off, without the function checks, on a
 copy of r88's route after row 27 taken through the finish stage: size, structure, grid, placement,
