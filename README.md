@@ -208,14 +208,14 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns); on the extraction of r88's route after row 15, before the route ECO: -4.628 ns (r89) | r12, r51, r70, r88, r89 |
-| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns) | r12, r70, r88 |
+| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns); on the extraction of r88's route after row 15, before the route ECO: -4.628 ns (r89), and -4.616 ns by sign-off on its route after row 27 (r92). r94 (the flow as landed): +0.011 ns after placement, +0.024 ns after the tree, -0.856 ns at global route before repair and -0.034 ns after | r12, r51, r70, r88, r89, r92, r94 |
+| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns); sign-off on r88's route after row 27, before the route ECO: -0.675 ns at ss_100C_1v60, -0.277 ns at ff_n40C_1v95, on scan inputs fed by spare flops (r92). r94: +0.048 ns after the tree, +0.003 ns at global route | r12, r70, r88, r92, r94 |
 | router clock | 50 MHz, 0.60 ns setup uncertainty | met at sign-off in r11: worst clk_rtr endpoint setup +7.290 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95 (the tool's `sta.tsv`); port skew 0.404 ns in r12 | r11, r12 |
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
 | sixteen machines per step | at most 300 cycles | 283 cycles (`FIGURE step_cycles`) | r12 sign-off `bench` |
 | injection latency | at most 44 cycles | 43 cycles | r12 sign-off `bench` |
 | size | planned size 120,000 cells at LANES = 6 (the first full-size synthesis count), at most 1.5 times that | 124,452 cells after synthesis, 119,896 without buffers and ties; sign-off counted 1.1989e+05 (r12, against the earlier bar of 111,000) | r12 |
-| utilization | 45% at global placement, with spares | 45.45% at global placement; 49.51% on the final database (r12). 45.24% at global placement (r51, r70), 45.30% (r88) | r12, r51, r70, r88, `scripts/check_layout.tcl` |
+| utilization | 45% at global placement, with spares | 45.45% at global placement; 49.51% on the final database (r12). 45.24% at global placement (r51, r70), 45.30% (r88), 45.23% (r94, the flow as landed) | r12, r51, r70, r88, r94, `scripts/check_layout.tcl` |
 | outline | L, router in the northeast 40% x 35%; bounding box at most 4,928,300 um2 | r70 (current flow): 2731.48 x 1765.28 um bounding box (4,821,827 um2), notch 1092.50 x 617.44 um, die 4,147,274 um2 (floorplan log). r12: 2728.72 x 1806.08 um, notch 1091.12 x 631.04 um, die 4,239,746 um2 | r12, r70 |
 | pin edges | solver links west, router port on the notch's inner edges, clocks, resets and scan south | all 272 ports on their edges | r12, `scripts/check_floorplan.tcl` |
 | spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r51 and r70: 366 groups, 4.91% at global placement; reach not yet measured on a final database | r12, r51, `scripts/check_layout.tcl` |
@@ -225,8 +225,8 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each (r12, met4 straps at 27.14 um). Current grid (met4 at 108.56 um): not yet measured by sign-off; OpenROAD's estimate 0.86% on VDD and 1.06% on VSS at 511 mW (r67) | r12, r67 |
-| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss). r40, with the west strip widened: 0.542 ns on clk_core (358 pairs over, miss) and 0.068 ns on clk_rtr. r42: 0.377 ns on clk_core and 0.014 ns on clk_rtr. r51: 0.352 ns on clk_core and 0.052 ns on clk_rtr. r70: 0.346 ns on clk_core and 0.052 ns on clk_rtr. r88, the flow as it stands: 0.376 ns on clk_core and 0.037 ns on clk_rtr on the tree stage's estimate; on the extraction of r88's route after row 15 (r89): 1.240 ns on clk_core (1,984 pairs over, miss) and 0.112 ns on clk_rtr | r12, r20, r24, r34, r40, r42, r51, r70, r88, r89, `scripts/check_skew.tcl` |
-| B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups). r34 global-route database (after repair): both fit (clamp 34 cells in 7 groups, flag 35 cells in 27 groups). r40: the flag did not fit (one buffer 87 um from the tie whose output it takes over). r42: both fit (clamp 34 cells in 6 groups, flag 35 cells in 25 groups). r46 and r49: the flag did not fit (its last buffer 109 and 89 um from the tie), until the mapping ranked groups by the cell taken; with it, r51: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r70: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r88: both fit (clamp 32 cells in 6 groups, flag 35 cells in 26 groups); not yet measured on a routed database | r11, rB1, r22, r34, r40, r42, r51, r70, r88, `eco/b1_rehearsal.tcl` |
+| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss). r40, with the west strip widened: 0.542 ns on clk_core (358 pairs over, miss) and 0.068 ns on clk_rtr. r42: 0.377 ns on clk_core and 0.014 ns on clk_rtr. r51: 0.352 ns on clk_core and 0.052 ns on clk_rtr. r70: 0.346 ns on clk_core and 0.052 ns on clk_rtr. r88, the flow as it stands: 0.376 ns on clk_core and 0.037 ns on clk_rtr on the tree stage's estimate; on the extraction of r88's route after row 15 (r89): 1.240 ns on clk_core (1,984 pairs over, miss) and 0.112 ns on clk_rtr; sign-off's port skew on r88's route after row 27: 0.611 ns against 0.5 ns (r92, miss). r94 (the flow as landed): 0.378 ns on clk_core and 0.050 ns on clk_rtr on the tree stage's estimate | r12, r20, r24, r34, r40, r42, r51, r70, r88, r89, r92, r94, `scripts/check_skew.tcl` |
+| B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups). r34 global-route database (after repair): both fit (clamp 34 cells in 7 groups, flag 35 cells in 27 groups). r40: the flag did not fit (one buffer 87 um from the tie whose output it takes over). r42: both fit (clamp 34 cells in 6 groups, flag 35 cells in 25 groups). r46 and r49: the flag did not fit (its last buffer 109 and 89 um from the tie), until the mapping ranked groups by the cell taken; with it, r51: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r70: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r88: both fit (clamp 32 cells in 6 groups, flag 35 cells in 26 groups); r94: both fit (clamp 30 cells in 9 groups, flag 35 cells in 30 groups); not yet measured on a routed database | r11, rB1, r22, r34, r40, r42, r51, r70, r88, r94, `eco/b1_rehearsal.tcl` |
 | B1 bench | every run passes on B1's RTL | 16 of 16 items (`make b1-bench`); the same bench fails on A0's RTL in 4 runs | rB1 |
 | B1 layout | metal-only, with no cell added or moved and the layers through li1 as in A0 | a trial ECO on r18's clock-tree database, up to the incremental global route, rewired 198 pins and added, removed or moved no cell. Its 35 logic checks match, and sign-off's `equiv` proved it equal to B1's synthesized RTL. It is not routed in detail, since no routed A0 database exists | r18 trial, [eco/README.rst](eco/README.rst) |
 | discrete time constants | within 1% of the continuous ones | worst 0.16% (field mode, 11.50 s) | model tests |
