@@ -296,6 +296,22 @@ skew), so the budget needs a change to the tree's structure, not to its
 wire model. Routing then adds about half a nanosecond more, where the
 clock nets share the congested hub.
 
+Where routing adds it: over r88's 748 clock nets with more than 5 fF of
+estimated wire, extraction at ss_100C_1v60 gave a median of 2.6 times the
+placement estimate's capacitance (the factor of the signal nets), but the
+upper nets of the tree gave 4 to 6.4 times. The global route had already
+taken them round: for example (placement estimate, global-route estimate
+on the LEF's rules, extraction part 3, in fF) ``clknet_leaf_1_clk_core``
+82.9, 206.6 and 533.2; ``clknet_5_28__leaf_clk_core_regs`` 49.7, 113.7 and
+296.9; ``clknet_4_15_0_clk_core_regs`` 56.5, 105.7 and 279.2;
+``clknet_4_13_0_clk_core_regs`` 67.1, 95.8 and 271.2. The clock nets lose
+their non-default rules before global routing (``flow/global_route.tcl``,
+since the router did not end with them) and are routed with the signals
+on met3 and met4 through the same congested channels, so branches that
+the tree builder balanced on straight wires reach their registers at
+different times. Giving the tree's upper nets their routes ahead of the
+signals is not tried yet.
+
 Not done
 --------
 
