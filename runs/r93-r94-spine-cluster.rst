@@ -103,6 +103,13 @@ on the global route found both B1 changes fitting (clamp 24 gates on 30
 cells in 9 groups, flag 35 gates on 35 cells in 30 groups, none beyond
 reach).
 
+``scripts/calibrate_wire_rc.tcl`` with ``CAL_RULES=trial`` on the global
+routes (the estimate that matched r88's extraction within a few percent,
+``runs/r89-r90-wire-estimates.rst``) gave setup -5.238 ns, hold -0.124 ns,
+44,530 slew misses and a clk_core setup skew of 3.020 ns
+(``report_clock_skew``), against -4.488 ns, -0.688 ns, 44,300 and 3.350 ns
+on r88's global routes: the route ECO will face about what r89 measured.
+
 .. image:: images/r94-congestion.png
 
 The box is clear at global route, and timing after repair is no worse.
