@@ -120,3 +120,51 @@ that corner is where r94's detailed route needs watching. The rule was
 landed so that the next detailed route, started in the working build from
 r94's global route (copied, with matching stamps), tests it; whether the
 cluster routes clean is not yet known.
+
+r95: detailed route of r94
+--------------------------
+
+r95 is ``make route-parts THREADS=12`` in the working build of e659df9,
+started at 01:01:50 UTC from r94's global route (copied into the build;
+only the route-parts stamp changed). Part 0 (rows 0 to 6 in the router's
+own loop) took 1 h 22 min, as r88's did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - r95
+     - r88
+   * - 0
+     - 99,506
+     - 101,993
+   * - 1
+     - 76,794
+     - 79,327
+   * - 2
+     - 73,698
+     - 76,138
+   * - 3
+     - 33,935
+     - 37,460
+   * - 4
+     - 19,076
+     - 24,304
+   * - 5
+     - 12,159
+     - 18,427
+   * - 6 (end of part 0)
+     - 8,984
+     - 15,306
+
+By ``scripts/route_markers.py`` on part 0's report (which this time holds
+the router's count, 8,984): the cluster's box 645 (r88's part 0: 5,181),
+the corner of the hub and ``u_coef[3]`` 116 (36), over ``u_satcurve`` 226
+(58), east of it to the notch 103 (43), elsewhere 7,887. The markers over
+``u_satcurve`` are about four times r88's, in a band along its east half,
+where r94's global route overflowed.
+
+.. image:: images/r95-markers-part0.png
+
+Part 1 was running when this was recorded; the route goes on from part 0
+in the working build with ``make route-parts THREADS=12``.
