@@ -49,6 +49,50 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 source [file dirname [info script]]/sram_antenna.tcl
 set_thread_count $drt_threads
 
+# Route again the nets that the last part's markers name beside a macro.
+# Global routing with overflow allowed ran a few nets through gcells over
+# an SRAM's obstruction, and the detailed router's windows cannot take a
+# wire round a macro, so these markers stay to the last row (run r95: about
+# 190 from row 12 to row 30). Their wires are taken off, they are routed
+# globally alone, where the other nets' wires count as blockages, and the
+# router then runs its check step and the rows of its schedule from
+# cure_first_row on, until no marker is left or the rows run out. On a copy
+# of r95's part 7 the markers fell from 436 to 151 after one such row (run
+# r98), against 380 in r95 itself.
+source [file dirname [info script]]/macro_crossings.tcl
+source [file dirname [info script]]/drt_schedule.tcl
+set cure_first_row 28
+if {[file exists $parts/part_$part.drc.rpt]} {
+    set nets [macro_marker_nets $parts/part_$part.drc.rpt $block]
+} elseif {$markers > 0} {
+    puts "route: FAIL part $part has $markers markers but no report $parts/part_$part.drc.rpt"
+    exit 1
+} else {
+    set nets {}
+}
+if {[llength $nets]} {
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        grt::add_net_to_route $net
+    }
+    global_route -allow_congestion
+    puts "route: [llength $nets] nets in markers beside a macro routed again globally: [lmap net $nets {$net getName}]"
+    detailed_route -single_step_dr -output_drc $out/drc.rpt -verbose 1
+    drt::step_dr {*}[lreplace [drt_schedule_row 0] 7 7 3]
+    puts "route: check step, Number of violations = [detailed_route_num_drvs]"
+    for {set row $cure_first_row} {$row <= $drt_end_iteration && [detailed_route_num_drvs] > 0} {incr row} {
+        drt::step_dr {*}[drt_schedule_row $row]
+        puts "route: row $row, Number of violations = [detailed_route_num_drvs]"
+    }
+    drt::step_end
+    puts "route: after routing those nets again, Number of violations = [detailed_route_num_drvs]"
+}
+
 # Repair the antennas that the detailed routes break, and route again
 for {set round 0} {$round < $drt_antenna_rounds && [check_antennas -report_file $out/antenna.rpt]} {incr round} {
     repair_antennas $route_diode -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin

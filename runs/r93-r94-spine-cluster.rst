@@ -166,5 +166,215 @@ where r94's global route overflowed.
 
 .. image:: images/r95-markers-part0.png
 
-Part 1 was running when this was recorded; the route goes on from part 0
-in the working build with ``make route-parts THREADS=12``.
+Parts 1 to 10 ran in a new working session from the kept part 0 (``make
+route-parts THREADS=12``, no stamp changed), from 02:35 UTC. Parts 1, 5
+and 7 each stopped once with DRT-1231 (a pin without an access point:
+``u_config.packet_addr[15]_reg/RESET_B``,
+``u_config.packet_remaining[3]_reg/RESET_B`` and
+``u_mechanical.te_new[20]_reg/RESET_B``), and
+``flow/route_parts_retry.tcl`` took the wires off that pin's net
+(``net2629``, ``u_config.link_rst_n``, ``net2719``) and ran the part
+again, as it is written to do. The stops cost 3, 5 and 14 minutes (part 7
+stopped late in row 25). The router's counts, from the stage's
+log, against r88's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - r95
+     - r88
+   * - 7
+     - 7,043
+     - 12,646
+   * - 8
+     - 5,548
+     - 11,223
+   * - 9 (end of part 1)
+     - 4,715
+     - 9,820
+   * - 10
+     - 3,247
+     - 6,933
+   * - 11
+     - 2,132
+     - 5,412
+   * - 12 (end of part 2)
+     - 1,648
+     - 4,504
+   * - 13
+     - 1,499
+     - 4,056
+   * - 14
+     - 1,331
+     - 3,503
+   * - 15 (end of part 3)
+     - 1,173
+     - 3,347
+   * - 16
+     - 1,093
+     - 3,104
+   * - 17 (rips up every net of each window)
+     - 1,602
+     - 7,324
+   * - 18 (end of part 4)
+     - 881
+     - 4,188
+   * - 19
+     - 713
+     - 3,210
+   * - 20
+     - 582
+     - 2,707
+   * - 21 (end of part 5)
+     - 482
+     - 2,474
+   * - 22
+     - 442
+     - 2,177
+   * - 23
+     - 428
+     - 2,170
+   * - 24 (end of part 6)
+     - 389
+     - 1,899
+   * - part 7's check step
+     - 418
+     - (not recorded)
+   * - 25 (rips up every net of each window)
+     - 1,102
+     - 5,208
+   * - 26
+     - 477
+     - 3,449
+   * - 27 (end of part 7)
+     - 436
+     - 2,797
+   * - 28
+     - 380
+     - 2,370
+   * - 29
+     - 360
+     - 2,151
+   * - 30 (end of part 8)
+     - 299
+     - 2,141
+   * - 31
+     - 254
+     - 1,773
+   * - 32
+     - 219
+     - 1,639
+   * - 33 (rips up every net of each window; end of part 9)
+     - 302
+     - 3,081
+   * - 34
+     - 241
+     - 2,034
+   * - 35
+     - 210
+     - 2,020
+   * - 36 (end of part 10)
+     - 197
+     - 1,953 (the route was stopped here)
+
+Parts 1 to 10 took 20, 14, 11, 17, 9, 13, 17, 11, 7 and 9 minutes, the
+stopped runs left out (r88: 22 to 29 each).
+
+Where the markers are
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/route_markers.py`` on each part's report (which holds the
+router's count). From part 1 on, the script also counts the markers inside
+each macro's outline and those of them that name the macro's instance (an
+obstruction of the SRAM) among their sources; that count was added to the
+script for this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (row)
+     - All
+     - Cluster's box
+     - Over ``u_satcurve`` (its obstruction)
+     - Over ``u_coef[1]``, ``[3]``, ``[4]`` (their obstructions)
+     - Outside the macros
+   * - 1 (9)
+     - 4,715
+     - 376
+     - 188 (137)
+     - 133 (95)
+     - 4,394
+   * - 2 (12)
+     - 1,648
+     - 150
+     - 175 (126)
+     - 103 (77)
+     - 1,370
+   * - 3 (15)
+     - 1,173
+     - 121
+     - 167 (119)
+     - 90 (67)
+     - 916
+   * - 4 (18)
+     - 881
+     - 76
+     - 253 (189)
+     - 73 (56)
+     - 555
+   * - 5 (21)
+     - 482
+     - 34
+     - 167 (133)
+     - 64 (48)
+     - 251
+   * - 6 (24)
+     - 389
+     - 30
+     - 126 (105)
+     - 66 (49)
+     - 197
+   * - 7 (27)
+     - 436
+     - 24
+     - 187 (154)
+     - 88 (64)
+     - 161
+   * - 8 (30)
+     - 299
+     - 11
+     - 115 (103)
+     - 40 (33)
+     - 144
+   * - 9 (33)
+     - 302
+     - 11
+     - 157 (153)
+     - 47 (40)
+     - 98
+   * - 10 (36)
+     - 197
+     - 5
+     - 92 (92)
+     - 31 (24)
+     - 74
+
+The markers outside the macros fall row by row (4,394 to 197), and the
+cluster's box, which kept 84 to 91% of r88's markers from row 27 on, holds
+30. The markers inside the macros' outlines do not fall below about 190:
+they are shorts and spacing misses on met1 to met3 between signal wires
+and the SRAMs' obstructions (none on met4). The SRAM abstracts obstruct
+met1 and met2 over the whole macro and met3 over nearly all of it, so no
+wire may cross them there. These wires follow their global routes: r94's
+global route gave 41 nets guides on met1 to met3 across ``u_coef[1]``,
+``u_coef[3]``, ``u_coef[4]`` and ``u_satcurve`` (for example ``net3106``,
+a horizontal met1 guide from x = 1,421 to 1,524 um at y = 1,435 um, inside
+``u_satcurve``), where global routing, with overflow allowed, ran them
+through gcells of no capacity. The detailed router's windows (seven gcells,
+48 um) cannot take such a wire round a macro 400 to 680 um wide, so these
+markers are expected to stay to the end of the route.
+
+.. image:: images/r95-markers-part6.png
+
+Part 7 was running when this was recorded.

@@ -6,7 +6,10 @@ an iteration, drc.rpt-N.rpt), counts the markers in squares of 34.5 um
 (five gcells), and writes the map as a PNG: grey where nothing lies, then
 blue for 1 to 4 markers a square, green to 19, yellow to 49, red to 149 and
 magenta above. Prints the count by layer and, with REGIONS, the count in
-each named region. Fails on an empty report or a line it cannot read.
+each named region. With OUTLINES, it also prints the markers that lie
+inside each outline and how many of them name that outline's instance (an
+obstruction of the macro) among their sources. Fails on an empty report or
+a line it cannot read.
 
 usage: route_markers.py REPORT PNG [REGIONS [OUTLINES]]
 REGIONS: lines of "name x0 y0 x1 y1" in um. OUTLINES, in the same form
@@ -46,9 +49,14 @@ def main():
     grid = np.zeros((height, width))
     points = []
     layers = Counter()
+    sources = []
+    current = ''
     for line in open(sys.argv[1]):
         stripped = line.strip()
-        if not stripped or stripped.startswith(('violation type:', 'srcs:', 'comment:')):
+        if stripped.startswith('srcs:'):
+            current = stripped.replace('\\', '')
+            continue
+        if not stripped or stripped.startswith(('violation type:', 'comment:')):
             continue
         match = BOX.match(line)
         if not match:
@@ -56,6 +64,8 @@ def main():
         x0, y0, x1, y1 = map(float, match.groups()[:4])
         x, y = (x0 + x1) / 2, (y0 + y1) / 2
         points.append((x, y))
+        sources.append(current)
+        current = ''
         layers[match.group(5)] += 1
         grid[min(height - 1, int(y // SQUARE)), min(width - 1, int(x // SQUARE))] += 1
     if not points:
@@ -95,6 +105,13 @@ def main():
             print('%-44s %8d %5.1f%%' % (name, inside, 100.0 * inside / len(points)))
         print('%-44s %8d %5.1f%%' % ('elsewhere (or in two regions)', len(points) - counted,
                                      100.0 * (len(points) - counted) / len(points)))
+    if len(sys.argv) > 4:
+        print('%-44s %8s %12s' % ('inside the outline', 'markers', 'its instance'))
+        for name, (x0, y0, x1, y1) in read_boxes(sys.argv[4]):
+            inside = [i for i, (x, y) in enumerate(points) if x0 <= x < x1 and y0 <= y < y1]
+            named = sum(1 for i in inside if ('inst:' + name + '.') in sources[i]
+                        or sources[i].endswith('inst:' + name) or ('inst:' + name + ' ') in sources[i])
+            print('%-44s %8d %12d' % (name, len(inside), named))
 
 
 if __name__ == '__main__':

@@ -1,0 +1,176 @@
+r96 to r99: the route ECO at full size, and wires across the macros
+===================================================================
+
+These runs ran beside r95's detailed route (``make route-parts
+THREADS=12`` in the working build), on copies of its databases and of
+r88's and r94's, at 1 to 3 threads. r96 tried the route ECO stage with its
+routing on a routed database of full size for the first time. r97 to r99
+followed the markers that r95 kept inside the macros' outlines
+(``runs/r93-r94-spine-cluster.rst``, r95) back to global routing and
+tried a cure.
+
+r96: the route ECO on r88's part 10
+-----------------------------------
+
+``flow/route_eco.tcl`` of commit fa113e7 at 3 threads (``THREADS=3
+ROUTE_ECO_DRT_THREADS=3``), in a clone with its own build folder, on
+r88's part 10 (router row 36, 1,953 markers, every net routed)
+(``ROUTE_ECO_DB``). Its session log, with the times since the round
+began:
+
+::
+
+   route-eco: session 0: setup at ss_100C_1v60 slack -4.616 ns, hold at ss_100C_1v60 slack -0.675 ns, hold at ff_n40C_1v95 slack -0.277 ns, 38863 slew misses, 387 capacitance misses (67 s)
+   route-eco: session 0: 966 cells added (... 424 dlygate4sd3_1 ...) and 5081 resized, legalized (156 s)
+   route-eco: session 0: wires taken off 13927 nets (160 s)
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   route-eco: session 0: incremental global route done (1536 s)
+
+The detailed route that followed took 11 minutes for pin access and then
+1 h 11 min for its first pass (router row 0), which ended with 332,707
+markers, more than the 99,506 that r95's route of the whole block from
+nothing had after the same row. The second pass had 312,456 after 30% of
+its windows when the run was stopped, 2 h 7 min after it began, to free
+its threads.
+
+What it shows: the ECO, as written, takes the wires off every net whose
+pins changed or moved, which after one round of repair on the extracted
+parasitics is 13,927 nets (13% of the block's 104,927), and routes them
+again into a routed block whose channels are full. Its first pass leaves
+the block worse than a route from nothing, so the stage would cost at
+least another full detailed route a round, with three rounds allowed.
+The ECO's repair has to move ahead of detailed routing, where routing
+again is a global route: run r89 found that the stages' estimates give a
+third of the extracted capacitance, and run r90 that calibrated estimates
+in every stage overfill the block. Repair at the global-route stage alone
+on calibrated estimates is not tried yet.
+
+r97: global-routing probes on r94's clock-tree database
+-------------------------------------------------------
+
+Each probe read ``build/cts/ferrol_mme.odb`` (r94's tree), took the
+clock nets' non-default rules off and set the routing layers and layer
+adjustments as ``flow/global_route.tcl`` does, ran a bare global route at
+1 or 2 threads, and counted the nets with guides across a macro's
+obstruction. ``scripts/macro_crossings.tcl``, added with this record,
+counts them: a guide on a layer where the macro's abstract obstructs the
+area that the guide covers, more than one gcell inside the outline. It was
+seen to fail on a database without guides (the tree stage's). On r94's
+global route (``build/grt``, after the stage's repair) it gives:
+
+::
+
+   macro_crossings: u_coef\[1\].u_macro 3 nets
+   macro_crossings: u_coef\[3\].u_macro 9 nets
+   macro_crossings: u_coef\[4\].u_macro 10 nets
+   macro_crossings: u_satcurve.u_macro 16 nets
+   macro_crossings: 38 nets have guides across a macro's obstruction (796146 guides read)
+
+Among them are two roots of the clock trees, ``clknet_0_clk_core_regs``
+across ``u_coef[4]`` and ``clknet_0_clk_rtr`` across ``u_satcurve``.
+The probes (the first two counts by an inline copy of the same test on
+met1 to met3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Time
+     - Overflow
+     - Nets across a macro
+     - Result
+   * - FastRoute as the flow runs it (10 congestion iterations)
+     - 67 s
+     - 928
+     - 27
+     - the baseline
+   * - FastRoute with 50 congestion iterations
+     - 524 s
+     - 776
+     - 23
+     - fewer, not none
+   * - CUGR (``global_route -use_cugr``)
+     - 16 s
+     - 165,110
+     - 64
+     - not usable as set up: it reported 0 clock nets
+   * - the baseline, then ``-start_incremental``, the crossing nets made
+       dirty (a pin taken off and put back; a cell moved and moved back;
+       layer adjustments at 0), ``-end_incremental``
+     - about 2 min
+     - 928
+     - 27
+     - nothing routed again (GRT-0009: rerouting 0 nets)
+   * - the baseline, then only the crossing nets routed again
+       (``grt::add_net_to_route``, as ``set_nets_to_route`` does, and
+       ``global_route``)
+     - about 1 min
+     - (their own route only)
+     - 0 of those routed again
+     - routed alone, the nets take the shortest way round the macros;
+       the other nets' guides stay
+
+The last probe, written as ``reroute_macro_crossings`` in
+``flow/macro_crossings.tcl``, routed the 38 nets of r94's final global
+route again with none left across a macro (796,146 guides before, 794,933
+after). On a database without detailed wires those nets see no other
+net's demand.
+
+r98: the markers' nets routed again on a copy of r95's part 7
+--------------------------------------------------------------
+
+A trial script (not part of the flow) read a copy of r95's part 7 (row 27,
+436 markers), took the nets that its report names in a marker beside a
+macro's instance (8 nets: ``sat_rd_addr[7]``, ``sat_rd_addr[5]``,
+``net3106``, ``net3119``, ``u_config.c1367``, ``net2665``, ``net2066`` and
+the clock root ``clknet_0_clk_core_regs``), took their wires off, routed
+them globally alone (18,181 um; with the block's wires in place the global
+router's capacity was 562,399 against 1,359,463 on the empty block, so
+the other nets' wires counted as blockages), and ran the router's check
+step and rows 28 to 33 as a route part does, at 3 threads. Against r95's
+own part 8 and 9 from the same part 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - r98
+     - r95
+   * - check step
+     - 781
+     - 438
+   * - 28
+     - 151
+     - 380
+   * - 29
+     - 134
+     - 360
+   * - 30
+     - 134
+     - 299
+   * - 31
+     - 108
+     - 254
+   * - 32
+     - 83
+     - 219
+   * - 33 (rips up every net of each window)
+     - 83
+     - 302
+
+After row 33, ``scripts/route_markers.py`` finds no marker inside any
+macro's outline (r95 after row 33: 204), 11 in the cluster's box and 72
+elsewhere, all on met1 and met2:
+
+.. image:: images/r98-markers.png
+
+The flow takes this up in the route stage (``flow/route.tcl``), which
+runs after the last route part: the nets that the last part's report
+names beside a macro are routed again globally alone and then in detail,
+from the check step and row 28 (``cure_first_row``) until no marker is
+left or the rows run out, ahead of the antenna rounds. The route parts
+(``flow/route_parts.tcl``) are not changed, so that r95 goes on under the
+same stamps. Routing the crossing nets again before the first detailed
+pass, with ``reroute_macro_crossings`` in the route parts' part 0, would
+keep the markers from arising at all; it changes the route parts' inputs
+and is left for the next route from global routing.
