@@ -1440,8 +1440,23 @@ a pin without an access point in a window (a flop's reset pin that crossed
 a window's edge by 0.055 um, run r84), the part runs again from the same
 database with the wires of that pin's net taken off, so that its first step
 routes the net anew; a pin that stops the same part twice fails the stage.
-The route stage then takes the last part,
-repairs antennas and routes again.
+The route stage then takes the last part, routes again the nets that its
+markers name beside a macro, repairs antennas and routes again. Global
+routing with overflow allowed runs a few nets through gcells over an
+SRAM's obstruction (38 nets on r94's global route), and the detailed
+router's windows of about 48 um cannot take such a wire round a macro, so
+these markers stay to the last row (run r95). The route stage takes those
+nets' wires off, routes them globally alone, where the other nets' wires
+count as blockages, and runs the router's check step and its rows from row
+28 on until no marker is left or the rows run out (on a copy of r95's part
+7 the markers fell from 436 to 83 in six rows, none inside a macro, against
+302 in r95 itself; run r98).
+
+An ECO that routes the changed nets again into a routed block of this
+density costs more than the route itself: after one round of repair on
+r88's extracted route, 13,927 nets (13% of the block's) lost their wires,
+and the detailed router's first pass over them left 332,707 markers,
+against 99,506 after the first pass of a route from nothing (run r96).
 
 Up to detailed routing the stages estimate wire parasitics with the
 technology LEF's rules for a bare wire (met2 for signals, met3 for clocks).

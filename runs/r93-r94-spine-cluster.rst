@@ -277,6 +277,24 @@ log, against r88's:
    * - 36 (end of part 10)
      - 197
      - 1,953 (the route was stopped here)
+   * - 37
+     - 169
+     -
+   * - 38
+     - 158
+     -
+   * - 39 (end of part 11)
+     - 152
+     -
+   * - 40
+     - 148
+     -
+   * - 41 (rips up every net of each window)
+     - 188
+     -
+   * - 42 (end of part 12)
+     - 153
+     -
 
 Parts 1 to 10 took 20, 14, 11, 17, 9, 13, 17, 11, 7 and 9 minutes, the
 stopped runs left out (r88: 22 to 29 each).
@@ -359,6 +377,18 @@ script for this record.
      - 92 (92)
      - 31 (24)
      - 74
+   * - 11 (39)
+     - 152
+     - 3
+     - 72 (72)
+     - 23 (19)
+     - 57
+   * - 12 (42)
+     - 153
+     - 2
+     - 74 (74)
+     - 24 (24)
+     - 55
 
 The markers outside the macros fall row by row (4,394 to 197), and the
 cluster's box, which kept 84 to 91% of r88's markers from row 27 on, holds

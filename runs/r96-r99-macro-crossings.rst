@@ -174,3 +174,34 @@ same stamps. Routing the crossing nets again before the first detailed
 pass, with ``reroute_macro_crossings`` in the route parts' part 0, would
 keep the markers from arising at all; it changes the route parts' inputs
 and is left for the next route from global routing.
+
+r99: the route stage's new step on a copy of r95's part 10
+-----------------------------------------------------------
+
+``flow/route.tcl`` of commit ce1ce77, in a clone whose only other change
+was ``drt_threads`` at 3 instead of the pinned 12, on copies of r95's
+part 10 (row 36, 197 markers) and its report, with a ``done`` file that
+named that part. The stage routed again the 7 nets that the report names
+beside a macro (part 7's eight less ``net2066``), and then:
+
+::
+
+   route: detailed route of part 10 (rows 34 to 36), Number of violations = 197
+   route: 7 nets in markers beside a macro routed again globally: u_config.c1367 net3119 {sat_rd_addr\[7\]} net3106 clknet_0_clk_core_regs {sat_rd_addr\[5\]} net2665
+   route: check step, Number of violations = 813
+   route: row 28, Number of violations = 74
+   route: row 29, Number of violations = 65
+   route: row 30, Number of violations = 65
+   route: row 31, Number of violations = 63
+   route: row 32, Number of violations = 63
+   route: row 33, Number of violations = 63
+   route: row 34, Number of violations = 63
+
+It was stopped there, after 39 minutes, to free its threads; its rows
+took 4 to 6 minutes each at 3 threads, and it wrote no report of the 63
+markers. In r95's part 12 (row 42), 55 of its 153 markers lay outside the
+macros: 30 in a patch of ``u_mechanical``'s logic at about x = 1,050 to
+1,120 um and y = 770 to 840 um (met1 shorts between its own nets), 11 at
+x = 1,260 um, y = 525 um just north of ``u_coef[1]``, and 6 at the corner
+of the hub and ``u_coef[3]``. Whether these clear in the later rows is not
+yet known.
