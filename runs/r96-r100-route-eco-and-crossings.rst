@@ -1,5 +1,5 @@
-r96 to r99: the route ECO at full size, and wires across the macros
-===================================================================
+r96 to r100: the route ECO at full size, wires across the macros, and repair on calibrated estimates
+====================================================================================================
 
 These runs ran beside r95's detailed route (``make route-parts
 THREADS=12`` in the working build), on copies of its databases and of
@@ -7,7 +7,8 @@ r88's and r94's, at 1 to 3 threads. r96 tried the route ECO stage with its
 routing on a routed database of full size for the first time. r97 to r99
 followed the markers that r95 kept inside the macros' outlines
 (``runs/r93-r94-spine-cluster.rst``, r95) back to global routing and
-tried a cure.
+tried a cure. r100 tried the repair that r96 showed the ECO cannot route
+at the global-route stage, on calibrated estimates.
 
 r96: the route ECO on r88's part 10
 -----------------------------------
@@ -205,3 +206,62 @@ macros: 30 in a patch of ``u_mechanical``'s logic at about x = 1,050 to
 x = 1,260 um, y = 525 um just north of ``u_coef[1]``, and 6 at the corner
 of the hub and ``u_coef[3]``. Whether these clear in the later rows is not
 yet known.
+
+r100: the global-route stage's repair on calibrated estimates
+--------------------------------------------------------------
+
+A copy of ``flow/global_route.tcl`` of commit a14beda in which the two
+``set_wire_rc`` lines were replaced by ``scripts/wire_rc_trial.tcl`` and
+``set_estimated_rc`` for ss_100C_1v60 and ff_n40C_1v95 (so that every
+estimate of the stage, repair's included, takes the calibrated wire
+parasitics), on r94's clock-tree database, at 3 threads, into a scratch
+folder. Placement and the tree were r94's, built on the LEF's rules. The
+stage ran in about 25 minutes (r94's: 8 minutes at 12 threads). Against r94's own global-route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r94 (the LEF's rules)
+     - r100 (calibrated)
+   * - setup at ss_100C_1v60 before repair (the stage's own estimate)
+     - -0.856 ns
+     - -6.470 ns
+   * - repair_design
+     - 793 slew and 1 capacitance misses found; 751 cells resized, no
+       buffer, +0.1% area
+     - 7,547 slew and 28 capacitance misses found; 7,068 cells resized,
+       3,050 buffers, +2.3% area
+   * - overflow: first route, after repair_design, final
+     - 1,019; 1,192; 1,330
+     - 921; 1,934; 1,972
+   * - setup at ss_100C_1v60 after the bounded setup repair
+     - -0.034 ns
+     - -2.588 ns (TNS -461 ns)
+   * - hold at ff_n40C_1v95
+     - +0.003 ns
+     - -0.093 ns
+   * - slew misses at ss_100C_1v60, calibrated estimate
+     - 44,530 (r94's database measured on the calibrated estimate, r89)
+     - 1,651
+
+The worst path after repair runs inside ``u_saturation``, from
+``at[32]_reg`` to ``sum[20]_reg``: a 0.93 ns clock-to-output, three
+buffers of a fanout tree, and then a carry-save and final-adder chain of
+about twenty cells, fourteen of them ``xor2`` in series, each 0.4 to
+0.75 ns with slews of 0.3 to 0.63 ns on nets of 7 to 55 fF; it arrives at
+19.615 ns against 17.027 ns required. The setup repair stopped at its
+pass limit with -2.501 ns, having resized 940 cells and inserted 149
+buffers. So with wires priced as extraction prices them, the block misses
+the 75 MHz clock by about 2.5 ns after the flow's repair, in the adder
+chains rather than on long wires. The route ECO's first round on r88's
+part 3 had estimated +0.057 ns (r89), but the nets that it took the
+wires off were then estimated on the LEF's rules, a third of their
+capacitance, so that figure was too good. Repair at the global-route
+stage on calibrated estimates is not kept in the flow: its overflow rose
+by half, and setup still misses by 2.5 ns.
+
+The stage's congestion picture (1,523 congested routing cells in its last
+route's report):
+
+.. image:: images/r100-congestion.png

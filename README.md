@@ -84,11 +84,15 @@ guides across an SRAM's obstruction (`scripts/macro_crossings.tcl`), where globa
 through gcells of no capacity, and the detailed router cannot take them round a macro. The route
 stage now routes those nets again, alone, before its antenna rounds: on a copy of r95's part 7 the
 markers fell to 83 after six rows, none inside a macro, against r95's 302 (r98), and on a copy of
-part 10 to 63 (r99) ([runs/r96-r99-macro-crossings.rst](runs/r96-r99-macro-crossings.rst)). r95's
+part 10 to 63 (r99) ([runs/r96-r100-route-eco-and-crossings.rst](runs/r96-r100-route-eco-and-crossings.rst)). r95's
 parts go on to the schedule's last row (row 64); its route stage has not run. The route ECO, as
 written, is not viable at this size: one round took the wires off 13,927 nets of r88's route, and
 the detailed router's first pass over them left 332,707 markers (r96), so the repair that the
-extracted wires need has to come before detailed routing.
+extracted wires need has to come before detailed routing. Done at the global-route stage on
+calibrated estimates (r100), it added 3,050 buffers and resized 7,068 cells, the overflow rose from
+1,330 to 1,972, and setup still missed by 2.588 ns, in a chain of fourteen `xor2` cells of
+`u_saturation`'s adders: with wires priced as extraction prices them, the block misses its 75 MHz
+clock by about 2.5 ns after the flow's repair.
 
 **Sign-off on an unfinished route (r92).** The tool's sign-off, without the function checks, on a
 copy of r88's route after row 27 taken through the finish stage: size, structure, grid, placement,
@@ -219,7 +223,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns); on the extraction of r88's route after row 15, before the route ECO: -4.628 ns (r89), and -4.616 ns by sign-off on its route after row 27 (r92). r94 (the flow as landed): +0.011 ns after placement, +0.024 ns after the tree, -0.856 ns at global route before repair and -0.034 ns after | r12, r51, r70, r88, r89, r92, r94 |
+| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns); on the extraction of r88's route after row 15, before the route ECO: -4.628 ns (r89), and -4.616 ns by sign-off on its route after row 27 (r92). r94 (the flow as landed): +0.011 ns after placement, +0.024 ns after the tree, -0.856 ns at global route before repair and -0.034 ns after r100 (repair at global route on estimates calibrated to extraction, not kept): -2.588 ns after repair, TNS -461 ns. | r12, r51, r70, r88, r89, r92, r94, r100 |
 | hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns); sign-off on r88's route after row 27, before the route ECO: -0.675 ns at ss_100C_1v60, -0.277 ns at ff_n40C_1v95, on scan inputs fed by spare flops (r92). r94: +0.048 ns after the tree, +0.003 ns at global route | r12, r70, r88, r92, r94 |
 | router clock | 50 MHz, 0.60 ns setup uncertainty | met at sign-off in r11: worst clk_rtr endpoint setup +7.290 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95 (the tool's `sta.tsv`); port skew 0.404 ns in r12 | r11, r12 |
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
