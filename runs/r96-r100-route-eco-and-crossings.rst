@@ -1,4 +1,4 @@
-r96 to r100: the route ECO at full size, wires across the macros, and repair on calibrated estimates
+r96 to r101: the route ECO at full size, wires across the macros, and repair on calibrated estimates
 ====================================================================================================
 
 These runs ran beside r95's detailed route (``make route-parts
@@ -8,7 +8,8 @@ routing on a routed database of full size for the first time. r97 to r99
 followed the markers that r95 kept inside the macros' outlines
 (``runs/r93-r94-spine-cluster.rst``, r95) back to global routing and
 tried a cure. r100 tried the repair that r96 showed the ECO cannot route
-at the global-route stage, on calibrated estimates.
+at the global-route stage, on calibrated estimates, and r101 measured
+r98's database on its extraction.
 
 r96: the route ECO on r88's part 10
 -----------------------------------
@@ -265,3 +266,36 @@ The stage's congestion picture (1,523 congested routing cells in its last
 route's report):
 
 .. image:: images/r100-congestion.png
+
+r101: r98's database on its extraction
+---------------------------------------
+
+``flow/route_eco.tcl`` of commit a14beda at 3 threads, stopped before
+routing (``ROUTE_ECO_STOP_BEFORE_ROUTE=1``), on r98's database (r95's
+part 7 with the macro nets routed again and rows 28 to 33, 83 markers),
+into a scratch folder, and ``scripts/check_skew.tcl`` on the same database
+with the extraction of ss_100C_1v60 that the stage wrote
+(``CHECK_SKEW_SPEF``). The stage's ``rounds.rpt``:
+
+::
+
+                       round  setup ss_100C_1v60  hold ss_100C_1v60  setup ff_n40C_1v95  hold ff_n40C_1v95   slew  cap  fanout  added  resized  rerouted
+                      routed              -5.845             -1.208               5.432             -0.512  38283  378       0      -        -         -
+   1 (estimated, not routed)              -0.080              0.158               5.408              0.051   1582   18       0   1435     5388     15661
+
+The estimate after repair prices the 15,661 nets whose wires it takes
+off on the LEF's rules (r100), so it is too good. The skew check:
+
+::
+
+   check_skew: clk_core spread over 8399 register clock pins 2.009 ns, from 4.392 ns at u_lane[0].aligned[33]_reg/CLK to 6.402 ns at spare_358_flop/CLK
+   check_skew: clk_core capture earliest -1.780 ns, spare_279_flop/CLK (rise) to u_config.satsel[23]_reg/CLK (rise)
+   check_skew: clk_core capture latest   +1.878 ns, u_satcurve.u_macro/clk0 (fall) to u_satcurve.rw_rdata[31]_reg/CLK (rise)
+   check_skew: FAIL clk_core: local skew 1.878 ns, budget 0.40 ns, 4518 of 18970 pairs over (1901 capture early, 2617 late)
+   check_skew: pass clk_rtr: local skew 0.135 ns, budget 0.60 ns
+
+On r88's route after row 15 the same check had given 1.240 ns and setup
+-4.628 ns (r89). r94's placement and tree, routed by r95, are worse on
+extraction in both, although r94's tree stage had measured 0.378 ns on
+its estimate; the worst pairs run from spare flops and from the SRAMs'
+clock pins, as in r89. The skew and the setup on extraction stay open.
