@@ -299,3 +299,15 @@ On r88's route after row 15 the same check had given 1.240 ns and setup
 extraction in both, although r94's tree stage had measured 0.378 ns on
 its estimate; the worst pairs run from spare flops and from the SRAMs'
 clock pins, as in r89. The skew and the setup on extraction stay open.
+
+Where the tree's delay grows on that extraction: a trial script (not part
+of the flow) read r98's database with r101's SPEF and took, for each
+clock net, the latest arrival at its loads less the arrival at its
+driver. The root of the register tree stands out: ``clknet_0_clk_core_regs``,
+from ``clkbuf_0_clk_core_regs`` at (1,222.7, 903.0) um, just west of
+``u_coef[4]``, to its two children at (879.1, 900.3) and (1,572.7,
+666.4) um, takes 0.614 ns to its later child and 0.417 ns more than to its
+earlier one. It is one of the nets that r94's global route ran across
+``u_coef[4]`` and that r98 routed again round the macro. The next nets, the
+leaves of the fifth level, take 0.03 to 0.15 ns. This was read, not
+repaired; a tree whose root branches do not straddle a macro is not tried.
