@@ -166,16 +166,17 @@ where r94's global route overflowed.
 
 .. image:: images/r95-markers-part0.png
 
-Parts 1 to 10 ran in a new working session from the kept part 0 (``make
-route-parts THREADS=12``, no stamp changed), from 02:35 UTC. Parts 1, 5
-and 7 each stopped once with DRT-1231 (a pin without an access point:
+Parts 1 to 14 ran in a new working session from the kept part 0 (``make
+route-parts THREADS=12``, no stamp changed), from 02:35 UTC. Parts 1, 5, 7
+and 13 each stopped once with DRT-1231 (a pin without an access point:
 ``u_config.packet_addr[15]_reg/RESET_B``,
-``u_config.packet_remaining[3]_reg/RESET_B`` and
-``u_mechanical.te_new[20]_reg/RESET_B``), and
+``u_config.packet_remaining[3]_reg/RESET_B``,
+``u_mechanical.te_new[20]_reg/RESET_B`` and
+``u_sequencer.recent_left[4]_reg/RESET_B``), and
 ``flow/route_parts_retry.tcl`` took the wires off that pin's net
-(``net2629``, ``u_config.link_rst_n``, ``net2719``) and ran the part
-again, as it is written to do. The stops cost 3, 5 and 14 minutes (part 7
-stopped late in row 25). The router's counts, from the stage's
+(``net2629``, ``u_config.link_rst_n``, ``net2719``, ``net2708``) and ran
+the part again, as it is written to do. The stops cost 3, 5, 14 and 7
+minutes (part 7 stopped late in row 25). The router's counts, from the stage's
 log, against r88's:
 
 .. list-table::
@@ -295,9 +296,35 @@ log, against r88's:
    * - 42 (end of part 12)
      - 153
      -
+   * - 43
+     - 149
+     -
+   * - 44
+     - 134
+     -
+   * - 45 (end of part 13)
+     - 118
+     -
+   * - 46
+     - 111
+     -
+   * - 47
+     - 107
+     -
+   * - 48 (end of part 14)
+     - 105
+     -
+   * - 49 (rips up every net of each window)
+     - 820
+     -
+   * - 50
+     - 135
+     -
 
-Parts 1 to 10 took 20, 14, 11, 17, 9, 13, 17, 11, 7 and 9 minutes, the
-stopped runs left out (r88: 22 to 29 each).
+Parts 1 to 14 took 20, 14, 11, 17, 9, 13, 17, 11, 7, 9, 10, 10, 26 and
+13 minutes, the stopped runs left out (r88: 22 to 29 each). Part 15 (rows
+49 to 51), running when this was recorded, was held (SIGSTOP) for ten
+minutes from 06:31 UTC while a clean-clone CI run used eight threads.
 
 Where the markers are
 ~~~~~~~~~~~~~~~~~~~~~
@@ -389,6 +416,18 @@ script for this record.
      - 74 (74)
      - 24 (24)
      - 55
+   * - 13 (45)
+     - 118
+     - 2
+     - 52 (52)
+     - 12 (12)
+     - 54
+   * - 14 (48)
+     - 105
+     - 2
+     - 48 (48)
+     - 12 (12)
+     - 45
 
 The markers outside the macros fall row by row (4,394 to 197), and the
 cluster's box, which kept 84 to 91% of r88's markers from row 27 on, holds
@@ -407,4 +446,9 @@ markers are expected to stay to the end of the route.
 
 .. image:: images/r95-markers-part6.png
 
-Part 7 was running when this was recorded.
+From row 42 on, the markers inside the macros (60 to 98) are more than
+half of those left, and the route goes on to the schedule's last row,
+since the parts end only at no marker. Part 15 was running when this was
+recorded; the route goes on from part 14 in the working build with ``make
+route-parts THREADS=12``, and ``make route`` then routes the macro nets
+again (r98, r99).
