@@ -1,4 +1,4 @@
-r96 to r101: the route ECO at full size, wires across the macros, and repair on calibrated estimates
+r96 to r102: the route ECO at full size, wires across the macros, and repair on calibrated estimates
 ====================================================================================================
 
 These runs ran beside r95's detailed route (``make route-parts
@@ -8,8 +8,8 @@ routing on a routed database of full size for the first time. r97 to r99
 followed the markers that r95 kept inside the macros' outlines
 (``runs/r93-r94-spine-cluster.rst``, r95) back to global routing and
 tried a cure. r100 tried the repair that r96 showed the ECO cannot route
-at the global-route stage, on calibrated estimates, and r101 measured
-r98's database on its extraction.
+at the global-route stage, on calibrated estimates, r101 measured
+r98's database on its extraction, and r102 let r100's setup repair run on.
 
 r96: the route ECO on r88's part 10
 -----------------------------------
@@ -311,3 +311,29 @@ earlier one. It is one of the nets that r94's global route ran across
 ``u_coef[4]`` and that r98 routed again round the macro. The next nets, the
 leaves of the fifth level, take 0.03 to 0.15 ns. This was read, not
 repaired; a tree whose root branches do not straddle a macro is not tried.
+
+r102: r100's setup repair, run on
+---------------------------------
+
+A trial script (not part of the flow) read r100's global-route database
+with the calibrated estimates of both corners (``set_estimated_rc``) and
+ran ``repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes
+3000`` at 3 threads, without legalizing or routing again afterwards:
+
+::
+
+   e16: start setup -2.588 ns, tns -461.1
+       final |      24 |    2772 |      476 |      3 |   599 |    +0.4% |   -0.639 |      -56.9 |      -21.4 |    124 | u_lane\[1\].pp_high\[23\]_reg/D
+   e16: after repair_timing setup -0.639 ns, tns -21.4, 627 s
+
+It removed 24 buffers, resized 2,772 cells (all up), inserted 476 buffers
+and swapped pins on 599 cells, for 0.4% more area. The flow's global-route
+stage bounds its setup repair at 150 passes (``route_repair_passes``),
+where r100 stopped at -2.501 ns. The worst path left runs from
+``u_coef[1].rd_data[9]_reg`` through lane 1's multiplier to
+``pp_high[23]_reg``, and its capture clock arrives 0.452 ns before its
+launch clock (4.252 against 4.704 ns), so the clock skew takes most of
+what is left. Whether the overflow and the detailed route take these
+changes was not measured. With the calibrated estimates and a repair that
+is allowed to run, setup at global route comes within 0.64 ns; the skew
+of the register tree is the next limit.
