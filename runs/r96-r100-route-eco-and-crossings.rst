@@ -333,7 +333,23 @@ where r100 stopped at -2.501 ns. The worst path left runs from
 ``u_coef[1].rd_data[9]_reg`` through lane 1's multiplier to
 ``pp_high[23]_reg``, and its capture clock arrives 0.452 ns before its
 launch clock (4.252 against 4.704 ns), so the clock skew takes most of
-what is left. Whether the overflow and the detailed route take these
-changes was not measured. With the calibrated estimates and a repair that
-is allowed to run, setup at global route comes within 0.64 ns; the skew
-of the register tree is the next limit.
+what is left.
+
+The same script run again with the repair followed by ``detailed_placement``
+and a full global route with the stage's settings (the clock nets' rules
+taken off, the layer adjustments, 10 congestion iterations), measured
+on the calibrated estimates of the new routes:
+
+::
+
+   e16: after repair_timing setup -0.639 ns, tns -21.4, 444 s
+   e16: after legalizing and routing again setup -3.583 ns, tns -251.7, hold -0.195 ns
+   e16: slew misses 2197
+   e16: 65 nets across a macro
+
+with an overflow of 2,358 (r100: 1,972; r94: 1,330). The gain does not
+survive legalization and a new global route: the sized-up cells and new
+buffers are pushed aside and the routes detour further, so setup falls
+back to -3.583 ns. Repair on estimates alone, however far it runs, does
+not close this block; the slack has to come from wiring that is shorter
+or less crowded, or from the clock tree's skew.
