@@ -166,7 +166,7 @@ where r94's global route overflowed.
 
 .. image:: images/r95-markers-part0.png
 
-Parts 1 to 14 ran in a new working session from the kept part 0 (``make
+Parts 1 to 16 ran in a new working session from the kept part 0 (``make
 route-parts THREADS=12``, no stamp changed), from 02:35 UTC. Parts 1, 5, 7
 and 13 each stopped once with DRT-1231 (a pin without an access point:
 ``u_config.packet_addr[15]_reg/RESET_B``,
@@ -320,11 +320,23 @@ log, against r88's:
    * - 50
      - 135
      -
+   * - 51 (end of part 15)
+     - 112
+     -
+   * - 52
+     - 93
+     -
+   * - 53
+     - 90
+     -
+   * - 54 (end of part 16)
+     - 90
+     -
 
-Parts 1 to 14 took 20, 14, 11, 17, 9, 13, 17, 11, 7, 9, 10, 10, 26 and
-13 minutes, the stopped runs left out (r88: 22 to 29 each). Part 15 (rows
-49 to 51), running when this was recorded, was held (SIGSTOP) for ten
-minutes from 06:31 UTC while a clean-clone CI run used eight threads.
+Parts 1 to 16 took 20, 14, 11, 17, 9, 13, 17, 11, 7, 9, 10, 10, 26, 13,
+54 and 15 minutes, the stopped runs left out (r88: 22 to 29 each). Part 15
+(rows 49 to 51) was held (SIGSTOP) for ten minutes from 06:31 UTC while a
+clean-clone CI run used eight threads.
 
 Where the markers are
 ~~~~~~~~~~~~~~~~~~~~~
@@ -428,6 +440,18 @@ script for this record.
      - 48 (48)
      - 12 (12)
      - 45
+   * - 15 (51)
+     - 112
+     - 2
+     - 55 (55)
+     - 12 (12)
+     - 45
+   * - 16 (54)
+     - 90
+     - 2
+     - 48 (48)
+     - 12 (12)
+     - 30
 
 The markers outside the macros fall row by row (4,394 to 197), and the
 cluster's box, which kept 84 to 91% of r88's markers from row 27 on, holds
@@ -447,8 +471,8 @@ markers are expected to stay to the end of the route.
 .. image:: images/r95-markers-part6.png
 
 From row 42 on, the markers inside the macros (60 to 98) are more than
-half of those left, and the route goes on to the schedule's last row,
-since the parts end only at no marker. Part 15 was running when this was
-recorded; the route goes on from part 14 in the working build with ``make
+half of those left (60 of 90 after row 54), and the route goes on to the schedule's last row,
+since the parts end only at no marker. Part 17 was running when this was
+recorded; the route goes on from part 16 in the working build with ``make
 route-parts THREADS=12``, and ``make route`` then routes the macro nets
 again (r98, r99).
