@@ -140,6 +140,19 @@ if {$index == 0} {
 }
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
+# Before the first part, route again, alone, the nets whose global routes
+# cross a macro's obstruction, so that no wire starts where the detailed
+# router cannot take it off (flow/macro_crossings.tcl; run r95 kept 123 to
+# 326 markers inside the macros from row 9 to row 36)
+if {$index == 0} {
+    source [file dirname [info script]]/macro_crossings.tcl
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    lassign [reroute_macro_crossings [ord::get_db_block]] rerouted left
+    puts "route-parts: $rerouted nets whose global routes crossed a macro's obstruction routed again alone, $left still cross"
+}
+
 # Take off the wires of each listed pin's net; the part's first step routes
 # them anew from their global routes
 foreach pin $reroute_pins {
