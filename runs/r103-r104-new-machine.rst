@@ -50,12 +50,14 @@ one. Only the global route differed.
      - -0.004 ns
      - +0.003 ns
 
-The global router's first route left 925 overflow against r94's 1,019 on
-what the checks show to be the same tree database, and r97's probes of r94's
-tree at one and two threads had left 928. Whether the global router gives a
-different route at the same thread count from run to run, or whether the
-tool itself differs between the two machines, was not tested: both would
-need another full global-route stage, and the cores went to r104. The
+The global router's first route left 925 overflow against r94's 1,019,
+although every check before it gave r94's figures. The stage's first route,
+run again alone at one thread on r103's tree database, gave the same 925
+overflow and the same 6,399,066 um of wire as at twelve threads, so the
+global router does not depend on the thread count here. r94's tree database
+was built from copies of r88's synthesis, floorplan and grid, and the tool on
+the earlier machine may have differed; which of the two made the difference
+was not found, since r94's databases are lost. The
 congestion lies where r94's did, over ``u_satcurve``'s east half, east of it
 to the notch and where the hub meets the spine.
 
@@ -75,3 +77,48 @@ nets whose global routes crossed a macro's obstruction and routed them again
 alone::
 
    route-parts: 39 nets whose global routes crossed a macro's obstruction routed again alone, 0 still cross
+
+Part 0 (rows 0 to 6 in the router's own loop) took 1 h 21 min, from 08:14 to
+09:35 UTC, as r95's did (1 h 22 min). The router's counts against r95's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - r104
+     - r95
+   * - 0
+     - 98,439
+     - 99,506
+   * - 1
+     - 76,201
+     - 76,794
+   * - 2
+     - 73,459
+     - 73,698
+   * - 3
+     - 33,784
+     - 33,935
+   * - 4
+     - 19,846
+     - 19,076
+   * - 5
+     - 12,863
+     - 12,159
+   * - 6 (end of part 0)
+     - 9,157
+     - 8,984
+
+By ``scripts/route_markers.py`` on part 0's report with ``runs/regions.txt``
+and ``runs/r70-macros.txt``, 25 of the 9,157 markers lie inside a macro's
+outline (``u_coef[4]`` 8, ``u_coef[1]`` 6, ``u_satcurve`` 6, ``u_coef[3]``
+5), and 7 of them name the macro's obstruction. Most of the rest lie where
+the hub meets the second macro row (2,253), the spine east of the hub
+(1,848), the hub at the spine (1,378) and the channel under the upper
+macros (2,357 over its three parts).
+
+.. image:: images/r104-markers-part0.png
+
+Part 1 stopped once with DRT-1231 at ``u_sequencer.bus_slot[1]_reg/RESET_B``,
+and ``flow/route_parts_retry.tcl`` took the wires off its net (``net2723``)
+and ran the part again from 09:39 UTC, as it is written to do.
