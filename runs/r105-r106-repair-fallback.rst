@@ -1,5 +1,5 @@
-r105 and r106: where repair on calibrated estimates loses its slack
-====================================================================
+r105 to r107: where repair on calibrated estimates loses its slack
+==================================================================
 
 r100 and r102 (``runs/r96-r100-route-eco-and-crossings.rst``) repaired the
 global-route stage on wire estimates calibrated to extraction
@@ -119,3 +119,93 @@ was pushed out, the incremental route's overflow (it wrote no report), and
 anything on extracted parasitics. Why 150 passes made a larger repair
 (4,228 resized, 781 buffers) than 3,000 passes (931 and 91) was not
 looked into.
+
+r106: long nets buffered by a length bound
+------------------------------------------
+
+r105 found a light repair losing most of its gain on long nets that one
+buffer drives across a millimetre or more. The stage's ``repair_design``
+has no length bound, so r106 ran the stage's sequence from the same first
+route with ``repair_design -max_wire_length 733``. The bound is the length
+at which a wire's own Elmore delay, 0.5 r c L\ :sup:`2`, reaches 0.1 ns on
+the calibrated placement estimate per um of Steiner length (1.42 ohm/um and
+0.262 fF/um at ss_100C_1v60). The optimal spacing of ``buf_4`` or
+``buf_8`` repeaters on the same wire is 1.1 to 1.2 mm, and the resizer's own
+break-even length 2,024 um::
+
+   [WARNING RSZ-0065] max wire length less than 2024u increases wire delays.
+   [INFO RSZ-0037] Found 835 long wires.
+   [INFO RSZ-0038] Inserted 3557 buffers in 7554 nets.
+
+A control ran the unchanged sequence in the same kind of session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Control
+     - Bound of 733 um
+   * - repair_design, legalized, routed again
+     - -4.417 ns, TNS -857.9, 2,872 buffers, overflow 2,077
+     - -4.220 ns, TNS -855.2, 3,557 buffers, overflow 2,468
+   * - repair_timing (150 passes), own parasitics
+     - -2.236 ns, TNS -139.3 (3,513 resized, 699 buffers)
+     - -2.241 ns, TNS -362.8 (977 resized, 142 buffers)
+   * - legalized and routed again in full
+     - -2.419 ns, TNS -245.5, 369 failing, overflow 2,225
+     - -2.504 ns, TNS -411.1, 437 failing, overflow 2,400
+   * - hold at ff_n40C_1v95 at the end
+     - -0.096 ns
+     - -0.164 ns
+
+Nets whose pins span more than 1 mm fell from 358 to 1 (a test-mode net
+that repair_design leaves alone), and the guides of nets spanning more
+than 733 um from 867 mm to 123 mm, but the worst slack did not move and the
+overflow rose by 175. The bound is not kept.
+
+The runs also showed the stage's setup repair to be erratic. The same
+commands on the same database ended at -1.233 ns (r105, whose session had
+written and read back its database before the repair) and at -2.236 ns (the
+control), and the repair stops by itself at a point that depends on how
+fast its TNS falls: at iteration 1,800 after the bounded repair_design, and
+1,400 in r105's lighter run, where the stage's own run went on to about
+6,400. The installed resizer's stopping rule was not read, and each
+variant ran once, so differences of about 0.1 ns or 100 ns of TNS between
+single runs carry no weight.
+
+r107: the clock nets' layers at global route
+--------------------------------------------
+
+On r105's first route the 857 clock nets have 388 mm of guides over 116 mm of
+pin-box half-perimeter, 3.36 times as much (up to 10.7 times on a net whose
+box exceeds 50 um), and r101 had found the tree's upper nets routed round
+the congestion. r107 ran the stage's first route on the same tree database
+twice at three threads, with the clock nets on met3 and met4 as the flow sets
+them and on met2 to met4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock layers
+     - Overflow
+     - Clock guides
+     - Worst setup (calibrated)
+     - Hold
+   * - met3 to met4 (the flow)
+     - 875
+     - 388.0 mm
+     - -6.626 ns
+     - -0.151 ns
+   * - met2 to met4
+     - 958
+     - 380.4 mm
+     - -6.595 ns
+     - -0.158 ns
+
+Opening met2 to the clock nets shortens their guides by 2% and adds 83
+overflow, so the layers are not why the clock guides run long. The ratio
+compares guides with a half-perimeter, which a net of 10 to 30 sinks
+exceeds by itself, so how much of it is detour was not measured. The
+script's clock-skew report failed in both runs (an error inside
+``report_clock_skew -clocks``), so the skew on these routes was not
+measured.

@@ -84,8 +84,8 @@ guides across an SRAM's obstruction (`scripts/macro_crossings.tcl`), where globa
 through gcells of no capacity, and the detailed router cannot take them round a macro. The route
 stage now routes those nets again, alone, before its antenna rounds: on a copy of r95's part 7 the
 markers fell to 83 after six rows, none inside a macro, against r95's 302 (r98), and on a copy of
-part 10 to 63 (r99) ([runs/r96-r100-route-eco-and-crossings.rst](runs/r96-r100-route-eco-and-crossings.rst)). r95's
-parts go on to the schedule's last row (row 64); its route stage has not run. The route ECO, as
+part 10 to 63 (r99) ([runs/r96-r100-route-eco-and-crossings.rst](runs/r96-r100-route-eco-and-crossings.rst)). r95
+was stopped after row 54 when its machine was replaced, and its databases are lost. The route ECO, as
 written, is not viable at this size: one round took the wires off 13,927 nets of r88's route, and
 the detailed router's first pass over them left 332,707 markers (r96), so the repair that the
 extracted wires need has to come before detailed routing. Done at the global-route stage on
@@ -96,6 +96,24 @@ clock by about 2.5 ns after the flow's repair, which the stage bounds at 150 pas
 passes on the same database (r102), the repair reached -0.639 ns with 2,772 cells sized up and 476
 buffers, on a path whose capture clock arrives 0.452 ns before its launch clock; legalized and routed
 globally again, the same database fell back to -3.583 ns with 2,358 overflow.
+
+**On a new machine (r103 to r107).** `make grt` from an empty build (r103,
+[runs/r103-r104-new-machine.rst](runs/r103-r104-new-machine.rst)) gave r94's figures up to the clock
+tree (setup +0.024 ns, hold +0.048 ns, clk_core local skew 0.378 ns, both B1 changes fitting
+alike), and a global route with 925 overflow at its first route and 1,320 after repair, setup
+-0.062 ns and hold -0.004 ns. The route-parts stage now routes the nets whose global routes cross a
+macro's obstruction again, alone, before its first part (39 nets, none left across a macro). Its
+detailed route (r104) had R104_ROWS. A census of the misses on the calibrated estimates (r105,
+[runs/r105-r106-repair-fallback.rst](runs/r105-r106-repair-fallback.rst)) found the logic fitting the
+period by itself: timed with no wires, every endpoint passes (+1.832 ns), and the wires add 38% to
+the 500 worst data paths. Of those paths, 65% run from the coefficient capture registers to lanes
+that the placer keeps near the hub, up to 1,300 um away, and most of the rest are adder trees in
+`u_mechanical`, `u_saturation` and `u_transform_inv`. The repair's gain is lost in legalization,
+which pushed 9,513 cells up to 150 um after r102's heavy repair (-0.876 ns fell to -6.869 ns), and
+after a lighter repair in the full reroute of a few long nets. A length bound in
+`repair_design` (r106) split every net spanning more than 1 mm but left the worst slack where it
+was (-2.504 ns against -2.419 ns without it), and showed the stage's setup repair stopping by
+itself at a point that differs between sessions on the same database (-1.233 and -2.236 ns).
 
 **Sign-off on an unfinished route (r92).** The tool's sign-off, without the function checks, on a
 copy of r88's route after row 27 taken through the finish stage: size, structure, grid, placement,
