@@ -103,7 +103,9 @@ tree (setup +0.024 ns, hold +0.048 ns, clk_core local skew 0.378 ns, both B1 cha
 alike), and a global route with 925 overflow at its first route and 1,320 after repair, setup
 -0.062 ns and hold -0.004 ns. The route-parts stage now routes the nets whose global routes cross a
 macro's obstruction again, alone, before its first part (39 nets, none left across a macro). Its
-detailed route (r104) had R104_ROWS. A census of the misses on the calibrated estimates (r105,
+detailed route (r104) had 9,157 markers after the router's row 6, 1,121 after row 15 and 317
+after row 24 (r95: 8,984, 1,173 and 389), with 8 inside a macro's outline after row 18, and was
+still routing when this was written. A census of the misses on the calibrated estimates (r105,
 [runs/r105-r106-repair-fallback.rst](runs/r105-r106-repair-fallback.rst)) found the logic fitting the
 period by itself: timed with no wires, every endpoint passes (+1.832 ns), and the wires add 38% to
 the 500 worst data paths. Of those paths, 65% run from the coefficient capture registers to lanes
