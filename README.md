@@ -246,7 +246,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns); on the extraction of r88's route after row 15, before the route ECO: -4.628 ns (r89), and -4.616 ns by sign-off on its route after row 27 (r92). r94 (the flow as landed): +0.011 ns after placement, +0.024 ns after the tree, -0.856 ns at global route before repair and -0.034 ns after r100 (repair at global route on estimates calibrated to extraction, not kept): -2.588 ns after repair, TNS -461 ns; r102, the same repair allowed 3,000 passes: -0.639 ns, TNS -21 ns, and -3.583 ns once legalized and routed globally again. | r12, r51, r70, r88, r89, r92, r94, r100, r102 |
+| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns); on the extraction of r88's route after row 15, before the route ECO: -4.628 ns (r89), and -4.616 ns by sign-off on its route after row 27 (r92). r94 (the flow as landed): +0.011 ns after placement, +0.024 ns after the tree, -0.856 ns at global route before repair and -0.034 ns after r100 (repair at global route on estimates calibrated to extraction, not kept): -2.588 ns after repair, TNS -461 ns; r102, the same repair allowed 3,000 passes: -0.639 ns, TNS -21 ns, and -3.583 ns once legalized and routed globally again. r103 (the flow rebuilt on a new machine): -1.005 ns at global route before repair and -0.062 ns after; on calibrated estimates -6.626 ns before repair, and every endpoint passes when timed with no wires (r105); a 733 um wire bound in the repair (r106): -2.504 ns after the stage's repair on calibrated estimates (-2.419 ns without it). | r12, r51, r70, r88, r89, r92, r94, r100, r102, r103, r105, r106 |
 | hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns); sign-off on r88's route after row 27, before the route ECO: -0.675 ns at ss_100C_1v60, -0.277 ns at ff_n40C_1v95, on scan inputs fed by spare flops (r92). r94: +0.048 ns after the tree, +0.003 ns at global route | r12, r70, r88, r92, r94 |
 | router clock | 50 MHz, 0.60 ns setup uncertainty | met at sign-off in r11: worst clk_rtr endpoint setup +7.290 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95 (the tool's `sta.tsv`); port skew 0.404 ns in r12 | r11, r12 |
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
@@ -259,7 +259,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r51 and r70: 366 groups, 4.91% at global placement; reach not yet measured on a final database | r12, r51, `scripts/check_layout.tcl` |
 | scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,741 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist (r12). Along a Hilbert curve: 8,809 flops, all 16 chains shift on r34's global-route netlist | r12, r34, `scripts/scan_shift.py` |
 | layers | met1 to met4 for signals, met5 for the supply | 0 nets above met4 and 0 above met5 for the supplies (sign-off `routing`, items top_layer and top_supply_layer); 0 open nets | r12 |
-| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 and r84 (in parts): 5,530 after row 15, 3,803 after row 24, 5,242 after row 27, stopped; r88, on the placement that holds the hub's north-west corner lower: 15,306 after row 6, 9,820 after row 9, 4,504 after row 12, 3,347 after row 15, 1,899 after row 24, 2,797 after row 27, 1,953 after row 36, stopped there with 90% of them in one u_sequencer cluster (r83 and r84: 16,644, 11,927, 7,106, 5,530, 3,803 and 5,242 after rows 6 to 27); r95, with that cluster held lower in placement: 8,984 after row 6, 1,173 after row 15, 389 after row 24, 153 after row 42, 105 after row 48, 90 after row 54, more than half of them inside the macros on wires that global routing ran across their obstructions, still routing when recorded; the route stage now routes those nets again: 83 after row 33 with none inside a macro on a copy of r95's part 7 (r98), 63 on a copy of part 10 (r99); sign-off on r88's route after row 27 (r92): 734 shorts, drc and lvs open on the router's markers | r12, r78, r83, r84, r88, r92, r95, r98, r99 |
+| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 and r84 (in parts): 5,530 after row 15, 3,803 after row 24, 5,242 after row 27, stopped; r88, on the placement that holds the hub's north-west corner lower: 15,306 after row 6, 9,820 after row 9, 4,504 after row 12, 3,347 after row 15, 1,899 after row 24, 2,797 after row 27, 1,953 after row 36, stopped there with 90% of them in one u_sequencer cluster (r83 and r84: 16,644, 11,927, 7,106, 5,530, 3,803 and 5,242 after rows 6 to 27); r95, with that cluster held lower in placement: 8,984 after row 6, 1,173 after row 15, 389 after row 24, 153 after row 42, 105 after row 48, 90 after row 54, more than half of them inside the macros on wires that global routing ran across their obstructions, still routing when recorded; the route stage now routes those nets again: 83 after row 33 with none inside a macro on a copy of r95's part 7 (r98), 63 on a copy of part 10 (r99); sign-off on r88's route after row 27 (r92): 734 shorts, drc and lvs open on the router's markers; r104 (the flow rebuilt on a new machine, with the 39 nets across a macro routed again first): 9,157 after row 6, 1,121 after row 15, 317 after row 24, 8 of them inside a macro's outline after row 18, still routing when recorded | r12, r78, r83, r84, r88, r92, r95, r98, r99, r104 |
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each (r12, met4 straps at 27.14 um). Current grid (met4 at 108.56 um): not yet measured by sign-off; OpenROAD's estimate 0.86% on VDD and 1.06% on VSS at 511 mW (r67) | r12, r67 |
