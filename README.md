@@ -247,7 +247,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns); on the extraction of r88's route after row 15, before the route ECO: -4.628 ns (r89), and -4.616 ns by sign-off on its route after row 27 (r92). r94 (the flow as landed): +0.011 ns after placement, +0.024 ns after the tree, -0.856 ns at global route before repair and -0.034 ns after r100 (repair at global route on estimates calibrated to extraction, not kept): -2.588 ns after repair, TNS -461 ns; r102, the same repair allowed 3,000 passes: -0.639 ns, TNS -21 ns, and -3.583 ns once legalized and routed globally again. r103 (the flow rebuilt on a new machine): -1.005 ns at global route before repair and -0.062 ns after; on calibrated estimates -6.626 ns before repair, and every endpoint passes when timed with no wires (r105); a 733 um wire bound in the repair (r106): -2.504 ns after the stage's repair on calibrated estimates (-2.419 ns without it). | r12, r51, r70, r88, r89, r92, r94, r100, r102, r103, r105, r106 |
-| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns); sign-off on r88's route after row 27, before the route ECO: -0.675 ns at ss_100C_1v60, -0.277 ns at ff_n40C_1v95, on scan inputs fed by spare flops (r92). r94: +0.048 ns after the tree, +0.003 ns at global route | r12, r70, r88, r92, r94 |
+| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns); sign-off on r88's route after row 27, before the route ECO: -0.675 ns at ss_100C_1v60, -0.277 ns at ff_n40C_1v95, on scan inputs fed by spare flops (r92). r94: +0.048 ns after the tree, +0.003 ns at global route. r103: +0.048 ns after the tree, -0.004 ns at global route (miss) | r12, r70, r88, r92, r94, r103 |
 | router clock | 50 MHz, 0.60 ns setup uncertainty | met at sign-off in r11: worst clk_rtr endpoint setup +7.290 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95 (the tool's `sta.tsv`); port skew 0.404 ns in r12 | r11, r12 |
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
 | sixteen machines per step | at most 300 cycles | 283 cycles (`FIGURE step_cycles`) | r12 sign-off `bench` |
