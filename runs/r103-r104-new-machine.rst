@@ -63,6 +63,20 @@ to the notch and where the hub meets the spine.
 
 .. image:: images/r103-congestion.png
 
+The global-route stage was then run again (r108, ``make grt THREADS=3``) in a
+clone at another path, from copies of r103's databases up to the tree, with
+only the global-route stamp changed. It printed r103's figures line for line
+(925, 1,314 and 1,320 overflow, -1.005 and -0.062 ns, hold -0.004 ns), and its
+database and congestion report are byte for byte r103's::
+
+   bbd0057c88ed39d24db43ac47c410da2  build/grt/ferrol_mme.odb (r108, 3 threads)
+   bbd0057c88ed39d24db43ac47c410da2  build/grt/ferrol_mme.odb (r103, 12 threads)
+
+So the stage, its repair included, gives one result whatever the thread
+count and the checkout's path. The variation of the setup repair that r106
+saw came between scratch sessions set up in different ways, not within the
+flow's stage.
+
 Hold at global route misses by 4 ps at ff_n40C_1v95, which the stage does not
 repair. It is left to the route ECO, with the hold misses that extraction
 finds (r101: -0.512 ns at ff_n40C_1v95).
