@@ -1,5 +1,5 @@
-r103 and r104: the flow again on a new machine, and a detailed route with the macro nets routed first
-======================================================================================================
+r103, r104 and r108: the flow again on a new machine, and a detailed route with the macro nets routed first
+===========================================================================================================
 
 The machine that held r95's build was replaced, and with it every database of
 the earlier runs. r103 rebuilt the flow from the committed files, and r104

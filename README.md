@@ -97,11 +97,12 @@ passes on the same database (r102), the repair reached -0.639 ns with 2,772 cell
 buffers, on a path whose capture clock arrives 0.452 ns before its launch clock; legalized and routed
 globally again, the same database fell back to -3.583 ns with 2,358 overflow.
 
-**On a new machine (r103 to r107).** `make grt` from an empty build (r103,
+**On a new machine (r103 to r108).** `make grt` from an empty build (r103,
 [runs/r103-r104-new-machine.rst](runs/r103-r104-new-machine.rst)) gave r94's figures up to the clock
 tree (setup +0.024 ns, hold +0.048 ns, clk_core local skew 0.378 ns, both B1 changes fitting
 alike), and a global route with 925 overflow at its first route and 1,320 after repair, setup
--0.062 ns and hold -0.004 ns. The route-parts stage now routes the nets whose global routes cross a
+-0.062 ns and hold -0.004 ns. Run again in a clone at another path at three threads (r108), the
+global-route stage gave r103's database byte for byte. The route-parts stage now routes the nets whose global routes cross a
 macro's obstruction again, alone, before its first part (39 nets, none left across a macro). Its
 detailed route (r104) had 9,157 markers after the router's row 6, 1,121 after row 15 and 317
 after row 24 (r95: 8,984, 1,173 and 389), with 8 inside a macro's outline after row 18, and was
