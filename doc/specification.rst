@@ -1448,7 +1448,8 @@ router's windows of about 48 um cannot take such a wire round a macro, so
 these markers stay to the last row (run r95). So before its first part the
 route-parts stage routes those nets again globally, alone (39 nets on r103's
 global route, none left across a macro; 8 markers inside a macro's outline
-after row 18 in run r104, against about two thirds of r95's). The route stage takes those
+after row 18 in run r104, where from row 12 on about two thirds of r95's
+markers lay inside one). The route stage takes those
 nets' wires off, routes them globally alone, where the other nets' wires
 count as blockages, and runs the router's check step and its rows from row
 28 on until no marker is left or the rows run out (on a copy of r95's part
