@@ -136,3 +136,111 @@ macros (2,357 over its three parts).
 Part 1 stopped once with DRT-1231 at ``u_sequencer.bus_slot[1]_reg/RESET_B``,
 and ``flow/route_parts_retry.tcl`` took the wires off its net (``net2723``)
 and ran the part again from 09:39 UTC, as it is written to do.
+
+Parts 1 to 9 took 23 (after the retry), 18, 15, 19, 12, 17, 40, 18 and 11
+minutes. Part 7 includes a hold of about 13 minutes (SIGSTOP from 11:47 UTC)
+while a clean-clone CI run had the machine. The router's counts, from the
+stage's log (``route-parts: row N``), against r95's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - r104
+     - r95
+   * - 7
+     - 7,658
+     - 7,043
+   * - 8
+     - 6,490
+     - 5,548
+   * - 9 (end of part 1)
+     - 5,509
+     - 4,715
+   * - 10
+     - 3,485
+     - 3,247
+   * - 11
+     - 2,513
+     - 2,132
+   * - 12 (end of part 2)
+     - 2,122
+     - 1,648
+   * - 13
+     - 1,437
+     - 1,499
+   * - 14
+     - 1,289
+     - 1,331
+   * - 15 (end of part 3)
+     - 1,121
+     - 1,173
+   * - 16
+     - 988
+     - 1,093
+   * - 17 (rips up every net of each window)
+     - 1,817
+     - 1,602
+   * - 18 (end of part 4)
+     - 803
+     - 881
+   * - 19
+     - 612
+     - 713
+   * - 20
+     - 488
+     - 582
+   * - 21 (end of part 5)
+     - 409
+     - 482
+   * - 22
+     - 363
+     - 442
+   * - 23
+     - 363
+     - 428
+   * - 24 (end of part 6)
+     - 317
+     - 389
+   * - 25 (rips up every net of each window)
+     - 872
+     - 1,102
+   * - 26
+     - 354
+     - 477
+   * - 27 (end of part 7)
+     - 283
+     - 436
+   * - 28
+     - 280
+     - 380
+   * - 29
+     - 264
+     - 360
+   * - 30 (end of part 8)
+     - 264
+     - 299
+   * - 31
+     - 249
+     - 254
+   * - 32
+     - 219
+     - 219
+   * - 33 (rips up every net of each window; end of part 9)
+     - 219
+     - 302
+
+After row 33, ``scripts/route_markers.py`` finds none of the 219 markers
+inside a macro's outline (r95 after row 33: 302, about two thirds of them
+inside). Of the 219, 104 lie in the spine east of the hub, in the mouth of
+the channel between ``u_coef[1]`` and ``u_coef[4]``, 53 where the hub meets
+the spine and 26 in the hub beside the second row, all on met1 and met2 and
+one mcon. From row 18 on, r104 has fewer markers than r95 at every row but
+row 32, where both had 219.
+
+.. image:: images/r104-markers-part9.png
+
+Part 10 (rows 34 to 36) started at 12:31 UTC and was still running when this
+record was written. The parts go on to the schedule's last row or to no
+marker, and ``make route`` (the route stage: the macro nets' cure, antenna
+repair and routing again) follows; neither has run.
