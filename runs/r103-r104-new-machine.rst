@@ -137,8 +137,8 @@ Part 1 stopped once with DRT-1231 at ``u_sequencer.bus_slot[1]_reg/RESET_B``,
 and ``flow/route_parts_retry.tcl`` took the wires off its net (``net2723``)
 and ran the part again from 09:39 UTC, as it is written to do.
 
-Parts 1 to 9 took 23 (after the retry), 18, 15, 19, 12, 17, 40, 18 and 11
-minutes. Part 7 includes a hold of about 13 minutes (SIGSTOP from 11:47 UTC)
+Parts 1 to 10 took 23 (after the retry), 18, 15, 19, 12, 17, 40, 18, 11 and
+12 minutes. Part 7 includes a hold of about 13 minutes (SIGSTOP from 11:47 UTC)
 while a clean-clone CI run had the machine. The router's counts, from the
 stage's log (``route-parts: row N``), against r95's:
 
@@ -229,6 +229,15 @@ stage's log (``route-parts: row N``), against r95's:
    * - 33 (rips up every net of each window; end of part 9)
      - 219
      - 302
+   * - 34
+     - 203
+     - 241
+   * - 35
+     - 187
+     - 210
+   * - 36 (end of part 10)
+     - 187
+     - 197
 
 After row 33, ``scripts/route_markers.py`` finds none of the 219 markers
 inside a macro's outline (r95 after row 33: 302, about two thirds of them
@@ -240,7 +249,7 @@ row 32, where both had 219.
 
 .. image:: images/r104-markers-part9.png
 
-Part 10 (rows 34 to 36) started at 12:31 UTC and was still running when this
-record was written. The parts go on to the schedule's last row or to no
+Part 10 ended with 187 markers after row 36 (r95: 197). Part 11 (rows 37 to
+39) started at 12:43 UTC and was still running when this record was written. The parts go on to the schedule's last row or to no
 marker, and ``make route`` (the route stage: the macro nets' cure, antenna
 repair and routing again) follows; neither has run.

@@ -105,8 +105,8 @@ alike), and a global route with 925 overflow at its first route and 1,320 after 
 global-route stage gave r103's database byte for byte. The route-parts stage now routes the nets whose global routes cross a
 macro's obstruction again, alone, before its first part (39 nets, none left across a macro). Its
 detailed route (r104) had 9,157 markers after the router's row 6, 1,121 after row 15, 317
-after row 24 and 219 after row 33 (r95: 8,984, 1,173, 389 and 302), none of them inside a macro's
-outline after row 33, and was still routing when this was written. A census of the misses on the calibrated estimates (r105,
+after row 24, 219 after row 33 and 187 after row 36 (r95: 8,984, 1,173, 389, 302 and 197), none of
+them inside a macro's outline after row 33, and was still routing when this was written. A census of the misses on the calibrated estimates (r105,
 [runs/r105-r106-repair-fallback.rst](runs/r105-r106-repair-fallback.rst)) found the logic fitting the
 period by itself: timed with no wires, every endpoint passes (+1.832 ns), and the wires add 38% to
 the 500 worst data paths. Of those paths, 65% run from the coefficient capture registers to lanes
