@@ -192,8 +192,9 @@ Acceptance
 
 A voltage flit is accepted at a rising edge with ``sol_in_valid`` and
 ``sol_in_ready`` both high, and it enters the edge register. The machine starts
-in the next cycle. ``sol_in_ready`` is a register and is high only while every
-one of these holds:
+in the next cycle. The solver may lower ``sol_in_valid`` before its flit is
+accepted, and nothing is then transferred. ``sol_in_ready`` is a register and is
+high only while every one of these holds:
 
 * CTRL.run is 1 and the core is not in reset.
 * At least 16 cycles since the last start will have passed at the start.
@@ -204,17 +205,23 @@ The last condition keeps the four-place injection queue (output register
 included) from overflowing while the solver holds ``sol_out_ready`` low. The
 injection flits leave in start order, which is also their completion order.
 ``sol_out_valid`` and ``sol_out_data`` are registers, and an injection flit that
-finds the queue empty is offered in the cycle after it arrives. ``sol_out_data``
-has no reset, and its value is undefined while ``sol_out_valid`` is 0. The latency and
-step limits are given in the specification, under Operation.
+finds the queue empty is offered in the cycle after it arrives. Once the block
+raises ``sol_out_valid``, it holds it and ``sol_out_data`` until the flit is
+accepted, and only a core reset lowers it sooner. ``sol_out_data`` has no reset,
+and its value is undefined while ``sol_out_valid`` is 0. The latency and step
+limits are given in the specification, under Operation.
 
 
 Router port
 ===========
 
-The router port moves 32-bit words with valid and ready on ``clk_rtr``.
-``rtr_in_ready``, ``rtr_out_valid`` and ``rtr_out_data`` are registers. A
-packet is a header word and 0 to 7 data words, so it is at most 8 words long.
+The router port moves 32-bit words with valid and ready on ``clk_rtr``. A word
+is accepted at a rising edge with valid and ready both high. ``rtr_in_ready``,
+``rtr_out_valid`` and ``rtr_out_data`` are registers. The router may lower
+``rtr_in_valid`` before its word is accepted, and nothing is then transferred.
+Once the block raises ``rtr_out_valid``, it holds it and ``rtr_out_data`` until
+the word is accepted, and only a router reset lowers it sooner. A packet is a
+header word and 0 to 7 data words, so it is at most 8 words long.
 
 Header word
 -----------
@@ -294,7 +301,8 @@ Header word
      - none
      - WRITE data is discarded and READ returns zeros.
 
-In a memory, address + n wraps within the memory.
+Address + n wraps within a memory, and at 16 bits in the registers, so a
+multi-word access whose register index passes 0xFFFF goes on at CTRL.
 
 Outbound packets
 ----------------
@@ -307,7 +315,7 @@ Outbound packets
      - Header
      - Data words
    * - READ_DATA
-     - {4'h2, count, target, 4'h0, address}, as in the request
+     - {4'h2, 1'b0, count, target, 4'h0, address}, as in the request
      - count words read
    * - MONITOR
      - 32'h3300_0000
@@ -315,7 +323,10 @@ Outbound packets
 
 When CTRL.monitor is 1, a MONITOR packet is also sent each time machine 15
 finishes its write-back, provided the outbound FIFO has room for the whole
-packet. Otherwise that packet is skipped.
+packet. Otherwise that packet is skipped. An automatic packet carries STATUS,
+STEPS and CTRL as they read while it is written, after STEPS has counted the
+completion that caused it, so its CTRL word can show monitor at 0 if monitor was
+cleared meanwhile.
 
 
 Registers
@@ -414,12 +425,14 @@ Page switch
 -----------
 
 A PAGE request sets page_pending. The switch takes effect, flipping
-active_page and clearing page_pending, when a machine 0 starts, or at once when
-run is 0 and no machine is in flight. Every machine latches active_page at its
-start and uses it for all 16 of its slots. You write coefficients only to the
-inactive page, request the switch, and wait for page_pending to read 0 before
-you write the page that was left. After a core reset active_page is 0, so if
-page 1 holds the coefficients you want, request the switch and wait for
+active_page and clearing page_pending, when a machine 0 starts, or as soon as
+run is 0 and no machine is in flight or waiting in the edge register, whenever
+the request was made. A waiting flit runs on the old page, unless it is for
+machine 0, whose start takes the switch. Every machine latches active_page at
+its start and uses it for all 16 of its slots. You write coefficients only to
+the inactive page, request the switch, and wait for page_pending to read 0
+before you write the page that was left. After a core reset active_page is 0,
+so if page 1 holds the coefficients you want, request the switch and wait for
 page_pending to read 0 before you set run.
 
 
@@ -542,11 +555,15 @@ order.
      - page_pending is set until the next machine 0 starts. That machine and
        every later one use the new page, and machines already started keep
        their own.
-   * - Page switch requested while run is 0 and no machine is in flight
+   * - Page switch requested while run is 0, no machine is in flight and the
+       edge register is empty
      - The switch takes effect at once and page_pending clears.
-   * - Page switch requested while run is 0 and machines are in flight
-     - The switch takes effect when the last of them finishes. If run is set
-       to 1 before that, the switch waits for a machine 0 start.
+   * - Page switch requested while run is 0 and machines are in flight or a
+       flit waits in the edge register
+     - The switch takes effect when the last of them finishes. A waiting flit
+       starts on the old page, unless it is for machine 0, whose start takes
+       the switch. If run is set to 1 before that, the switch waits for a
+       machine 0 start.
    * - Second page request while one is pending
      - No further effect. The page flips once.
    * - Page request written in the cycle in which a machine 0 starts

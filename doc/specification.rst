@@ -647,6 +647,9 @@ old 32-bit state word x0 to x4 of the machine.
 
 The preload enters at 32 bits, and a state result leaves rounded and saturated
 at 32 bits. The 27-bit rounding is used only for operands and loop outputs.
+The accumulators are cleared by nothing, neither between machines nor by a
+reset, so a slot without start adds to what the lane last left in that
+accumulator (undefined after power-up).
 
 .. list-table::
    :header-rows: 1
@@ -786,7 +789,7 @@ curve c and enable e.
 ::
 
    a = SHORTOP(md), b = SHORTOP(mq)
-   x = a*a + b*b                          unsigned, Q8.28, below 2^35
+   x = a*a + b*b                          unsigned, Q8.28, at most 2^35
    g_raw  = x >> 25                       segments of 1/8 pu^2
    beyond = (g_raw > 31)
    g      = beyond ? 31 : g_raw
