@@ -95,10 +95,12 @@ Units
        ``mme_sync``, ``mme_reset_sync``
      - Kit macros and cells
 
-``LANES`` is 6 at plan and may be 6 or 7. At 7 lanes there are ten SRAM macros.
-The unit estimates add up to about 47,000 cells at six lanes. The count is
-measured at the first synthesis, ``LANES`` is then set within its range, and
-the planned size is corrected to the measured count.
+``LANES`` is 6 at plan and may be 6 or 7. At 7 lanes there are ten SRAM macros,
+and a machine still takes 16 cycles where the required rate asks for 14 (see
+Schedule), so ``LANES`` = 7 misses that rate. The unit estimates add up to
+about 47,000 cells at six lanes. The count is measured at the first synthesis,
+``LANES`` is then set within its range, and the planned size is corrected to
+the measured count.
 
 
 Schedule
@@ -270,7 +272,10 @@ machines can interleave there. At full rate the queue takes up to 13 of every
 At seven lanes the start rhythm stays at 16 cycles. It is set by the 15 state
 reads on port 1 of ``u_state`` and by the 16 coefficient slots of a machine,
 and neither shrinks when a lane is added. The seventh lane adds 16
-multiply-accumulate slots per machine, not rate.
+multiply-accumulate slots per machine, not rate. The required rate is one
+machine every 96/LANES cycles, rounded up. ``LANES`` = 6 meets it at 16 cycles,
+and ``LANES`` = 7 misses it, because a machine still takes 16 cycles where 96/7
+rounded up asks for 14.
 
 
 Number formats
