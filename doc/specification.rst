@@ -654,7 +654,7 @@ The preload enters at 32 bits, and a state result leaves rounded and saturated
 at 32 bits. The 27-bit rounding is used only for operands and loop outputs.
 The accumulators are cleared by nothing, neither between machines nor by a
 reset, so a slot without start adds to what the lane last left in that
-accumulator (undefined after power-up).
+accumulator (undefined after power-up and after a core reset).
 
 .. list-table::
    :header-rows: 1
