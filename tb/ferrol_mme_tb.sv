@@ -111,6 +111,7 @@ module ferrol_mme_tb;
   // Added to the low phase of clk_core while nonzero, so that the router side can do several cycles of work
   // between two core edges (the clocks are asynchronous). Only the resetpage run sets it, for a short section.
   real core_stretch_ns = 0.0;
+  realtime last_core_rise = 0.0;
   realtime last_rtr_rise = 0.0;
 
   initial begin : core_clock
@@ -122,6 +123,7 @@ module ferrol_mme_tb;
     forever begin
       #(low_ps / 1000.0 + core_stretch_ns);
       core_edge = core_edge + 1;
+      last_core_rise = $realtime;
       clk_core = 1'b1;
       #((period_ps - low_ps) / 1000.0);
       clk_core = 1'b0;
@@ -795,12 +797,30 @@ module ferrol_mme_tb;
     end
   endtask
 
+  // Core reset as the pins give it
+  // The core stays in reset until the second core edge after rst_core_n rises, or only until the rise in test
+  // mode, where the pin bypasses the synchronizer.
+  bit core_in_reset = 1'b0;
+  int core_release_edges = 0;
+
+  always @(negedge rst_core_n)
+    core_in_reset = 1'b1;
+
+  always @(posedge rst_core_n) begin
+    core_release_edges = 0;
+    if (test_mode)
+      core_in_reset = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (core_in_reset && rst_core_n) begin
+      core_release_edges++;
+      if (core_release_edges == 2)
+        core_in_reset = 1'b0;
+    end
+  end
+
   // Protocol assertions
-  int core_reset_age = 0;
-
-  always @(posedge clk_rtr)
-    core_reset_age = rst_core_n ? 0 : core_reset_age + 1;
-
   assert property (@(posedge clk_core) disable iff (!rst_core_n || !checks_on)
                    sol_out_valid && !sol_out_ready |=> sol_out_valid && $stable(sol_out_data))
     else fail("sol_out_valid fell or sol_out_data changed before sol_out_ready");
@@ -818,8 +838,8 @@ module ferrol_mme_tb;
     else fail("rtr_in_ready or rtr_out_valid high during router reset");
 
   assert property (@(posedge clk_rtr) disable iff (!checks_on)
-                   core_reset_age >= 4 |-> !rtr_in_ready)
-    else fail("rtr_in_ready high four router cycles into a core reset");
+                   core_in_reset |-> !rtr_in_ready)
+    else fail("rtr_in_ready high at a router edge while the core is in reset");
 
   assert property (@(posedge clk_core) disable iff (!checks_on)
                    !run_expected |-> !sol_in_ready)
@@ -1699,6 +1719,314 @@ module ferrol_mme_tb;
     check_readback();
   endtask
 
+  // Inbound words as the sender sees them taken, and router edges with rtr_in_ready high while the bench
+  // holds the port closed
+  int taken_words = 0;
+  realtime last_taken_at = 0.0;
+  bit inbound_closed = 1'b0;
+  int closed_ready_edges = 0;
+  int closed_taken_words = 0;
+  realtime first_closed_ready_at = 0.0;
+
+  always @(posedge clk_rtr) begin
+    if (inbound_closed && rtr_in_ready) begin
+      if (closed_ready_edges == 0)
+        first_closed_ready_at = $realtime;
+      closed_ready_edges++;
+      if (rtr_in_valid)
+        closed_taken_words++;
+    end
+    if (rtr_in_valid && rtr_in_ready) begin
+      taken_words++;
+      last_taken_at = $realtime;
+    end
+  end
+
+  logic [31:0] stream_words [$];
+  realtime stream_taken_at [$];
+
+  // Offer stream_words back to back from now on, with rtr_in_valid held high, and note when each is taken
+  task automatic stream_send();
+    int taken;
+    int waited;
+    stream_taken_at.delete();
+    foreach (stream_words[n]) begin
+      rtr_in_data = stream_words[n];
+      rtr_in_valid = 1'b1;
+      taken = taken_words;
+      waited = 0;
+      while (taken_words == taken) begin
+        @(negedge clk_rtr);
+        waited++;
+        if (waited == WAIT_LIMIT)
+          fatal($sformatf("router word %08h not taken within %0d cycles", stream_words[n], WAIT_LIMIT));
+      end
+      stream_taken_at.push_back(last_taken_at);
+    end
+    rtr_in_valid = 1'b0;
+  endtask
+
+  // Core resets at any phase
+  localparam real RTR_PERIOD_NS = 20.0;
+  localparam real EDGE_CLEARANCE_NS = 0.3;
+  realtime core_fall_at = 0.0;
+  realtime fall_after_rtr = 0.0;
+  realtime fall_after_core = 0.0;
+
+  function automatic bit near_clock_edge();
+    realtime core_since;
+    realtime rtr_since;
+    core_since = $realtime - last_core_rise;
+    rtr_since = $realtime - last_rtr_rise;
+    return core_since < EDGE_CLEARANCE_NS || period_ns - core_since < EDGE_CLEARANCE_NS ||
+           rtr_since < EDGE_CLEARANCE_NS || RTR_PERIOD_NS - rtr_since < EDGE_CLEARANCE_NS;
+  endfunction
+
+  function automatic real wrap(input real value, input real range);
+    return value - range * $floor(value / range);
+  endfunction
+
+  // Lower rst_core_n offset ns after an even router edge, or a little later if that is near a clock edge
+  // Two router cycles last as long as three core cycles, to 1 ps, so the core clock's phase at an even router
+  // edge drifts only slowly, and offsets of 0 to 40 ns cover every phase of the fall against both clocks.
+  task automatic fall_core_reset(input real offset);
+    do
+      @(posedge clk_rtr);
+    while (rtr_edge % 2 != 0);
+    #(offset);
+    while (near_clock_edge())
+      #(EDGE_CLEARANCE_NS);
+    closed_ready_edges = 0;
+    closed_taken_words = 0;
+    inbound_closed = 1'b1;
+    rst_core_n = 1'b0;
+    core_fall_at = $realtime;
+    fall_after_rtr = $realtime - last_rtr_rise;
+    fall_after_core = $realtime - last_core_rise;
+    run_expected = 1'b0;
+    reg_written = '{default: 32'h0};
+  endtask
+
+  // Raise rst_core_n after hold ns, and open the port again for the bench after the second router edge that
+  // follows the third core edge after the rise
+  // The core leaves reset at the second core edge and can set core_ready at the third at the earliest, and
+  // the router side's copy of it takes two router edges, so rtr_in_ready must be 0 at every edge until then.
+  task automatic release_core_reset(input real hold);
+    #(hold);
+    rst_core_n = 1'b1;
+    repeat (3) @(posedge clk_core);
+    repeat (2) @(posedge clk_rtr);
+    @(negedge clk_rtr);
+    inbound_closed = 1'b0;
+  endtask
+
+  function automatic string closed_text();
+    return $sformatf("rtr_in_ready high at %0d router edges between the fall of rst_core_n and the flush handshake, the first %0.3f ns after the fall, and %0d words taken there",
+                     closed_ready_edges, first_closed_ready_at - core_fall_at, closed_taken_words);
+  endfunction
+
+  // Answers to short requests, each as its header and second word
+  logic [63:0] answers_seen [$];
+  logic [63:0] answers_before [$];
+  logic [63:0] answers_after [$];
+
+  function automatic string answers_text(input logic [63:0] answers [$]);
+    string text;
+    if (answers.size() == 0)
+      return "none";
+    text = "";
+    foreach (answers[n]) begin
+      if (n != 0)
+        text = {text, " "};
+      if (answers[n][63:32] == MONITOR_HEADER)
+        text = {text, $sformatf("MONITOR:%0h", answers[n][31:0])};
+      else
+        text = {text, $sformatf("KIND:%04h", answers[n][31:0])};
+    end
+    return text;
+  endfunction
+
+  // Take every packet the port sends until it has been quiet for 40 router cycles
+  task automatic collect_answers();
+    int words;
+    do begin
+      words = rx_words;
+      rtr_wait(40);
+    end while (rx_words != words);
+    if (rx_length != 0)
+      fail($sformatf("router port stopped inside a packet after %0d words", rx_length));
+    answers_seen.delete();
+    while (rx_queue.size() != 0) begin
+      rtr_get_packet("an answer to a short request");
+      if (packet[0] == MONITOR_HEADER && (packet[2] != 32'h0 || packet[3] != 32'h0))
+        fail($sformatf("MONITOR packet with STEPS %08h and CTRL %08h while run is 0", packet[2], packet[3]));
+      answers_seen.push_back({packet[0], packet[1]});
+    end
+  endtask
+
+  // Stream WRITEs of KIND, READs of KIND and MONITOR requests, and reset the core alone from inside the stream.
+  // A request taken before the fall may be lost to the flush, but the answers to those that were answered come
+  // first and in order. Every packet taken after the fall must be carried out: each READ returns the KIND of the
+  // last WRITE taken after the fall (0 before the first), and each MONITOR request is answered once with
+  // STATUS.core_reset set, which the bench clears before the next try.
+  localparam int STREAM_TRIES = 28;
+  localparam int STREAM_PACKETS = 28;
+
+  task automatic stream_try(input int trial, input int hold_cycles, input real offset, input real extra,
+                            inout logic [15:0] kind, inout int caught);
+    int first [STREAM_PACKETS];
+    int last [STREAM_PACKETS];
+    logic [15:0] kind_before;
+    logic [15:0] kind_after;
+    int packets_before;
+    int packets_after;
+    int earlier;
+    bit match;
+    string verdict;
+
+    // Build the stream of WRITE, MONITOR, WRITE and READ, over and over
+    stream_words.delete();
+    for (int p = 0; p < STREAM_PACKETS; p++) begin
+      first[p] = stream_words.size();
+      case (p % 4)
+        1: stream_words.push_back(MONITOR_REQUEST);
+        3: stream_words.push_back(read_header(TARGET_REGS, REG_KIND, 1));
+        default: begin
+          stream_words.push_back({OP_WRITE, 4'd1, TARGET_REGS, 4'h0, REG_KIND});
+          stream_words.push_back({8'hA5, 8'(p), 16'(trial * 64 + p + 1)});
+        end
+      endcase
+      last[p] = stream_words.size() - 1;
+    end
+
+    // Send it and reset the core after 9 to 16 words
+    rtr_align();
+    fork
+      stream_send();
+      begin
+        repeat (8 + trial % 5) @(posedge clk_rtr);
+        fall_core_reset(offset);
+        release_core_reset(hold_cycles * period_ns + extra);
+      end
+    join
+    collect_answers();
+
+    // Work out the answers from when each packet was taken
+    answers_before.delete();
+    answers_after.delete();
+    kind_before = kind;
+    kind_after = 16'h0;
+    packets_before = 0;
+    packets_after = 0;
+    for (int p = 0; p < STREAM_PACKETS; p++) begin
+      if (stream_taken_at[first[p]] > core_fall_at) begin
+        packets_after++;
+        case (p % 4)
+          1: answers_after.push_back({MONITOR_HEADER, STATUS_CORE_RESET});
+          3: answers_after.push_back({read_header(TARGET_REGS, REG_KIND, 1), 16'h0, kind_after});
+          default: kind_after = stream_words[last[p]][15:0];
+        endcase
+      end else if (stream_taken_at[last[p]] < core_fall_at) begin
+        packets_before++;
+        case (p % 4)
+          1: answers_before.push_back({MONITOR_HEADER, 32'h0});
+          3: answers_before.push_back({read_header(TARGET_REGS, REG_KIND, 1), 16'h0, kind_before});
+          default: kind_before = stream_words[last[p]][15:0];
+        endcase
+      end
+    end
+
+    // Match some answers to requests before the fall, then one to every request after it
+    earlier = answers_seen.size() - answers_after.size();
+    match = earlier >= 0 && earlier <= answers_before.size();
+    for (int n = 0; match && n < answers_seen.size(); n++)
+      match = answers_seen[n] == (n < earlier ? answers_before[n] : answers_after[n - earlier]);
+
+    verdict = "";
+    if (closed_ready_edges != 0 || !match) begin
+      verdict = ", FAILED";
+      caught++;
+    end
+    $display("  try %0d: fall %0.3f ns after a router edge and %0.3f ns after a core edge, low for %0.3f ns, %0d packets taken before and %0d after, %0d answers%s",
+             trial, fall_after_rtr, fall_after_core, hold_cycles * period_ns + extra, packets_before, packets_after,
+             answers_seen.size(), verdict);
+    if (closed_ready_edges != 0)
+      fail($sformatf("try %0d of the stream: %s", trial, closed_text()));
+    if (!match)
+      fail($sformatf("try %0d of the stream: the packets taken after the fall of rst_core_n need the answers %s, after at most %0d answers to earlier ones, but the port sent %s",
+                     trial, answers_text(answers_after), answers_before.size(), answers_text(answers_seen)));
+
+    // Read KIND and clear STATUS.core_reset
+    rtr_read(TARGET_REGS, REG_KIND, 1);
+    check_value($sformatf("KIND after try %0d of the stream", trial), packet[1], {16'h0, kind_after});
+    rtr_write_reg(REG_STATUS, STATUS_CORE_RESET);
+    kind = kind_after;
+  endtask
+
+  task automatic run_core_reset_stream();
+    logic [15:0] kind;
+    int caught;
+    $display("core resets inside a stream of short packets");
+    rtr_out_mode = READY_HIGH;
+    pulse_core_reset(4);
+    rtr_write_reg(REG_STATUS, STATUS_CORE_RESET | STATUS_ROUTER_RESET);
+    check_reg(REG_STATUS, 32'h0);
+    check_reg(REG_KIND, 32'h0);
+    kind = 16'h0;
+    caught = 0;
+    for (int trial = 0; trial < STREAM_TRIES; trial++)
+      stream_try(trial, 2 + trial % 7, wrap(1.3 + 13.7 * trial, 40.0), wrap(0.9 + 4.1 * trial, 6.6), kind,
+                 caught);
+    $display("  %0d of %0d tries failed", caught, STREAM_TRIES);
+  endtask
+
+  // Reset the core for two core cycles and offer a WRITE of KIND from the rise of rst_core_n on, so that the
+  // first router edge after the rise could take its header. The WRITE must wait for the flush handshake and land.
+  localparam int SHORT_TRIES = 64;
+
+  task automatic run_core_reset_short();
+    logic [15:0] value;
+    int caught;
+    int lost;
+    string verdict;
+    $display("two-cycle core resets with a WRITE of KIND offered at the release");
+    rtr_out_mode = READY_HIGH;
+    caught = 0;
+    lost = 0;
+    for (int trial = 0; trial < SHORT_TRIES; trial++) begin
+      value = 16'(16'h3C00 + trial + 1);
+      stream_words.delete();
+      stream_words.push_back({OP_WRITE, 4'd1, TARGET_REGS, 4'h0, REG_KIND});
+      stream_words.push_back({16'h5A5A, value});
+      fork
+        begin
+          fall_core_reset(0.45 + 0.62 * trial);
+          release_core_reset(2 * period_ns);
+        end
+        begin
+          @(posedge rst_core_n);
+          stream_send();
+        end
+      join
+      rtr_read(TARGET_REGS, REG_KIND, 1);
+      verdict = "";
+      if (closed_ready_edges != 0 || packet[1] != {16'h0, value}) begin
+        verdict = ", FAILED";
+        caught++;
+      end
+      $display("  try %0d: fall %0.3f ns after a router edge and %0.3f ns after a core edge, KIND %04h%s", trial,
+               fall_after_rtr, fall_after_core, packet[1][15:0], verdict);
+      if (closed_ready_edges != 0)
+        fail($sformatf("try %0d of the two-cycle resets: %s", trial, closed_text()));
+      if (packet[1] != {16'h0, value}) begin
+        lost++;
+        fail($sformatf("try %0d of the two-cycle resets: WRITE of KIND %04h offered at the release was lost, READ of KIND returned %08h",
+                       trial, value, packet[1]));
+      end
+    end
+    $display("  %0d of %0d tries failed, %0d of them with the WRITE lost", caught, SHORT_TRIES, lost);
+  endtask
+
   function automatic bit writes_register(input logic [31:0] header, input logic [15:0] address);
     return header[31:28] == OP_WRITE && header[23:20] == TARGET_REGS && address >= header[15:0] &&
            address < header[15:0] + 16'(header[26:24]);
@@ -2137,7 +2465,13 @@ module ferrol_mme_tb;
       "pageswitch": run_pageswitch();
       "spacing": run_spacing();
       "backpressure": run_backpressure();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_core_reset_stream();
+        run_core_reset_short();
+      end
+      "core_reset_stream": run_core_reset_stream();
+      "core_reset_short": run_core_reset_short();
       "router_reset": run_router_reset();
       "angles": run_model_case("angles", 1'b0);
       "saturation": begin
