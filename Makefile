@@ -34,7 +34,7 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
 .PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route-parts route route-eco route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
-    check-scan check-x check-random-start check-layout check-adder-map check-skew check-skew-final check-base-layers-test checks views signoff eco-rehearsal \
+    check-scan check-x check-rdc check-random-start check-layout check-adder-map check-skew check-skew-final check-base-layers-test checks views signoff eco-rehearsal \
     check-views check-views-b1 check-views-lef check-views-gds check-views-netlists check-views-corners
 flow: place
 
@@ -260,6 +260,10 @@ check-adder-map:
 
 check-x:
 	python3 scripts/xcheck.py --design $(DESIGN) --work $(CHECKS_DIR)/xcheck
+
+# Reset-domain crossings of the RTL, against scripts/rdc_waivers.txt
+check-rdc:
+	python3 scripts/check_rdc.py --design $(DESIGN) --work $(CHECKS_DIR)/rdc
 
 # Every bench run from random register starts, on two seeds
 RANDOM_START_SEEDS ?= 3 4
