@@ -230,7 +230,7 @@ signoff-early: $(BUILD_DIR)/place_global/$(TOP).odb
 # and the floorplan check then judge the global placement. Repair,
 # legalization and everything after them are left to make signoff.
 ci:
-	$(MAKE) -j 8 $(addprefix signoff-function-,mutants coverage bench) model-test check-random-start check-adder-map check-base-layers-test route-parts-test signoff-early check-floorplan-global
+	$(MAKE) -j 8 $(addprefix signoff-function-,mutants coverage bench) model-test check-rdc check-random-start check-adder-map check-base-layers-test route-parts-test signoff-early check-floorplan-global
 
 # Floorplan and scan targets on the legalized database
 check-floorplan: $(BUILD_DIR)/place/$(TOP).odb $(BUILD_DIR)/place_global/$(TOP).odb

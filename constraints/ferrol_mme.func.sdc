@@ -86,8 +86,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_rtr] -to [get_clocks c
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rtr]
 set_false_path -hold -from [get_clocks clk_rtr] -to [get_clocks clk_core]
 
-# Asynchronous resets. Each is asserted without a clock and released
-# through a synchroniser, so its pin is bounded to one core period and has
-# no hold check.
+# Resets. A pin clears its own domain, and the core reset the router
+# port too, without a clock, and both reach clocked synchronisers in the
+# core domain as data. Through the clear arcs an assertion reaches only
+# registers that the same reset clears and the first registers of the
+# crossings that give it a cycle to settle (make check-rdc), so each pin is
+# bounded to one core period and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_rtr_n}] 13.333
 set_false_path -hold -from [get_ports {rst_core_n rst_rtr_n}]

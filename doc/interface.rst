@@ -459,11 +459,18 @@ released through a two-flop synchronizer in its own domain, and ``test_mode``
 bypasses the synchronizers. No port accepts a transfer while the logic behind
 it is in reset.
 
+Each reset also reaches the other domain through a synchronizer there. The
+core reset's copy in the router domain is asserted at once and released at the
+second ``clk_rtr`` edge after ``rst_core_n`` rises, so ``rtr_in_ready`` falls
+with the pin. The router reset's copy in the core domain is asserted and
+released at the second ``clk_core`` edge after ``rst_rtr_n`` falls or rises,
+so the inbound decoder never stops between two edges.
+
 Core reset alone
 ----------------
 
-``rst_core_n`` resets every core-domain register except the core halves of the
-FIFO pointers:
+``rst_core_n`` resets every core-domain register except the core half of the
+outbound FIFO's pointers, and it empties the inbound FIFO in both domains:
 
 * CTRL, KIND, SATSEL0, SATSEL1 and STEPS return to 0, so run is 0 and
   active_page is 0. STATUS reads 0x1.
@@ -471,12 +478,15 @@ FIFO pointers:
   Queued injection flits are lost, and the states of machines that were in
   flight are invalid. The host rewrites them.
 * The SRAM contents survive.
-* While the core is in reset ``sol_in_ready`` and ``sol_out_valid`` are 0, and
-  the router side holds ``rtr_in_ready`` at 0.
+* While the core is in reset ``sol_in_ready`` and ``sol_out_valid`` are 0.
+* ``rtr_in_ready`` is 0 from the fall of ``rst_core_n`` until the flush
+  handshake after the release, so a word offered meanwhile waits at the port
+  and is carried out after the handshake.
 * Words that the monitor packer has written but not committed are dropped.
   Committed packets are sent by the router side as usual.
-* Every inbound word accepted before the release is discarded (see the flush
-  handshake below).
+* Every inbound word accepted before the fall of ``rst_core_n`` is discarded.
+  The reset empties the inbound FIFO, and the flush handshake below discards a
+  word that was still in the port's input registers.
 
 The router-side framing keeps its place across a core reset. The rest of an
 inbound packet that the reset cut is accepted once the core is ready again,
@@ -489,8 +499,8 @@ Router reset alone
 ------------------
 
 ``rst_rtr_n`` resets the router port registers, the framing and the router
-halves of both FIFOs. Through a second synchronizer in the core domain it also
-resets the core halves of both FIFO pointers, the inbound decoder and the
+halves of both FIFOs. Two ``clk_core`` edges later its copy in the core domain
+also resets the core halves of both FIFO pointers, the inbound decoder and the
 monitor packer, and it sets STATUS.router_reset.
 
 * Both FIFOs are emptied. Every packet in them, whole or part, is lost, and a
@@ -508,12 +518,15 @@ Flush handshake
 
 The core side holds a ``core_ready`` flag, which is 0 in a core reset and after
 a router reset. The router side accepts words only while its synchronized copy
-of the flag is 1, and it returns that copy to the core through a second
-synchronizer. After a release the core side keeps ``core_ready`` at 0 and
-discards every word in the inbound FIFO, its read pointer following the
-synchronized write pointer. Once the returned copy shows that the router side
-has stopped accepting, and two further cycles have passed, it sets
-``core_ready`` to 1.
+of the flag is 1, and either reset clears that copy at once. The router side
+returns a flag to the core through a second synchronizer, which is
+``rtr_in_ready`` two ``clk_rtr`` edges late. It is 1 while the port may accept
+a word or an accepted word may still be on its way into the FIFO, because a
+word accepted at an edge is written at the second edge after it. After a
+release the core side keeps ``core_ready`` at 0 and discards every word in the
+inbound FIFO, its read pointer following the synchronized write pointer. Once
+the returned flag shows that the router side has stopped accepting, and two
+further cycles have passed, it sets ``core_ready`` to 1.
 
 The router-side framing marks the first word of every packet (bit 32 of the
 FIFO entry). After ``core_ready`` returns, the decoder discards words until a
@@ -589,14 +602,14 @@ order.
      - The order is free. The machine uses the old or the new value.
    * - READ or MONITOR request whose answer finds no room in the outbound FIFO
      - The decoder stops until the answer can be written. Inbound words collect
-       in the inbound FIFO, and ``rtr_in_ready`` falls when it is full.
+       in the inbound FIFO, and ``rtr_in_ready`` falls when it is nearly full.
    * - Automatic MONITOR packet without room for the whole packet
      - The packet is skipped. STEPS still counts.
    * - READ_DATA answer and automatic MONITOR packet ready together
      - The order is free. Packets never interleave.
    * - Core reset with inbound words in the FIFO
-     - Every word accepted before the release is discarded by the flush
-       handshake, and decoding resumes at a marked header.
+     - Every word accepted before the reset is discarded, and decoding resumes
+       at a marked header.
    * - Core reset while the monitor packer writes a packet
      - The uncommitted words are dropped. Committed packets are sent.
    * - Router reset with packets in both FIFOs
@@ -628,7 +641,11 @@ Clock crossings
      - Two-flop synchronizer
    * - Router reset
      - router to core
-     - Reset synchronizer in the core domain
+     - Two-flop synchronizer in the core domain, asserted and released at
+       clock edges
+   * - Core reset
+     - core to router
+     - Reset synchronizer in the router domain, asserted at once
 
 The outbound FIFO passes only its committed pointer to the router side, so the
 router side sends only whole packets that the monitor packer has committed.

@@ -864,10 +864,51 @@ asynchronous FIFOs (eight 33-bit entries, Gray pointers) or through a two-flop
 synchronizer wrapper.
 
 Each reset is asserted asynchronously and released through a synchronizer in
-the domain that it resets. ``rst_rtr_n`` also reaches the core halves of the
-FIFOs through a second synchronizer in the core domain. In ``test_mode`` the
-synchronizers are bypassed. What a reset of either domain alone does is given
+the domain that it resets. Each also reaches the other domain through a
+synchronizer there. ``rst_core_n`` reaches the router port's ready register,
+the router side's copy of ``core_ready`` and the router half of the inbound
+FIFO through a reset synchronizer in the router domain, which asserts at once.
+``rst_rtr_n`` reaches the core halves of the FIFOs, the inbound decoder and
+the monitor packer through a plain two-flop synchronizer in the core domain
+(``mme_reset_sync`` with ``CLOCKED_ASSERT``), which asserts and releases at
+``clk_core`` edges, so that a host write never breaks off between two edges. A
+second such synchronizer of ``rst_core_n`` in the core domain clears the SRAM
+port-0 selects (below) and STATUS.router_reset, which the router reset's flag
+reads. In ``test_mode`` the synchronizers are bypassed. What a reset of either domain alone does is given
 in the interface specification.
+
+A reset's asynchronous assertion reaches no synchronous input of a register
+that the same reset leaves alone, except at the crossings below, where a
+register samples the change and a second register gives it a whole cycle to
+settle, as in a two-flop synchronizer. ``make check-rdc`` checks this on the
+RTL (``scripts/check_rdc.py``). Its waivers, each with its reason in
+``scripts/rdc_waivers.txt``, are the port-0 enables and the port-1 inputs of
+the SRAMs, and registers without reset that hold data or pipeline values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Signal cleared by the core reset
+     - First register
+     - Use after the second register
+   * - ``rtr_in_ready``
+     - ``u_router_port.in_offered``
+     - A word reaches the framing and the inbound FIFO at the second edge after
+       it was accepted.
+   * - ``u_monitor.wr_en``, ``wr_commit``, ``wr_rollback``
+     - ``u_fifo_out`` write registers (``WRITE_SYNC``)
+     - The outbound FIFO's pointers take the packer's writes two edges late. A
+       commit counts only with its word, so that any mix of old and new values
+       leaves whole packets, and the packer waits in its done state until its
+       last word has passed.
+
+At a core reset the SRAMs' port-0 enables fall at once. The port-0 select
+(``u_sequencer.eng_sel``, ``u_transform_inv.sin_sel``) clears two edges later,
+and the address and data (``eng_addr``, ``eng_wdata``, ``sin_addr``) have no
+reset, so the word addressed at that edge is written or left as it was. How a
+macro's own input register takes an enable that changes at its clock edge is
+not shown by simulation or by the check.
 
 Clock gates (``mme_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp_1``) stop
 each lane, the two transforms, the mechanical unit, the saturation unit and the

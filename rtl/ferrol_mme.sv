@@ -30,8 +30,12 @@ module ferrol_mme #(
 
     // Resets
     logic core_rst_n;
+    logic core_sync_rst_n;
     logic rtr_rst_n;
     logic rtr_core_rst_n;
+    logic core_rtr_rst_n;
+    logic link_rst_n;
+    logic rtr_link_rst_n;
 
     // Solver links
     logic        flit_valid;
@@ -85,6 +89,7 @@ module ferrol_mme #(
     logic [7:0]  state_rd_addr;
     logic [31:0] state_rd_data;
     logic        state_eng_en;
+    logic        state_eng_sel;
     logic        state_eng_we;
     logic [7:0]  state_eng_addr;
     logic [31:0] state_eng_wdata;
@@ -94,6 +99,7 @@ module ferrol_mme #(
     logic [7:0]  sin_rd_addr;
     logic [31:0] sin_rd_data;
     logic        sin_en;
+    logic        sin_sel;
     logic [7:0]  sin_addr;
     logic [31:0] sine_rw_rdata;
     logic        sat_rd_en;
@@ -169,6 +175,17 @@ module ferrol_mme #(
         .rst_out_n(core_rst_n)
     );
 
+    // Core reset at clock edges, for the few core registers that registers
+    // outside the core reset read
+    mme_reset_sync #(
+        .CLOCKED_ASSERT(1'b1)
+    ) u_reset_core_sync (
+        .clk      (clk_core),
+        .rst_in_n (rst_core_n),
+        .test_mode(test_mode),
+        .rst_out_n(core_sync_rst_n)
+    );
+
     mme_reset_sync u_reset_router (
         .clk      (clk_rtr),
         .rst_in_n (rst_rtr_n),
@@ -176,12 +193,28 @@ module ferrol_mme #(
         .rst_out_n(rtr_rst_n)
     );
 
-    mme_reset_sync u_reset_router_core (
+    // Assert the router reset's core copy at clock edges, because it clears the
+    // inbound decoder, whose register and memory writes must not break off
+    // between two edges
+    mme_reset_sync #(
+        .CLOCKED_ASSERT(1'b1)
+    ) u_reset_router_core (
         .clk      (clk_core),
         .rst_in_n (rst_rtr_n),
         .test_mode(test_mode),
         .rst_out_n(rtr_core_rst_n)
     );
+
+    // Stop the router port at once on a core reset
+    mme_reset_sync u_reset_core_router (
+        .clk      (clk_rtr),
+        .rst_in_n (rst_core_n),
+        .test_mode(test_mode),
+        .rst_out_n(core_rtr_rst_n)
+    );
+
+    assign link_rst_n = core_rst_n & rtr_core_rst_n;
+    assign rtr_link_rst_n = rtr_rst_n & core_rtr_rst_n;
 
     // Memories
     mme_sram_512x32 u_coef [LANES-1:0] (
@@ -190,6 +223,7 @@ module ferrol_mme #(
         .rd_addr   (coef_rd_addr),
         .rd_data   (coef_rdata),
         .eng_en    (1'b0),
+        .eng_sel   (1'b0),
         .eng_we    (1'b0),
         .eng_addr  (9'd0),
         .eng_wdata (32'd0),
@@ -207,6 +241,7 @@ module ferrol_mme #(
         .rd_addr   (state_rd_addr),
         .rd_data   (state_rd_data),
         .eng_en    (state_eng_en),
+        .eng_sel   (state_eng_sel),
         .eng_we    (state_eng_we),
         .eng_addr  (state_eng_addr),
         .eng_wdata (state_eng_wdata),
@@ -224,6 +259,7 @@ module ferrol_mme #(
         .rd_addr   (sin_rd_addr),
         .rd_data   (sin_rd_data),
         .eng_en    (sin_en),
+        .eng_sel   (sin_sel),
         .eng_we    (1'b0),
         .eng_addr  (sin_addr),
         .eng_wdata (32'd0),
@@ -241,6 +277,7 @@ module ferrol_mme #(
         .rd_addr   (sat_rd_addr),
         .rd_data   (sat_rd_data),
         .eng_en    (1'b0),
+        .eng_sel   (1'b0),
         .eng_we    (1'b0),
         .eng_addr  (8'd0),
         .eng_wdata (32'd0),
@@ -282,6 +319,7 @@ module ferrol_mme #(
     ) u_sequencer (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
+        .rst_sync_n      (core_sync_rst_n),
         .flit_valid      (flit_valid),
         .flit_data       (flit_data),
         .flit_take       (flit_take),
@@ -326,6 +364,7 @@ module ferrol_mme #(
         .rd_addr         (state_rd_addr),
         .rd_data         (state_rd_data),
         .eng_en          (state_eng_en),
+        .eng_sel         (state_eng_sel),
         .eng_we          (state_eng_we),
         .eng_addr        (state_eng_addr),
         .eng_wdata       (state_eng_wdata)
@@ -418,6 +457,7 @@ module ferrol_mme #(
     ) u_transform_inv (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
+        .rst_sync_n      (core_sync_rst_n),
         .scan_en         (scan_en),
         .start           (start),
         .start_machine   (start_machine),
@@ -428,6 +468,7 @@ module ferrol_mme #(
         .theta_pred      (theta_pred),
         .theta_pred_valid(theta_pred_valid),
         .sin_en          (sin_en),
+        .sin_sel         (sin_sel),
         .sin_addr        (sin_addr),
         .sin_rdata       (sine_rw_rdata),
         .flit_valid      (inj_valid),
@@ -440,6 +481,7 @@ module ferrol_mme #(
     ) u_config (
         .clk              (clk_core),
         .rst_n            (core_rst_n),
+        .rst_sync_n       (core_sync_rst_n),
         .rtr_rst_n        (rtr_core_rst_n),
         .scan_en          (scan_en),
         .in_rd_en         (in_rd_en),
@@ -503,29 +545,33 @@ module ferrol_mme #(
         .wr_free    (out_wr_free)
     );
 
-    // Clock crossing
+    // Clock crossing. Either reset empties the inbound FIFO in both domains,
+    // since the core discards the words in it after a core reset anyway.
     mme_async_fifo #(
         .WIDTH(33),
         .DEPTH(8)
     ) u_fifo_in (
         .wr_clk     (clk_rtr),
-        .wr_rst_n   (rtr_rst_n),
+        .wr_rst_n   (rtr_link_rst_n),
         .wr_en      (in_wr_en),
         .wr_data    (in_wr_data),
         .wr_commit  (1'b1),
         .wr_rollback(1'b0),
         .wr_free    (in_wr_free),
         .rd_clk     (clk_core),
-        .rd_rst_n   (rtr_core_rst_n),
+        .rd_rst_n   (link_rst_n),
         .rd_en      (in_rd_en),
         .rd_data    (in_rd_data),
         .rd_empty   (in_empty),
         .rd_flush   (in_flush)
     );
 
+    // Take the packer's writes through two registers, because a core reset
+    // clears the packer at any moment and the committed pointer must survive it
     mme_async_fifo #(
-        .WIDTH(33),
-        .DEPTH(8)
+        .WIDTH     (33),
+        .DEPTH     (8),
+        .WRITE_SYNC(1'b1)
     ) u_fifo_out (
         .wr_clk     (clk_core),
         .wr_rst_n   (rtr_core_rst_n),
@@ -542,10 +588,11 @@ module ferrol_mme #(
         .rd_flush   (1'b0)
     );
 
-    // Core ready flag, out and back
+    // Core ready flag, out and back. The router side's copy clears at once on
+    // either reset.
     mme_sync u_sync_core_ready (
         .clk  (clk_rtr),
-        .rst_n(rtr_rst_n),
+        .rst_n(rtr_link_rst_n),
         .d    (core_ready),
         .q    (core_ready_rtr)
     );
@@ -563,6 +610,7 @@ module ferrol_mme #(
     mme_router_port u_router_port (
         .clk            (clk_rtr),
         .rst_n          (rtr_rst_n),
+        .ready_rst_n    (rtr_link_rst_n),
         .rtr_in_valid   (rtr_in_valid),
         .rtr_in_ready   (rtr_in_ready),
         .rtr_in_data    (rtr_in_data),

@@ -2,7 +2,8 @@
 
 module mme_async_fifo #(
     parameter int WIDTH = 33,
-    parameter int DEPTH = 8
+    parameter int DEPTH = 8,
+    parameter bit WRITE_SYNC = 1'b0
 ) (
     input  logic                     wr_clk,
     input  logic                     wr_rst_n,
@@ -50,16 +51,63 @@ module mme_async_fifo #(
     logic [AW:0] publish_gray_at_rd;
     logic        rd_step;
 
-    // Write pointer, committed pointer
+    logic             write_en;
+    logic [WIDTH-1:0] write_data;
+    logic             write_commit;
+    logic             write_rollback;
+
+    // Write inputs, through two registers where the writer has a reset of its
+    // own. Its reset may clear wr_en, wr_commit and wr_rollback between two
+    // edges, and the pointers must then see each of them either before or
+    // after the change, never between.
+    generate
+        if (WRITE_SYNC) begin : g_write_sync
+            logic             sync_en;
+            logic [WIDTH-1:0] sync_data;
+            logic             sync_commit;
+            logic             sync_rollback;
+
+            always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+                if (!wr_rst_n) begin
+                    sync_en <= 1'b0;
+                    sync_commit <= 1'b0;
+                    sync_rollback <= 1'b0;
+                    write_en <= 1'b0;
+                    write_commit <= 1'b0;
+                    write_rollback <= 1'b0;
+                end else begin
+                    sync_en <= wr_en;
+                    sync_commit <= wr_commit;
+                    sync_rollback <= wr_rollback;
+                    write_en <= sync_en;
+                    write_commit <= sync_commit;
+                    write_rollback <= sync_rollback;
+                end
+            end
+
+            always_ff @(posedge wr_clk) begin
+                sync_data <= wr_data;
+                write_data <= sync_data;
+            end
+        end else begin : g_write_direct
+            assign write_en = wr_en;
+            assign write_data = wr_data;
+            assign write_commit = wr_commit;
+            assign write_rollback = wr_rollback;
+        end
+    endgenerate
+
+    // Write pointer, committed pointer. A commit counts only with its word, so
+    // that any mix of old and new write inputs leaves whole packets.
     always_comb begin
         wr_ptr_next = wr_ptr;
-        if (wr_rollback)
+        if (write_rollback)
             wr_ptr_next = commit_ptr;
-        else if (wr_en)
+        else if (write_en)
             wr_ptr_next = wr_ptr + 1'b1;
     end
 
-    assign commit_ptr_next = wr_commit ? wr_ptr_next : commit_ptr;
+    assign commit_ptr_next = (write_commit & write_en) ? wr_ptr_next : commit_ptr;
 
     // Walk the published pointer one place a cycle towards the committed pointer.
     // A whole packet is committed at once, and a jump of several places would
@@ -87,8 +135,8 @@ module mme_async_fifo #(
 
     // Storage
     always_ff @(posedge wr_clk) begin
-        if (wr_en)
-            storage[wr_ptr[AW-1:0]] <= wr_data;
+        if (write_en)
+            storage[wr_ptr[AW-1:0]] <= write_data;
     end
 
     // Pointer crossings

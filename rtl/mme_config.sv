@@ -5,6 +5,7 @@ module mme_config #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 rst_sync_n,
     input  logic                 rtr_rst_n,
     input  logic                 scan_en,
 
@@ -443,14 +444,19 @@ module mme_config #(
 
     // Sticky reset flags
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             status_core_reset <= 1'b1;
+        else if (status_write && access_wdata[0])
+            status_core_reset <= 1'b0;
+    end
+
+    // Clear the router flag at a clock edge, because router_seen, which the
+    // core reset leaves alone, reads it
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+        if (!rst_sync_n)
             status_router_reset <= 1'b0;
-        end else begin
-            if (status_write && access_wdata[0])
-                status_core_reset <= 1'b0;
+        else
             status_router_reset <= router_seen | (status_router_reset & ~(status_write & access_wdata[1]));
-        end
     end
 
     // Keep a router reset until the flag has taken it, because the core may still be in reset

@@ -37,6 +37,7 @@ module mme_monitor (
     pack_state_t state;
     logic        auto_pending;
     logic [1:0]  auto_word;
+    logic [1:0]  drain_cycles;
     logic        header_room;
     logic        auto_room;
     logic        auto_start;
@@ -61,6 +62,7 @@ module mme_monitor (
             state <= PACK_IDLE;
             auto_pending <= 1'b0;
             auto_word <= 2'd0;
+            drain_cycles <= 2'd0;
         end else begin
             if (m15_done && monitor_en)
                 auto_pending <= 1'b1;
@@ -89,7 +91,14 @@ module mme_monitor (
                         state <= PACK_DONE;
                 end
 
-                PACK_DONE: state <= PACK_IDLE;
+                // Wait for the last word to pass the FIFO's two write registers
+                PACK_DONE: begin
+                    drain_cycles <= drain_cycles + 1'b1;
+                    if (drain_cycles == 2'd2) begin
+                        drain_cycles <= 2'd0;
+                        state <= PACK_IDLE;
+                    end
+                end
             endcase
         end
     end

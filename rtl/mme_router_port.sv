@@ -3,6 +3,7 @@
 module mme_router_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        ready_rst_n,
 
     input  logic        rtr_in_valid,
     output logic        rtr_in_ready,
@@ -30,32 +31,43 @@ module mme_router_port (
     logic        in_valid;
     logic        in_offered;
     logic [31:0] in_data;
+    logic        word_valid;
+    logic        word_offered;
+    logic [31:0] word_data;
     logic        in_accepted;
     logic [3:0]  frame_remaining;
     logic        in_header;
     logic [3:0]  in_opcode;
     logic [4:0]  in_pending;
 
-    // Input registers
+    // Input registers. A core reset clears rtr_in_ready between two edges, so
+    // its sample in_offered may settle late. The words pass a second register
+    // before the framing and the FIFO, which gives that sample a whole cycle
+    // to settle, as in a two-flop synchronizer.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
             in_offered <= 1'b0;
+            word_valid <= 1'b0;
+            word_offered <= 1'b0;
         end else begin
             in_valid <= rtr_in_valid;
             in_offered <= rtr_in_ready;
+            word_valid <= in_valid;
+            word_offered <= in_offered;
         end
     end
 
     always_ff @(posedge clk) begin
         in_data <= rtr_in_data;
+        word_data <= in_data;
     end
 
-    assign in_accepted = in_valid & in_offered;
+    assign in_accepted = word_valid & word_offered;
 
     // Framing
     assign in_header = (frame_remaining == 4'd0);
-    assign in_opcode = in_data[31:28];
+    assign in_opcode = word_data[31:28];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -66,30 +78,33 @@ module mme_router_port (
             else if (in_opcode == OP_READ || in_opcode == OP_MONITOR)
                 frame_remaining <= 4'd0;
             else
-                frame_remaining <= {1'b0, in_data[26:24]};
+                frame_remaining <= {1'b0, word_data[26:24]};
         end
     end
 
     assign wr_en = in_accepted;
-    assign wr_data = {in_header, in_data};
+    assign wr_data = {in_header, word_data};
 
-    // Ready with a place kept for the word in the input register and for one more at this edge
-    assign in_pending = {4'd0, in_accepted} + {4'd0, rtr_in_ready} + 5'd1;
+    // Keep a place for each word in the input registers and one more for this
+    // edge. in_valid stands for the first register's word, since in_offered
+    // feeds nothing but its second stage.
+    assign in_pending = {4'd0, in_accepted} + {4'd0, in_valid} + {4'd0, rtr_in_ready} + 5'd1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    always_ff @(posedge clk or negedge ready_rst_n) begin
+        if (!ready_rst_n)
             rtr_in_ready <= 1'b0;
         else
             rtr_in_ready <= core_ready_sync & ({1'b0, wr_free} >= in_pending);
     end
 
-    // Hold the echo high while an accepted word may still be on its way into the FIFO.
-    // The core side takes a low echo to mean that every accepted word has been written.
+    // Hold the echo high while the port may accept or an accepted word may still
+    // be on its way into the FIFO. word_offered is rtr_in_ready two edges late,
+    // and a word accepted at an edge is written at the second edge after it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             core_ready_echo <= 1'b0;
         else
-            core_ready_echo <= core_ready_sync | rtr_in_ready | in_accepted;
+            core_ready_echo <= word_offered;
     end
 
     // Outbound, committed words only

@@ -5,6 +5,7 @@ module mme_sequencer #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_sync_n,
 
   // Solver link
   input  logic                flit_valid,
@@ -38,6 +39,7 @@ module mme_sequencer #(
   output logic [7:0]          rd_addr,
   input  logic [31:0]         rd_data,
   output logic                eng_en,
+  output logic                eng_sel,
   output logic                eng_we,
   output logic [7:0]          eng_addr,
   output logic [31:0]         eng_wdata,
@@ -904,16 +906,25 @@ module mme_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eng_en     <= 1'b0;
-      eng_addr   <= 8'd0;
       write_ksat <= 1'b0;
     end else begin
       eng_en     <= pick_any;
-      eng_addr   <= pick_addr;
       write_ksat <= pick_ksat;
     end
   end
 
+  // Clear the port-0 select at a clock edge and keep the address and data out
+  // of the reset, so that a core reset never moves them between two edges of
+  // the state macro
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n)
+      eng_sel <= 1'b0;
+    else
+      eng_sel <= pick_any;
+  end
+
   always_ff @(posedge clk) begin
+    eng_addr  <= pick_addr;
     eng_wdata <= pick_data;
   end
 

@@ -8,6 +8,7 @@ module mme_sram_512x32 (
     output logic [31:0] rd_data,
 
     input  logic        eng_en,
+    input  logic        eng_sel,
     input  logic        eng_we,
     input  logic [8:0]  eng_addr,
     input  logic [31:0] eng_wdata,
@@ -28,12 +29,14 @@ module mme_sram_512x32 (
     logic [31:0] port0_dout;
     logic [31:0] port1_dout;
 
-    // Port 0 arbitration, engine first
+    // Port 0 arbitration, engine first. eng_sel is eng_en without its reset, so
+    // that a core reset, which may clear both enables between two edges, never
+    // switches the address or the data that the macro samples.
     assign host_gnt = host_en & ~eng_en;
     assign port0_en = eng_en | host_en;
-    assign port0_we = eng_en ? eng_we : host_we;
-    assign port0_addr = eng_en ? eng_addr : host_addr;
-    assign port0_wdata = eng_en ? eng_wdata : host_wdata;
+    assign port0_we = eng_sel ? eng_we : host_we;
+    assign port0_addr = eng_sel ? eng_addr : host_addr;
+    assign port0_wdata = eng_sel ? eng_wdata : host_wdata;
 
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0  (clk),

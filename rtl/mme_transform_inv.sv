@@ -5,6 +5,7 @@ module mme_transform_inv #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_sync_n,
   input  logic                  scan_en,
   input  logic                  start,
   input  logic [3:0]            start_machine,
@@ -15,6 +16,7 @@ module mme_transform_inv #(
   input  logic [31:0]           theta_pred,
   input  logic                  theta_pred_valid,
   output logic                  sin_en,
+  output logic                  sin_sel,
   output logic [7:0]            sin_addr,
   input  logic [31:0]           sin_rdata,
   output logic                  flit_valid,
@@ -210,16 +212,27 @@ module mme_transform_inv #(
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       sin_en <= 1'b0;
-      sin_addr <= '0;
-    end else begin
-      if (theta_pred_valid)
-        sin_addr <= theta_pred[29:22] ^ {8{theta_pred[30]}};
-      else if (at[32])
-        sin_addr <= ~sin_addr;
+    else
       sin_en <= theta_pred_valid | at[32];
-    end
+  end
+
+  // Clear the port-0 select at a clock edge and keep the address out of the
+  // reset, so that a core reset never moves either between two edges of the
+  // sine macro
+  always_ff @(posedge gated_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n)
+      sin_sel <= 1'b0;
+    else
+      sin_sel <= theta_pred_valid | at[32];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (theta_pred_valid)
+      sin_addr <= theta_pred[29:22] ^ {8{theta_pred[30]}};
+    else if (at[32])
+      sin_addr <= ~sin_addr;
   end
 
   // Share the alpha and beta trees by cycle:

@@ -482,3 +482,72 @@ failed it::
 Not tried on a bad input: the removal of the parts after a stale one beyond
 part 0, and the removal of the pin lists of later parts once a part is
 written.
+
+Reset-domain crossings
+----------------------
+
+``scripts/check_rdc.py`` (``make check-rdc``, part of ``make ci``) reads the
+RTL as synthesis does, with ``read_slang`` and the kit's Liberty models as
+black boxes, flattens it at word level in Yosys (``scripts/check_rdc.tcl``)
+and traces the JSON netlist bit by bit, with ``test_mode`` and ``scan_en``
+held at 0. A register is cleared by a reset pin when its asynchronous control
+depends on the pin through the reset synchronizers and combinational logic.
+The pin asserts it asynchronously when that dependence passes only through the
+synchronizers' asynchronous controls, and at clock edges when it passes through
+a synchronizer's data input (``mme_reset_sync`` with ``CLOCKED_ASSERT``). A
+crossing is a combinational path from a register that the pin asserts
+asynchronously to a synchronous input of a register that the pin does not
+clear, or to an SRAM macro input other than a clock. A destination bit whose
+data input comes straight from a register and whose output goes straight to
+the data input of one register and nowhere else is the first stage of a
+two-flop synchronizer, and its crossing is reported as such and passes.
+Bitwise cells and multiplexers are traced bit to bit, and every other cell
+from each input bit to each output bit. A crossing whose destination matches
+a line of ``scripts/rdc_waivers.txt`` is reported as waived. The check exits
+with status 1 while an unwaived crossing is left, and with status 2 when the
+netlist cannot be built or read or holds a cell of unknown type.
+
+On the RTL of the sign-off runs up to r108 (commit 6cbff8b), with the waivers
+of the current file, it failed with 46 crossings in 2.8 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Destination
+     - ``rst_core_n``
+     - ``rst_rtr_n``
+   * - (a) registers cleared by the other pin only
+     - 30 crossings, 8 registers (the outbound FIFO's write pointers and
+       ``wr_free``, the inbound FIFO's ``rd_ptr`` and ``rd_gray``,
+       ``u_config.router_seen``)
+     - 7 crossings, 3 registers (``page_req`` and both STATUS reset flags,
+       from the inbound decoder)
+   * - (b) SRAM macro inputs
+     - 6 crossings, 4 pins (``u_state`` and ``u_sine`` ``addr0`` and
+       ``din0``)
+     - none
+   * - (c) registers with no asynchronous clear
+     - 1 crossing (``u_fifo_out.storage``)
+     - 2 crossings (``u_fifo_in.storage``)
+
+On the mended RTL it passes, with 4 synchronizer first stages
+(``u_router_port.in_offered`` and the three write registers of
+``u_fifo_out``) and 454 waived crossings.
+
+Each of these bad inputs gave status 2 and a ``FAIL cannot run`` line: a
+netlist with one cell's type changed to an unknown one, a waiver line
+without a reason, a netlist cut short, and ``PDK_ROOT`` set to a folder
+without the kit. A two-pin design made outside the repository, with its
+registers cleared by one pin, by the other or by both, and an SRAM macro,
+passed with no crossing, failed with status 1 and the expected crossings of
+all three kinds once a register of each kind and the macro were fed from
+cleared registers, and passed again with those destinations waived. Two
+copies of the mended RTL failed with status 1: one in which the port's
+``in_offered`` also fed ``in_accepted`` (1 crossing, ``in_offered`` no longer
+a synchronizer first stage), and one in which the router reset's core copy
+asserted at once (9 crossings, among them the 7 into ``page_req`` and the
+STATUS flags).
+
+Not tried on a bad input: ``$mem_v2`` cells, latches and registers with
+per-bit set and clear, which the flow's reading of this RTL does not
+produce.

@@ -53,20 +53,20 @@ reason = "Level flags of the inbound flush handshake, each through a two-flop sy
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "Asserted at once and released through the core reset synchronizer"
+reason = "Asserted at once and released through a reset synchronizer in each domain, and also asserted and released at clock edges by a two-flop synchronizer in the core domain for the SRAM port-0 selects and STATUS.router_reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_rtr_n"]
 modes = ["func"]
-reason = "Asserted at once and released through one synchronizer in the router domain and another in the core domain"
+reason = "Asserted at once and released through a reset synchronizer in the router domain, and asserted and released at clock edges by a two-flop synchronizer in the core domain"
 
 # Reset pins in scan shift
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
-reason = "test_mode hands the pin straight to the core flops, and the tester holds it inactive while shifting"
+reason = "test_mode hands the pin straight to the core flops and to the router flops that the core reset clears, and the tester holds it inactive while shifting"
 
 [[crossing]]
 scheme = "other"

@@ -287,7 +287,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the function checks, the model's tests (which also check that the committed vectors are what
-the model writes), the bench from random register starts, the self-tests of the adder map, the
+the model writes), the reset-domain crossing check of the RTL, the bench from random register
+starts, the self-tests of the adder map, the
 base-layer check and the route-parts stage's decisions, and the flow through global placement side
 by side. The function checks are `signoff run signoff/ferrol_mme.toml` with
 `--only lock,design,bench`, `--only coverage` and `--only mutants`, three runs so that their
@@ -340,7 +341,7 @@ Other targets:
 | `make signoff-b1` | `signoff run signoff/ferrol_mme_b1.toml` on B1's layout, with A0's final database as the frozen start |
 | `make check-b1-xor` | XORs every layer below mcon of B1's final GDS against A0's with `scripts/check_base_layers.py` into `build/b1/xor.rpt`, after building both final databases (see [eco/README.rst](eco/README.rst)) |
 | `make check-random-start` | every run of the bench in Verilator with all registers and memories started from random values, on seeds 3 and 4 (`RANDOM_START_SEEDS`), in `build/checks/random_start/`; about 1 min to build and 20 s to run |
-| `make check-rdc` | the structural reset-domain crossing check of the RTL in `build/checks/rdc/`: every path from a register that a reset pin asserts asynchronously to a synchronous input of a register that the pin does not clear, or to an SRAM macro input, other than into the first stage of a two-flop synchronizer, less the destinations waived with their reasons in `scripts/rdc_waivers.txt`. `rdc.rpt` lists each crossing with one path; about 3 s |
+| `make check-rdc` | the structural reset-domain crossing check of the RTL in `build/checks/rdc/` (part of `make ci`): every path from a register that a reset pin asserts asynchronously to a synchronous input of a register that the pin does not clear, or to an SRAM macro input, other than into the first stage of a two-flop synchronizer, less the destinations waived with their reasons in `scripts/rdc_waivers.txt`. `rdc.rpt` lists each crossing with one path; about 3 s |
 | `make check-base-layers-test` | runs the base-layer check on three small layouts in `build/checks/base_layers/`, which must pass on a met1 change and fail on a moved li1 shape |
 
 The routing-layer target (met1 to met4 for signals) is measured by the sign-off tool's `routing`
