@@ -88,3 +88,8 @@ set_false_path -hold -from [get_clocks clk_rtr] -to [get_clocks clk_core]
 # bounded to one functional core period and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_rtr_n}] 13.333
 set_false_path -hold -from [get_ports {rst_core_n rst_rtr_n}]
+
+# Give each reset pin an arrival at its own domain's clock, so that its
+# paths into the data inputs of the clocked synchronisers are timed.
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_rtr [get_ports rst_rtr_n]
