@@ -56,8 +56,8 @@ SYNTH_INPUTS := $(DESIGN) $(RTL) $(FLOW)/synth.tcl $(FLOW)/adder_map.v $(SRAM_LI
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/$(TOP).v $(FLOW)/kit.tcl $(FLOW)/floorplan.tcl $(SRAM_LIBS)
 PDN_INPUTS := $(BUILD_DIR)/floorplan/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/pdn.tcl
 PLACE_GLOBAL_INPUTS := $(BUILD_DIR)/pdn/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place_global.tcl $(FLOW)/spares.tcl \
-    $(FLOW)/scan_chains.tcl $(SDC_FUNC)
-PLACE_INPUTS := $(BUILD_DIR)/place_global/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/detour.tcl $(FLOW)/layout_image.py $(SDC_FUNC)
+    $(FLOW)/scan_chains.tcl $(SDC_FUNC) $(SRAM_LIBS)
+PLACE_INPUTS := $(BUILD_DIR)/place_global/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/place.tcl $(FLOW)/detour.tcl $(FLOW)/layout_image.py $(SDC_FUNC) $(SRAM_LIBS)
 CTS_INPUTS := $(BUILD_DIR)/place/$(TOP).odb $(FLOW)/cts.tcl $(SDC_FUNC) $(SRAM_LIBS)
 GRT_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/global_route.tcl $(FLOW)/sram_antenna.tcl $(FLOW)/layout_image.py $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_PARTS_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route_parts.tcl $(FLOW)/macro_crossings.tcl $(FLOW)/route_parts_retry.tcl $(FLOW)/drt_schedule.tcl $(FLOW)/sram_antenna.tcl $(SRAM_LIBS) $(SRAM_LEFS)
@@ -117,10 +117,11 @@ $(BUILD_DIR)/route_report/inputs.sha: $(ROUTE_REPORT_INPUTS) FORCE
 $(BUILD_DIR)/final/inputs.sha: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS),finish route,openroad -version; klayout -v)
 
-# Copy the SRAM views without their input slew limit
-$(BUILD_DIR)/kit/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
+# Copy the SRAM views without the input slew limit of their address and
+# mask pins, and with the view's default limit on every other input pin
+$(BUILD_DIR)/kit/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib scripts/sram_view_copy.py
 	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	python3 scripts/sram_view_copy.py $< $@
 
 # Copy the SRAM abstracts with a gate area on every input pin, which the
 # kit's abstracts lack

@@ -14,8 +14,10 @@ foreach master $kit_sram_masters {
 set kit_corner ss_100C_1v60
 set kit_cell_lib $kit_cells/lib/sky130_fd_sc_hd__$kit_corner.lib
 
-# The SRAMs have only a typical view, and its 0.04 ns input slew limit is
-# met by no cell. The flow reads copies without that limit (made by make).
+# The SRAMs have only a typical view. Its 0.04 ns input slew limit on the
+# address and mask pins is met by no cell, and the timer ignores its
+# default limit of 0.5 ns on the other pins. The flow reads copies without
+# the first and with the second on each pin (made by make).
 set kit_sram_libs {}
 foreach master $kit_sram_masters {
     lappend kit_sram_libs $::env(BUILD_DIR)/kit/${master}_TT_1p8V_25C.lib
