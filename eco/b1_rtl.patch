@@ -2,10 +2,10 @@ B1 RTL against A0: saturation clamp, lane capture flops, overflow flag, stepping
 Made with git diff against A0; make b1-rtl applies it with patch -p1.
 
 diff --git a/rtl/ferrol_mme.sv b/rtl/ferrol_mme.sv
-index 1d2dacf..ed7a264 100644
+index ea1f1c0..c37654a 100644
 --- a/rtl/ferrol_mme.sv
 +++ b/rtl/ferrol_mme.sv
-@@ -62,6 +62,7 @@ module ferrol_mme #(
+@@ -66,6 +66,7 @@ module ferrol_mme #(
      logic [4*LANES-1:0]     res_dest;
      logic [27*LANES-1:0]    res_op;
      logic [32*LANES-1:0]    res_st;
@@ -13,7 +13,7 @@ index 1d2dacf..ed7a264 100644
  
      // Unit results
      logic [26:0] vd;
-@@ -344,7 +345,8 @@ module ferrol_mme #(
+@@ -383,7 +384,8 @@ module ferrol_mme #(
          .res_valid (res_valid),
          .res_dest  (res_dest),
          .res_op    (res_op),
@@ -23,7 +23,7 @@ index 1d2dacf..ed7a264 100644
      );
  
      // Transforms, mechanical and saturation units
-@@ -462,6 +464,7 @@ module ferrol_mme #(
+@@ -504,6 +506,7 @@ module ferrol_mme #(
          .active_page      (active_page),
          .busy             (busy),
          .m15_done         (m15_done),
@@ -32,10 +32,10 @@ index 1d2dacf..ed7a264 100644
          .steps            (steps),
          .ctrl             (ctrl),
 diff --git a/rtl/mme_config.sv b/rtl/mme_config.sv
-index 44782aa..954736f 100644
+index f8ee390..9882f3f 100644
 --- a/rtl/mme_config.sv
 +++ b/rtl/mme_config.sv
-@@ -30,6 +30,7 @@ module mme_config #(
+@@ -31,6 +31,7 @@ module mme_config #(
      input  logic                 active_page,
      input  logic                 busy,
      input  logic                 m15_done,
@@ -43,7 +43,7 @@ index 44782aa..954736f 100644
      output logic [31:0]          status,
      output logic [31:0]          steps,
      output logic [31:0]          ctrl,
-@@ -469,17 +470,24 @@ module mme_config #(
+@@ -475,17 +476,24 @@ module mme_config #(
              steps_count <= steps_count + 1'b1;
      end
  

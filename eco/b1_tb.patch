@@ -3,7 +3,7 @@ and the clamp and flag runs inside the saturation run.
 Made with git diff against A0; make b1-rtl applies it with patch -p1.
 
 diff --git a/tb/ferrol_mme_tb.sv b/tb/ferrol_mme_tb.sv
-index 13e7982..986faea 100644
+index ab0ed5c..7c76fc7 100644
 --- a/tb/ferrol_mme_tb.sv
 +++ b/tb/ferrol_mme_tb.sv
 @@ -44,11 +44,12 @@ module ferrol_mme_tb;
@@ -20,7 +20,7 @@ index 13e7982..986faea 100644
    localparam logic [31:0] STATUS_BUSY = 32'h20;
  
    // Load files
-@@ -186,6 +187,7 @@ module ferrol_mme_tb;
+@@ -194,6 +195,7 @@ module ferrol_mme_tb;
    // Vectors of the case
    logic [80:0] flits [MAX_FLITS];
    logic [80:0] expected [MAX_FLITS];
@@ -28,7 +28,7 @@ index 13e7982..986faea 100644
    logic [32:0] readback [256];
    logic [32:0] events [MAX_EVENTS];
    logic [32:0] count_line [1];
-@@ -252,11 +254,16 @@ module ferrol_mme_tb;
+@@ -260,11 +262,16 @@ module ferrol_mme_tb;
      $readmemh({case_path, ".flits.hex"}, flits);
      $readmemh({case_path, ".expect.hex"}, expected);
      $readmemh({case_path, ".readback.hex"}, readback);
@@ -45,7 +45,7 @@ index 13e7982..986faea 100644
      end
      if (flit_count < MAX_FLITS && (!flits[flit_count][80] || !expected[flit_count][80]))
        fatal($sformatf("%s has more flits than its count of %0d", case_path, flit_count));
-@@ -315,6 +322,7 @@ module ferrol_mme_tb;
+@@ -323,6 +330,7 @@ module ferrol_mme_tb;
    bit rtr_gaps = 1'b0;
    logic [31:0] gap_random = 32'h1234_5679;
    bit run_expected = 1'b0;
@@ -53,7 +53,7 @@ index 13e7982..986faea 100644
    logic [31:0] data_words [7];
    logic [31:0] reg_written [8] = '{default: 32'h0};
  
-@@ -352,6 +360,8 @@ module ferrol_mme_tb;
+@@ -360,6 +368,8 @@ module ferrol_mme_tb;
        rtr_put(data_words[n]);
        if (target == TARGET_REGS && address + 16'(n) == REG_CTRL && data_words[n][0])
          run_expected = 1'b1;
@@ -62,7 +62,7 @@ index 13e7982..986faea 100644
      end
    endtask
  
-@@ -845,6 +855,7 @@ module ferrol_mme_tb;
+@@ -877,6 +887,7 @@ module ferrol_mme_tb;
      #1;
      rst_core_n = 1'b0;
      run_expected = 1'b0;
@@ -70,7 +70,7 @@ index 13e7982..986faea 100644
      reg_written = '{default: 32'h0};
      in_count = 0;
      out_count = 0;
-@@ -865,6 +876,7 @@ module ferrol_mme_tb;
+@@ -897,6 +908,7 @@ module ferrol_mme_tb;
      #1;
      rst_core_n = 1'b0;
      run_expected = 1'b0;
@@ -78,7 +78,7 @@ index 13e7982..986faea 100644
      reg_written = '{default: 32'h0};
      in_count = 0;
      out_count = 0;
-@@ -978,9 +990,10 @@ module ferrol_mme_tb;
+@@ -1010,9 +1022,10 @@ module ferrol_mme_tb;
          pending = 1'b0;
        end
      end
@@ -90,7 +90,7 @@ index 13e7982..986faea 100644
      check_value("PAGE after the case", packet[2], 32'h0);
      check_value("KIND after the case", packet[3], reg_written[REG_KIND] & 32'hFFFF);
      check_value("SATSEL0 after the case", packet[4], reg_written[REG_SATSEL0]);
-@@ -1106,6 +1119,11 @@ module ferrol_mme_tb;
+@@ -1138,6 +1151,11 @@ module ferrol_mme_tb;
    logic [31:0] model_words [16];
    logic [79:0] model_flit;
    longint model_te_new;
@@ -102,7 +102,7 @@ index 13e7982..986faea 100644
  
    // Work out one machine step from the shadow memories and the registers written
    function automatic void model_step(input logic [79:0] flit, input bit page);
-@@ -1179,6 +1197,7 @@ module ferrol_mme_tb;
+@@ -1211,6 +1229,7 @@ module ferrol_mme_tb;
      op_result = '{default: 0};
      st_result = '{default: 0};
      delivered = '{default: 1'b0};
@@ -110,7 +110,7 @@ index 13e7982..986faea 100644
      for (int slot = 0; slot < 16; slot++) begin
        for (int lane = 0; lane < lanes; lane++) begin
          word = known_word(4'(1 + lane), {7'h00, page, machine, 4'(slot)});
-@@ -1192,8 +1211,12 @@ module ferrol_mme_tb;
+@@ -1224,8 +1243,12 @@ module ferrol_mme_tb;
          else
            base = 0;
          accumulators[lane][word[8]] = sat(base + value, 48);
@@ -123,7 +123,7 @@ index 13e7982..986faea 100644
            st_result[word[3:0]] = sat(rnd(accumulators[lane][word[8]], 8), 32);
            delivered[word[3:0]] = 1'b1;
          end
-@@ -1216,7 +1239,7 @@ module ferrol_mme_tb;
+@@ -1248,7 +1271,7 @@ module ferrol_mme_tb;
      squared = shortop_of(op_result[7]) * shortop_of(op_result[7]) +
                shortop_of(op_result[8]) * shortop_of(op_result[8]);
      segment = squared >>> 25;
@@ -132,7 +132,7 @@ index 13e7982..986faea 100644
      if (segment > 31)
        segment = 31;
      word = known_word(TARGET_SATCURVE, 16'({satsel[2:0], 5'(segment)}));
-@@ -1256,6 +1279,7 @@ module ferrol_mme_tb;
+@@ -1288,6 +1311,7 @@ module ferrol_mme_tb;
    endfunction
  
    logic [31:0] block [16];
@@ -140,7 +140,7 @@ index 13e7982..986faea 100644
  
    task automatic rtr_write_block(input logic [3:0] target, input logic [15:0] address, input int count);
      for (int first = 0; first < count; first += 7) begin
-@@ -1295,8 +1319,10 @@ module ferrol_mme_tb;
+@@ -1327,8 +1351,10 @@ module ferrol_mme_tb;
      localparam int MACHINES = 4;
      logic [79:0] flit;
      int first;
@@ -151,7 +151,7 @@ index 13e7982..986faea 100644
  
      // Make the machines synchronous, with curve 0 and saturation on
      rtr_write_reg(REG_KIND, reg_written[REG_KIND] & 32'hFFF0);
-@@ -1349,6 +1375,7 @@ module ferrol_mme_tb;
+@@ -1381,6 +1407,7 @@ module ferrol_mme_tb;
  
        // Work out the step
        model_step(flit, 1'b1);
@@ -159,7 +159,7 @@ index 13e7982..986faea 100644
        flits[first + machine] = {1'b0, flit};
        expected[first + machine] = {1'b0, model_flit};
        $display("  machine %0d: voltages %s, injection %s, omega %08h", machine, flit_text(flit),
-@@ -1361,13 +1388,201 @@ module ferrol_mme_tb;
+@@ -1393,13 +1420,201 @@ module ferrol_mme_tb;
      request_page_switch(first);
      offer_flits(first, first + MACHINES, 1'b0);
      wait_injections(first + MACHINES);
@@ -362,7 +362,7 @@ index 13e7982..986faea 100644
    // Runs
    task automatic run_model_case(input string name, input bit measure);
      read_case(name, 1'b1, 1'b0);
-@@ -1382,7 +1597,8 @@ module ferrol_mme_tb;
+@@ -1414,7 +1629,8 @@ module ferrol_mme_tb;
        for (int step = 1; step <= step_count; step++) begin
          rtr_take_monitor($sformatf("machine 15 of step %0d", step - 1));
          check_value($sformatf("STATUS in the monitor packet of step %0d", step - 1), monitor_status,
@@ -372,7 +372,7 @@ index 13e7982..986faea 100644
          check_value($sformatf("STEPS in the monitor packet of step %0d", step - 1), monitor_steps, 32'(step));
          check_value($sformatf("CTRL in the monitor packet of step %0d", step - 1), monitor_ctrl, 32'h3);
        end
-@@ -1951,6 +2167,8 @@ module ferrol_mme_tb;
+@@ -2477,6 +2693,8 @@ module ferrol_mme_tb;
        "saturation": begin
          run_model_case("saturation", 1'b0);
          run_directed();
