@@ -13,7 +13,11 @@ left as it is:
 * 99: ``u_sequencer.recent_left[8]`` stuck at 0 (Yosys's ``$aldff``, pin Q,
   bit 2 of 6: bit 2 of the second place in the list of recent starts).
 
-The numbers are those of the tool's draw, the same in every run below.
+The numbers are those of the tool's draw, the same in every run below. The
+reset change of commit 0662cf8 added mutation points, and the draw of that
+commit numbers the ``fetch_valid`` mutant 27. It still survives there (the
+mutants check passed with it as its one survivor, in a CI run of a clean
+clone).
 
 How the tool sees a lost reset
 ------------------------------

@@ -250,6 +250,7 @@ row 32, where both had 219.
 .. image:: images/r104-markers-part9.png
 
 Part 10 ended with 187 markers after row 36 (r95: 197). Part 11 (rows 37 to
-39) started at 12:43 UTC and was still running when this record was written. The parts go on to the schedule's last row or to no
-marker, and ``make route`` (the route stage: the macro nets' cure, antenna
-repair and routing again) follows; neither has run.
+39) started at 12:43 UTC and was still running when the session that ran it
+ended. The machine was then replaced again, and r104's build was lost with
+it, so neither the last parts nor ``make route`` ran on r103's global route.
+The RTL has since changed (r109 and r110).

@@ -97,6 +97,19 @@ passes on the same database (r102), the repair reached -0.639 ns with 2,772 cell
 buffers, on a path whose capture clock arrives 0.452 ns before its launch clock; legalized and routed
 globally again, the same database fell back to -3.583 ns with 2,358 overflow.
 
+**The reset change (r109 and r110).** Since commit 0662cf8 a core reset stops the router port at
+once, and no reset's asynchronous assertion reaches a register or SRAM word that it does not clear
+(the bench's `core_reset` run and `make check-rdc`; the interface and the specification give the
+behaviour). Since 874ca76 the flow holds the SRAM pins other than address and mask to their view's
+0.5 ns, which sign-off judges since 6e916f6. No layout of the RTL before the change remains (r104's
+build was lost with the machine). r110 took the change from an empty build to global route
+([runs/r109-r110-reset-change.rst](runs/r109-r110-reset-change.rst)): 98,410 cells, setup +0.065 ns
+and hold +0.046 ns after the tree, clk_core local skew 0.470 ns after the tree (over the 0.40 ns
+budget; 0.378 ns in r103), global-route overflow 1,226 first and 1,610 after repair, setup -0.073 ns
+and hold -0.105 ns at global route, every SRAM pin other than address and mask within 0.5 ns on
+placement estimates, and both B1 changes fitting the spare groups. Its detailed route was running
+when this was written, and no sign-off has run on the changed RTL's layout.
+
 **On a new machine (r103 to r108).** `make grt` from an empty build (r103,
 [runs/r103-r104-new-machine.rst](runs/r103-r104-new-machine.rst)) gave r94's figures up to the clock
 tree (setup +0.024 ns, hold +0.048 ns, clk_core local skew 0.378 ns, both B1 changes fitting
@@ -251,6 +264,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns); sign-off on r88's route after row 27, before the route ECO: -0.675 ns at ss_100C_1v60, -0.277 ns at ff_n40C_1v95, on scan inputs fed by spare flops (r92). r94: +0.048 ns after the tree, +0.003 ns at global route. r103: +0.048 ns after the tree, -0.004 ns at global route (miss) | r12, r70, r88, r92, r94, r103 |
 | router clock | 50 MHz, 0.60 ns setup uncertainty | met at sign-off in r11: worst clk_rtr endpoint setup +7.290 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95 (the tool's `sta.tsv`); port skew 0.404 ns in r12 | r11, r12 |
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
+| slew, capacitance and fanout | the kit's limits at every corner; the SRAM address and mask pins at the SDC's 0.75 ns, every other SRAM pin at its view's 0.5 ns | r12 sign-off: 43,156 pins over the slew limit at ss_100C_1v60 (miss). r110 at global route, placement estimates: all 333 SRAM input pins other than address and mask within 0.5 ns (worst 0.499 ns); 110 over, worst 0.745 ns, in r109, before the flow held them to 0.5 ns; not yet judged by sign-off on a layout of the current flow | r12, r109, r110 |
 | machine rate | a machine every 96/LANES cycles, rounded up: 16 at LANES = 6, 14 at LANES = 7 | 16 cycles at LANES = 6, the shipped design (the bench takes every flit at full rate exactly 16 cycles after the last). LANES = 7 keeps the same 16-cycle start rhythm and misses the 14 cycles that 96/7 rounded up asks for (miss by design, not built) | r12 sign-off `bench` |
 | sixteen machines per step | at most 300 cycles | 283 cycles (`FIGURE step_cycles`) | r12 sign-off `bench` |
 | injection latency | at most 44 cycles | 43 cycles | r12 sign-off `bench` |
@@ -265,9 +279,9 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each (r12, met4 straps at 27.14 um). Current grid (met4 at 108.56 um): not yet measured by sign-off; OpenROAD's estimate 0.86% on VDD and 1.06% on VSS at 511 mW (r67) | r12, r67 |
-| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss). r40, with the west strip widened: 0.542 ns on clk_core (358 pairs over, miss) and 0.068 ns on clk_rtr. r42: 0.377 ns on clk_core and 0.014 ns on clk_rtr. r51: 0.352 ns on clk_core and 0.052 ns on clk_rtr. r70: 0.346 ns on clk_core and 0.052 ns on clk_rtr. r88, the flow as it stands: 0.376 ns on clk_core and 0.037 ns on clk_rtr on the tree stage's estimate; on the extraction of r88's route after row 15 (r89): 1.240 ns on clk_core (1,984 pairs over, miss) and 0.112 ns on clk_rtr; sign-off's port skew on r88's route after row 27: 0.611 ns against 0.5 ns (r92, miss). r94 (the flow as landed): 0.378 ns on clk_core and 0.050 ns on clk_rtr on the tree stage's estimate r101, on the extraction of r95's route (r98's copy of part 7, 83 markers): clk_core 1.878 ns (miss), clk_rtr 0.135 ns. | r12, r20, r24, r34, r40, r42, r51, r70, r88, r89, r92, r94, `scripts/check_skew.tcl`, r101 |
-| B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups). r34 global-route database (after repair): both fit (clamp 34 cells in 7 groups, flag 35 cells in 27 groups). r40: the flag did not fit (one buffer 87 um from the tie whose output it takes over). r42: both fit (clamp 34 cells in 6 groups, flag 35 cells in 25 groups). r46 and r49: the flag did not fit (its last buffer 109 and 89 um from the tie), until the mapping ranked groups by the cell taken; with it, r51: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r70: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r88: both fit (clamp 32 cells in 6 groups, flag 35 cells in 26 groups); r94: both fit (clamp 30 cells in 9 groups, flag 35 cells in 30 groups); not yet measured on a routed database | r11, rB1, r22, r34, r40, r42, r51, r70, r88, r94, `eco/b1_rehearsal.tcl` |
-| B1 bench | every run passes on B1's RTL | 16 of 16 items (`make b1-bench`); the same bench fails on A0's RTL in 4 runs | rB1 |
+| clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss). r40, with the west strip widened: 0.542 ns on clk_core (358 pairs over, miss) and 0.068 ns on clk_rtr. r42: 0.377 ns on clk_core and 0.014 ns on clk_rtr. r51: 0.352 ns on clk_core and 0.052 ns on clk_rtr. r70: 0.346 ns on clk_core and 0.052 ns on clk_rtr. r88, the flow as it stands: 0.376 ns on clk_core and 0.037 ns on clk_rtr on the tree stage's estimate; on the extraction of r88's route after row 15 (r89): 1.240 ns on clk_core (1,984 pairs over, miss) and 0.112 ns on clk_rtr; sign-off's port skew on r88's route after row 27: 0.611 ns against 0.5 ns (r92, miss). r94 (the flow as landed): 0.378 ns on clk_core and 0.050 ns on clk_rtr on the tree stage's estimate r101, on the extraction of r95's route (r98's copy of part 7, 83 markers): clk_core 1.878 ns (miss), clk_rtr 0.135 ns. r110 (the reset change), on the tree stage's estimate: 0.470 ns on clk_core (22 of 18,320 pairs over, miss) and 0.048 ns on clk_rtr. | r12, r20, r24, r34, r40, r42, r51, r70, r88, r89, r92, r94, `scripts/check_skew.tcl`, r101, r110 |
+| B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups). r34 global-route database (after repair): both fit (clamp 34 cells in 7 groups, flag 35 cells in 27 groups). r40: the flag did not fit (one buffer 87 um from the tie whose output it takes over). r42: both fit (clamp 34 cells in 6 groups, flag 35 cells in 25 groups). r46 and r49: the flag did not fit (its last buffer 109 and 89 um from the tie), until the mapping ranked groups by the cell taken; with it, r51: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r70: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r88: both fit (clamp 32 cells in 6 groups, flag 35 cells in 26 groups); r94: both fit (clamp 30 cells in 9 groups, flag 35 cells in 30 groups); r110 (the reset change): both fit (clamp 32 cells in 7 groups, flag 35 cells in 26 groups); not yet measured on a routed database | r11, rB1, r22, r34, r40, r42, r51, r70, r88, r94, r110, `eco/b1_rehearsal.tcl` |
+| B1 bench | every run passes on B1's RTL | 16 of 16 items (`make b1-bench`); the same bench fails on A0's RTL in 4 runs. 16 of 16 items again with the reset change and the patches made again against it (`make b1-bench` at 57871e4, beside r110) | rB1, r110 |
 | B1 layout | metal-only, with no cell added or moved and the layers through li1 as in A0 | a trial ECO on r18's clock-tree database, up to the incremental global route, rewired 198 pins and added, removed or moved no cell. Its 35 logic checks match, and sign-off's `equiv` proved it equal to B1's synthesized RTL. It is not routed in detail, since no routed A0 database exists | r18 trial, [eco/README.rst](eco/README.rst) |
 | discrete time constants | within 1% of the continuous ones | worst 0.16% (field mode, 11.50 s) | model tests |
 | coverage | 90% of lines and branches | 99.9% of lines, 98.8% of branches | r12 sign-off `coverage` |
