@@ -275,6 +275,11 @@ check-random-start:
 check-layout: $(BUILD_DIR)/final/$(TOP).odb
 	$(OPENROAD) $(CURDIR)/scripts/check_layout.tcl
 
+# SRAM pin slew against the views' own limit on the final database, which
+# the sign-off's timer does not read
+check-sram-slew: $(BUILD_DIR)/final/$(TOP).odb
+	$(OPENROAD) $(CURDIR)/scripts/check_sram_slew.tcl
+
 # Local clock skew against the specification's budget, after the tree
 check-skew: $(BUILD_DIR)/cts/$(TOP).odb
 	$(OPENROAD) $(CURDIR)/scripts/check_skew.tcl

@@ -103,12 +103,19 @@ once, and no reset's asynchronous assertion reaches a register or SRAM word that
 behaviour). Since 874ca76 the flow holds the SRAM pins other than address and mask to their view's
 0.5 ns, which sign-off judges since 6e916f6. No layout of the RTL before the change remains (r104's
 build was lost with the machine). r110 took the change from an empty build to global route
-([runs/r109-r110-reset-change.rst](runs/r109-r110-reset-change.rst)): 98,410 cells, setup +0.065 ns
+([runs/r109-r110-reset-change.rst](runs/r109-r110-reset-change.rst), with r111): 98,410 cells, setup +0.065 ns
 and hold +0.046 ns after the tree, clk_core local skew 0.470 ns after the tree (over the 0.40 ns
 budget; 0.378 ns in r103), global-route overflow 1,226 first and 1,610 after repair, setup -0.073 ns
 and hold -0.105 ns at global route, every SRAM pin other than address and mask within 0.5 ns on
-placement estimates, and both B1 changes fitting the spare groups. Its detailed route was running
-when this was written, and no sign-off has run on the changed RTL's layout.
+placement estimates, and both B1 changes fitting the spare groups. Its detailed route had 9,745
+router markers after part 0 (row 6; r104: 9,157) and 4,248 after row 10, and was still running when
+this was written. The tool's whole sign-off on part 0 taken through the finish stage (r111) passed
+crossings, equiv, structure, placement, grid, ir, bench, coverage, gatesim and rtl among others, and
+found clock slew and port skew met and no wire touching an SRAM's inner met1. It left setup
+(-4.665 ns), hold (-0.245 ns), slew, capacitance, antennas, routing and LVS shorts open on that
+unfinished route, and failed record, whose committed figures are r12's. Its timer holds the SRAM pins other than address and mask to the
+SDC's 0.75 ns, since it reads no library default, so `make check-sram-slew` judges them against
+0.5 ns in its place (259 of 333 over on r111's layout; see `signoff/pending`).
 
 **On a new machine (r103 to r108).** `make grt` from an empty build (r103,
 [runs/r103-r104-new-machine.rst](runs/r103-r104-new-machine.rst)) gave r94's figures up to the clock
@@ -355,6 +362,7 @@ Other targets:
 | `make signoff-b1` | `signoff run signoff/ferrol_mme_b1.toml` on B1's layout, with A0's final database as the frozen start |
 | `make check-b1-xor` | XORs every layer below mcon of B1's final GDS against A0's with `scripts/check_base_layers.py` into `build/b1/xor.rpt`, after building both final databases (see [eco/README.rst](eco/README.rst)) |
 | `make check-random-start` | every run of the bench in Verilator with all registers and memories started from random values, on seeds 3 and 4 (`RANDOM_START_SEEDS`), in `build/checks/random_start/`; about 1 min to build and 20 s to run |
+| `make check-sram-slew` | the slew at every SRAM input pin other than address and mask against its view's 0.5 ns, on the final database with the extracted ss_100C_1v60 parasitics; it stands in for sign-off's electrical check on those pins, whose timer holds them to the SDC's 0.75 ns (see `signoff/pending`) |
 | `make check-rdc` | the structural reset-domain crossing check of the RTL in `build/checks/rdc/` (part of `make ci`): every path from a register that a reset pin asserts asynchronously to a synchronous input of a register that the pin does not clear, or to an SRAM macro input, other than into the first stage of a two-flop synchronizer, less the destinations waived with their reasons in `scripts/rdc_waivers.txt`. `rdc.rpt` lists each crossing with one path; about 3 s |
 | `make check-base-layers-test` | runs the base-layer check on three small layouts in `build/checks/base_layers/`, which must pass on a met1 change and fail on a moved li1 shape |
 
