@@ -34,7 +34,7 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD_DIR)/kit/$(sram).lef)
 
 .PHONY: ci model-test vectors signoff-function $(addprefix signoff-function-,bench coverage mutants) signoff-early flow synth floorplan pdn place-global place cts grt route-parts route route-eco route-report finish check-floorplan check-floorplan-global clean-flow FORCE \
-    check-scan check-x check-rdc check-random-start check-layout check-adder-map check-skew check-skew-final check-base-layers-test checks views signoff eco-rehearsal \
+    check-scan check-x check-rdc check-random-start check-layout check-adder-map check-skew check-skew-final check-sram-slew check-sram-slew-b1 check-base-layers-test checks views signoff eco-rehearsal \
     check-views check-views-b1 check-views-lef check-views-gds check-views-netlists check-views-corners
 flow: place
 
@@ -276,8 +276,8 @@ check-layout: $(BUILD_DIR)/final/$(TOP).odb
 	$(OPENROAD) $(CURDIR)/scripts/check_layout.tcl
 
 # SRAM pin slew against the views' own limit on the final database, which
-# the sign-off's timer does not read
-check-sram-slew: $(BUILD_DIR)/final/$(TOP).odb
+# the sign-off's timer does not read (check-sram-slew-b1, with B1, judges B1's)
+check-sram-slew: $(BUILD_DIR)/final/$(TOP).odb $(SRAM_LIBS)
 	$(OPENROAD) $(CURDIR)/scripts/check_sram_slew.tcl
 
 # Local clock skew against the specification's budget, after the tree
@@ -315,7 +315,7 @@ check-base-layers-test:
 # Run every own check, even after one fails
 checks: $(BUILD_DIR)/final/$(TOP).odb
 	@failed=""; \
-	for check in check-floorplan check-x check-random-start check-scan check-layout check-adder-map check-skew check-skew-final check-base-layers-test; do \
+	for check in check-floorplan check-x check-random-start check-scan check-layout check-sram-slew check-adder-map check-skew check-skew-final check-base-layers-test; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
@@ -388,7 +388,7 @@ check-views-sdc-%:
 # its own, so that a B1 build that fails still leaves A0's verdict.
 # SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
 signoff: finish route-report
-	rm -rf $(BUILD_DIR)/signoff/full $(BUILD_DIR)/signoff/b1.log
+	rm -rf $(BUILD_DIR)/signoff/full $(BUILD_DIR)/signoff/b1.log $(BUILD_DIR)/signoff/b1-checks.log
 	@mkdir -p $(BUILD_DIR)/signoff
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff/full.log || status=$$?; \
@@ -403,6 +403,9 @@ signoff: finish route-report
 	if [ $$views -ne 0 ]; then echo "signoff: hand-off views FAIL"; else echo "signoff: hand-off views pass"; fi; \
 	if [ -f $(BUILD_DIR)/signoff/b1.log ]; then echo "signoff: B1 $$(tail -n 1 $(BUILD_DIR)/signoff/b1.log) (exit $$b1)"; \
 	else echo "signoff: B1 not judged, since its layout or netlist was not built (exit $$b1)"; fi; \
+	if [ ! -f $(BUILD_DIR)/signoff/b1-checks.log ]; then echo "signoff: B1 own checks not run"; \
+	elif grep -q '^check_sram_slew: pass$$' $(BUILD_DIR)/signoff/b1-checks.log; then echo "signoff: B1 own checks pass"; \
+	else echo "signoff: B1 own checks FAIL"; fi; \
 	[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$views -eq 0 ] && [ $$b1 -eq 0 ]
 
 # B1: a copy of the tree with the patches of eco/ applied, its vectors and
@@ -491,12 +494,25 @@ views-b1: $(B1_DIR)/final/$(TOP).odb $(B1_DIR)/synth/$(TOP).v $(B1_SRAM_LIBS)
 	    BUILD_DIR=$(B1_DIR) VIEWS_SESSION=$$session $(OPENROAD) -log $(B1_DIR)/views/logs/$$session.log $(FLOW)/views.tcl || exit 1; \
 	done
 
-# B1's sign-off: its layout against A0's final database, its synthesized
-# RTL, and its bench with B1's vectors
+# The SRAM pin slew of B1's final database against the views' own limit,
+# as check-sram-slew judges A0's
+check-sram-slew-b1: $(B1_DIR)/final/$(TOP).odb $(B1_SRAM_LIBS)
+	BUILD_DIR=$(B1_DIR) $(OPENROAD) $(CURDIR)/scripts/check_sram_slew.tcl
+
+# B1's sign-off: the tool's run on its layout against A0's final database,
+# its synthesized RTL and its bench with B1's vectors, and then the stand-in
+# for the tool's electrical check on the SRAM pins. Both verdict lines are
+# repeated at the end, and either failure fails.
 signoff-b1: b1-finish b1-synth b1-vectors
-	rm -rf $(BUILD_DIR)/signoff/b1
+	rm -rf $(BUILD_DIR)/signoff/b1 $(BUILD_DIR)/signoff/b1-checks.log
 	@mkdir -p $(BUILD_DIR)/signoff
-	signoff run signoff/$(TOP)_b1.toml --out $(BUILD_DIR)/signoff/b1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff/b1.log
+	@status=0; \
+	signoff run signoff/$(TOP)_b1.toml --out $(BUILD_DIR)/signoff/b1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff/b1.log || status=$$?; \
+	checks=0; \
+	$(MAKE) --no-print-directory check-sram-slew-b1 2>&1 | tee $(BUILD_DIR)/signoff/b1-checks.log || checks=1; \
+	echo "signoff-b1: $$(tail -n 1 $(BUILD_DIR)/signoff/b1.log) (exit $$status)"; \
+	if [ $$checks -ne 0 ]; then echo "signoff-b1: own checks FAIL"; else echo "signoff-b1: own checks pass"; fi; \
+	[ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 # Compare the layers through li1 of B1's final GDS with A0's
 check-b1-xor: $(BUILD_DIR)/final/$(TOP).odb $(B1_DIR)/final/$(TOP).odb

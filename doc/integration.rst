@@ -609,7 +609,9 @@ B1's layout is judged against A0 by three targets:
        ``make b1-route`` runs it after the ECO.
    * - ``make signoff-b1``
      - B1's sign-off, whose frozen check keeps A0's cells, fill, ports, pins,
-       pin order and outline and holds li1, via4 and met5
+       pin order and outline and holds li1, via4 and met5, followed by
+       ``make check-sram-slew-b1``, the slew at B1's SRAM pins other than
+       address and mask against the views' 0.5 ns
    * - ``make check-b1-xor``
      - The layers below mcon of B1's final GDS are XORed with A0's
        (``scripts/check_base_layers.py``, report ``build/b1/xor.rpt``), and

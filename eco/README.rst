@@ -441,8 +441,9 @@ allowances and inserted scan, and reads B1's tree, netlist and final layout.
 Its frozen table starts from A0's final database and keeps the cells and
 fill (``base_layers``, ``placement``), the ports, pins, pin order and
 outline. It also holds li1, via4 and met5, since B1 may change only mcon,
-met1 to met4 and the vias between them. ``make signoff-b1`` runs it, and
-``make signoff`` runs it after A0's run and the own checks.
+met1 to met4 and the vias between them. ``make signoff-b1`` runs it and
+then ``make check-sram-slew-b1`` on B1's final database, and fails if either
+fails; ``make signoff`` runs it after A0's run and the own checks.
 
 Trial on the clock-tree database of run r18
 -------------------------------------------

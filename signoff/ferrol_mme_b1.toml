@@ -64,20 +64,20 @@ reason = "Level flags of the inbound flush handshake, each through a two-flop sy
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "Asserted at once and released through the core reset synchronizer"
+reason = "Asserted at once and released through a reset synchronizer in each domain, and also asserted and released at clock edges by a two-flop synchronizer in the core domain for the SRAM port-0 selects and STATUS.router_reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_rtr_n"]
 modes = ["func"]
-reason = "Asserted at once and released through one synchronizer in the router domain and another in the core domain"
+reason = "Asserted at once and released through a reset synchronizer in the router domain, and asserted and released at clock edges by a two-flop synchronizer in the core domain"
 
 # Reset pins in scan shift
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
-reason = "test_mode hands the pin straight to the core flops, and the tester holds it inactive while shifting"
+reason = "test_mode hands the pin straight to the core flops and to the router flops that the core reset clears, and the tester holds it inactive while shifting"
 
 [[crossing]]
 scheme = "other"
@@ -103,11 +103,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops are swapped for scan flops and stitched after global placement, and function holds scan_en and test_mode at 0"
 
-# SRAM inputs: the typical view limits input slew to 0.04 ns, which no
-# cell of the kit drives, so they are held to the SDC's 0.75 ns
+# SRAM address and mask inputs: the typical view limits their input slew
+# to 0.04 ns, which no cell of the kit drives, so they are held to the
+# SDC's 0.75 ns. Every other SRAM pin keeps its view's 0.5 ns.
 [[timing.macro_pin]]
-name = ["*.u_macro/*"]
-reason = "The SRAM view's 0.04 ns input slew limit is below what any kit cell drives; the SDC's 0.75 ns limit applies"
+name = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
+reason = "The SRAM view gives addr0, wmask0 and addr1 a 0.04 ns input slew limit, below what any kit cell drives; the SDC's 0.75 ns limit applies to them"
 
 # Scan ports, stitched in layout: half of the shift period for the tester
 [[timing.port]]

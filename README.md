@@ -115,7 +115,8 @@ found clock slew and port skew met and no wire touching an SRAM's inner met1. It
 (-4.665 ns), hold (-0.245 ns), slew, capacitance, antennas, routing and LVS shorts open on that
 unfinished route, and failed record, whose committed figures are r12's. Its timer holds the SRAM pins other than address and mask to the
 SDC's 0.75 ns, since it reads no library default, so `make check-sram-slew` judges them against
-0.5 ns in its place (259 of 333 over on r111's layout; see `signoff/pending`).
+0.5 ns in its place (259 of 333 over on r111's layout; see `signoff/pending`); `make signoff` runs it
+on A0's final database in `make checks` and on B1's in `make signoff-b1`.
 
 **On a new machine (r103 to r108).** `make grt` from an empty build (r103,
 [runs/r103-r104-new-machine.rst](runs/r103-r104-new-machine.rst)) gave r94's figures up to the clock
@@ -329,8 +330,8 @@ The full sign-off is:
 It builds the block from the RTL to GDS, writes the route report, runs
 `signoff run signoff/ferrol_mme.toml` in full on the final database and GDS, and then the own
 checks (`make checks`) and the hand-off views with their checks (`make views check-views`). It then builds B1's layout and netlist and runs
-`signoff run signoff/ferrol_mme_b1.toml` (`make signoff-b1`). It fails if any of the four fails,
-and A0's and B1's verdict lines are repeated at the end. Because the finish stage reads the route
+`signoff run signoff/ferrol_mme_b1.toml` with `make check-sram-slew-b1` on B1's layout (`make signoff-b1`). It fails if any of these fails,
+and A0's and B1's verdict lines and own-check results are repeated at the end. Because the finish stage reads the route
 ECO's database, `make signoff` stops at `make route-eco` while the block still misses timing or the
 router leaves markers. B1's run has not been made yet.
 In run r12 it took about 2 h 25 min after synthesis, 72 minutes of it in detailed routing and 37 in the tool's run, with other jobs on the machine. `SIGNOFF_JOBS` (default
@@ -349,7 +350,7 @@ Other targets:
 | `make route-report` | antennas, router markers, unrouted nets, and timing on extracted parasitics of the routed database, in `build/route_report/` |
 | `make check-floorplan` | the floorplan and scan check on the legalized database, with utilization from the global placement |
 | `make check-floorplan-global`, `signoff-early` | the floorplan and scan check, and `signoff run --early`, on the global placement, as CI runs them |
-| `make checks` | every own check: `check-floorplan`, `check-x` (four-state simulation, no control output unknown after reset), `check-random-start`, `check-scan` (a shift through every chain of the final netlist), `check-layout` (utilization of the L at global placement with the final figure beside it, spare area and reach, pin edges, spare flops on chains), `check-adder-map`, `check-skew` (local clock skew of register pairs on the clock-tree database against the specification's budget) and `check-base-layers-test` |
+| `make checks` | every own check: `check-floorplan`, `check-x` (four-state simulation, no control output unknown after reset), `check-random-start`, `check-scan` (a shift through every chain of the final netlist), `check-layout` (utilization of the L at global placement with the final figure beside it, spare area and reach, pin edges, spare flops on chains), `check-sram-slew`, `check-adder-map`, `check-skew` (local clock skew of register pairs on the clock-tree database against the specification's budget), `check-skew-final` (the same on the final database with its ss_100C_1v60 extraction) and `check-base-layers-test`; it runs each and fails if any fails |
 | `make views` | hand-off views in `build/views/`: GDS, abstract LEF with the notch free, final and synthesized netlists, SPEF and Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and SDC for each mode, each corner in an OpenROAD session of its own |
 | `make check-views`, `check-views-b1` | reads every view of `build/views` (or `build/b1/views`) as its reader does: the abstract in OpenROAD beside a stand-in for the router, the GDS in KLayout, the netlists in Yosys, the Liberty models in OpenSTA and Yosys, and the SPEF and SDC in OpenSTA on the final netlist (see the integration notes, Hand-off views); about 2.5 min |
 | `make eco-rehearsal` | maps both B1 changes onto spare cells of the routed database, `build/eco/b1_rehearsal.rpt` (see [eco/README.rst](eco/README.rst)) |
@@ -359,10 +360,10 @@ Other targets:
 | `make b1-check` | the check alone: the patched registers evaluated through the cells of B1's database against the B1 functions, and every cell and port compared with A0 |
 | `make b1-finish`, `views-b1` | B1's fill, netlist, SPEF and GDS in `build/b1/final/`, and its hand-off views in `build/b1/views/`, from the same scripts as A0's |
 | `make b1-synth` | B1's RTL synthesized with the flow's script, `build/b1/synth/ferrol_mme.v`, for the equivalence check |
-| `make signoff-b1` | `signoff run signoff/ferrol_mme_b1.toml` on B1's layout, with A0's final database as the frozen start |
+| `make signoff-b1` | `signoff run signoff/ferrol_mme_b1.toml` on B1's layout, with A0's final database as the frozen start, and then `make check-sram-slew-b1`; it fails if either fails, and repeats both verdicts |
 | `make check-b1-xor` | XORs every layer below mcon of B1's final GDS against A0's with `scripts/check_base_layers.py` into `build/b1/xor.rpt`, after building both final databases (see [eco/README.rst](eco/README.rst)) |
 | `make check-random-start` | every run of the bench in Verilator with all registers and memories started from random values, on seeds 3 and 4 (`RANDOM_START_SEEDS`), in `build/checks/random_start/`; about 1 min to build and 20 s to run |
-| `make check-sram-slew` | the slew at every SRAM input pin other than address and mask against its view's 0.5 ns, on the final database with the extracted ss_100C_1v60 parasitics; it stands in for sign-off's electrical check on those pins, whose timer holds them to the SDC's 0.75 ns (see `signoff/pending`) |
+| `make check-sram-slew`, `check-sram-slew-b1` | the slew at every SRAM input pin other than address and mask against its view's 0.5 ns, on A0's (or B1's) final database with the extracted ss_100C_1v60 parasitics; it stands in for sign-off's electrical check on those pins, whose timer holds them to the SDC's 0.75 ns (see `signoff/pending`). `make checks` runs the first and `make signoff-b1` the second |
 | `make check-rdc` | the structural reset-domain crossing check of the RTL in `build/checks/rdc/` (part of `make ci`): every path from a register that a reset pin asserts asynchronously to a synchronous input of a register that the pin does not clear, or to an SRAM macro input, other than into the first stage of a two-flop synchronizer, less the destinations waived with their reasons in `scripts/rdc_waivers.txt`. `rdc.rpt` lists each crossing with one path; about 3 s |
 | `make check-base-layers-test` | runs the base-layer check on three small layouts in `build/checks/base_layers/`, which must pass on a met1 change and fail on a moved li1 shape |
 
