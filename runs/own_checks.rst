@@ -401,6 +401,18 @@ to rows in a copy of the settings it failed (``clk_core is not in the
 middle of the south edge``), and with the router span set to 100 um it
 failed on 34 router pins.
 
+``scripts/check_layout.tcl`` (``make check-layout``) judged ``clk_core``
+against the middle of the die's south edge in every arrangement, so it
+failed on the hub floorplan's own pin: in run r113 (``make signoff`` on
+r111's final database, below) it gave ``clk_core is not in the middle of
+the south edge`` for the pin at x = 1016.4 um, the middle of the hub, on a
+die 2736.08 um wide. It now places the pin as ``scripts/check_floorplan.tcl``
+does: in the hub arrangement, within a sixth of the hub's width of its
+middle. On r111's final database it passed (270 ports on their edges). On a
+copy of that database with ``clk_core`` moved 300 um east, to 1316.4 um,
+which the old test, 51.6 um from the die's middle, would have passed, it
+failed with ``clk_core is not in the middle of the hub's south edge``.
+
 Base layers
 -----------
 

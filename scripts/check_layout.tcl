@@ -234,7 +234,22 @@ if {$notch_x eq ""} {
     }
     set clock_core [pin_box [$block findBTerm clk_core]]
     set clock_router [pin_box [$block findBTerm clk_rtr]]
-    if {![llength $clock_core] || abs(([lindex $clock_core 0] + [lindex $clock_core 2]) / 2 - $die_width / 2) > 0.05 * $die_width} {
+    # In the hub arrangement the floorplan puts clk_core in the middle of
+    # the hub's south edge, as scripts/check_floorplan.tcl checks
+    if {![llength $clock_core]} {
+        lappend problems "clk_core has no pin"
+    } elseif {$floorplan_arrangement eq "hub"} {
+        set clock_x [expr {([lindex $clock_core 0] + [lindex $clock_core 2]) / 2}]
+        set hub [odb::dbStringProperty_find $block "region hub"]
+        if {$hub eq "NULL" || $hub eq ""} {
+            lappend problems "the database has no hub region to place clk_core against"
+        } else {
+            lassign [lindex [$hub getValue] 0] hub_x0 hub_y0 hub_x1 hub_y1
+            if {abs($clock_x - ($hub_x0 + $hub_x1) / 2) > ($hub_x1 - $hub_x0) / 6} {
+                lappend problems "clk_core is not in the middle of the hub's south edge"
+            }
+        }
+    } elseif {abs(([lindex $clock_core 0] + [lindex $clock_core 2]) / 2 - $die_width / 2) > 0.05 * $die_width} {
         lappend problems "clk_core is not in the middle of the south edge"
     }
     if {![llength $clock_router] || [lindex $clock_router 0] < 0.9 * $die_width} {
