@@ -1,0 +1,102 @@
+r112 and r113: the SRAM slew stand-in in the sign-off run
+=========================================================
+
+Both runs read r111's final database: part 0 of r110's detailed route (the
+reset change, 9,745 router markers, no antenna repair and no route ECO),
+taken through ``flow/finish.tcl`` in a clone of 853db44
+(``runs/r109-r110-reset-change.rst``). Neither built a new layout.
+
+r112: the sign-off tool's electrical check again
+------------------------------------------------
+
+``signoff run signoff/ferrol_mme.toml --only electrical`` (signoff 1.6d,
+two jobs, 414 s) on r111's layout. Its figures are r111's: 38,223 pins over
+the slew limit at ss_100C_1v60, 4,126 at tt_025C_1v80 and 404 at
+ff_n40C_1v95, and 404 pins over their capacitance limit at ss_100C_1v60. Its
+slew report still holds ``din0``, ``csb0``, ``web0``, ``csb1`` and the clock
+pins of the SRAMs to the SDC's 0.75 ns, not to the views' 0.5 ns::
+
+   u_coef[3].u_macro/din0[17]              0.750000    4.769991   -4.019991 (VIOLATED)
+   u_satcurve.u_macro/csb1                 0.750000    2.163212   -1.413212 (VIOLATED)
+
+The ``tool:`` row ``sram-pin-slew`` in ``signoff/pending`` therefore stays,
+and ``make check-sram-slew`` stays in its place.
+
+r113: make signoff with the stand-in, on r111's layout
+------------------------------------------------------
+
+Commit ec3ab56 puts ``check-sram-slew`` into ``make checks`` and adds
+``check-sram-slew-b1``, which ``make signoff-b1`` runs after the tool on
+B1's final database. r113 ran ``make signoff`` of ec3ab56 in a clone whose
+build folder held r111's final database, synthesis netlist and view copies,
+and r110's global-placement, placement and clock-tree databases. make's
+``-o`` option, given for those databases and the route report and passed to
+every sub-make through ``MAKE``, kept make from building them again, and
+``SIGNOFF_FLAGS="--only design"`` cut the tool's run to one check, so that
+the run took minutes. No B1 layout of the current flow exists, so B1's
+final folder held a copy of r111's A0 database. Three threads, two tool
+jobs.
+
+The run failed, and the own checks failed with the stand-in among them::
+
+   checks: FAIL check-layout check-sram-slew check-skew check-skew-final
+   signoff: SIGNOFF PARTIAL ferrol_mme (not signed off): 1 passed; not run: ...
+   signoff: own checks FAIL
+   signoff: hand-off views FAIL
+   signoff: B1 SIGNOFF FAIL ferrol_mme_b1 (not signed off): 0 passed; failed: design; ...
+   signoff: B1 own checks FAIL
+   make: *** [Makefile:393: signoff] Error 1
+
+The stand-in gave, on A0's database and on the copy in B1's folder::
+
+   check_sram_slew: 333 SRAM pins judged, 259 over 0.5 ns, worst 4.770 ns at u_coef[3].u_macro/din0[17]
+   check_sram_slew: FAIL
+
+B1's tool run failed its design check because the clone's ``build`` was not
+the folder that the run used (``BUILD=`` was set on the command line, and
+``signoff/ferrol_mme_b1.toml`` names ``build/b1/src/design.json``). Run
+again with ``build`` linked to that folder, ``make signoff-b1`` of 2d3fead
+passed the tool's design check and failed on the stand-in alone::
+
+   signoff-b1: SIGNOFF PARTIAL ferrol_mme_b1 (not signed off): 1 passed; not run: ...
+   signoff-b1: own checks FAIL
+   make: *** [Makefile:509: signoff-b1] Error 1
+
+The other own checks on r111's layout:
+
+* ``check-floorplan``, ``check-x``, ``check-random-start`` (24 runs),
+  ``check-scan`` (16 chains, 8,882 flops), ``check-adder-map`` and
+  ``check-base-layers-test`` passed.
+* ``check-skew`` failed on the clock-tree database as r110 found: clk_core
+  local skew 0.470 ns against 0.40 ns, 22 of 18,320 pairs over.
+* ``check-skew-final`` failed on the ss_100C_1v60 extraction of the final
+  database: clk_core local skew 1.201 ns, 1,620 of 18,576 pairs over, the
+  worst from ``u_coef[2].u_macro/clk0`` (falling edge) to
+  ``u_coef[2].rw_rdata[9]_reg``; among register pairs, -1.030 ns from
+  ``u_lane[2].acc_one[44]_reg`` to ``u_coef[4].rd_data[26]_reg``. clk_rtr
+  passed at 0.150 ns.
+* ``check-layout`` failed on its pin item: ``clk_core is not in the middle of
+  the south edge``. The pin lies at x = 1016.4 um, the middle of the hub's
+  south edge, where the hub floorplan puts it; the check still judged it
+  against the middle of the die. Commit 2d3fead mends the check
+  (``runs/own_checks.rst``, Floorplan check for the hub arrangement), which
+  then passed on this database.
+* ``check-views-lef`` failed: 47 shapes of the abstract (met1 26, met2 21)
+  lie in the notch under the stand-in for the router block, the first an
+  obstruction on met1 from (1637.99, 1403.96) to (1656.07, 1410.56) um in
+  the block's coordinates, across the notch's west edge at x = 1641.74 um.
+  The router draws wires into
+  the notch: on part 3 of r110's route (row 15) 23 wire shapes on two nets lie
+  there, 17 of them on ``net3372`` near x = 1770 um and 6 on the clock net
+  ``clknet_5_28_0_clk_core_regs`` (counted with an OpenROAD Python script
+  over the wires' shapes, not committed). The floorplan's L-shaped die keeps
+  cells out of the notch, but no routing obstruction covers it. The other
+  view checks passed.
+
+What was not run
+----------------
+
+``make signoff`` as a whole has not run on the current flow: the route
+ECO, which ``make finish`` reads, has no routed database to start from, and
+the tool ran one check of its groups in r113. B1's stand-in judged a copy of
+A0's database, not a B1 layout.
