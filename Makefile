@@ -61,7 +61,7 @@ PLACE_INPUTS := $(BUILD_DIR)/place_global/$(TOP).odb $(FLOW)/kit.tcl $(FLOW)/pla
 CTS_INPUTS := $(BUILD_DIR)/place/$(TOP).odb $(FLOW)/cts.tcl $(SDC_FUNC) $(SRAM_LIBS)
 GRT_INPUTS := $(BUILD_DIR)/cts/$(TOP).odb $(FLOW)/global_route.tcl $(FLOW)/sram_antenna.tcl $(FLOW)/layout_image.py $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_PARTS_INPUTS := $(BUILD_DIR)/grt/$(TOP).odb $(FLOW)/route_parts.tcl $(FLOW)/macro_crossings.tcl $(FLOW)/route_parts_retry.tcl $(FLOW)/drt_schedule.tcl $(FLOW)/sram_antenna.tcl $(SRAM_LIBS) $(SRAM_LEFS)
-ROUTE_INPUTS := $(BUILD_DIR)/route_parts/done $(FLOW)/route.tcl $(FLOW)/macro_crossings.tcl $(FLOW)/drt_schedule.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+ROUTE_INPUTS := $(BUILD_DIR)/route_parts/done $(FLOW)/route.tcl $(FLOW)/macro_crossings.tcl $(FLOW)/notch_wires.tcl $(FLOW)/drt_schedule.tcl $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_ECO_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(addprefix $(FLOW)/,route_eco.tcl route_eco_round.tcl route_eco_extract.tcl) \
     $(FLOW)/sram_antenna.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_REPORT_INPUTS := $(BUILD_DIR)/route/$(TOP).odb $(FLOW)/route_report.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)

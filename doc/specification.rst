@@ -1503,7 +1503,12 @@ nets' wires off, routes them globally alone, where the other nets' wires
 count as blockages, and runs the router's check step and its rows from row
 28 on until no marker is left or the rows run out (on a copy of r95's part
 7 the markers fell from 436 to 83 in six rows, none inside a macro, against
-302 in r95 itself; run r98).
+302 in r95 itself; run r98). It routes again in the same way the nets with a
+wire inside the notch: the floorplan obstructs the notch on li1 to met5, but
+global routing with overflow allowed ran two nets' guides across it, whose
+wires kept 70 of the 2,003 markers after row 18 of run r110; on a copy of
+that part, routed again alone, neither kept a wire in the notch and no
+marker lay there after one row (run r114).
 
 An ECO that routes the changed nets again into a routed block of this
 density costs more than the route itself: after one round of repair on

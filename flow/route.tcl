@@ -49,7 +49,8 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 source [file dirname [info script]]/sram_antenna.tcl
 set_thread_count $drt_threads
 
-# Route again the nets that the last part's markers name beside a macro.
+# Route again the nets that the last part's markers name beside a macro,
+# and the nets with a wire in the notch (notch_wires.tcl).
 # Global routing with overflow allowed ran a few nets through gcells over
 # an SRAM's obstruction, and the detailed router's windows cannot take a
 # wire round a macro, so these markers stay to the last row (run r95: about
@@ -60,6 +61,7 @@ set_thread_count $drt_threads
 # of r95's part 7 the markers fell from 436 to 151 after one such row (run
 # r98), against 380 in r95 itself.
 source [file dirname [info script]]/macro_crossings.tcl
+source [file dirname [info script]]/notch_wires.tcl
 source [file dirname [info script]]/drt_schedule.tcl
 set cure_first_row 28
 if {[file exists $parts/part_$part.drc.rpt]} {
@@ -69,6 +71,13 @@ if {[file exists $parts/part_$part.drc.rpt]} {
     exit 1
 } else {
     set nets {}
+}
+set notch_nets [notch_wire_nets $block]
+puts "route: [llength $notch_nets] nets with a wire in the notch: [lmap net $notch_nets {$net getName}]"
+foreach net $notch_nets {
+    if {$net ni $nets} {
+        lappend nets $net
+    }
 }
 if {[llength $nets]} {
     foreach {layer adjustment} $route_layer_adjustments {
@@ -81,7 +90,7 @@ if {[llength $nets]} {
         grt::add_net_to_route $net
     }
     global_route -allow_congestion
-    puts "route: [llength $nets] nets in markers beside a macro routed again globally: [lmap net $nets {$net getName}]"
+    puts "route: [llength $nets] nets in markers beside a macro or with a wire in the notch routed again globally: [lmap net $nets {$net getName}]"
     detailed_route -single_step_dr -output_drc $out/drc.rpt -verbose 1
     drt::step_dr {*}[lreplace [drt_schedule_row 0] 7 7 3]
     puts "route: check step, Number of violations = [detailed_route_num_drvs]"
@@ -91,6 +100,8 @@ if {[llength $nets]} {
     }
     drt::step_end
     puts "route: after routing those nets again, Number of violations = [detailed_route_num_drvs]"
+    set notch_nets [notch_wire_nets $block]
+    puts "route: [llength $notch_nets] nets with a wire in the notch after routing again: [lmap net $notch_nets {$net getName}]"
 }
 
 # Repair the antennas that the detailed routes break, and route again

@@ -1,7 +1,7 @@
-r112 and r113: the SRAM slew stand-in in the sign-off run
-=========================================================
+r112 to r114: the SRAM slew stand-in in the sign-off run, and wires in the notch
+================================================================================
 
-Both runs read r111's final database: part 0 of r110's detailed route (the
+r112 and r113 read r111's final database: part 0 of r110's detailed route (the
 reset change, 9,745 router markers, no antenna repair and no route ECO),
 taken through ``flow/finish.tcl`` in a clone of 853db44
 (``runs/r109-r110-reset-change.rst``). Neither built a new layout.
@@ -89,12 +89,35 @@ The other own checks on r111's layout:
   the notch: on part 3 of r110's route (row 15) 23 wire shapes on two nets lie
   there, 17 of them on ``net3372`` near x = 1770 um and 6 on the clock net
   ``clknet_5_28_0_clk_core_regs`` (counted with an OpenROAD Python script
-  over the wires' shapes, not committed). The floorplan's L-shaped die keeps
-  cells out of the notch, but no routing obstruction covers it. The other
-  view checks passed.
+  over the wires' shapes, not committed). The other view checks passed.
+
+r114: the nets with a wire in the notch, routed again alone
+------------------------------------------------------------
+
+The floorplan obstructs the notch on li1 to met5, so the wires there are
+shorts with that obstruction: 70 of the 2,003 markers after row 18 of r110's
+route (part 4), all on ``net3372`` and ``clknet_5_28_0_clk_core_regs``. As
+with the nets that global routing ran across an SRAM's obstruction, global
+routing with overflow allowed gave these nets guides across the notch, and
+the detailed router's windows follow the guides, so the markers stay from
+row to row.
+
+``flow/notch_wires.tcl`` finds the notch from the die's polygon and lists
+the nets with a wire shape inside it (7 s over the whole block), and the
+route stage (``flow/route.tcl``) now adds those nets to the ones it routes
+again alone. r114 tried that sequence on a copy of part 4 in a scratch
+script at three threads: the two nets' wires were taken off, the nets were
+routed globally alone with the other wires as blockages, and the router ran
+its check step (815 s, 2,000 markers) and row 28 of its schedule (1,408
+markers after 1,490 s). No net then had a wire in the notch, both nets were
+routed, and none of the 1,408 markers lay in the notch or named the
+notch's obstruction. The route stage itself has not run on this change,
+since r110's route was still in its parts.
 
 What was not run
 ----------------
+
+The route stage with the notch nets, on a finished route.
 
 ``make signoff`` as a whole has not run on the current flow: the route
 ECO, which ``make finish`` reads, has no routed database to start from, and
