@@ -25,9 +25,9 @@ and ``make check-sram-slew`` stays in its place.
 r113: make signoff with the stand-in, on r111's layout
 ------------------------------------------------------
 
-Commit ec3ab56 puts ``check-sram-slew`` into ``make checks`` and adds
+Commit a37a3ec puts ``check-sram-slew`` into ``make checks`` and adds
 ``check-sram-slew-b1``, which ``make signoff-b1`` runs after the tool on
-B1's final database. r113 ran ``make signoff`` of ec3ab56 in a clone whose
+B1's final database. r113 ran ``make signoff`` of a37a3ec in a clone whose
 build folder held r111's final database, synthesis netlist and view copies,
 and r110's global-placement, placement and clock-tree databases. make's
 ``-o`` option, given for those databases and the route report and passed to
@@ -55,7 +55,7 @@ The stand-in gave, on A0's database and on the copy in B1's folder::
 B1's tool run failed its design check because the clone's ``build`` was not
 the folder that the run used (``BUILD=`` was set on the command line, and
 ``signoff/ferrol_mme_b1.toml`` names ``build/b1/src/design.json``). Run
-again with ``build`` linked to that folder, ``make signoff-b1`` of 2d3fead
+again with ``build`` linked to that folder, ``make signoff-b1`` of 0d2abb1
 passed the tool's design check and failed on the stand-in alone::
 
    signoff-b1: SIGNOFF PARTIAL ferrol_mme_b1 (not signed off): 1 passed; not run: ...
@@ -78,7 +78,7 @@ The other own checks on r111's layout:
 * ``check-layout`` failed on its pin item: ``clk_core is not in the middle of
   the south edge``. The pin lies at x = 1016.4 um, the middle of the hub's
   south edge, where the hub floorplan puts it; the check still judged it
-  against the middle of the die. Commit 2d3fead mends the check
+  against the middle of the die. Commit 0d2abb1 mends the check
   (``runs/own_checks.rst``, Floorplan check for the hub arrangement), which
   then passed on this database.
 * ``check-views-lef`` failed: 47 shapes of the abstract (met1 26, met2 21)
