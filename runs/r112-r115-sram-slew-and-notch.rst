@@ -1,5 +1,5 @@
-r112 to r114: the SRAM slew stand-in in the sign-off run, and wires in the notch
-================================================================================
+r112 to r115: the SRAM slew stand-in in the sign-off run, wires in the notch, and timing on part 5
+===================================================================================================
 
 r112 and r113 read r111's final database: part 0 of r110's detailed route (the
 reset change, 9,745 router markers, no antenna repair and no route ECO),
@@ -113,6 +113,26 @@ markers after 1,490 s). No net then had a wire in the notch, both nets were
 routed, and none of the 1,408 markers lay in the notch or named the
 notch's obstruction. The route stage itself has not run on this change,
 since r110's route was still in its parts.
+
+r115: timing on part 5 of r110's route
+--------------------------------------
+
+r110's route went on in this session from its part 2 (row 12, 2,586
+markers): 1,862 markers after row 15, 2,003 after row 18 (row 17 rips up
+every wire) and 913 after row 21 (part 5). r115 ran ``flow/route_report.tcl``
+at three threads on part 5 in a scratch folder, with the part's marker
+count as its log: 913 markers, 931 antenna nets, no unrouted net, and on the
+extraction with the calibre rules, setup -4.792 ns at ss_100C_1v60 and hold
+-0.226 ns at ff_n40C_1v95 (r111 on part 0, through the sign-off tool's own
+extraction and derates: -4.665 ns and -0.137 ns at ff_n40C_1v95). The
+worst path runs inside ``u_mechanical``, from ``at[28]_reg`` through a
+chain of buffers that fan it out to ten loads each and a carry-save adder
+of ``maj3_1`` and ``xor2_1`` cells to ``sum[23]_reg``: about 15.6 ns of
+cell and wire delay against a 13.333 ns period, with 1.1 to 1.4 ns slews on
+``xor2_1`` and ``maj3_1`` outputs that drive 35 to 64 fF. The next paths
+are ``u_transform_inv``'s ``alpha_sum`` and ``alpha_carry`` registers at
+-4.29 to -3.65 ns. A finished route alone therefore does not meet setup;
+the route ECO, which the flow runs after the route stage, has to.
 
 What was not run
 ----------------
