@@ -134,6 +134,49 @@ are ``u_transform_inv``'s ``alpha_sum`` and ``alpha_carry`` registers at
 -4.29 to -3.65 ns. A finished route alone therefore does not meet setup;
 the route ECO, which the flow runs after the route stage, has to.
 
+On the same extraction, read again in OpenROAD at ss_100C_1v60 with the
+func constraints (a scratch script over ``find_timing_paths``, one path an
+endpoint, not committed), 544 endpoints fail. By the units of their start
+and end registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Worst (ns)
+     - Worst path
+   * - ``u_transform_inv``, inside
+     - 129
+     - -4.294
+     - ``at[35]_reg`` to ``alpha_carry[20]_reg``
+   * - ``u_mechanical``, inside
+     - 78
+     - -4.792
+     - ``at[28]_reg`` to ``sum[23]_reg``
+   * - ``u_saturation``, inside
+     - 60
+     - -2.526
+     - ``at[32]_reg`` to ``sum[19]_reg``
+   * - ``u_coef[k]`` to ``u_lane[k]``, k = 0 to 5
+     - 264 (33 to 53 a lane)
+     - -2.943
+     - ``u_coef[5].rd_data[21]_reg`` to ``u_lane[5].pp_low[35]_reg``
+   * - ``u_transform_fwd``, inside
+     - 11
+     - -0.268
+     - ``at[7]_reg`` to ``q_carry[28]_reg``
+   * - ``u_sequencer``, inside; ``u_link_in`` to ``u_transform_inv``'s clock gate
+     - 1 and 1
+     - -0.277, -0.275
+     - 
+
+Half of the failing endpoints are the one-cycle multiplier steps inside the
+three transform and mechanical units, whose cycle timer ``at`` selects the
+operands of a Booth multiplier and its carry-save rows in the same cycle;
+the other half are the coefficient capture registers' paths into the lanes'
+partial products, which r105 found run up to 1,300 um.
+
 What was not run
 ----------------
 
