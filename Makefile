@@ -162,9 +162,11 @@ $(BUILD_DIR)/grt/$(TOP).odb: $(BUILD_DIR)/grt/inputs.sha
 # route_parts.tcl writes done; a stopped route goes on from its last part.
 # Each process's log is added to route_parts.log. A part that the router
 # stops with DRT-1231 runs again with the named pins' nets unrouted
-# (route_parts_retry.tcl).
+# (route_parts_retry.tcl). A lock on the folder stops a second run of the
+# stage while one is routing, since both would write the same parts.
 $(BUILD_DIR)/route_parts/done: $(BUILD_DIR)/route_parts/inputs.sha
-	rm -f $@
+	exec 9> $(@D)/lock; flock -n 9 || { echo "route-parts: FAIL another run of the stage holds $(@D)/lock"; exit 1; }; \
+	rm -f $@; \
 	n=0; while [ ! -f $@ ] && [ $$n -le 30 ]; do \
 	    $(OPENROAD) -log $(@D)/part_session.log $(FLOW)/route_parts.tcl; status=$$?; \
 	    cat $(@D)/part_session.log >> $(@D)/route_parts.log; \

@@ -119,7 +119,15 @@ r115: timing on part 5 of r110's route
 
 r110's route went on in this session from its part 2 (row 12, 2,586
 markers): 1,862 markers after row 15, 2,003 after row 18 (row 17 rips up
-every wire) and 913 after row 21 (part 5). r115 ran ``flow/route_report.tcl``
+every wire) and 913 after row 21 (part 5). r110's part 0 had been written twice in the
+session before, with 9,745 markers and then with 9,925. Its log shows why:
+the lines of a second router process, still in its early iterations, are
+interleaved with the first one's after the first wrote its count, so two
+runs of the stage routed part 0 at once on 12 threads each, and the later
+one overwrote the database. The stage's make rule now takes a lock on its
+folder (``flock``), and a second run fails at once; a copy of the rule in a
+scratch Makefile failed so while the first run held the lock. r115 ran
+``flow/route_report.tcl``
 at three threads on part 5 in a scratch folder, with the part's marker
 count as its log: 913 markers, 931 antenna nets, no unrouted net, and on the
 extraction with the calibre rules, setup -4.792 ns at ss_100C_1v60 and hold

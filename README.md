@@ -351,7 +351,7 @@ Other targets:
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make model-test` | the model's own tests |
 | `make synth`, `floorplan`, `pdn`, `place-global`, `place`, `cts`, `grt`, `route`, `finish` | one stage of the flow and those before it, each in `build/STAGE/` with its database |
-| `make route-parts` | detailed routing in parts, in `build/route_parts/`: one OpenROAD process a part, each part's database `part_N.odb` with its stamp and marker count in `part_N.sha`, and `done` once no marker is left or the router's schedule has ended. Run again after a stop, it goes on from the last complete part (see the specification, Flow). A part that the router stops with DRT-1231 (a pin without access point in a window) runs again with the wires of that pin's net taken off, once a pin (`flow/route_parts_retry.tcl`, `reroute_N.txt`). `make route` takes the last part, repairs antennas and writes `build/route/` |
+| `make route-parts` | detailed routing in parts, in `build/route_parts/`: one OpenROAD process a part, each part's database `part_N.odb` with its stamp and marker count in `part_N.sha`, and `done` once no marker is left or the router's schedule has ended. Run again after a stop, it goes on from the last complete part (see the specification, Flow); a second run started while one is routing fails at once on the folder's lock. A part that the router stops with DRT-1231 (a pin without access point in a window) runs again with the wires of that pin's net taken off, once a pin (`flow/route_parts_retry.tcl`, `reroute_N.txt`). `make route` takes the last part, repairs antennas and writes `build/route/` |
 | `make route-parts-test` | the route-parts stage's own decisions on made-up files in `build/checks/route_parts/`, with no routing: done at no marker, a part of another thread count routed again, a stamp without a marker count refused, a stale pin list dropped, and the retry after DRT-1231 taken once a pin; a few seconds |
 | `make route-eco` | the timing and electrical ECO on the routed database, in `build/route_eco/`: each round extracts ss_100C_1v60 and ff_n40C_1v95, repairs slew, capacitance, fanout, setup and hold, and routes the changed nets again, for up to three rounds, with each round's figures in `rounds.rpt`. It fails while a miss or a router marker is left, and `finish` reads its database |
 | `make route-report` | antennas, router markers, unrouted nets, and timing on extracted parasitics of the routed database, in `build/route_report/` |
