@@ -1,5 +1,5 @@
-r112 to r115: the SRAM slew stand-in in the sign-off run, wires in the notch, and timing on part 5
-===================================================================================================
+r112 to r116: the SRAM slew stand-in in the sign-off run, wires in the notch, and part 5 of r110's route
+========================================================================================================
 
 r112 and r113 read r111's final database: part 0 of r110's detailed route (the
 reset change, 9,745 router markers, no antenna repair and no route ECO),
@@ -184,6 +184,20 @@ three transform and mechanical units, whose cycle timer ``at`` selects the
 operands of a Booth multiplier and its carry-save rows in the same cycle;
 the other half are the coefficient capture registers' paths into the lanes'
 partial products, which r105 found run up to 1,300 um.
+
+r116: the B1 rehearsal on part 5 of r110's route
+------------------------------------------------
+
+``eco/b1_rehearsal.tcl`` with ``ECO_DB`` set to part 5 (row 21, no antenna
+repair and no route ECO), three threads: both B1 changes fit the spare
+groups as they did on r110's global route, the saturation clamp's 24 gates
+on 32 cells in 7 groups and the overflow flag's 35 gates on 35 cells in 26
+groups, none beyond the 80 um reach, and the logic check passed::
+
+   b1: Saturation clamp   24 of 24 gates mapped to 32 cells in 7 groups, 0 cells beyond reach: fits
+   b1: Overflow flag      35 of 35 gates mapped to 35 cells in 26 groups, 0 cells beyond reach: fits
+
+The route ECO, which places buffers among the spares, has not run.
 
 What was not run
 ----------------

@@ -117,7 +117,7 @@ unfinished route, and failed record, whose committed figures are r12's. Its time
 SDC's 0.75 ns, since it reads no library default, so `make check-sram-slew` judges them against
 0.5 ns in its place (259 of 333 over on r111's layout; see `signoff/pending`); `make signoff` runs it
 on A0's final database in `make checks` and on B1's in `make signoff-b1`. Run with those stages of
-`make signoff` on r111's layout (r113, [runs/r112-r115-sram-slew-and-notch.rst](runs/r112-r115-sram-slew-and-notch.rst)),
+`make signoff` on r111's layout (r113, [runs/r112-r116-sram-slew-notch-route.rst](runs/r112-r116-sram-slew-notch-route.rst)),
 it failed them, beside check-skew, check-skew-final and check-views-lef. check-views-lef found 47
 shapes of the abstract in the notch (met1 and met2): global routing with overflow allowed ran a few
 nets across the notch's obstruction, and their wires stay there as shorts (70 of the 2,003 markers
