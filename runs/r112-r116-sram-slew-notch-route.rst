@@ -179,6 +179,11 @@ and end registers:
      - -0.277, -0.275
      - 
 
+``scripts/check_sram_slew.tcl`` on part 5 with the same ss_100C_1v60
+extraction: 232 of the 333 SRAM pins other than address and mask are over
+0.5 ns, worst ``u_coef[3].u_macro/din0[28]`` at 4.176 ns (r111 on part 0:
+259, worst 4.770 ns).
+
 Half of the failing endpoints are the one-cycle multiplier steps inside the
 three transform and mechanical units, whose cycle timer ``at`` selects the
 operands of a Booth multiplier and its carry-save rows in the same cycle;

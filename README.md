@@ -279,7 +279,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns); sign-off on r88's route after row 27, before the route ECO: -0.675 ns at ss_100C_1v60, -0.277 ns at ff_n40C_1v95, on scan inputs fed by spare flops (r92). r94: +0.048 ns after the tree, +0.003 ns at global route. r103: +0.048 ns after the tree, -0.004 ns at global route (miss) | r12, r70, r88, r92, r94, r103 |
 | router clock | 50 MHz, 0.60 ns setup uncertainty | met at sign-off in r11: worst clk_rtr endpoint setup +7.290 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95 (the tool's `sta.tsv`); port skew 0.404 ns in r12 | r11, r12 |
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
-| slew, capacitance and fanout | the kit's limits at every corner; the SRAM address and mask pins at the SDC's 0.75 ns, every other SRAM pin at its view's 0.5 ns | r12 sign-off: 43,156 pins over the slew limit at ss_100C_1v60 (miss). r110 at global route, placement estimates: all 333 SRAM input pins other than address and mask within 0.5 ns (worst 0.499 ns); 110 over, worst 0.745 ns, in r109, before the flow held them to 0.5 ns. r111 (sign-off on part 0 of r110's route, no route ECO): 38,223 pins over at ss_100C_1v60 (miss); `make check-sram-slew`, which stands in for sign-off on the SRAM pins: 259 of 333 over 0.5 ns, worst u_coef[3] din0[17] at 4.770 ns (miss) | r12, r109, r110, r111 |
+| slew, capacitance and fanout | the kit's limits at every corner; the SRAM address and mask pins at the SDC's 0.75 ns, every other SRAM pin at its view's 0.5 ns | r12 sign-off: 43,156 pins over the slew limit at ss_100C_1v60 (miss). r110 at global route, placement estimates: all 333 SRAM input pins other than address and mask within 0.5 ns (worst 0.499 ns); 110 over, worst 0.745 ns, in r109, before the flow held them to 0.5 ns. r111 (sign-off on part 0 of r110's route, no route ECO): 38,223 pins over at ss_100C_1v60 (miss); `make check-sram-slew`, which stands in for sign-off on the SRAM pins: 259 of 333 over 0.5 ns, worst u_coef[3] din0[17] at 4.770 ns (miss); on part 5 of r110's route (r115): 232 over, worst 4.176 ns (miss) | r12, r109, r110, r111, r115 |
 | machine rate | a machine every 96/LANES cycles, rounded up: 16 at LANES = 6, 14 at LANES = 7 | 16 cycles at LANES = 6, the shipped design (the bench takes every flit at full rate exactly 16 cycles after the last). LANES = 7 keeps the same 16-cycle start rhythm and misses the 14 cycles that 96/7 rounded up asks for (miss by design, not built) | r12 sign-off `bench` |
 | sixteen machines per step | at most 300 cycles | 283 cycles (`FIGURE step_cycles`) | r12 sign-off `bench` |
 | injection latency | at most 44 cycles | 43 cycles | r12 sign-off `bench` |
