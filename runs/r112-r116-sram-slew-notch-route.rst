@@ -190,6 +190,16 @@ operands of a Booth multiplier and its carry-save rows in the same cycle;
 the other half are the coefficient capture registers' paths into the lanes'
 partial products, which r105 found run up to 1,300 um.
 
+Where part 5 places each unit's cells (a scratch OpenROAD Python script,
+not committed; the box holds the middle 80% of the cells in x and in y, and
+the fill is their area over 80% of the box): ``u_lane[2]``, ``u_lane[4]``
+and ``u_lane[5]`` stretch 690 to 1,245 um east to west in a band about 120
+um high, at a fill of 0.25 to 0.46, while ``u_lane[1]`` and ``u_lane[3]``
+fill 0.58 and 0.77; ``u_saturation`` fills 0.20 of a 304 by 454 um box,
+``u_transform_inv`` 0.44 of 581 by 187 um and ``u_mechanical`` 0.62 of 369
+by 321 um. The worst path's 35 to 64 fF loads on ``xor2_1`` and ``maj3_1``
+outputs thus lie inside ``u_mechanical``'s own box, not across the block.
+
 r116: the B1 rehearsal on part 5 of r110's route
 ------------------------------------------------
 
