@@ -108,8 +108,12 @@ and hold +0.046 ns after the tree, clk_core local skew 0.470 ns after the tree (
 budget; 0.378 ns in r103), global-route overflow 1,226 first and 1,610 after repair, setup -0.073 ns
 and hold -0.105 ns at global route, every SRAM pin other than address and mask within 0.5 ns on
 placement estimates, and both B1 changes fitting the spare groups. Its detailed route had 9,745
-router markers after part 0 (row 6; r104: 9,157) and 4,248 after row 10, and was still running when
-this was written. The tool's whole sign-off on part 0 taken through the finish stage (r111) passed
+router markers after part 0 (row 6; r104: 9,157), 2,586 after row 12, 1,862 after row 15, 913 after
+row 21, 728 after row 24 and 515 after row 30 (r104: 1,121 after row 15, 317 after row 24), and was
+still running when this was written. On the extraction of part 5 (row 21), setup is -4.792 ns and
+hold -0.226 ns (r115): 544 endpoints fail, half inside the transform and mechanical units' one-cycle
+multiplier steps and half from the coefficient capture registers into the lanes, so a finished
+route alone does not meet the clock. Both B1 changes still fit the spare groups on that part (r116). The tool's whole sign-off on part 0 taken through the finish stage (r111) passed
 crossings, equiv, structure, placement, grid, ir, bench, coverage, gatesim and rtl among others, and
 found clock slew and port skew met and no wire touching an SRAM's inner met1. It left setup
 (-4.665 ns), hold (-0.245 ns), slew, capacitance, antennas, routing and LVS shorts open on that
