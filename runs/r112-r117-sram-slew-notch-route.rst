@@ -1,5 +1,5 @@
-r112 to r116: the SRAM slew stand-in in the sign-off run, wires in the notch, and part 5 of r110's route
-========================================================================================================
+r112 to r117: the SRAM slew stand-in in the sign-off run, wires in the notch, and parts 5 and 6 of r110's route
+===============================================================================================================
 
 r112 and r113 read r111's final database: part 0 of r110's detailed route (the
 reset change, 9,745 router markers, no antenna repair and no route ECO),
@@ -213,6 +213,73 @@ groups, none beyond the 80 um reach, and the logic check passed::
    b1: Overflow flag      35 of 35 gates mapped to 35 cells in 26 groups, 0 cells beyond reach: fits
 
 The route ECO, which places buffers among the spares, has not run.
+
+r117: the whole sign-off on part 6 of r110's route
+--------------------------------------------------
+
+r117 took part 6 of r110's route (row 24, 728 router markers, no antenna
+repair and no route ECO) through ``flow/finish.tcl`` (``FINISH_DB``, four
+threads) in a clean clone of 8c2bba2, and ran ``signoff run
+signoff/ferrol_mme.toml`` there in full with four jobs (1 h 43 min, beside
+the route). The verdict was ``SIGNOFF OPEN``: 23 checks passed, among them
+lock, size, structure, equiv, crossings, placement, grid, parasitics,
+corners, power, bench, constrained, clocks, exceptions, sdc, coverage,
+macros, ir, rtl, gatesim and mutants, and every failed item is on the
+pending list::
+
+   SIGNOFF OPEN ferrol_mme (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r117 (part 6, 728 markers)
+     - r111 (part 0, 9,745 markers)
+   * - setup, ss_100C_1v60
+     - -4.792 ns, 544 of 17,876 endpoints, 777 ns in all,
+       ``u_mechanical.at[28]_reg`` to ``sum[23]_reg``
+     - -4.665 ns, 580 endpoints, 758.6 ns
+   * - hold
+     - -0.475 ns at ss_100C_1v60 (37 endpoints), -0.345 ns at tt_025C_1v80
+       (73), -0.226 ns at ff_n40C_1v95 (92), all from ``spare_345_flop`` to
+       ``u_lane[2].sum_last_reg/SCD``, alike in func and shift
+     - -0.245, -0.197 and -0.137 ns
+   * - slew
+     - 38,218 pins over at ss_100C_1v60, 4,110 at tt_025C_1v80, 325 at
+       ff_n40C_1v95; worst ``u_mechanical.c15876/A`` at 5.043 ns
+     - 38,223, 4,126 and 404
+   * - capacitance
+     - 392 pins over at ss_100C_1v60, worst ``u_config.c2983/Y`` at 377.1 fF
+       against 184 fF
+     - 404
+   * - antenna
+     - 934 nets, worst ``clk_rtr`` on met4 at ratio 2,499 against 400
+     - 938
+   * - routing (the router's checker)
+     - shorts: met1 347, met2 108, met3 10, met4 2; spacing: met1 126, met2
+       65, met3 7; mcon cut spacing 2; one via cut short between ``net3372``
+       and the notch's obstruction; 206 shorts in the trace
+     - met1 shorts 4,901 and more
+   * - drc
+     - m1.2 98, m2.2 40, m1.7 5, m3.2 4, ct.2 2, m1.1 2, m2.7 2
+     - m1.2 1,716, m2.2 336 and 7 smaller rules
+   * - lvs
+     - 74 shorts, among them the supplies of ``input1770`` with lane and
+       ``u_mechanical`` nets
+     - 472 shorts
+
+``record`` fails on seven figures that ``runs/signoff.csv`` holds from r12
+(pending row ``ferrol_mme:record:*``). The DRC and router markers gather in
+a few boxes: around (785 to 795, 1,094 to 1,106) um where ``u_sequencer``,
+``u_transform_inv`` and ``u_mechanical`` meet, around (1,570, 1,297) um at
+the FIFOs beside the notch corner, and along lane 1's coefficient inputs
+near (1,274, 532) um. The layout picture
+(``runs/images/r117-part6-final.png``) shows the two notch nets' wires as a
+staircase inside the notch's south-west corner; the route stage now routes
+them again (r114).
+
+.. image:: images/r117-part6-final.png
+   :width: 100%
 
 What was not run
 ----------------

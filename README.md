@@ -113,7 +113,11 @@ row 21, 728 after row 24 and 515 after row 30 (r104: 1,121 after row 15, 317 aft
 still running when this was written. On the extraction of part 5 (row 21), setup is -4.792 ns and
 hold -0.226 ns (r115): 544 endpoints fail, half inside the transform and mechanical units' one-cycle
 multiplier steps and half from the coefficient capture registers into the lanes, so a finished
-route alone does not meet the clock. Both B1 changes still fit the spare groups on that part (r116). The tool's whole sign-off on part 0 taken through the finish stage (r111) passed
+route alone does not meet the clock. Both B1 changes still fit the spare groups on that part (r116).
+The tool's whole sign-off on part 6 (row 24, 728 markers) taken through the finish stage (r117) gave
+`SIGNOFF OPEN`: 23 checks passed, and routing, antenna, drc, lvs, slack, electrical and record failed
+only on items of `signoff/pending` (setup -4.792 ns, hold -0.475 ns, 934 antenna nets, 74 LVS shorts,
+153 DRC markers; r111 on part 0: 472 LVS shorts and 2,201 DRC markers). The tool's whole sign-off on part 0 taken through the finish stage (r111) passed
 crossings, equiv, structure, placement, grid, ir, bench, coverage, gatesim and rtl among others, and
 found clock slew and port skew met and no wire touching an SRAM's inner met1. It left setup
 (-4.665 ns), hold (-0.245 ns), slew, capacitance, antennas, routing and LVS shorts open on that
@@ -121,7 +125,7 @@ unfinished route, and failed record, whose committed figures are r12's. Its time
 SDC's 0.75 ns, since it reads no library default, so `make check-sram-slew` judges them against
 0.5 ns in its place (259 of 333 over on r111's layout; see `signoff/pending`); `make signoff` runs it
 on A0's final database in `make checks` and on B1's in `make signoff-b1`. Run with those stages of
-`make signoff` on r111's layout (r113, [runs/r112-r116-sram-slew-notch-route.rst](runs/r112-r116-sram-slew-notch-route.rst)),
+`make signoff` on r111's layout (r113, [runs/r112-r117-sram-slew-notch-route.rst](runs/r112-r117-sram-slew-notch-route.rst)),
 it failed them, beside check-skew, check-skew-final and check-views-lef. check-views-lef found 47
 shapes of the abstract in the notch (met1 and met2): global routing with overflow allowed ran a few
 nets across the notch's obstruction, and their wires stay there as shorts (70 of the 2,003 markers
@@ -279,8 +283,8 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns); on the extraction of r88's route after row 15, before the route ECO: -4.628 ns (r89), and -4.616 ns by sign-off on its route after row 27 (r92). r94 (the flow as landed): +0.011 ns after placement, +0.024 ns after the tree, -0.856 ns at global route before repair and -0.034 ns after r100 (repair at global route on estimates calibrated to extraction, not kept): -2.588 ns after repair, TNS -461 ns; r102, the same repair allowed 3,000 passes: -0.639 ns, TNS -21 ns, and -3.583 ns once legalized and routed globally again. r103 (the flow rebuilt on a new machine): -1.005 ns at global route before repair and -0.062 ns after; on calibrated estimates -6.626 ns before repair, and every endpoint passes when timed with no wires (r105); a 733 um wire bound in the repair (r106): -2.504 ns after the stage's repair on calibrated estimates (-2.419 ns without it). | r12, r51, r70, r88, r89, r92, r94, r100, r102, r103, r105, r106 |
-| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns); sign-off on r88's route after row 27, before the route ECO: -0.675 ns at ss_100C_1v60, -0.277 ns at ff_n40C_1v95, on scan inputs fed by spare flops (r92). r94: +0.048 ns after the tree, +0.003 ns at global route. r103: +0.048 ns after the tree, -0.004 ns at global route (miss) | r12, r70, r88, r92, r94, r103 |
+| core clock at ss_100C_1v60 | 75 MHz (13.333 ns), 0.40 ns setup uncertainty, 5% OCV | r12: after the tree +1.375 ns; global route -2.559 ns; sign-off -14.221 ns, 836 endpoints (miss). r88 (current flow, not routed): after placement -0.102 ns, after the tree +0.082 ns, at global route -0.535 ns before repair and -0.041 ns after (r70, before the corner was held lower: -0.099 ns; r51, with the old power grid: +0.020 ns); on the extraction of r88's route after row 15, before the route ECO: -4.628 ns (r89), and -4.616 ns by sign-off on its route after row 27 (r92). r94 (the flow as landed): +0.011 ns after placement, +0.024 ns after the tree, -0.856 ns at global route before repair and -0.034 ns after r100 (repair at global route on estimates calibrated to extraction, not kept): -2.588 ns after repair, TNS -461 ns; r102, the same repair allowed 3,000 passes: -0.639 ns, TNS -21 ns, and -3.583 ns once legalized and routed globally again. r103 (the flow rebuilt on a new machine): -1.005 ns at global route before repair and -0.062 ns after; on calibrated estimates -6.626 ns before repair, and every endpoint passes when timed with no wires (r105); a 733 um wire bound in the repair (r106): -2.504 ns after the stage's repair on calibrated estimates (-2.419 ns without it). r110 (the reset change): -0.073 ns at global route after repair; sign-off on part 6 of its route, before the route ECO (r117): -4.792 ns, 544 endpoints (miss) | r12, r51, r70, r88, r89, r92, r94, r100, r102, r103, r105, r106, r110, r117 |
+| hold | no violation at any corner | r12: after the tree +0.045 ns at ff_n40C_1v95; sign-off -0.346 ns at ff_n40C_1v95, -0.820 ns at ss_100C_1v60, on scan inputs (miss). r88: +0.044 ns after the tree and -0.079 ns at global route, at ff_n40C_1v95 (r70: +0.045 and -0.087 ns); sign-off on r88's route after row 27, before the route ECO: -0.675 ns at ss_100C_1v60, -0.277 ns at ff_n40C_1v95, on scan inputs fed by spare flops (r92). r94: +0.048 ns after the tree, +0.003 ns at global route. r103: +0.048 ns after the tree, -0.004 ns at global route (miss). r117 (sign-off on part 6 of r110's route, before the route ECO): -0.475 ns at ss_100C_1v60, -0.226 ns at ff_n40C_1v95, spare flop to a scan input (miss) | r12, r70, r88, r92, r94, r103, r117 |
 | router clock | 50 MHz, 0.60 ns setup uncertainty | met at sign-off in r11: worst clk_rtr endpoint setup +7.290 ns at ss_100C_1v60, hold +0.032 ns at ff_n40C_1v95 (the tool's `sta.tsv`); port skew 0.404 ns in r12 | r11, r12 |
 | scan shift | 25 MHz on both clock pins | setup met at sign-off (+3.248 ns at ss_100C_1v60 in r11); hold misses as in func | r11, r12 |
 | slew, capacitance and fanout | the kit's limits at every corner; the SRAM address and mask pins at the SDC's 0.75 ns, every other SRAM pin at its view's 0.5 ns | r12 sign-off: 43,156 pins over the slew limit at ss_100C_1v60 (miss). r110 at global route, placement estimates: all 333 SRAM input pins other than address and mask within 0.5 ns (worst 0.499 ns); 110 over, worst 0.745 ns, in r109, before the flow held them to 0.5 ns. r111 (sign-off on part 0 of r110's route, no route ECO): 38,223 pins over at ss_100C_1v60 (miss); `make check-sram-slew`, which stands in for sign-off on the SRAM pins: 259 of 333 over 0.5 ns, worst u_coef[3] din0[17] at 4.770 ns (miss); on part 5 of r110's route (r115): 232 over, worst 4.176 ns (miss) | r12, r109, r110, r111, r115 |
@@ -294,9 +298,9 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r51 and r70: 366 groups, 4.91% at global placement; reach not yet measured on a final database | r12, r51, `scripts/check_layout.tcl` |
 | scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,741 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist (r12). Along a Hilbert curve: 8,809 flops, all 16 chains shift on r34's global-route netlist | r12, r34, `scripts/scan_shift.py` |
 | layers | met1 to met4 for signals, met5 for the supply | 0 nets above met4 and 0 above met5 for the supplies (sign-off `routing`, items top_layer and top_supply_layer); 0 open nets | r12 |
-| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 and r84 (in parts): 5,530 after row 15, 3,803 after row 24, 5,242 after row 27, stopped; r88, on the placement that holds the hub's north-west corner lower: 15,306 after row 6, 9,820 after row 9, 4,504 after row 12, 3,347 after row 15, 1,899 after row 24, 2,797 after row 27, 1,953 after row 36, stopped there with 90% of them in one u_sequencer cluster (r83 and r84: 16,644, 11,927, 7,106, 5,530, 3,803 and 5,242 after rows 6 to 27); r95, with that cluster held lower in placement: 8,984 after row 6, 1,173 after row 15, 389 after row 24, 153 after row 42, 105 after row 48, 90 after row 54, more than half of them inside the macros on wires that global routing ran across their obstructions, still routing when recorded; the route stage now routes those nets again: 83 after row 33 with none inside a macro on a copy of r95's part 7 (r98), 63 on a copy of part 10 (r99); sign-off on r88's route after row 27 (r92): 734 shorts, drc and lvs open on the router's markers; r104 (the flow rebuilt on a new machine, with the 39 nets across a macro routed again first): 9,157 after row 6, 1,121 after row 15, 317 after row 24, 219 after row 33 (r95: 302), none inside a macro's outline, still routing when recorded | r12, r78, r83, r84, r88, r92, r95, r98, r99, r104 |
-| antennas | no violation | 1,228 nets (miss) | r12 sign-off `antenna` |
-| DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss) | r12 |
+| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 and r84 (in parts): 5,530 after row 15, 3,803 after row 24, 5,242 after row 27, stopped; r88, on the placement that holds the hub's north-west corner lower: 15,306 after row 6, 9,820 after row 9, 4,504 after row 12, 3,347 after row 15, 1,899 after row 24, 2,797 after row 27, 1,953 after row 36, stopped there with 90% of them in one u_sequencer cluster (r83 and r84: 16,644, 11,927, 7,106, 5,530, 3,803 and 5,242 after rows 6 to 27); r95, with that cluster held lower in placement: 8,984 after row 6, 1,173 after row 15, 389 after row 24, 153 after row 42, 105 after row 48, 90 after row 54, more than half of them inside the macros on wires that global routing ran across their obstructions, still routing when recorded; the route stage now routes those nets again: 83 after row 33 with none inside a macro on a copy of r95's part 7 (r98), 63 on a copy of part 10 (r99); sign-off on r88's route after row 27 (r92): 734 shorts, drc and lvs open on the router's markers; r104 (the flow rebuilt on a new machine, with the 39 nets across a macro routed again first): 9,157 after row 6, 1,121 after row 15, 317 after row 24, 219 after row 33 (r95: 302), none inside a macro's outline, still routing when recorded; r110 (the reset change): 9,925 after row 6, 1,862 after row 15, 728 after row 24, 515 after row 30, still routing when recorded; sign-off on part 6 (r117): 476 router-checker markers, among them 467 shorts, and 206 shorts in the trace (miss) | r12, r78, r83, r84, r88, r92, r95, r98, r99, r104, r110, r117 |
+| antennas | no violation | 1,228 nets (miss). r117 (sign-off on part 6 of r110's route, before the route stage's antenna repair): 934 nets (miss) | r12 sign-off `antenna`, r117 |
+| DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss). r117 (sign-off on part 6 of r110's route): DRC 153 markers over 7 rules (m1.2 98, m2.2 40), LVS 74 shorts (miss) | r12, r117 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each (r12, met4 straps at 27.14 um). Current grid (met4 at 108.56 um): not yet measured by sign-off; OpenROAD's estimate 0.86% on VDD and 1.06% on VSS at 511 mW (r67) | r12, r67 |
 | clock skew | local skew at most 0.40 ns on clk_core and 0.60 ns on clk_rtr at ss_100C_1v60 | r12: local skew 0.649 ns on clk_core (95 register pairs over, miss) and 0.330 ns on clk_rtr, spread over all registers 0.840 ns and 0.346 ns. r20, with every register clock pin moved off the upper tree nets: 0.314 ns on clk_core (no pair over), 0.041 ns on clk_rtr, spread 0.327 ns and 0.043 ns. r24, on r23's converged placement with pins also moved off branches above the leaf level: 0.342 ns on clk_core (no pair over, 0.493 ns before), 0.057 ns on clk_rtr, spread 0.390 ns and 0.058 ns. r34, with the capture registers at their SRAM pins: 0.345 ns on clk_core and 0.087 ns on clk_rtr (r28, before that fix: 0.478 ns, miss). r40, with the west strip widened: 0.542 ns on clk_core (358 pairs over, miss) and 0.068 ns on clk_rtr. r42: 0.377 ns on clk_core and 0.014 ns on clk_rtr. r51: 0.352 ns on clk_core and 0.052 ns on clk_rtr. r70: 0.346 ns on clk_core and 0.052 ns on clk_rtr. r88, the flow as it stands: 0.376 ns on clk_core and 0.037 ns on clk_rtr on the tree stage's estimate; on the extraction of r88's route after row 15 (r89): 1.240 ns on clk_core (1,984 pairs over, miss) and 0.112 ns on clk_rtr; sign-off's port skew on r88's route after row 27: 0.611 ns against 0.5 ns (r92, miss). r94 (the flow as landed): 0.378 ns on clk_core and 0.050 ns on clk_rtr on the tree stage's estimate r101, on the extraction of r95's route (r98's copy of part 7, 83 markers): clk_core 1.878 ns (miss), clk_rtr 0.135 ns. r110 (the reset change), on the tree stage's estimate: 0.470 ns on clk_core (22 of 18,320 pairs over, miss) and 0.048 ns on clk_rtr. | r12, r20, r24, r34, r40, r42, r51, r70, r88, r89, r92, r94, `scripts/check_skew.tcl`, r101, r110 |
 | B1 rehearsal | both changes on spare cells within 80 um | r11 routed database, earlier plan: clamp fits (24 gates on 35 cells in 5 groups); flag does not fit (54 gates in 31 groups, 2 cells beyond reach). rB1 placed database with the kept STATUS nets: clamp 1 cell beyond reach (85 um); flag fits (35 gates on 35 cells in 23 groups). r22 global placement with groups within 25 um of the B1 stages and beside the lanes' capture points: both fit (clamp 33 cells in 6 groups, flag 35 cells in 26 groups). r34 global-route database (after repair): both fit (clamp 34 cells in 7 groups, flag 35 cells in 27 groups). r40: the flag did not fit (one buffer 87 um from the tie whose output it takes over). r42: both fit (clamp 34 cells in 6 groups, flag 35 cells in 25 groups). r46 and r49: the flag did not fit (its last buffer 109 and 89 um from the tie), until the mapping ranked groups by the cell taken; with it, r51: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r70: both fit (clamp 33 cells in 8 groups, flag 35 cells in 24 groups); r88: both fit (clamp 32 cells in 6 groups, flag 35 cells in 26 groups); r94: both fit (clamp 30 cells in 9 groups, flag 35 cells in 30 groups); r110 (the reset change): both fit (clamp 32 cells in 7 groups, flag 35 cells in 26 groups); not yet measured on a routed database | r11, rB1, r22, r34, r40, r42, r51, r70, r88, r94, r110, `eco/b1_rehearsal.tcl` |
