@@ -214,6 +214,14 @@ groups, none beyond the 80 um reach, and the logic check passed::
 
 The route ECO, which places buffers among the spares, has not run.
 
+r110's route after part 6
+-------------------------
+
+The route went on beside these runs: 515 markers after row 30 (part 8), 404
+after row 39 (part 11), and, after the rip-up-all row 40 had raised them to
+790, 524 after row 42 (part 12), where it was still running at the end of the
+session. ``make route-parts THREADS=12`` goes on from the last part.
+
 r117: the whole sign-off on part 6 of r110's route
 --------------------------------------------------
 

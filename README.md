@@ -109,8 +109,8 @@ budget; 0.378 ns in r103), global-route overflow 1,226 first and 1,610 after rep
 and hold -0.105 ns at global route, every SRAM pin other than address and mask within 0.5 ns on
 placement estimates, and both B1 changes fitting the spare groups. Its detailed route had 9,745
 router markers after part 0 (row 6; r104: 9,157), 2,586 after row 12, 1,862 after row 15, 913 after
-row 21, 728 after row 24 and 515 after row 30 (r104: 1,121 after row 15, 317 after row 24), and was
-still running when this was written. On the extraction of part 5 (row 21), setup is -4.792 ns and
+row 21, 728 after row 24, 515 after row 30, 404 after row 39 and 524 after row 42 (r104: 1,121
+after row 15, 317 after row 24, 219 after row 33), and was still running when this was written. On the extraction of part 5 (row 21), setup is -4.792 ns and
 hold -0.226 ns (r115): 544 endpoints fail, half inside the transform and mechanical units' one-cycle
 multiplier steps and half from the coefficient capture registers into the lanes, so a finished
 route alone does not meet the clock. Both B1 changes still fit the spare groups on that part (r116).
@@ -298,7 +298,7 @@ Timing through the SRAMs rests on their typical-only view (derated 10%) and is a
 | spare cells | at least 3% of cell area, no cell over 80 um from a group | r12: 346 groups, 4.40% of standard-cell area; one repair buffer at 81.0 um (miss). r51 and r70: 366 groups, 4.91% at global placement; reach not yet measured on a final database | r12, r51, `scripts/check_layout.tcl` |
 | scan | full scan, 16 chains (15 on clk_core, one on clk_rtr) | 8,741 flops on 16 chains, core chains of 557 to 558; all 16 shift on the final netlist (r12). Along a Hilbert curve: 8,809 flops, all 16 chains shift on r34's global-route netlist | r12, r34, `scripts/scan_shift.py` |
 | layers | met1 to met4 for signals, met5 for the supply | 0 nets above met4 and 0 above met5 for the supplies (sign-off `routing`, items top_layer and top_supply_layer); 0 open nets | r12 |
-| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 and r84 (in parts): 5,530 after row 15, 3,803 after row 24, 5,242 after row 27, stopped; r88, on the placement that holds the hub's north-west corner lower: 15,306 after row 6, 9,820 after row 9, 4,504 after row 12, 3,347 after row 15, 1,899 after row 24, 2,797 after row 27, 1,953 after row 36, stopped there with 90% of them in one u_sequencer cluster (r83 and r84: 16,644, 11,927, 7,106, 5,530, 3,803 and 5,242 after rows 6 to 27); r95, with that cluster held lower in placement: 8,984 after row 6, 1,173 after row 15, 389 after row 24, 153 after row 42, 105 after row 48, 90 after row 54, more than half of them inside the macros on wires that global routing ran across their obstructions, still routing when recorded; the route stage now routes those nets again: 83 after row 33 with none inside a macro on a copy of r95's part 7 (r98), 63 on a copy of part 10 (r99); sign-off on r88's route after row 27 (r92): 734 shorts, drc and lvs open on the router's markers; r104 (the flow rebuilt on a new machine, with the 39 nets across a macro routed again first): 9,157 after row 6, 1,121 after row 15, 317 after row 24, 219 after row 33 (r95: 302), none inside a macro's outline, still routing when recorded; r110 (the reset change): 9,925 after row 6, 1,862 after row 15, 728 after row 24, 515 after row 30, still routing when recorded; sign-off on part 6 (r117): 668 router-checker markers, 468 of them shorts, and 206 shorts in the trace (miss) | r12, r78, r83, r84, r88, r92, r95, r98, r99, r104, r110, r117 |
+| routing | no router marker, no open or short | 415,275 router markers after two passes; sign-off: 38,182 checker markers and 106,121 shorts (miss). r78 (current flow, detailed routing started on r70's global route): 7,949 router markers after eleven iterations, still routing when recorded. r83 and r84 (in parts): 5,530 after row 15, 3,803 after row 24, 5,242 after row 27, stopped; r88, on the placement that holds the hub's north-west corner lower: 15,306 after row 6, 9,820 after row 9, 4,504 after row 12, 3,347 after row 15, 1,899 after row 24, 2,797 after row 27, 1,953 after row 36, stopped there with 90% of them in one u_sequencer cluster (r83 and r84: 16,644, 11,927, 7,106, 5,530, 3,803 and 5,242 after rows 6 to 27); r95, with that cluster held lower in placement: 8,984 after row 6, 1,173 after row 15, 389 after row 24, 153 after row 42, 105 after row 48, 90 after row 54, more than half of them inside the macros on wires that global routing ran across their obstructions, still routing when recorded; the route stage now routes those nets again: 83 after row 33 with none inside a macro on a copy of r95's part 7 (r98), 63 on a copy of part 10 (r99); sign-off on r88's route after row 27 (r92): 734 shorts, drc and lvs open on the router's markers; r104 (the flow rebuilt on a new machine, with the 39 nets across a macro routed again first): 9,157 after row 6, 1,121 after row 15, 317 after row 24, 219 after row 33 (r95: 302), none inside a macro's outline, still routing when recorded; r110 (the reset change): 9,925 after row 6, 1,862 after row 15, 728 after row 24, 515 after row 30, 404 after row 39, 524 after row 42, still routing when recorded; sign-off on part 6 (r117): 668 router-checker markers, 468 of them shorts, and 206 shorts in the trace (miss) | r12, r78, r83, r84, r88, r92, r95, r98, r99, r104, r110, r117 |
 | antennas | no violation | 1,228 nets (miss). r117 (sign-off on part 6 of r110's route, before the route stage's antenna repair): 934 nets (miss) | r12 sign-off `antenna`, r117 |
 | DRC and LVS | clean | DRC 98,879 markers over 20 rules; LVS 4,308 shorts and wires touching the SRAMs (miss). r117 (sign-off on part 6 of r110's route): DRC 153 markers over 7 rules (m1.2 98, m2.2 40), LVS 74 shorts (miss) | r12, r117 |
 | static IR drop | 3% per rail at 6 mW per SRAM | 0.049% at 133.1 mW, SRAMs at 6 mW each (r12, met4 straps at 27.14 um). Current grid (met4 at 108.56 um): not yet measured by sign-off; OpenROAD's estimate 0.86% on VDD and 1.06% on VSS at 511 mW (r67) | r12, r67 |
